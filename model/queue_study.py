@@ -1,0 +1,412 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import os
+import random
+import sys
+import textwrap
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rib_model
+
+SOURCES = 4
+FIFO_DEPTH = 128
+VOQ_DEPTH = 4
+INPUT_BUFFER_DEPTH = 2
+WRITE_DELAY = 3
+FIRINGS_PER_COLUMN = 4
+FIRINGS_PER_LIDAR = 128
+TARGET_RATE = 2.4
+DEPTHS = range(2, 9)
+RANDOM_PHASE_TRIALS = 8
+RANDOM_SEED = 2024
+
+Point = collections.namedtuple("Point", "destination bank counted")
+
+
+# traffic
+
+def ascending_beams():
+    return list(range(rib_model.ROWS))
+
+
+def interleaved_beams():
+    """upper and lower laser blocks fired in pairs"""
+    half = rib_model.ROWS // 2
+    order = []
+    for beam in range(half):
+        order += [beam, beam + half]
+    return order
+
+
+def sweep_columns(start_column, firings):
+    return [(start_column + firing // FIRINGS_PER_COLUMN) % rib_model.COLUMNS for firing in range(firings)]
+
+
+def owned_columns(partition):
+    return [column for column in range(rib_model.COLUMNS) if rib_model.owner(column >> 2) == partition]
+
+
+def aimed_columns(start_local_group, firings):
+    """columns of firings that stay in partition 0's column groups, from the given local group on"""
+    columns = owned_columns(0)
+    start = 4 * start_local_group
+    return [columns[(start + firing // FIRINGS_PER_COLUMN) % len(columns)] for firing in range(firings)]
+
+
+def firing_traffic(columns, beams):
+    points = []
+    for column in columns:
+        for row in beams:
+            item = rib_model.cell_item(column, row, 0)
+            points.append(Point(item.destination, item.bank, True))
+    return points
+
+
+def sweep(start_column, beams):
+    return firing_traffic(sweep_columns(start_column, FIRINGS_PER_LIDAR), beams)
+
+
+def aimed(start_local_group, beams):
+    return firing_traffic(aimed_columns(start_local_group, FIRINGS_PER_LIDAR), beams)
+
+
+def yaw_column(yaw):
+    return round(yaw * rib_model.COLUMNS / 360)
+
+
+def random_phase_trials():
+    """mixed beam orders, each lidar starting at a random point of its pattern"""
+    generator = random.Random(RANDOM_SEED)
+    orders = (ascending_beams(), interleaved_beams(), ascending_beams(), interleaved_beams())
+    trials = []
+    for _ in range(RANDOM_PHASE_TRIALS):
+        traffic = []
+        for lidar, beams in enumerate(orders):
+            points = aimed(8 * lidar, beams)
+            start = generator.randrange(len(points))
+            traffic.append(points[start:] + points[:start])
+        trials.append(traffic)
+    return trials
+
+
+SCENARIOS = (
+    ("sweep, yaws 0/90/180/270",
+     lambda: [[sweep(yaw_column(yaw), ascending_beams()) for yaw in (0, 90, 180, 270)]]),
+    ("sweep, yaws 0/45/180/225",
+     lambda: [[sweep(yaw_column(yaw), ascending_beams()) for yaw in (0, 45, 180, 225)]]),
+    ("aimed, ascending",
+     lambda: [[aimed(8 * lidar, ascending_beams()) for lidar in range(SOURCES)]]),
+    ("aimed, interleaved",
+     lambda: [[aimed(8 * lidar, interleaved_beams()) for lidar in range(SOURCES)]]),
+    ("aimed, mixed, random phases",
+     random_phase_trials),
+)
+
+
+# cycle model
+
+class Partition:
+
+    def __init__(self, queue_depth, free_on_issue):
+        self.queue_depth = queue_depth
+        self.free_on_issue = free_on_issue
+        self.inputs = [collections.deque() for _ in range(SOURCES)]
+        self.queues = [collections.deque() for _ in range(rib_model.BANKS)]
+        self.writes = [set() for _ in range(rib_model.BANKS)]
+        self.pointers = [0] * rib_model.BANKS
+
+    def issue(self, cycle):
+        """a read in any cycle without the write of an earlier read"""
+        for bank, queue in enumerate(self.queues):
+            if cycle in self.writes[bank]:
+                self.writes[bank].discard(cycle)
+            elif queue:
+                queue.popleft()
+                self.writes[bank].add(cycle + WRITE_DELAY)
+
+    def arbitrate(self, queue_counts):
+        if self.free_on_issue:
+            queue_counts = [len(queue) for queue in self.queues]
+        requests = collections.defaultdict(list)
+        for source, buffer in enumerate(self.inputs):
+            if buffer:
+                requests[buffer[0].bank].append(source)
+        for bank, sources in requests.items():
+            if queue_counts[bank] >= self.queue_depth:
+                continue
+            pointer = self.pointers[bank]
+            winner = min(sources, key=lambda source: (source - pointer) % SOURCES)
+            self.queues[bank].append(self.inputs[winner].popleft())
+            self.pointers[bank] = (winner + 1) % SOURCES
+
+
+def simulate(traffic, queue_depth, free_on_issue=False):
+    """counted beats read from the four FIFOs per core cycle, first to last counted read"""
+    partitions = [Partition(queue_depth, free_on_issue) for _ in range(rib_model.PARTITIONS)]
+    fifos = [collections.deque() for _ in range(SOURCES)]
+    voqs = [[collections.deque() for _ in range(rib_model.PARTITIONS)] for _ in range(SOURCES)]
+    next_point = [0] * SOURCES
+    ingest_phase = list(range(SOURCES))
+    total = sum(len(points) for points in traffic)
+    reads = 0
+    counted = 0
+    first_read = None
+    last_read = None
+    cycle = 0
+
+    while reads < total:
+
+        # registered counts seen by every ready in this cycle
+        queue_counts = [[len(queue) for queue in partition.queues] for partition in partitions]
+        input_counts = [[len(buffer) for buffer in partition.inputs] for partition in partitions]
+        voq_counts = [[len(voq) for voq in row] for row in voqs]
+        fifo_counts = [len(fifo) for fifo in fifos]
+
+        # banks, then arbitration into the bank queues
+        for destination, partition in enumerate(partitions):
+            partition.issue(cycle)
+            partition.arbitrate(queue_counts[destination])
+
+        # virtual output queues into the input buffers
+        for source in range(SOURCES):
+            for destination, partition in enumerate(partitions):
+                voq = voqs[source][destination]
+                if voq and input_counts[destination][source] < INPUT_BUFFER_DEPTH:
+                    partition.inputs[source].append(voq.popleft())
+
+        # fifo reads, beats without a destination end in the lane
+        for source, fifo in enumerate(fifos):
+            if not fifo:
+                continue
+            head = fifo[0]
+            if head.destination is not None:
+                if voq_counts[source][head.destination] >= VOQ_DEPTH:
+                    continue
+                voqs[source][head.destination].append(head)
+            fifo.popleft()
+            reads += 1
+            if head.counted:
+                counted += 1
+                if first_read is None:
+                    first_read = cycle
+                last_read = cycle
+
+        # ingest writes, three in every four core cycles
+        for source, fifo in enumerate(fifos):
+            ingest_phase[source] += 3
+            if ingest_phase[source] < 4:
+                continue
+            ingest_phase[source] -= 4
+            if next_point[source] < len(traffic[source]) and fifo_counts[source] < FIFO_DEPTH:
+                fifo.append(traffic[source][next_point[source]])
+                next_point[source] += 1
+
+        cycle += 1
+
+    if first_read is None:
+        return 0, 0
+    return counted, last_read - first_read + 1
+
+
+def rate(traffic, queue_depth, free_on_issue=False):
+    counted, cycles = simulate(traffic, queue_depth, free_on_issue)
+    return counted / cycles
+
+
+def case_frames(directory):
+    """traffic of each frame of a test case's lane files, as the lanes forward it after synchronization"""
+    lanes = []
+    for lane in range(SOURCES):
+        with open(os.path.join(directory, f"lane{lane}.memh")) as lines:
+            beats = []
+            for line in lines:
+                value = int(line, 16)
+                if value >> 72 == 0xFF:
+                    break
+                beats.append(((value >> 64) & 1, value & ((1 << 64) - 1)))
+        lanes.append(beats)
+
+    frames = []
+    for beats in lanes:
+        decoder = rib_model.Decoder()
+        start = next(index for index, beat in enumerate(beats) if rib_model.beat_kind(beat) == rib_model.KIND_MARKER)
+        lane_frames = [[]]
+        for index, beat in enumerate(beats[start + 1:]):
+            result = decoder.decode(beat, index == 0)
+            is_point = rib_model.beat_kind(beat) == rib_model.KIND_POINT
+            if result == "marker":
+                lane_frames[-1].append(Point(None, None, False))
+                lane_frames.append([])
+            elif result is None:
+                lane_frames[-1].append(Point(None, None, is_point))
+            else:
+                lane_frames[-1].append(Point(result.destination, result.bank, True))
+        frames.append(lane_frames[:-1])
+    return [list(frame) for frame in zip(*frames)]
+
+
+def case_rate(frames, queue_depth, free_on_issue=False):
+    """frames run one after another from empty queues, as readout holds every lane between them"""
+    counted = 0
+    cycles = 0
+    for traffic in frames:
+        frame_counted, frame_cycles = simulate(traffic, queue_depth, free_on_issue)
+        counted += frame_counted
+        cycles += frame_cycles
+    return counted / cycles
+
+
+# report
+
+def study(free_on_issue):
+    """lowest rate over the trials of each scenario, for every depth"""
+    results = []
+    for name, make_trials in SCENARIOS:
+        trials = make_trials()
+        rates = [min(rate(traffic, depth, free_on_issue) for traffic in trials) for depth in DEPTHS]
+        results.append((name, rates))
+    return results
+
+
+def reaching_depths(results):
+    return [depth for index, depth in enumerate(DEPTHS)
+            if min(rates[index] for _, rates in results) >= TARGET_RATE]
+
+
+def table(results):
+    headers = ["depth"] + [name for name, _ in results] + ["reaches 2.4"]
+    lines = []
+    for index, depth in enumerate(DEPTHS):
+        rates = [rates[index] for _, rates in results]
+        lines.append([str(depth)] + [f"{rate:.3f}" for rate in rates]
+                     + ["yes" if min(rates) >= TARGET_RATE else "no"])
+    widths = [max(len(headers[column]), max(len(line[column]) for line in lines)) for column in range(len(headers))]
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule, "  ".join(header.ljust(width) for header, width in zip(headers, widths)).rstrip(), rule]
+    for line in lines:
+        text.append("  ".join(value.ljust(width) for value, width in zip(line, widths)).rstrip())
+    text.append(rule)
+    return "\n".join(text)
+
+
+def verdict(results):
+    depths = reaching_depths(results)
+    if not depths:
+        return "No depth from 2 to 8 reaches 2.4 points per cycle in every pattern."
+    if len(depths) == 1:
+        return "Only depth {} reaches 2.4 points per cycle in every pattern.".format(depths[0])
+    names = ", ".join(map(str, depths[:-1])) + " and " + str(depths[-1])
+    return "Depths {} reach 2.4 points per cycle in every pattern.".format(names)
+
+
+def workload_table(results):
+    lines = ["=====  ==================  ===================",
+             "depth  registered full     freed by the issue",
+             "=====  ==================  ==================="]
+    for depth, registered, free in results:
+        lines.append(f"{depth:<5}  {registered:<18.3f}  {free:.3f}")
+    lines.append(lines[0])
+    return "\n".join(lines)
+
+
+def workload_study(directory):
+    frames = case_frames(directory)
+    return [(depth, case_rate(frames, depth), case_rate(frames, depth, True)) for depth in DEPTHS]
+
+
+def report(registered, free, workload, command):
+    text = [
+        "Bank queue depth study",
+        "======================",
+        "",
+        "A cycle model of the point path from the four ingest FIFOs to the banks estimates the sustained "
+        "rate for BANK_QUEUE_DEPTH 2 to 8. It holds each source's FIFO ({} entries), written three core "
+        "cycles in four and read at most once a cycle into that source's four virtual output queues ({} "
+        "entries each), every partition's four two-entry input buffers, per-bank round-robin arbitration "
+        "over the four inputs with at most one point per bank queue per cycle and head-of-line blocking, "
+        "the bank queues, and eight banks per partition. A bank's single port issues the read of the point "
+        "at the head of its queue, no earlier than the cycle after the point entered the queue, in any "
+        "cycle in which it does not write, and writes the merged word three cycles after the read, so a "
+        "bank completes one point every two cycles on average. All four partitions are modelled. "
+        "The lane pipeline's own registers are left out, and the traffic patterns below hold points only."
+        .format(FIFO_DEPTH, VOQ_DEPTH),
+        "",
+        "Each lidar sends {} firings of 64 rows, {} firings per column. In the sweep patterns the four "
+        "lidars turn together from the given yaws, so each partition gets the points of whichever lidars "
+        "are in the column groups it owns. In the aimed patterns every point of all four lidars goes to "
+        "partition 0: each lidar fires only in that partition's columns, starting at local groups 0, 8, "
+        "16 and 24 (yaws 0, 90, 180 and 270 degrees), so the lidars walk the same bank sequence. "
+        "Ascending beams fire rows 0 to 63 in order, which spreads a firing over the eight banks in turn. "
+        "Interleaved beams fire rows 0, 32, 1, 33 and so on, which sends two points in a row to one bank. "
+        "The mixed pattern gives lidars 0 and 2 ascending and lidars 1 and 3 interleaved beams, each "
+        "starting at a random point of its pattern, and reports the lowest of {} draws. The figure is "
+        "points_per_cycle: points read from the four FIFOs divided by the cycles from the first to the "
+        "last read, at most 3.0.".format(FIRINGS_PER_LIDAR, FIRINGS_PER_COLUMN, RANDOM_PHASE_TRIALS),
+        "",
+        "With a registered full flag (a bank queue takes a point only when its count at the start of the "
+        "cycle is below the depth):",
+        "",
+        table(registered),
+        "",
+        "With a full flag that counts the same cycle's issue to the bank:",
+        "",
+        table(free),
+        "",
+        verdict(registered)[:-1] + " with the registered full flag, which is how the bank queue's ready "
+        "is built. " + verdict(free)[:-1] + " when the issue frees the entry in the same cycle. "
+        "At the planned depth of 4 the lowest figure is {:.3f} with the registered full flag. "
+        .format(min(rates[DEPTHS.index(4)] for _, rates in registered))
+        + "The aimed interleaved pattern decides it. Lidars are often phase-locked to one another, so "
+        "the four can fire the same bank sequence in step for a whole frame. They then queue up behind "
+        "one bank, and a deep queue lets the group pass that bank together, one point a cycle through "
+        "its arbiter, so the group stays together and keeps only two or three banks busy. A shallow "
+        "queue holds the group back, and the lidars that get through run ahead and spread over the "
+        "banks. Random phases break the group up in some draws but not in all of them.",
+    ]
+    if workload:
+        text += [
+            "",
+            "The same model run on the workload test case (its point, configuration and marker beats as "
+            "the lanes forward them, each frame from empty queues because readout holds every lane between "
+            "frames) estimates the figure that the testbench measures:",
+            "",
+            workload_table(workload),
+        ]
+    text += ["", "Made by::", "", "    " + command, ""]
+    return "\n".join(textwrap.fill(line, 100) if len(line) > 100 and not line.startswith("=") else line
+                     for line in text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="cycle model of the bank queues for BANK_QUEUE_DEPTH 2 to 8")
+    parser.add_argument("--output", help="write the result tables as reStructuredText to this file")
+    parser.add_argument("--workload", help="also estimate the figure of the test case in this folder")
+    arguments = parser.parse_args()
+    registered = study(free_on_issue=False)
+    free = study(free_on_issue=True)
+    print("registered full flag")
+    print(table(registered))
+    print(verdict(registered))
+    print("full flag freed by the same cycle's issue")
+    print(table(free))
+    print(verdict(free))
+    workload = None
+    if arguments.workload:
+        workload = workload_study(arguments.workload)
+        print("workload case")
+        print(workload_table(workload))
+    if arguments.output:
+        command = "python3 model/queue_study.py"
+        if arguments.workload:
+            command += " --workload " + arguments.workload
+        command += " --output " + arguments.output
+        with open(arguments.output, "w") as output:
+            output.write(report(registered, free, workload, command))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

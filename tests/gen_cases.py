@@ -1,0 +1,1047 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import filecmp
+import itertools
+import math
+import os
+import random
+import shutil
+import sys
+import tempfile
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(REPOSITORY, "model"))
+
+import queue_study
+import rib_model as model
+
+LANES = model.LANES
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+UNDEFINED = 0xFFFFFFFF
+COLUMN_DEGREES = 360 / model.COLUMNS
+
+# the flush removes at most the FIFO's 128 entries and the ingest register
+FLUSH_REACH = 136
+
+RESET_INGEST = 1
+RESET_CORE = 2
+
+
+# geometry helpers
+
+def vehicle_point(column, row, distance):
+    """point at a column and row position (cell centres at +0.5) and a distance in cm"""
+    azimuth = math.radians(column * COLUMN_DEGREES)
+    elevation = math.radians((row - model.ROW_OFFSET) * COLUMN_DEGREES)
+    return (distance * math.cos(elevation) * math.cos(azimuth),
+            distance * math.cos(elevation) * math.sin(azimuth),
+            distance * math.sin(elevation))
+
+
+def sensor_point(pose, point):
+    """inverse of the pose, rounded to a 16-bit sensor point"""
+    yaw, pitch, roll, translation = pose
+    matrix = model.rotation_matrix(yaw, pitch, roll)
+    relative = [point[axis] - translation[axis] for axis in range(3)]
+    result = []
+    for axis in range(3):
+        value = sum(matrix[row][axis] * relative[row] for row in range(3))
+        result.append(max(-32768, min(32767, round(value))))
+    return tuple(result)
+
+
+def pose_transform(pose):
+    yaw, pitch, roll, translation = pose
+    return model.pose_transform(yaw, pitch, roll, translation)
+
+
+def search_offsets(radius):
+    offsets = itertools.product(range(-radius, radius + 1), repeat=3)
+    return sorted(offsets, key=lambda offset: (sum(map(abs, offset)), offset))
+
+
+SEARCH_OFFSETS = search_offsets(4)
+
+
+def find_point(pose, column, row, code):
+    """sensor point that the model bins into exactly this cell and range code"""
+    transform = pose_transform(pose)
+    guess = sensor_point(pose, vehicle_point(column + 0.5, row + 0.5, 4 * code + 2))
+    for offset in SEARCH_OFFSETS:
+        candidate = tuple(value + delta for value, delta in zip(guess, offset))
+        result = model.locate(transform, *candidate)
+        if result.drop is None and (result.column, result.row, result.code) == (column, row, code):
+            return candidate
+    raise ValueError(f"no sensor point for column {column} row {row} code {code}")
+
+
+def row_boundary(point_at, row, low, high):
+    """smallest parameter whose point bins into this row or above"""
+    while high - low > 1:
+        middle = (low + high) // 2
+        result = point_at(middle)
+        if result.row is not None and result.row >= row:
+            high = middle
+        else:
+            low = middle
+    return high
+
+
+def edge_points(pose, column, row, horizontal):
+    """the points nearest the lower and the upper edge of a row along a vertical line in the vehicle frame"""
+    transform = pose_transform(pose)
+    azimuth = math.radians((column + 0.5) * COLUMN_DEGREES)
+
+    def point(height):
+        return sensor_point(pose, (horizontal * math.cos(azimuth), horizontal * math.sin(azimuth), height))
+
+    def result(height):
+        return model.locate(transform, *point(height))
+
+    low = -2 * horizontal
+    high = horizontal
+    lower = row_boundary(result, row, low, high)
+    upper = row_boundary(result, row + 1, low, high) - 1
+    for height, step in ((lower, -1), (upper, 1)):
+        inside = result(height)
+        outside = result(height + step)
+        assert inside.row == row and outside.row == row + step, (column, row, inside, outside)
+    return point(lower), point(upper)
+
+
+# lidar traffic
+
+def lidar_firing(pose, column, beams, distance):
+    return [model.point_beat(*sensor_point(pose, vehicle_point(column + 0.5, row + 0.5, distance(column, row))))
+            for row in beams]
+
+
+def motion_pose(pose, sweep):
+    """pose of one sweep, with the vehicle's motion folded in"""
+    yaw, pitch, roll, translation = pose
+    x, y, z = translation
+    return (yaw + 0.04 * sweep, pitch, roll, (x + 3 * sweep, y - sweep, z))
+
+
+def sweep_frame(pose, columns, beams, distance, sweeps=10):
+    beats = []
+    per_sweep = math.ceil(len(columns) / sweeps)
+    for sweep in range(sweeps):
+        moved = motion_pose(pose, sweep)
+        beats += model.config_packet(pose_transform(moved))
+        for column in columns[sweep * per_sweep:(sweep + 1) * per_sweep]:
+            beats += lidar_firing(moved, column, beams, distance)
+    return beats
+
+
+def scene_distance(generator, base=1500, depth=900):
+    """ranges of a made-up scene, smooth in column and row, with a little noise"""
+    def distance(column, row):
+        angle = 2 * math.pi * column / model.COLUMNS
+        shape = math.sin(3 * angle + row / 7) + 0.5 * math.cos(5 * angle - row / 11)
+        return base + depth * (1.5 + shape) / 2.5 + generator.uniform(0, 40)
+    return distance
+
+
+# cases
+
+class Case:
+
+    def __init__(self, name):
+        self.name = name
+        self.lanes = [[] for _ in range(LANES)]
+        self.reset = None
+
+    def add(self, lane, beats):
+        self.lanes[lane] += list(beats)
+
+    def add_all(self, beats):
+        for lane in range(LANES):
+            self.add(lane, beats)
+
+    def marker_all(self, number):
+        self.add_all([model.marker_beat(number)])
+
+    def position(self, lane):
+        return len(self.lanes[lane])
+
+
+WORKLOAD_POSES = (
+    (0.0, 1.0, 0.0, (150, 60, 190)),
+    (90.0, 0.0, -1.0, (-40, 90, 195)),
+    (180.0, -1.0, 0.0, (-160, -60, 190)),
+    (270.0, 0.0, 1.0, (40, -90, 195)),
+)
+
+
+def workload():
+    case = Case("workload")
+    generator = random.Random(1)
+    case.marker_all(0)
+
+    # every lidar once around, two firings per column, every 16th column
+    for lane, pose in enumerate(WORKLOAD_POSES):
+        start = 128 * lane + 5 * lane
+        columns = [(start + 16 * (firing // 2)) % model.COLUMNS for firing in range(64)]
+        beams = queue_study.ascending_beams() if lane % 2 == 0 else queue_study.interleaved_beams()
+        case.add(lane, sweep_frame(pose, columns, beams, scene_distance(generator)))
+    case.marker_all(1)
+
+    # all four lidars in partition 0's columns, as in the queue study's aimed pattern
+    for lane, pose in enumerate(WORKLOAD_POSES):
+        columns = queue_study.aimed_columns(8 * lane, 64)
+        case.add(lane, sweep_frame(pose, columns, queue_study.interleaved_beams(), scene_distance(generator, 900)))
+    case.marker_all(2)
+    return case
+
+
+GEOMETRY_POSES = (
+    (0.0, 0.0, 0.0, (0, 0, 0)),
+    (37.0, 2.0, -1.5, (120, -80, 190)),
+    (200.0, -3.0, 0.5, (-150, 60, 170)),
+    (300.0, 0.5, 2.0, (90, 110, 205)),
+)
+
+
+def geometry():
+    case = Case("geometry")
+    case.marker_all(0)
+
+    # both edges of every row, under each lane's transform
+    for lane, pose in enumerate(GEOMETRY_POSES):
+        case.add(lane, model.config_packet(pose_transform(pose)))
+        for row in range(model.ROWS):
+            lower, _ = edge_points(pose, 64 * (2 * lane) + row, row, 2000 + 20 * row)
+            _, upper = edge_points(pose, 64 * (2 * lane + 1) + row, row, 2000 + 20 * row)
+            case.add(lane, [model.point_beat(*lower), model.point_beat(*upper)])
+    lower, _ = edge_points(GEOMETRY_POSES[0], 3, 0, 2500)
+    _, upper = edge_points(GEOMETRY_POSES[0], 9, model.ROWS - 1, 2500)
+    case.add(0, [model.point_beat(lower[0], lower[1], lower[2] - 1), model.point_beat(upper[0], upper[1], upper[2] + 1)])
+    case.marker_all(1)
+
+    # axes and quadrant boundaries of the azimuth pre-rotation
+    axis_points = ((3000, 0), (0, 3000), (-3000, 0), (0, -3000), (3000, -1), (3000, 1),
+                   (-3000, 1), (-3000, -1), (1, 3000), (-1, 3000), (1, -3000), (-1, -3000))
+    for index, (x, y) in enumerate(axis_points):
+        elevation = math.radians((20 + 2 * index - model.ROW_OFFSET + 0.5) * COLUMN_DEGREES)
+        case.add(0, [model.point_beat(x, y, round(3000 * math.tan(elevation)))])
+
+    # known ranges
+    pose = GEOMETRY_POSES[1]
+    for index, distance in enumerate((100, 250, 1000, 4000, 12000, 25000, 32000)):
+        column = 40 * index + 7
+        row = 20 + 3 * index
+        case.add(1, [model.point_beat(*sensor_point(pose, vehicle_point(column + 0.5, row + 0.5, distance)))])
+
+    # the longest ranges kept and dropped
+    case.add(2, model.config_packet(model.IDENTITY))
+    for x, y, z in ((32760, 0, 0), (32764, 0, 0), (0, 32760, 0), (0, 32764, 0), (-32760, 0, 0), (-32764, 0, 0),
+                    (32761, 0, 0), (32763, 0, 0)):
+        case.add(2, [model.point_beat(x, y, z)])
+
+    # zero point, 16-bit wrap and saturation
+    case.add(3, model.config_packet(model.pose_transform(0, 0, 0, (300, 0, 20))))
+    case.add(3, [model.point_beat(0, 0, 0)])
+    case.add(3, model.config_packet(model.pose_transform(0, 0, 0, (200, 0, 0))))
+    case.add(3, [model.point_beat(32700, 0, 0)])
+    case.add(3, model.config_packet(model.pose_transform(0, 0, 0, (-200, 0, 0))))
+    case.add(3, [model.point_beat(-32700, 0, 0)])
+    doubled = (32767, 32767, 32767, 0, model.COEFFICIENT_ONE, 0, 0, 0, model.COEFFICIENT_ONE, 0, 0, 0)
+    case.add(3, model.config_packet(doubled))
+    case.add(3, [model.point_beat(32767, 32767, 32767), model.point_beat(-32768, -32768, -32768),
+                 model.point_beat(20000, 20000, 20000), model.point_beat(3000, 100, 100)])
+    case.marker_all(2)
+    return case
+
+
+TIE_POSES = (
+    (0.0, 0.0, 0.0, (100, 50, 180)),
+    (90.0, 0.0, 0.0, (-100, 50, 180)),
+    (180.0, 1.0, 0.0, (-100, -50, 185)),
+    (270.0, 0.0, 1.0, (100, -50, 185)),
+)
+
+
+def ties():
+    case = Case("ties")
+    generator = random.Random(3)
+    case.marker_all(0)
+    for frame, step in ((1, 0), (2, 20)):
+        early = [[] for _ in range(LANES)]
+        late = [[] for _ in range(LANES)]
+
+        def cell(lane, column, row, code, when):
+            when[lane].append(model.point_beat(*find_point(TIE_POSES[lane], column, row, code)))
+
+        # equal codes in both arrival orders, then a nearer return from the higher sensor
+        first, second = (early, late) if frame == 1 else (late, early)
+        cell(0, 100, 30, 500 + step, first)
+        cell(2, 100, 30, 500 + step, second)
+        cell(2, 110, 30, 500 + step, first)
+        cell(0, 110, 30, 500 + step, second)
+        cell(1, 120, 31, 600 + step, first)
+        cell(3, 120, 31, 600 + step, second)
+        cell(3, 130, 31, 600 + step, first)
+        cell(1, 130, 31, 600 + step, second)
+        for lane in range(LANES):
+            cell(lane, 140, 32, 700 + step, early)
+        cell(3, 150, 33, 400 + step, first)
+        cell(0, 150, 33, 401 + step, second)
+        cell(0, 160, 33, 401 + step, first)
+        cell(3, 160, 33, 400 + step, second)
+
+        # back-to-back points into one word from every lane, all slots, then one slot
+        bursts = [[] for _ in range(LANES)]
+        for lane in range(LANES):
+            for round_number in range(2):
+                for slot in range(4):
+                    code = 800 + step + 10 * ((slot + lane) % 4) - 5 * round_number
+                    bursts[lane].append(model.point_beat(*find_point(TIE_POSES[lane], 200 + slot, 25, code)))
+            for code in (905, 903, 903, 901, 901, 900):
+                bursts[lane].append(model.point_beat(*find_point(TIE_POSES[lane], 301, 26, code + step)))
+
+        for lane, pose in enumerate(TIE_POSES):
+            distance = scene_distance(generator, 1200, 600)
+            filler = []
+            for column in range(64 * lane, 64 * lane + 48, 8):
+                filler += lidar_firing(pose, column, range(16), distance)
+            case.add(lane, model.config_packet(pose_transform(pose)))
+            case.add(lane, bursts[lane] + early[lane] + filler + late[lane] + bursts[lane])
+        case.marker_all(frame)
+    return case
+
+
+def probe_points(count, seed, transforms):
+    """sensor points that every one of the transforms bins, each likely in a cell of its own"""
+    generator = random.Random(seed)
+    points = []
+    while len(points) < count:
+        azimuth = math.radians(generator.uniform(0, 360))
+        elevation = math.radians(generator.uniform(-25, 5))
+        distance = generator.uniform(1500, 4000)
+        point = (round(distance * math.cos(elevation) * math.cos(azimuth)),
+                 round(distance * math.cos(elevation) * math.sin(azimuth)),
+                 round(distance * math.sin(elevation)))
+        if all(model.locate(transform, *point).drop is None for transform in transforms):
+            points.append(model.point_beat(*point))
+    return points
+
+
+def config():
+    case = Case("config")
+    first = model.pose_transform(0, 0, 0, (50, 0, 150))
+    second = model.pose_transform(90, 0, 0, (-50, 20, 150))
+    third = model.pose_transform(180, 5, 0, (400, -300, 100))
+    header = [model.header_beat()]
+    payloads = model.config_packet(third)[1:]
+    untagged = [model.payload_beat(third[3 * index:3 * index + 3]) for index in range(4)]
+    seeds = itertools.count(100)
+
+    def probes(lane, count=2):
+        case.add(lane, probe_points(count, next(seeds), (first, second, third)))
+
+    case.marker_all(0)
+
+    # lane 0: no transform, header with tlast, short and long packets
+    probes(0)
+    case.add(0, [model.header_beat(tlast=1)])
+    case.add(0, model.config_packet(first))
+    probes(0)
+    case.add(0, header + untagged[:1] + [model.payload_beat(third[3:6], tlast=1)])
+    probes(0)
+    case.add(0, header + untagged[:2] + [model.payload_beat(third[6:9], tlast=1)])
+    probes(0)
+    case.add(0, header + untagged + [model.payload_beat((1, 2, 3), tlast=1)])
+    probes(0)
+    case.add(0, header + untagged + [model.payload_beat((1, 2, 3)), model.payload_beat((4, 5, 6), tlast=1)])
+    probes(0)
+    case.add(0, model.config_packet(second))
+    probes(0)
+
+    # lane 1: stray payloads, header cut by a point and by a marker
+    case.add(1, model.config_packet(first))
+    probes(1)
+    case.add(1, [model.payload_beat((7, 7, 7)), model.payload_beat((8, 8, 8)), model.payload_beat((9, 9, 9), tlast=1)])
+    probes(1)
+    case.add(1, [model.payload_beat((7, 7, 7), tlast=1)])
+    probes(1)
+    case.add(1, header + untagged[:1])
+    probes(1, 1)
+    case.add(1, payloads[1:])
+    probes(1)
+    case.add(1, header + untagged[:2])
+
+    # lane 2: header cut by a header, discard ended by a header and by a point
+    case.add(2, model.config_packet(first))
+    probes(2)
+    case.add(2, header + untagged[:2] + model.config_packet(second))
+    probes(2)
+    case.add(2, [model.payload_beat((1, 1, 1))] + model.config_packet(first))
+    probes(2)
+    case.add(2, [model.payload_beat((2, 2, 2)), model.payload_beat((3, 3, 3))])
+    probes(2)
+
+    # lane 3: reserved bits set and tlast on points and markers
+    junk = 0x2A5A
+    case.add(3, [model.header_beat(reserved=junk)])
+    for index in range(4):
+        case.add(3, [model.payload_beat(second[3 * index:3 * index + 3], tlast=int(index == 3), reserved=junk)])
+    for beat in probe_points(4, next(seeds), (first, second, third)):
+        case.add(3, [(1, beat[1] | (junk << 48))])
+    case.add(3, [model.header_beat(), model.payload_beat(third[0:3]), model.point_beat(1200, 300, -100, reserved=junk)])
+    case.add(3, [model.marker_beat(1, tlast=1, reserved=(junk << 40) | 0x123456789A)])
+    for lane in range(3):
+        case.add(lane, [model.marker_beat(1)])
+
+    # second frame: the active transform carries over, then a header cut by the marker
+    for lane in range(LANES):
+        probes(lane, 3)
+        case.add(lane, [model.header_beat()] + untagged[:lane])
+    case.marker_all(2)
+    return case
+
+
+def readout():
+    case = Case("readout")
+    pose = (0.0, 0.0, 0.0, (0, 0, 0))
+    case.marker_all(0)
+
+    # one cell in every word, lane s filling rows 16s to 16s+15
+    for lane in range(LANES):
+        case.add(lane, model.config_packet(model.IDENTITY))
+        for row in range(16 * lane, 16 * lane + 16):
+            for group in range(128):
+                column = 4 * group + (row + group) % 4
+                code = 300 + (7 * row + 3 * group) % 2000
+                case.add(lane, [model.point_beat(*find_point(pose, column, row, code))])
+    case.marker_all(1)
+
+    # a second cell in every eighth word
+    for lane in range(LANES):
+        for row in range(16 * lane, 16 * lane + 16):
+            for group in range(row % 8, 128, 8):
+                column = 4 * group + (row + group + 2) % 4
+                code = 2500 + (5 * row + group) % 1000
+                case.add(lane, [model.point_beat(*find_point(pose, column, row, code))])
+    case.marker_all(2)
+    case.marker_all(3)
+    return case
+
+
+def markers():
+    case = Case("markers")
+    generator = random.Random(5)
+
+    # numbers wrap from 255 to 0 between the frames
+    case.marker_all(0xFC)
+    case.marker_all(0xFD)
+    case.marker_all(0xFE)
+    case.add(1, model.config_packet(model.pose_transform(30, 0, 0, (0, 0, 150))))
+    case.add(1, lidar_firing((30, 0, 0, (0, 0, 150)), 77, range(64), scene_distance(generator)))
+    case.marker_all(0xFF)
+    case.marker_all(0x00)
+    case.marker_all(0x01)
+    for lane in range(LANES):
+        pose = (90.0 * lane, 0.0, 0.0, (0, 0, 150))
+        case.add(lane, model.config_packet(pose_transform(pose)))
+        case.add(lane, lidar_firing(pose, 10 + 40 * lane, range(64), scene_distance(generator)))
+    case.marker_all(0x02)
+    return case
+
+
+RESET_POSES = (
+    (10.0, 0.0, 0.0, (120, 40, 190)),
+    (100.0, 1.0, 0.0, (-30, 80, 190)),
+    (190.0, 0.0, -1.0, (-120, -40, 190)),
+    (280.0, 0.0, 0.0, (30, -80, 190)),
+)
+
+Reset = collections.namedtuple("Reset", "kind lane entry resumes")
+
+
+def reset_frames(case, lengths, leading, seed):
+    """frames 1 onward: leading points, a configuration packet, half of the frame's points, a second
+    packet, the other half and the marker. returns the entries of every frame's second packet and marker"""
+    generator = random.Random(seed)
+    positions = [dict() for _ in range(LANES)]
+    for frame, frame_lengths in enumerate(lengths, start=1):
+        for lane, pose in enumerate(RESET_POSES):
+            moved = motion_pose(pose, frame)
+            distance = scene_distance(generator)
+            column = (64 * frame + 128 * lane) % model.COLUMNS
+            points = []
+            for firing in range(math.ceil(frame_lengths[lane] / 16)):
+                points += lidar_firing(moved, column + firing, range(4 * (firing % 4), 64, 4), distance)
+            lead = leading(lane, frame)
+            case.add(lane, lidar_firing(motion_pose(pose, frame - 1), column + 60, range(20, 20 + lead), distance))
+            case.add(lane, model.config_packet(pose_transform(moved)))
+            half = frame_lengths[lane] // 2
+            case.add(lane, points[:half])
+            positions[lane][("packet", frame)] = case.position(lane)
+            case.add(lane, model.config_packet(pose_transform(motion_pose(pose, frame + 0.5))))
+            case.add(lane, points[half:frame_lengths[lane]])
+            positions[lane][("marker", frame)] = case.position(lane)
+            case.add(lane, [model.marker_beat(frame)])
+    return positions
+
+
+def reset_case(name, lengths, leading, kind, seed):
+    """lane 0 is reset inside frame 3's second packet, after its header and two payloads, while lanes 1
+    to 3, whose frame 3 is short, are held after their marker 3 with their next frame longer than the
+    FIFO and the lane pipeline hold"""
+    case = Case(name)
+    case.marker_all(0)
+    positions = reset_frames(case, lengths, leading, seed)
+    entry = positions[0][("packet", 3)] + 3
+    resumes = [(entry, entry + 6)]
+    for lane in range(1, LANES):
+        marker = positions[lane][("marker", 3)]
+        resumes.append((marker + 1, marker + HELD_REACH))
+    case.reset = Reset(kind, 0, entry, resumes)
+    return case
+
+
+# a lane held after a marker has at most this many further entries accepted
+HELD_REACH = 200
+
+INGEST_LENGTHS = (
+    (200, 200, 200, 200),
+    (200, 200, 200, 200),
+    (400, 10, 24, 40),
+    (60, 400, 400, 60),
+    (120, 120, 120, 400),
+    (120, 120, 120, 120),
+    (120, 120, 120, 120),
+)
+
+CORE_LENGTHS = (
+    (200, 200, 200, 200),
+    (200, 200, 200, 200),
+    (400, 10, 24, 40),
+    (60, 400, 400, 400),
+    (120, 120, 120, 120),
+    (120, 120, 120, 120),
+)
+
+
+def ingest_reset():
+    # lane 3 may restart at marker 4 or 5, so its frames 5 and 6 have no leading points
+    return reset_case("ingest_reset", INGEST_LENGTHS, lambda lane, frame: 0 if lane == 3 and frame in (5, 6) else 3,
+                      RESET_INGEST, 7)
+
+
+def core_reset():
+    return reset_case("core_reset", CORE_LENGTHS, lambda lane, frame: 3, RESET_CORE, 9)
+
+
+def status():
+    case = Case("status")
+    generator = random.Random(11)
+    poses = [(90.0 * lane + 20, 0.0, 0.0, (0, 0, 150)) for lane in range(LANES)]
+
+    def frame_points(lane, frame):
+        case.add(lane, model.config_packet(pose_transform(poses[lane])))
+        case.add(lane, lidar_firing(poses[lane], 30 * frame + 7 * lane, range(0, 64, 2), scene_distance(generator)))
+
+    # synchronization: lanes start at different frames, lane 0 behind some stray beats
+    case.add(0, probe_points(3, 1, [model.IDENTITY]) + [model.header_beat(), model.marker_beat(3)])
+    case.add(1, [model.marker_beat(2)])
+    frame_points(1, 3)
+    case.add(1, [model.marker_beat(3)])
+    case.add(2, [model.marker_beat(3)])
+    case.add(3, [model.marker_beat(1), model.marker_beat(2), model.marker_beat(3)])
+
+    # frame 4: drops of every kind and configuration errors
+    case.add(0, probe_points(1, 2, [model.IDENTITY]))
+    for lane in range(LANES):
+        frame_points(lane, 4)
+    case.add(1, [model.point_beat(0, 0, 0), model.point_beat(0, 0, 0)])
+    case.add(2, [model.point_beat(100, 0, 3000), model.point_beat(100, 0, -3000), model.point_beat(3000, 0, 9000)])
+    case.add(3, [model.point_beat(32767, 0, 0), model.point_beat(0, -32767, 0)])
+    case.add(3, model.config_packet((32767, 32767, 32767, 0, 16384, 0, 0, 0, 16384, 0, 0, 0)))
+    case.add(3, [model.point_beat(30000, 30000, 30000), model.point_beat(-30000, -30000, -30000)])
+    case.add(3, model.config_packet(pose_transform(poses[3])))
+    for lane, errors in enumerate((4, 3, 2, 1)):
+        case.add(lane, [model.header_beat(tlast=1)] * errors)
+    case.marker_all(4)
+
+    # frames 5 to 8: markers behind, repeated and skipped
+    case.add(2, [model.marker_beat(4), model.marker_beat(0x85)])
+    for lane in range(LANES):
+        frame_points(lane, 5)
+    case.add(0, [model.marker_beat(5)])
+    case.add(2, [model.marker_beat(5), model.marker_beat(4)])
+    for lane in range(LANES):
+        frame_points(lane, 6)
+    case.add(0, [model.marker_beat(6)])
+    case.add(1, [model.marker_beat(7)])
+    for lane in range(LANES):
+        frame_points(lane, 7)
+    case.add(0, [model.marker_beat(7)])
+    case.add(1, [model.marker_beat(8)])
+    for lane in range(LANES):
+        frame_points(lane, 8)
+    case.marker_all(9)
+    return case
+
+
+CASE_BUILDERS = (workload, geometry, ties, config, readout, markers, ingest_reset, core_reset, status)
+
+
+# expected results
+
+class Expected:
+
+    def __init__(self, readouts, first_index, counters, exact_counters=range(16)):
+        self.readouts = readouts
+        self.first_index = first_index
+        self.counters = [counters[index] if index in exact_counters else UNDEFINED for index in range(16)]
+
+
+def expect_plain(case):
+    engine = model.run_streams(case.lanes)
+    return Expected(engine.readouts, 0, engine.status()), engine
+
+
+def next_marker(lane, entry):
+    for beat in lane[entry:]:
+        if model.beat_kind(beat) == model.KIND_MARKER:
+            return model.marker_number(beat)
+    raise ValueError("no marker after the reset entry")
+
+
+def run_reset(case, resumes, cuts):
+    engine = model.Engine()
+    engine.feed([lane[:cut] for lane, cut in zip(case.lanes, cuts)])
+    if case.reset.kind == RESET_CORE:
+        engine.reset_core()
+    else:
+        engine.reset_ingest()
+    engine.feed([lane[resume:] for lane, resume in zip(case.lanes, resumes)])
+    return engine
+
+
+def reset_draws(case):
+    """resume entries within each lane's range and, for an ingest reset, the amount flushed before them"""
+    generator = random.Random(13)
+    low = [resume[0] for resume in case.reset.resumes]
+    high = [resume[1] for resume in case.reset.resumes]
+    reach = FLUSH_REACH if case.reset.kind == RESET_INGEST else 0
+    draws = [(low, low), (high, high), (low, [entry - reach for entry in low]), (high, [entry - reach for entry in high])]
+    for _ in range(60):
+        resumes = [generator.randint(first, last) for first, last in case.reset.resumes]
+        draws.append((resumes, [resume - generator.randint(0, reach) for resume in resumes]))
+    return draws
+
+
+def expect_reset(case):
+    """frames and counters that are the same wherever the lanes stand at the reset and whatever the flush
+    removes. after a core reset readout frames count from 0 again"""
+    ingest = case.reset.kind == RESET_INGEST
+    exact_counters = range(8) if ingest else range(12)
+    first_exact = 0
+    if ingest:
+        first_exact = max(next_marker(lane, resume) for lane, resumes in zip(case.lanes, case.reset.resumes)
+                          for resume in resumes) + 1
+
+    def exact(engine):
+        readouts = [readout for readout in engine.readouts
+                    if readout.epoch == engine.epoch and readout.frame >= first_exact]
+        counters = [engine.status()[index] for index in exact_counters]
+        return [(readout.index, readout.frame, readout.image) for readout in readouts], counters
+
+    draws = reset_draws(case)
+    reference = run_reset(case, *draws[0])
+    expected = exact(reference)
+    assert expected[0], "no exact frame"
+    for resumes, cuts in draws[1:]:
+        assert exact(run_reset(case, resumes, cuts)) == expected, (resumes, cuts)
+    readouts = [readout for readout in reference.readouts
+                if readout.epoch == reference.epoch and readout.frame >= first_exact]
+    return Expected(readouts, readouts[0].index, reference.status(), exact_counters), reference
+
+
+def expect(case):
+    if case.reset is None:
+        return expect_plain(case)
+    return expect_reset(case)
+
+
+# files
+
+def write_case(directory, case, expected):
+    path = os.path.join(directory, case.name)
+    os.makedirs(path, exist_ok=True)
+    for lane, beats in enumerate(case.lanes):
+        with open(os.path.join(path, f"lane{lane}.memh"), "w") as output:
+            for tlast, data in beats:
+                output.write(f"00{tlast:02X}{data:016X}\n")
+            output.write("FF00" + "0" * 16 + "\n")
+    with open(os.path.join(path, "frames.memh"), "w") as output:
+        for readout in expected.readouts:
+            for beat in readout.image:
+                output.write(f"{beat:064X}\n")
+    meta = [len(expected.readouts), expected.first_index] + expected.counters
+    if case.reset is not None:
+        meta += [1, case.reset.lane, case.reset.entry]
+    with open(os.path.join(path, "meta.memh"), "w") as output:
+        for value in meta:
+            output.write(f"{value:08X}\n")
+
+
+def point_count(beats):
+    return sum(1 for beat in beats if model.beat_kind(beat) == model.KIND_POINT)
+
+
+def check_workload(case, engine):
+    """every bank of every partition takes points in the sweep frame"""
+    banks = set()
+    for source in range(LANES):
+        for item in engine.frame_items(source, 0):
+            banks.add((item.destination, item.bank))
+    assert len(banks) == model.PARTITIONS * model.BANKS
+    aimed = {item.destination for source in range(LANES) for item in engine.frame_items(source, 1)}
+    assert aimed == {0}, aimed
+
+
+def check_readout(case, engine):
+    writebacks = [readout.writebacks for readout in engine.readouts]
+    every_word = model.PARTITIONS * model.BANKS * model.BANK_WORDS
+    assert writebacks == [0, every_word, every_word], writebacks
+    assert engine.readouts[2].image == model.empty_image(0)
+
+
+def check_geometry(case, engine):
+    """every kept point of the edge frame has a cell of its own"""
+    cells = set()
+    count = 0
+    for source in range(LANES):
+        for item in engine.frame_items(source, 0):
+            cells.add((item.destination, item.bank, item.address, item.slot))
+            count += 1
+    assert count == len(cells) == LANES * 2 * model.ROWS, (count, len(cells))
+
+
+CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry": check_geometry}
+
+
+def generate(directory):
+    summaries = []
+    for builder in CASE_BUILDERS:
+        case = builder()
+        expected, engine = expect(case)
+        check = CASE_CHECKS.get(case.name)
+        if check:
+            check(case, engine)
+        write_case(directory, case, expected)
+        summaries.append((case, expected, engine))
+    write_readme(directory, summaries)
+    return summaries
+
+
+# readme
+
+def counter_table(expected):
+    names = ["dropped", "configuration errors", "markers inserted", "beats discarded"]
+    lines = ["==========================  ======  ======  ======  ======",
+             "counter (status_select)     lane 0  lane 1  lane 2  lane 3",
+             "==========================  ======  ======  ======  ======"]
+    for group, name in enumerate(names):
+        values = expected.counters[4 * group:4 * group + 4]
+        cells = ["undef." if value == UNDEFINED else str(value) for value in values]
+        label = f"{name} ({4 * group}-{4 * group + 3})"
+        lines.append(f"{label:<26}  " + "  ".join(f"{cell:<6}" for cell in cells).rstrip())
+    lines.append(lines[0])
+    return "\n".join(lines)
+
+
+def case_facts(case, expected, engine):
+    lengths = ", ".join(str(len(lane)) for lane in case.lanes)
+    points = ", ".join(str(point_count(lane)) for lane in case.lanes)
+    frames = [readout.frame for readout in expected.readouts]
+    numbers = ", ".join(f"{number:d}" for number in frames)
+    first = expected.first_index
+    last = first + len(expected.readouts) - 1
+    text = [f"Entries per lane (FF entry excluded): {lengths}. Point beats per lane: {points}.",
+            f"frames.memh holds readout frames {first} to {last} (frame numbers {numbers}).", ""]
+    text.append(counter_table(expected))
+    return "\n".join(text)
+
+
+def write_readme(directory, summaries):
+    facts = {case.name: case_facts(case, expected, engine) for case, expected, engine in summaries}
+    details = {case.name: (case, expected, engine) for case, expected, engine in summaries}
+    ingest_case, ingest_expected, ingest_engine = details["ingest_reset"]
+    core_case, core_expected, _ = details["core_reset"]
+    text = README.format(
+        facts=facts,
+        ingest_entry=ingest_case.reset.entry,
+        core_entry=core_case.reset.entry,
+        ingest_first=ingest_expected.first_index,
+        ingest_last=ingest_expected.first_index + len(ingest_expected.readouts) - 1,
+        ingest_frames=" and ".join(str(readout.frame) for readout in ingest_expected.readouts),
+        ingest_total=len(ingest_engine.readouts),
+        core_frames=" and ".join(str(readout.frame) for readout in core_expected.readouts),
+        readout_writebacks=", ".join(str(readout.writebacks) for readout in details["readout"][2].readouts),
+        flush_reach=FLUSH_REACH,
+        held_reach=HELD_REACH,
+        workload_readouts=len(details["workload"][2].readouts),
+    )
+    with open(os.path.join(directory, "README.rst"), "w") as output:
+        output.write(text)
+
+
+README = """Test cases
+==========
+
+Every case holds the beats that the testbench sends on the four ingest ports and the images and status
+counters that the design must return. The files are written by ``python3 tests/gen_cases.py`` from the
+reference model (model/rib_model.py), and ``python3 tests/gen_cases.py --check`` fails when the committed
+files differ from what the generator and the model now produce.
+
+Files
+-----
+
+=================  ======================================================================================
+file               content
+=================  ======================================================================================
+lane0..3.memh      one entry a line, 20 hex digits: bits 79:72 control (00 a beat, FF end of stream),
+                   bit 64 tlast, bits 63:0 tdata
+frames.memh        the expected readout beats, 2048 lines of 64 hex digits a frame, beat 0 first, frames
+                   in readout order
+meta.memh          32-bit lines: [0] number of frames in frames.memh, [1] readout index of its first frame,
+                   [2..17] status_count for status_select 0 to 15 after the last frame (FFFFFFFF where
+                   not exact); reset cases add [18] the number of resets (1), [19] the lane and [20] the
+                   entry that place the reset
+=================  ======================================================================================
+
+Running a case
+--------------
+
+The testbench presents each lane's entries in order on its ingest port, one beat per accepted transfer,
+until the FF entry. Lanes run independently, and any case may be run with gaps in tvalid, except that
+the workload is measured with tvalid high whenever a lane has an entry left. Readout
+frames are counted from 0 at the end of the last core reset (the reset at the start of the run counts),
+and readout frame i of the design is compared with frame i - meta[1] of frames.memh, bit for bit,
+for every i from meta[1] to meta[1] + meta[0] - 1. Earlier readout frames are accepted without a check.
+The status counters are read once the last checked frame's last beat (tlast) has been accepted and
+every lane has reached its FF entry. Every stream ends on a marker that closes the last checked frame, so
+nothing is in flight by then.
+
+The first marker of every lane after a core reset only synchronizes the lanes: the design discards it and
+everything before it, and the frame after it is the first one read out. Unless a case says otherwise the
+first marker is numbered 0, so readout frame i is frame number i + 1.
+
+In a reset case the testbench applies the reset (an ingest reset in ingest_reset, a core reset in
+core_reset) once the lane named in meta[19] has had its entries 0 to meta[20] - 1 accepted. The other
+lanes are not stopped. The reset is asserted as soon as that is seen, without waiting for the design
+to drain, held for a few cycles of its own clock and released. Every lane then goes on from its first
+entry not yet accepted, presenting it in the first cycle in which its tready is high again. Beats that
+were accepted before the reset but had not reached the lane logic are lost. A readout under way when a
+core reset is asserted is abandoned. Each case's reset point is placed so that the exact frames do not
+depend on where the other lanes stand or on how many beats the reset removes.
+
+Cases
+-----
+
+workload
+~~~~~~~~
+
+The sustained four-lidar replay (R1, R10, M3): the testbench measures FIGURE points_per_cycle on it and
+records the activity for power. Every stream is a frame of sweeping lidars and a frame with all four
+lidars aimed at partition 0, each preceded by the synchronizing marker 0. Each lidar sends ten
+configuration packets a frame (one per sweep, the pose moving a little between sweeps, as motion
+compensation does). In frame 1 every lidar turns once around from its own yaw (0, 90, 180 and 270
+degrees), two firings of 64 rows per column on every 16th column, lidars 0 and 2 with ascending and
+lidars 1 and 3 with interleaved beam order, so every bank of every partition takes points. In frame 2
+every lidar fires four times per column in the columns that partition 0 owns, with interleaved beams,
+starting at local groups 0, 8, 16 and 24, which is the aimed pattern of the bank queue study and the
+one that decides BANK_QUEUE_DEPTH. Both frames ({workload_readouts} readout frames) are exact. The figure
+counts point beats read from the FIFOs (M3), so a point dropped after the transform would still count;
+in this replay none is dropped.
+
+{facts[workload]}
+
+geometry
+~~~~~~~~
+
+Quantization and the range path (R2, M1, M2, M4). In frame 1 every lane sends, under its own
+transform (lane 0 identity, the others rotated in yaw, pitch and roll and translated), the point
+nearest the lower edge and the point nearest the upper edge of every row, found by searching along
+a vertical line in the vehicle frame so that one step further (1 cm in vehicle height) falls into
+the next row. Every point has a cell of its own. Lane 0 then sends one point just below row 0 and one
+just above row 63, both dropped. In frame 2 lane 0 sends points on the four axes and 1 cm either side
+of them, which exercise the azimuth pre-rotation; lane 1 sends points at 100, 250, 1000, 4000, 12000,
+25000 and 32000 cm; lane 2 sends the M1 points at 32,760 cm (kept, range code 8190 on the x axis)
+and 32,764 cm (dropped) along several axes; lane 3 sends a sensor-frame zero point under a translation
+of (300, 0, 20) cm (dropped, the cell of the mount position stays empty), the M4 points 32,700 cm with
+200 cm of translation on both sides (dropped for range; a 16-bit wrap would fill cells near columns
+256 and 0), and points that saturate a coordinate under coefficients near 2.0 (dropped). All
+frames are exact.
+
+{facts[geometry]}
+
+ties
+~~~~
+
+The merge key and same-word forwarding (R5). Each lane has its own pose; every tie point is searched
+so that the model bins it into the named cell with the named range code. In frame 1 cells at
+columns 100 and 110 of row 30 get range code 500 from lanes 0 and 2, once with lane 0 first and once
+with lane 2 first, and cells at columns 120 and 130 of row 31 the same from lanes 1 and 3. Between the
+first and the second point of a pair each lane sends 96 filler points, so the arrival order in the
+bank is the order in the streams. The cell at column 140 of row 32 gets the same code from all four
+lanes at once. Cells at columns 150 and 160 of row 33 get code 400 from lane 3 and code 401 from
+lane 0, in both orders, so the nearer return wins over the lower sensor. The lower sensor wins every
+tie. Every lane also sends, first and again last in each frame, eight back-to-back points into the
+word of columns 200 to 203 of row 25 (every slot twice) and six into slot 1 of the word of columns
+300 to 303 of row 26, so several sources hit one word in consecutive cycles and the bank must forward
+its merged word. Frame 2 repeats the pairs in the other order with codes 20 higher, so a value left
+from frame 1 must not win. All frames are exact.
+
+{facts[ties]}
+
+config
+~~~~~~
+
+Configuration packet rules (M5, S3). Three transforms are used: A (translated), B (yaw 90 degrees)
+and C (yaw 180 degrees, pitch 5 degrees, other translation). Packets carrying C are always broken,
+so a point that lands where C would put it shows a partly taken packet. Lane 0 sends points before
+any packet (dropped), a header with tlast, packet A, packets cut short by tlast on the second and the
+third payload beat, packets with one and with two payload beats too many, and finally packet B, with
+probe points after each. Lane 1 sends packet A, a run of stray payload beats, a single stray payload
+with tlast, a header cut by a point (the point uses A, and the payload beats that follow are a stray
+run), and ends frame 1 with a header and two payloads cut by the marker. Lane 2 sends a packet cut by
+the header of a complete packet B, a stray payload followed by a complete packet A (the discard ends
+at the header, which is taken, so A becomes active without a second error), and a stray run ended by
+a point. Lane 3 sets reserved bits 61:48 in its header, payload and point beats and
+other bits in its marker, and sets tlast on points and markers; its packet B is complete and is used.
+In frame 2 each lane sends probe points under the transform still active from frame 1, and lanes 0
+to 3 end with a header and 0 to 3 payload beats cut by the final marker. Both frames are exact.
+
+{facts[config]}
+
+readout
+~~~~~~~
+
+Readout cleaning and write-back (R3, R4). Frame 1 writes one cell in every word of the image (lane s
+fills rows 16s to 16s+15, one cell per column group). Frame 2 writes a second cell into every eighth
+word and leaves every other cell of frame 1 in place. Frame 3 is marker-only. Readout frame 0 needs no
+write-back; readout frames 1 and 2 write back every one of the 8192 words (model write-back counts
+per readout frame: {readout_writebacks}), and readout frame 2 must come out empty at parity 0,
+although frame 1 used the same parity, so a write-back that is lost shows up as a cell of frame 1.
+The testbench runs this case twice: once with readout_tready always high, where each image must
+leave within 2048 + L cycles of its first word request (R4), and once with readout_tready low at every
+row boundary, for one cycle when the first beat of an even row is valid and for two cycles when the
+first beat of an odd row is valid (R3), where the images must be the same. All frames are exact.
+
+{facts[readout]}
+
+markers
+~~~~~~~
+
+Marker-only frames (R8, S2). Frame numbers start at 252 (hex FC) and wrap through 255 to 0. The
+first frame after reset (frame 253) is marker-only, so its markers reach the partitions during
+their initialization sweep, and frame 254 is marker-only too. In frame 255 lane 1 alone sends one
+firing; frames 0 and 1 are marker-only on every lane, back to back; in frame 2 every lane sends a
+firing. All six readout frames are exact, the empty ones as all-empty images of their parity.
+
+{facts[markers]}
+
+ingest_reset
+~~~~~~~~~~~~
+
+An ingest reset in mid-traffic (R6, M6, S2, S5). Frames 1 to 7 follow the synchronizing marker 0.
+Every frame on every lane holds three leading points, a configuration packet, half of its points, a
+second configuration packet, the other half and the marker, so the leading points use the last
+transform of the frame before. Frames 1 and 2 have 200 points a lane. In frame 3 lane 0 has 400
+points and lanes 1 to 3 have 10, 24 and 40, so lanes 1 to 3 send marker 3 long before lane 0
+reaches its reset entry {ingest_entry}, inside frame 3's second packet after the header and two
+payloads (a half-decoded packet, its last beats likely still in the FIFO). From their marker 3 on,
+lanes 1 to 3 are held until frame 3 closes, which needs lane 0's marker 3 from after the reset, so
+each has at most {held_reach} more entries accepted: lanes 1 and 2 stay inside their frame 4 of 400
+points with marker 3 past the FIFO, and lane 3, whose frame 4 has 60 points, has its marker 4 inside
+the FIFO or just past it.
+
+After the flush every lane discards beats up to its next marker that is not behind its expected frame,
+inserting markers for frames whose marker was flushed, and its decoder drops the points before its
+next complete packet: the leading points of frame 4 on lane 0, of frame 5 on lanes 1 and 2, and none
+on lane 3, whose frames 5 and 6 have no leading points because it restarts at marker 4 or 5. Frames
+{ingest_frames} are exact, readout frames {ingest_first} and {ingest_last} of the {ingest_total} that
+the design reads out; earlier frames depend on timing and are not checked. The generator checks that
+they, and the drop and configuration error counters, are the same for every position of lanes 1 to 3
+within {held_reach} entries after their marker 3, of lane 0 within 6 entries after its reset entry,
+and for every number of beats up to {flush_reach} before those positions that the flush removes. The
+inserted and discarded beat counters depend on them and are not defined.
+
+{facts[ingest_reset]}
+
+core_reset
+~~~~~~~~~~
+
+A core reset in mid-traffic, with frame numbers continuing across it (R8, S2, S5). The streams have
+the shape of ingest_reset, with other ranges, frames 1 to 6, and frame 4 of 400 points on lanes 1 to
+3. Lane 0's reset entry is {core_entry}, inside frame 3's second packet. At the reset lanes 1 to 3
+stand inside frame 4, as in ingest_reset. After the reset every lane discards up to and including its
+first marker, 3 on lane 0 and 4 on lanes 1 to 3, so the first frame is 5. Lanes 1 to 3 run on, and
+lane 0 skips up to and including marker 4. Frames {core_frames} are exact and are readout frames 0
+and 1 after the reset; the leading points of frame 5 are dropped on every lane, since no packet has
+been taken since the reset. Readout frames before the reset are not checked. The counters, which the
+reset clears, are exact except the discarded beats, which depend on where each lane stands.
+
+{facts[core_reset]}
+
+status
+~~~~~~
+
+Status counters and lane synchronization (S2). Lane 0 starts with three points and a header before
+its first marker (3); lane 1 starts at marker 2, followed by a frame 3 with points and marker 3;
+lane 2 starts at marker 3; lane 3 with markers 1, 2 and 3. The first frame is therefore 4: lanes 0
+and 2 run on, lanes 1 and 3 skip up to and including marker 3, counting what they discard. In frame
+4 lane 0 drops a point sent before its first packet, lane 1 two zero points, lane 2 three points
+outside the rows, and lane 3 two points beyond the longest range and two saturated ones; lanes 0 to
+3 send 4, 3, 2 and 1 headers with tlast. Lane 2 then sends marker 4 again and marker 133 (both
+behind, discarded), and marker 4 once more after its marker 5. Every lane sends points for frames 5
+to 8 and ends on marker 9, but lane 0 leaves out marker 8, lane 1 markers 5 and 6, lane 2 markers 6
+to 8 and lane 3 markers 5 to 8, so the design inserts 1, 2, 3 and 4 markers and the points of the
+missing frames fall into the frame that the next real marker closes. Frames 4 to 9 are exact.
+
+{facts[status]}
+"""
+
+
+def check(directory):
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(scratch)
+        differences = []
+        for root, _, files in os.walk(scratch):
+            for name in files:
+                fresh = os.path.join(root, name)
+                committed = os.path.join(directory, os.path.relpath(fresh, scratch))
+                if not os.path.exists(committed) or not filecmp.cmp(fresh, committed, shallow=False):
+                    differences.append(os.path.relpath(fresh, scratch))
+        for name in differences:
+            print(f"differs: {name}")
+        print(f"cases: {0 if differences else 1} passed, {1 if differences else 0} failed")
+        return not differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the test cases and their expected images from the model")
+    parser.add_argument("--check", action="store_true", help="compare the committed cases with fresh ones")
+    parser.add_argument("--output", default=CASES, help="cases folder (default tests/cases)")
+    arguments = parser.parse_args()
+    if arguments.check:
+        return 0 if check(arguments.output) else 1
+    staging = arguments.output + ".new"
+    shutil.rmtree(staging, ignore_errors=True)
+    os.makedirs(staging)
+    generate(staging)
+    shutil.rmtree(arguments.output, ignore_errors=True)
+    os.rename(staging, arguments.output)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
