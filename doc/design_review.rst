@@ -1,0 +1,120 @@
+Tarbert-RIB design review
+=========================
+
+Before design work the architecture was worked through in concrete cases: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock and power plans and
+the design's own hazards. Each fault below was shown with a failing case and fixed in the architecture
+before the RTL. A second pass over the extended architecture found S1 to S5, and the protocol models
+found P1 to P4. The rules that the fixes set are in *Tarbert-RIB interface specification* and
+*Tarbert-RIB design specification*. Covering runs name the testbench cases (workload, geometry, ties,
+config, readout, markers, ingest_reset, core_reset, status) and the scan shift simulation (shift).
+
+====  ========  ==================================================  ============================================  ============================================
+id    severity  failing case                                        fix                                           covered by
+====  ========  ==================================================  ============================================  ============================================
+R1    serious   A one-entry input register with a registered ready  Every link with a registered ready ends in a  workload: ``points_per_cycle`` at least 2.4
+                passes one point every two cycles. With yaws 0,     two-entry input buffer.                       with all four lidars aimed at one partition,
+                90, 180 and 270 degrees each lidar stays on one                                                   assertion that a link with a full source and
+                input of one partition for about 1,700 cycles, so                                                 a ready sink moves a beat every cycle
+                four inputs give 2.0 points per cycle, below 2.4.
+R2    serious   The first CORDIC scales the planar range by K but   z is multiplied by K beside the first         geometry: points at both edges of every row
+                not z, so elevation is atan(z / (K r)): (2000, 0,   CORDIC, and the gain stage removes K squared  and at known ranges against the reference
+                300) cm lands in row 55 instead of 60.              from the range.                               model
+R3    serious   With bank = q xor row, readout beats 126 and 129    Bank = (q[2:0] + row[2:0]) mod 8, so one      readout: every word written back, with
+                both use bank 5, and beat 126's write-back falls    bank's readout words are 7, 8 or 15 beats     ``readout_tready`` low for one and two
+                in the cycle of beat 129's read, at 15 row          apart.                                        cycles at row boundaries, bank model
+                boundaries a frame, so beats combine mismatched
+                words.
+R4    serious   An index reaches the beat register about 5 cycles   The round trip L is stated (6 cycles) and     readout: assertion that with
+                after issue but the readout unit held two beats,    the readout unit holds L + 1 beats.           ``readout_tready`` high an image leaves
+                so readout ran at 2/5 beat per cycle.                                                             within 2048 + L cycles
+R5    serious   Two lidars return range code 500 for one cell, and  The merge compares {range, sensor} as one     ties: every tie in both arrival orders, four
+                the stored sensor depends on arrival order.         key, so the lower sensor wins a tie.          lidars at once, nearer range against lower
+                                                                                                                  sensor
+R6    serious   An ingest reset alone clears the write pointer      The ingest reset freezes the write pointer    ingest_reset: reset inside a half-decoded
+                while the read side runs: the Gray pointer jumps,   and holds tready low. The core side flushes,  packet with beats in the FIFO, one lane's
+                stale beats enter a half-decoded packet, and a      resynchronizes the lanes and releases tready  marker past the FIFO and another's inside,
+                payload value of 0x4000 decodes as a false marker,  after a synchronized flush-done. Only the     access in the first cycle of tready
+                shifting that lidar's frames for good.              core reset clears pointers.
+R7    serious   In shift, a ``test_scan_en`` fall at 4 ns reaches   Only the generator reads ``test_scan_en``.    shift: ``test_scan_en`` lowered and raised
+                partition 2's scan muxes before the generator's     It finishes the revolution, holds every       at each of the four phase offsets, every
+                hold starts, so partition 2 captures one shift      phase low for one, and switches its           chain checked, generator assertion that scan
+                early.                                              registered scan enable in the middle of the   enable never changes within 5 ns of a phase
+                                                                    hold.                                         edge
+R8    serious   With ``frame_drained`` a plain level, frame         Drained is reported after the sweep only,     markers: back-to-back marker-only frames,
+                control saw the old drained state after the         tagged with the parity of the frame it        the first frame after reset marker-only,
+                advance and read the next frame early. After a      closes.                                       core_reset, frame model
+                core reset, marker-only streams drained during the
+                initialization sweep.
+R9    serious   15 um pipeline channels leave 11 um rows beside     Pipeline channels are 20 um (16 um rows).     ``signoff run --early`` on the first placed
+                the macro halos, too short for taps. The same       The keep-out lanes, the keep-out and the      partition and top, with no tap failure
+                holds for the 12.5 um keep-out lanes and the 10 um  margins carry no rows.
+                margins.
+R10   serious   A queue depth chosen only to reach 27,000 cells     The depth nearest 27,000 cells among those    bank queue depth study for depths 2 to 8,
+                could be 2 or 3, where 2.4 points per cycle is      at which the queue study shows at least 2.4.  workload ``points_per_cycle``
+                unproven, or 5 to 8 only to add cells.
+M1    minor     A return at 32,764 cm quantizes to 8191, the empty  The code truncates, and a code of 8191 or     geometry: points at 32,760 and 32,764 cm
+                code, without being counted as dropped.             more drops the point.
+M2    minor     A sensor-frame (0, 0, 0) becomes the mount          Zero points are flagged at decode and         geometry: zero point under a translation
+                position after the transform and wins every cell    dropped.
+                it lands in.
+M3    minor     Counting binned points caps the rate figure when a  ``points_per_cycle`` counts point beats       workload
+                lidar's beams leave the rows.                       taken from the FIFOs.
+M4    minor     16-bit transformed coordinates wrap, binning a      18-bit signed and saturating. A saturated     geometry: 32,700 cm with 200 cm of
+                point 180 degrees away.                             coordinate drops the point.                   translation, saturating coefficients
+M5    minor     A configuration packet cut short by tlast mixes     Only a complete packet becomes active.        config: packets cut at every payload beat,
+                new and old coefficients.                           Others are dropped and counted.               one and two payload beats too many, stray
+                                                                                                                  runs
+M6    minor     ``tready`` stayed high for two ingest edges after   The synchronized resets assert                ingest_reset and core_reset with the reset
+                a reset assertion.                                  asynchronously and gate ``tready``.           asserted while ``tvalid`` is high
+M7    minor     The kit's FIFO model has one clock and the wrong    The project writes its own macro models for   every bench and gate simulation runs on them
+                pins, and the SRAM model ORs writes.                its simulations.
+M8    minor     Most north-partition links pass beside the          Corrected: the 12.5 um lanes carry them, at   global-route congestion map of the top
+                keep-out, not below it.                             about 40% of their vertical tracks.
+M9    minor     576 FIFO inputs with 50 ps of hold each put the     Write mask tied inside the wrapper, input     hold-buffer share script at the top
+                top near the 8% hold-buffer limit.                  registers against the pin edge.
+M10   minor     The kit's SRAM views charge clock energy and macro  The required SRAM figures replace the views'  IR reports state the SRAM power used
+                power adds to it, counting SRAM power twice.        clock energy in power and IR runs.
+M11   minor     A mirrored copy cannot be on the top's M4 and M6    Partition pins on M4 only.                    top global route with no off-track pin
+                tracks at once.                                                                                   access error
+M12   minor     The shift IR analysis applied the 1.25 factor       Shift at 1.25 times its power against 0.6%    shift IR script
+                twice.                                              and 2.4%.
+S1    serious   The generator's scan enable drives the scan muxes   The registered scan enable is ANDed with      gate simulation from all ones in functional
+                in functional mode too, so a functional chip        ``test_mode`` before it drives any scan mux,  mode with ``clk_test`` stopped, every bench
+                depends on ``clk_test`` running and on the          clock-gate test enable or partition port.     case passing
+                generator's reset.
+S2    serious   After a reset of one clock domain, the inserted     Frame numbers in every marker. Lane sync      ingest_reset, core_reset, status, markers
+                markers of the first scheme let one lidar's frame   discards, forwards or inserts markers by
+                numbers slip against the others, and images mix     number, so every image takes one frame
+                frames.                                             number from every lane.
+S3    serious   An ingest reset inside a configuration packet       Every beat carries its kind in bits 63:62,    config, ingest_reset with the reset inside a
+                leaves a decoder that counts payload beats, and a   and a packet is exactly a header and four     packet
+                payload beat decodes as a marker or point.          payload beats with tlast on the fourth.
+S4    minor     The tester has no view of the shift phase, so it    ``test_shift_clock`` gives ring state 0 in    shift: scan data driven and sampled against
+                cannot place scan data against the staggered        test mode, and the scan data ports are timed  ``test_shift_clock``
+                clocks.                                             against it.
+S5    serious   After a flush the lane decoder still holds the old  ``beat_restart`` marks the first beat after   ingest_reset, core_reset
+                packet state and transform, and nothing tells it    a resynchronization. The decoder clears its
+                that the stream restarted.                          packet state and drops points until a new
+                                                                    packet is active.
+P1    serious   A flush that stops once at the synchronized write   The flush runs while the core side's copy of  ingest_reset: the generator checks every
+                pointer leaves the last beats written before the    the ingest reset is low and for 7 cycles      number of beats up to 136 removed by the
+                ingest reset. A stale marker then serves as the     after, so every beat written before the       flush, frame model
+                first marker for the restarted lidar's points, and  assertion is removed.
+                a point of frame 16 is merged into image 15 (frame
+                model).
+P2    minor     With one ingest reset per lane, a lane that         In SKIP a marker at or ahead of B is taken    status, frame model
+                recorded its first marker before the reset and      by the RUN rule.
+                whose lidar resumed past B - 1 waits in SKIP until
+                the numbers wrap. The design's single ingest reset
+                returns every lane to SEEK, where the strict rule
+                also passes.
+P3    minor     Repeated ingest resets that each skip a frame       The specification bounds a lidar's resume     markers (numbers wrapping through 255 to 0),
+                leave a lidar 8 (128 in the design) frames ahead    point to less than 64 frames from the frame   frame model
+                of its lane, whose markers then compare as behind   being built.
+                until the numbers wrap (frame model).
+P4    serious   Forwarding only from the point in its write cycle   The merge base is the write register's word,  ties: back-to-back points from several
+                loses a point: points A and C to one cell read two  else the word written in the cycle before,    sources into one word, bank model
+                cycles apart, A writes after C reads and has left   else the registered read data.
+                the write register by C's merge (bank model).
+====  ========  ==================================================  ============================================  ============================================

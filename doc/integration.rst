@@ -1,0 +1,170 @@
+Tarbert-RIB integration notes
+=============================
+
+Tarbert-RIB (``tarbert_rib``) is delivered as a hard block in ASAP7 with four placed copies of the
+partition ``rib_partition`` inside it. These notes give what chip integration must provide and may
+assume at its boundary: clocks, resets, test modes, scan, pins, power, the keep-out and the hand-off
+views. Port functions and protocols are in *Tarbert-RIB interface specification*, and the floorplan
+and sizes in *Tarbert-RIB design specification*.
+
+Clocks
+------
+
+===================  =========  ===========  ================================================================
+clock                period     duty         relation
+===================  =========  ===========  ================================================================
+``clk_core``         1.000 ns   50%          free running
+``clk_ingest``       1.333 ns   50%          asynchronous to clk_core
+``clk_test``         2.500 ns   50%          needed in shift and capture only, may be stopped in functional
+                                             mode
+===================  =========  ===========  ================================================================
+
+The block crosses between ``clk_core`` and ``clk_ingest`` only through Gray-coded FIFO pointers, the
+flush handshake and the reset synchronizers, each through two flops. Both clocks must run while
+either reset is released, because each side of a FIFO leaves reset only once the other side's
+pointer is cleared. ``clk_test`` feeds nothing but the shift clock generator, which makes the four
+phase clocks and ``test_shift_clock``. With ``test_mode`` at 0 the scan enable is forced low whatever
+``clk_test`` does.
+
+Resets and sequencing
+---------------------
+
+``rst_core_n`` and ``rst_ingest_n`` are asynchronous and active low. Either may be asserted at any
+time and for any length, alone or with the other. Each is synchronized into ``clk_core`` and
+``clk_ingest`` with asynchronous assertion and synchronous release, so every ``ingest<i>_tready``
+falls at the assertion and no port accepts a transfer while the logic behind it is in reset. The
+shift clock generator has its own synchronized copy of ``rst_core_n`` on ``clk_test``.
+
+A start from power-up:
+
+1. Hold both resets low, start ``clk_core`` and ``clk_ingest``, and hold ``test_mode`` low.
+2. Release the resets in either order. ``ingest<i>_tready`` rises a few cycles after the later
+   release, once the flush handshake has crossed both ways.
+3. Stream the lidars at once. Each lane discards its beats up to its first marker, the lanes agree
+   on the first frame, and the partitions run their 256-cycle initialization sweep meanwhile. The
+   first image leaves once every lidar has closed that frame.
+
+A core reset alone restarts the whole engine and clears the status counters. An ingest reset alone
+resynchronizes all four lanes after the FIFOs are flushed and leaves frames and readout running. What
+each does is specified in *Tarbert-RIB interface specification*, section Resets.
+
+Modes and test clocking
+-----------------------
+
+==========  =============  ================  ==========================================================
+mode        ``test_mode``  ``test_scan_en``  clocks
+==========  =============  ================  ==========================================================
+func        0              0                 clk_core and clk_ingest
+shift       1              1                 partition p on clk_shift<p>, top flops on clk_shift0
+capture     1              0                 everything on clk_shift0
+==========  =============  ================  ==========================================================
+
+``test_mode`` selects every clock mux and must be static within a test session. ``test_scan_en`` is
+asynchronous. The generator takes a change at the end of its current revolution (four ``clk_test``
+periods, 10 ns), holds every phase low for the next revolution, and switches the internal scan enable
+in the middle of that hold. A tester should therefore change ``test_scan_en`` and then wait three
+revolutions (30 ns) before it counts shift or capture pulses.
+
+``test_shift_clock`` follows ring state 0, the waveform of ``clk_shift0`` (high for 2.5 ns of every
+10 ns, or every 10 ns in capture), while ``test_mode`` is 1, and is 0 otherwise. The scan data ports,
+and in test mode the functional data ports, are timed against it with 4 ns outside the block in each
+direction. The tester samples ``test_scan_out`` and drives ``test_scan_in`` from this output, not
+from ``clk_test``.
+
+In shift the SRAM and FIFO write enables are held off, so a scan load does not change the memories.
+The generator's own flops are not scanned.
+
+Scan chains
+-----------
+
+=======================  ===========================  ================  =========================
+chains                   level                        clock in shift    port bits
+=======================  ===========================  ================  =========================
+0 to 3                   ``tarbert_rib``              clk_shift0        test_scan_in/out[3:0]
+4 + 8p to 11 + 8p        partition p (p = 0 to 3)     clk_shift<p>      partition bit k on bit
+                                                                        4 + 8p + k
+=======================  ===========================  ================  =========================
+
+The chains of each level are balanced and each lies within one shift phase. They are stitched after
+placement, so the RTL ties ``test_scan_out`` to 0 and the scan-inserted netlists are the reference for
+test patterns. No chain crosses from one phase to another. Paths between registers on different
+phases, and shared test nets, are hold paths in shift and are closed in the shift mode's timing.
+
+Pins
+----
+
+==============================================  =========  =======  ===================================
+ports                                           edge       layer    band
+==============================================  =========  =======  ===================================
+ingest0 to ingest3, clk_ingest, rst_ingest_n    west       M4       270 pins at 0.096 um, centred on
+                                                                    the west channel, ingest0 northmost,
+                                                                    each bus in bit order
+readout                                         east       M4       259 pins at 0.096 um, centred on
+                                                                    the east channel
+scan, status, clk_core, rst_core_n, clk_test,   south      M5       98 pins at 0.192 um, centred on
+test_mode, test_scan_en, test_shift_clock                           the spine axis
+==============================================  =========  =======  ===================================
+
+The ingest pins follow the sensor DMA's pin order. Band positions and the die size are in
+*Tarbert-RIB design specification*, section Floorplan. The ingest inputs have 600 ps of the
+``clk_ingest`` period outside the block, and ``tready`` leaves 600 ps. The readout and status ports
+have 450 ps of the ``clk_core`` period outside.
+
+Power
+-----
+
+There is one supply, VDD and VSS. The block's grid reaches M9, with VDD and VSS straps on M7, M8 and
+M9 every 10 um. Bumps stand on a 50 um grid starting 25 um in from the south-west corner, VDD and VSS in
+a checkerboard: 42 bumps, 21 on each rail, each with a 20 um pad over the M9 straps of its rail. Chip
+integration must supply these bump sites or an equivalent M9 connection. M8 and M9 carry power only.
+
+Static IR drop is limited to 3% per rail from the bumps, shared 0.6% inside each partition and 2.4% at
+the top, each checked at 1.25 times the full-rate replay with every bank busy (limits 0.48% and 1.92%
+at the workload's power) and at 1.25 times shift with half the flops toggling (against 0.6% and
+2.4%). SRAM power in these runs is 2.0 mW per active bank, 1.2 mW per FIFO and 0.1 mW idle, in place
+of the clock energy of the kit's placeholder views.
+
+Keep-out
+--------
+
+A 25 x 25 um keep-out for the chip's thermal sensor and process monitor is centred on the spine axis
+with its south edge 20 um north of the die centre. It holds no cells of the block and no routing on
+M1 to M7. The block's M8 and M9 power straps pass over it. The sensor's own connections must use M8 or
+above, or enter from above.
+
+Hand-off views
+--------------
+
+The Makefile builds these views of each level from a clean checkout and the installed tools.
+
+============  ==================================================================================
+view          content
+============  ==================================================================================
+GDS           merged layout of ``tarbert_rib`` with the four partitions, and of ``rib_partition``
+LEF           abstract of each level: outline, pins, power pins, obstructions
+Liberty       timing model of each level at the slow (SS 0.63 V 100 C) and fast (FF) corners
+netlist       scan-inserted, routed Verilog netlist of each level
+SPEF          extracted parasitics of each level at both corners
+SDC           constraints of each level in each mode: func, shift and capture
+============  ==================================================================================
+
+Figures of the SRAM and FIFO macros rest on the kit's typical-only placeholder views and are
+estimates.
+
+Partition abstract
+------------------
+
+The top is built against an abstract of ``rib_partition``, which assumes:
+
+* Every partition port is registered inside the partition, except ``test_scan_en``, which is driven
+  from the top's generator register under a written two-cycle multicycle exception.
+* Each 1 ns port path gives 300 ps to the partition and 700 ps to the top.
+* Signal pins are on M4 only, in the 60 um of the spine-side edge nearest the die centre, so that each
+  of the four orientations (R0, MX, MY, R180) meets the top's M4 tracks once placed on the routing
+  grid.
+* Power pins are the M6 straps, which the top's M7 straps connect. Nothing of the partition is above
+  M6, so the top routes over it on M7 only.
+* The partition's clock ``clk`` is the output of the top's clock mux for that partition, and its
+  insertion delay inside the partition is part of the view.
+* The timing views are written from the partition's own layout, one corner each, without the input
+  driving cell, which the top's own netlist provides.

@@ -1,0 +1,273 @@
+Tarbert-RIB design specification
+================================
+
+Tarbert-RIB is the range-image binner of the robotaxi chip's lidar path. Four lidars each stream
+points, per-sweep transforms and frame markers over their own AXI4-Stream port. Every point is
+rotated and translated into the vehicle frame, converted to azimuth, elevation and range, and written
+into the cell of a 512-column by 64-row image that it falls in, where the nearer of the stored and
+the new return is kept. When all four lidars have closed a frame, the image leaves at 256 bits per
+cycle. The block is built in ASAP7 at 1.0 GHz as four copies of one hardened partition
+(``rib_partition``) around a top level (``tarbert_rib``). What is seen at the ports of both levels is
+specified in *Tarbert-RIB interface specification*, and what chip integration needs in *Tarbert-RIB
+integration notes*.
+
+Architecture
+------------
+
+Each partition is one lane and one bank group. Its lane decodes the beats of one ingest FIFO,
+applies that lidar's transform, and finds azimuth, elevation and range with two pipelined CORDICs.
+The column's owner, one of the four partitions, receives the point through a crossbar of 16 virtual
+output queues at the top. Inside the owner, a bank switch feeds eight bank queues, and each bank runs
+a read-modify-write pipeline on a 256 x 64 single-port SRAM. The top holds the four ingest FIFOs
+(128 x 64, separate write and read clocks), the lane synchronization, the crossbar, frame control,
+the readout unit, the status counters and the shift clock generator.
+
+=====================================================  ======================  =====  ======
+stage                                                  unit                    level  cycles
+=====================================================  ======================  =====  ======
+ingest register, FIFO write                            ``rib_ingest``          top
+FIFO read, output register                             ``rib_ingest_fifo``     top    1
+lane sync, link register                               ``rib_lane_sync``       top    1
+beat input buffer, decode                              ``rib_beat_decode``     part.  2
+rotate and translate, 9 multipliers                    ``rib_transform``       part.  4
+CORDIC on (x, y): azimuth and range in the plane       ``rib_cordic``          part.  8
+CORDIC on (range in the plane, K z): elevation, range  ``rib_cordic``          part.  8
+gain, quantize to column, row and range, owner         ``rib_quantize``        part.  2
+point output register, VOQ write                       ``rib_crossbar``        top    1
+VOQ read, point input register                         ``rib_crossbar``        both   1
+per-bank arbitration, bank queue write                 ``rib_bank_switch``     part.  1
+bank queue to read issue                               ``rib_bank``            part.  1
+FIFO output to bank read, no contention                                                30
+=====================================================  ======================  =====  ======
+
+The 30 cycles stay within the bound of 36 that limits the frame-end drain.
+
+Rates
+~~~~~
+
+Each lidar delivers at most one beat per ``clk_ingest`` cycle, 0.75 point per core cycle, so four
+lidars offer at most 3.0 points per core cycle. The target is 2.4. A bank completes one point every
+two cycles, because its write takes the port ahead of a read, so one partition completes 4 points
+per cycle and the target holds even when all four lidars aim at one partition, at 60% of its banks'
+capacity, as long as the bank queues absorb bursts on one bank. Every valid/ready link with a
+registered ready ends in a two-entry input buffer, so it moves one transfer every cycle.
+
+BANK_QUEUE_DEPTH, set in the package and accepted from 2 to 8, is the depth nearest 27,000 cells per
+partition among those at which the queue study shows at least 2.4 points per cycle. The study and its
+figures are the run record *Bank queue depth study*. The testbench's workload run measures the rate at
+the chosen depth.
+
+Image and memory
+~~~~~~~~~~~~~~~~
+
+The image has 32,768 cells in 8,192 words of four cells. Each partition owns a quarter, 2,048 words,
+in eight banks of 256 words, which fills the 256 x 64 SRAMs exactly. The owner rule gives the four
+column groups of every 16-column block to four different partitions, so one readout beat takes one
+word from each partition. The bank rule spreads the 64 rows of one firing over all eight banks, and
+puts two readout words of one bank at least 7 beats apart. The cell, word and address rules are in
+*Tarbert-RIB interface specification*, section Image, cells and banks.
+
+Clocks and modes
+----------------
+
+============================  =========================  =========  ===========================================
+clock                         source                     period     clocks
+============================  =========================  =========  ===========================================
+``clk_core``                  port, south                1.000 ns   lanes, crossbar, banks, readout, FIFO read
+``clk_ingest``                port, west                 1.333 ns   ingest registers and FIFO write,
+                                                                    asynchronous to clk_core
+``clk_test``                  port, south                2.500 ns   shift clock generator only
+``clk_shift0`` to ``3``       generator, from clk_test   10 ns      partition p on clk_shift<p>, top flops on
+                                                                    clk_shift0
+``test_shift_clock``          generator, output port     10 ns      none, ring state 0 for the tester
+============================  =========================  =========  ===========================================
+
+The generator is a one-hot ring of four flops on ``clk_test``, reset by its own synchronized copy of
+``rst_core_n``. In shift, output p is high during ring state p, so the four phases are 25% duty and
+their rising edges are 2.5 ns apart. In capture every output follows state 0 and runs at 100 MHz.
+The generator alone reads ``test_scan_en``, through a two-flop synchronizer on ``clk_test``. It takes
+a change at the end of a revolution, holds every phase low for the next revolution, and switches its
+registered scan enable in the middle of that hold, 5 ns from any phase edge. That register, ANDed with
+``test_mode``, drives every scan mux and clock-gate test enable at the top and each partition's
+``test_scan_en``. Every phase therefore gets the same number of shift pulses, the first capture pulse
+sees scan enable low, and functional mode never depends on ``clk_test``.
+
+==========  =============  ================  ====================  ================================
+mode        ``test_mode``  ``test_scan_en``  partition p clock     top flops
+==========  =============  ================  ====================  ================================
+func        0              0                 clk_core              clk_core and clk_ingest
+shift       1              1                 clk_shift<p>          clk_shift0
+capture     1              0                 clk_shift0            clk_shift0
+==========  =============  ================  ====================  ================================
+
+Each clock mux (``rib_clock_mux``) selects on ``test_mode`` alone, which is static in a test session.
+All muxes and the generator sit together at the clock root in the spine, so the functional and test
+trees share every buffer below the muxes. The generator's flops are not scanned.
+
+Setup is signed off at SS 0.63 V 100 C and hold at SS and FF, with extracted parasitics and 5% OCV.
+Uncertainty is 30 ps for setup (300 ps in shift) and 8 ps for hold. The SRAM and FIFO macros have a
+typical view only and carry 10% derate. Port delays outside the block are 600 ps on ingest, 450 ps on
+readout and status, and 4 ns on the scan data ports. Inside the hierarchy each partition port path
+gives 300 ps to the partition and 700 ps to the top.
+
+Floorplan
+---------
+
+The die is a rectangle with the four partitions in a 2 x 2 array around a north-south spine that
+holds the FIFOs, the crossbar, frame control, readout and the clock root. Ingest enters on the west
+edge in the sensor DMA's pin order, readout leaves on the east edge, and test, status and clock pins
+sit on the south edge. The sizes below follow from the partition's measured outline, which the
+partition's outline script computes from its synthesized netlist.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+=========================================  ================  ===================================
+item                                       value             source
+=========================================  ================  ===================================
+standard cells after synthesis             31,673 cells      synthesis report
+cell area with scan flops                  4,849.8 um2       scan twins of every flop
+growth to routing                          x 1.08            clock tree, repair and hold buffers
+taps                                       117.8 um2         every row, 25 um apart, and endcaps
+banks                                      5,617.9 um2       8 x 16.72 x 42.0 um
+core area at 54%                           20,364 um2        (4,849.8 x 1.08 + 117.8 + 5,617.9)
+                                                             / 0.54, rounded up
+core                                       147.312 x         height in 8-row steps of 2.16 um,
+                                           138.240 um        width in 0.432 um steps, aspect
+                                                             135 / 145
+die                                        151.632 x         a margin of 8 rows (2.16 um) each side,
+                                           142.584 um        24 nm more in height for the M4 tracks
+utilization                                53.9%             at the estimated growth
+=========================================  ================  ===================================
+
+Utilization counts standard cells and taps plus macros over the core area, without fill and decap,
+and is measured again at the routed database. The margin keeps the power grid off the die edge. The
+core in multiples of 8 rows and the extra 24 nm keep the pins of every copy, mirrored or not, on the
+48 nm M4 tracks.
+
+Inside the north-west copy, the eight banks stand unrotated in two rows of four, flush with the north
+and south core edges and the west edge. In each row the banks form two back-to-back pairs whose pins
+face a 20 um channel that holds those two banks' pipelines. A pair is 2 x 16.72 + 20 = 53.44 um wide,
+and a row of two pairs 106.88 um. The 2 um macro halos leave 16 um of rows in each channel, long
+enough for taps. The middle band between the rows is 138.24 - 2 x 42.0 = 54.24 um high and holds the
+bank switch and queues. The lane (decode, transform, CORDICs, quantize) has a region on the spine
+side, 147.312 - 106.88 - 2 = 38.43 um wide over the full core height (5,313 um2).
+
+The partition's 348 signal pins are on M4 only, because a mirrored copy can be on the top's tracks on
+one horizontal layer only. They lie on the spine-side edge in the 60 um nearest the corner at the
+die centre, in 12 groups from that corner: clock and reset, test mode, point output, points in from
+sources 0 to 3, frame, readout words, beats, counters, scan. The outline script spaces them at the
+widest step of up to four tracks that fits: (1,229 tracks - 11 x 4 between groups) / 348 pins gives 3
+tracks, 0.144 um, so the pins fill about 52 um.
+
+Top outline
+~~~~~~~~~~~
+
+================================  =====================================================================
+item                              value
+================================  =====================================================================
+die width                         10 + 151.632 + 50 + 151.632 + 10 = 373.264 um
+die height                        10 + 142.584 + 10 + 142.584 + 10 = 315.168 um
+edge margins                      10 um west, east, south and north, for pin escapes
+spine                             50 um, x 161.632 to 211.632
+horizontal channels               10 um between the north and south partitions, y 152.584 to 162.584
+die centre                        (186.632, 157.584)
+keep-out                          25 x 25 um, x 174.132 to 199.132, y 177.584 to 202.584
+lanes beside the keep-out         12.5 um each side, across the spine
+partitions                        P0 north-west R0 at (10, 162.584), P1 south-west MX at (10, 10),
+                                  P2 north-east MY at (211.632, 162.584), P3 south-east R180 at
+                                  (211.632, 10)
+FIFOs                             at the south end of the spine, lanes 0 and 1 against its west side
+                                  (MY), lanes 2 and 3 against its east side (R0), lanes 0 and 2 above 1
+                                  and 3, pins facing the axis
+================================  =====================================================================
+
+The first estimate of about 360 x 300 um grew with the measured partition. Each copy is placed on the
+routing grid, north by less than one M4 track where needed, so that its M4 pins meet the top's
+tracks. The crossbar, frame control and the clock root sit at the die centre south of the keep-out,
+with the FIFOs below them. The keep-out, the lanes beside it and the 10 um edge margins carry no rows,
+since rows that short get no taps. Boundary and port buffers go into the channel rows or south of the
+keep-out. The keep-out has no cells and routing blockages on M1 to M7.
+
+Every partition's ports converge on the spine near the die centre. Over a partition the top has only
+M7, which is vertical, so the ingest buses run east through the west channel and the readout bus
+runs east through the east channel. The 270 ingest signals (four lanes of 67, the ingest clock and
+reset) meet 208 M4 and 156 M6 tracks in the 10 um channel, less 12% of M6 for the power straps: 78%
+of M4 and M6, or about 56% with half of M2. The 259 readout signals are the same on the east. The
+north partitions' links pass the keep-out in the two 12.5 um lanes. Each lane has about 800 vertical
+tracks on M3, M5 and M7, and one north partition's 348 pins at most take 43% of them.
+
+Pins
+~~~~
+
+===========  ======  ======  ========  ========================================================
+edge         layer   pins    pitch     band
+===========  ======  ======  ========  ========================================================
+west         M4      270     0.096 um  centred on the west channel, 25.8 um, ingest0 northmost,
+                                       each bus in bit order, clk_ingest and rst_ingest_n
+                                       between lanes 1 and 2
+east         M4      259     0.096 um  centred on the east channel, 24.8 um, readout
+south        M5      98      0.192 um  centred on the spine axis, 18.6 um: partitions 0 and 1's
+                                       chains, status, clocks, resets and test controls, the
+                                       top's chains, partitions 2 and 3's chains
+===========  ======  ======  ========  ========================================================
+
+Layers and power
+----------------
+
+Partitions route signals on M2 to M6. Their grid has M1 and M2 rails, M5 vertical straps (0.12 um
+pairs at 2.16 um) and M6 horizontal straps (0.288 um pairs at 5.4 um), and the M6 straps are the
+partition's power pins. Nothing of a partition is above M6. The top routes signals on M2 to M7 and
+adds to the same lower grid M7 vertical straps (0.544 um at 10 um, which also connect each partition's
+M6 straps), M8 horizontal and M9 vertical straps (1.6 um at 10 um). VDD straps lie at 2.5 um and VSS
+straps at 7.5 um modulo 10 um from the core corner. The FIFOs connect from M4 to M5 inside a 2 um
+halo. There is one supply, VDD and VSS.
+
+Bumps stand on a 50 um grid over the whole die, starting 25 um in from the south-west corner, VDD and
+VSS in a checkerboard. The die takes 7 columns (x 25 to 325 um) and 6 rows (y 25 to 275 um), 42 bumps,
+21 on each rail. Each bump is modelled as eight points on the two M9 straps of its rail under its
+20 um pad.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 0.6%
+inside the partition and 2.4% at the top. The limits hold the drop at the workload's own power, so
+each share is divided by 1.25:
+
+==================  ============  ======================  ================  ===============
+level               share         limit at workload       at 0.7 V          shift limit
+==================  ============  ======================  ================  ===============
+``rib_partition``   0.6%          0.48%                   3.4 mV            0.6%
+``tarbert_rib``     2.4%          1.92%                   13.4 mV           2.4%
+==================  ============  ======================  ================  ===============
+
+The functional workload keeps every bank busy. SRAM power is 2.0 mW per active bank (16 mW per
+partition), 1.2 mW per FIFO (4.8 mW at the top) and 0.1 mW idle. These figures replace the clock
+energy of the kit's placeholder SRAM views in every power and IR run, and the reports say so. Shift
+(half the flops toggling at 100 MHz, SRAMs idle at 3.6 mW in all) is analysed by the project's own
+script at 1.25 times its power against the undivided shares.
+
+Sizes
+-----
+
+==================  ===============  ======================  ==============  =========  ======
+level               cells, estimate  cells, synthesis        SLVT share      chains     macros
+==================  ===============  ======================  ==============  =========  ======
+``rib_partition``   27,000 each      31,673 each             15.3%           8          8
+``tarbert_rib``     16,000           15,703                  0.6%            4          4
+total               124,000          142,395                                 36         36
+==================  ===============  ======================  ==============  =========  ======
+
+The synthesis counts are before scan insertion and placement. SLVT is at most 28% of cells and hold
+buffers under 8% of cell area at each level and in every mode. Each level's chains are balanced and
+each chain lies within one shift phase.
+
+Verification
+------------
+
+The interface specification and a bit-exact Python reference model come before the RTL. The frame
+protocol and the bank pipeline were model-checked before their RTL was written. Their results and
+the rules they decided are in *Tarbert-RIB interface specification*, section Protocol model results,
+and each counterexample is a testbench case. The self-checking top-level testbench is written from the
+specification by a different author from the RTL and tests the partition where it stands. Its
+sustained four-lidar workload prints ``FIGURE points_per_cycle``: point beats accepted from the four
+FIFOs per core cycle, from the first to the last point of the replay's frames, readout excluded. That
+run keeps every bank busy and gives the activity for power.
