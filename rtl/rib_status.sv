@@ -1,0 +1,18 @@
+module rib_status (
+  input  logic             clk,
+  input  logic [3:0]       select,
+  input  logic [15:0][15:0] counters,
+  output logic [15:0]      count
+);
+
+  logic [3:0]  select_q;
+  logic [15:0] count_q;
+
+  always_ff @(posedge clk) begin
+    select_q <= select;
+    count_q <= counters[select_q];
+  end
+
+  assign count = count_q;
+
+endmodule
