@@ -1,0 +1,56 @@
+include = "signoff/rib_partition.limits.toml"
+design = "designs/rib_partition.json"
+
+# sign-off is of the routed partition; early runs are given the placed one (build/rib_partition/3_place.def)
+[files]
+synth = "build/rib_partition/1_synth.v"
+def = "build/rib_partition/6_final.def"
+gds = "build/rib_partition/6_final.gds"
+
+# The kit's bank view charges energy on every clock edge, and the SRAM figure under [power] replaces it.
+# Its copy without internal power comes from make power-views, with the same timing.
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+lib = { typical = "build/power_views/fakeram_256x64.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rib_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rib_partition/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rib_partition/capture.sdc"]
+
+# 700 ps of each 1 ns port path lie outside the partition, 300 ps inside
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { test_scan_en = 0, test_mode = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held for a whole test session and set before the clocks start"
+
+[[crossing]]
+scheme = "static"
+from = ["test_scan_en"]
+reason = "the top's shift clock generator changes it only while every phase clock is held low, which a testbench assertion checks"
+
+# the workload keeps every bank busy
+[power]
+mode = "func"
+macro_mw.fakeram_256x64 = 2.0
