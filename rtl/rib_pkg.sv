@@ -1,7 +1,7 @@
 package rib_pkg;
 
   // bank queue depth, 2 to 8 accepted
-  parameter int BANK_QUEUE_DEPTH = 2;
+  parameter int BANK_QUEUE_DEPTH = 3;
 
   parameter int VOQ_DEPTH = 4;
   parameter int FRAME_NUMBER_WIDTH = 8;
