@@ -1,0 +1,93 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are worst setup slack (WNS) and total
+negative slack (TNS) at the SS corner (0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and the
+flow SDC, from the flow's own reports unless the record says otherwise. Cell counts at placement
+include repair buffers and exclude taps. The SRAM and FIFO views are typical-only, so every slack
+that crosses a macro pin is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - partition depth sweep (`Bank queue depth <bank_queue_depth.rst>`_)
+     - bf0d914 + depth
+     - synthesis
+     - met in the synthesis estimate
+     -
+     -
+     -
+     -
+     - 4,479.5 to 4,871.9 um2 of cells
+   * - partition, scan enable timed at 1 GHz (`Partition placement <partition_placement.rst>`_)
+     - before 542f11c
+     - placement and repair
+     - -111.4 ps
+     - -293.8 ns
+     -
+     -
+     -
+     - 5,290 um2, 53.3%
+   * - partition, scan enable multicycle, depth 2
+     - before 542f11c
+     - placement and repair
+     - +14.7 ps
+     - 0
+     - +1.7 ps (fast)
+     -
+     -
+     - 5,089 um2, 52.7%
+   * - partition, depth 3
+     - 542f11c
+     - placement and repair
+     - +26.3 ps
+     - 0
+     - met (10 hold buffers)
+     -
+     -
+     - 5,112 um2 with taps, 52.4%
+   * - partition, trial clock tree (`Partition clock tree trial <partition_clock_tree.rst>`_)
+     - before 542f11c, depth 2
+     - global route
+     - +1.5 ps
+     - 0
+     - +6.8 ps
+     - 0
+     - not run
+     - 54.6%
+   * - top, scan ports straight to the partitions (`Top placement <top_placement.rst>`_)
+     - before bf0d914
+     - placement and repair
+     - -2.3 ns in shift
+     -
+     -
+     -
+     -
+     -
+   * - top, phase-0 scan registers, depth 2 partition views
+     - before 542f11c
+     - placement and repair
+     - +87.6 ps (shift +1.40 ns, capture +3.27 ns)
+     - 0
+     - +13.5 ps (49 hold buffers)
+     -
+     -
+     - 27.7% of the rows
+   * - top, depth 3 partition views
+     - 542f11c
+     - placement and repair
+     - +124.8 ps
+     - 0
+     - met (36 hold buffers)
+     -
+     -
+     - 3,618 um2 of cells with taps, 87.5% of the core with macros
