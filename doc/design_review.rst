@@ -4,10 +4,11 @@ Tarbert-RIB design review
 Before design work the architecture was worked through in concrete cases: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock and power plans and
 the design's own hazards. Each fault below was shown with a failing case and fixed in the architecture
-before the RTL. A second pass over the extended architecture found S1 to S5, and the protocol models
-found P1 to P4. The rules that the fixes set are in *Tarbert-RIB interface specification* and
-*Tarbert-RIB design specification*. Covering runs name the testbench cases (workload, geometry, ties,
-config, readout, markers, ingest_reset, core_reset, status) and the scan shift simulation (shift).
+before the RTL. A second pass over the extended architecture found S1 to S5, the protocol models
+found P1 to P4, and the first top placement found S6, which was fixed in the RTL. The rules that the
+fixes set are in *Tarbert-RIB interface specification* and *Tarbert-RIB design specification*.
+Covering runs name the testbench cases (workload, geometry, ties, config, readout, markers,
+ingest_reset, core_reset, status) and the scan shift simulation (shift).
 
 ====  ========  ==================================================  ============================================  ============================================
 id    severity  failing case                                        fix                                           covered by
@@ -97,6 +98,11 @@ S5    serious   After a flush the lane decoder still holds the old  ``beat_resta
                 packet state and transform, and nothing tells it    a resynchronization. The decoder clears its
                 that the stream restarted.                          packet state and drops points until a new
                                                                     packet is active.
+S6    serious   With the partitions' chains wired straight to the   One phase-0 register on each partition        shift timing at the top (placement read
+                scan ports, the tester's 4 ns window after          chain's input and output at the top           +1.40 ns), scan shift simulation through
+                ``test_shift_clock`` covers phase 1's capture edge  (``rib_scan_retime``), so every scan port is  every chain
+                and ends before phase 3's data leaves: -2.0 ns and  timed against phase 0 alone.
+                -2.3 ns in shift at the first top placement.
 P1    serious   A flush that stops once at the synchronized write   The flush runs while the core side's copy of  ingest_reset: the generator checks every
                 pointer leaves the last beats written before the    the ingest reset is low and for 7 cycles      number of beats up to 136 removed by the
                 ingest reset. A stale marker then serves as the     after, so every beat written before the       flush, frame model
