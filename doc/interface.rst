@@ -381,11 +381,18 @@ Both
 
 First transfer after a reset
     ``tready`` rises once the ingest side has seen the core side's flush-done indication fall and
-    rise again through its synchronizer, the resets are released, and the FIFO has room. A beat
-    accepted in the first cycle of ``tready`` is written to the FIFO and taken by lane sync in SEEK
-    or RESEEK like any later beat. ``readout_tready`` and ``status_select`` may be driven in the first
-    cycle after the core reset. ``readout_tvalid`` stays low until the next frame is read out, and
-    ``status_count`` is 0 two cycles after the release.
+    rise again through its synchronizer, the resets are released, and the FIFO has room. After
+    either reset, flush-done rises once the core side's copies of both resets are high and 7 flush
+    cycles have followed. Every synchronizer has two flops, so ``tready`` stays low for more than 8
+    ``clk_core`` cycles plus 2 ``clk_ingest`` cycles after the later release (10.7 ns at the nominal
+    clocks). The core side's copy of the reset rises at the second ``clk_core`` edge after the
+    release, more than one cycle later. Flush-done follows 7 cycles after that, reaches ``clk_ingest``
+    at the second edge of its synchronizer, more than one ``clk_ingest`` cycle later, and the
+    registered ``tready`` rises at a later ``clk_ingest`` edge. A beat accepted in the first cycle of
+    ``tready`` is written to the FIFO and taken by lane sync in SEEK or RESEEK like any later beat.
+    ``readout_tready`` and ``status_select`` may be driven in the first cycle after the core reset.
+    ``readout_tvalid`` stays low until the next frame is read out, and ``status_count`` is 0 two cycles
+    after the release.
 
 Where requests meet
 -------------------

@@ -12,6 +12,7 @@ module ingest_source #(
   input  logic        judging,
   input  logic        running,
   input  int          gap_percent,
+  input  int          hold_entry,
   input  int          read_count,
   input  logic [7:0]  read_frame,
   output logic [63:0] tdata,
@@ -88,7 +89,12 @@ module ingest_source #(
     return stream[index];
   endfunction
 
-  // valid bit and number of the first marker accepted after the core reset
+  // an ingest reset before the lanes agree sends every lane back to seek its first marker
+  task automatic restart_seek();
+    seek_position = position;
+  endtask
+
+  // valid bit and number of the first marker accepted after the core reset or a restarted seek
   function automatic logic [8:0] first_marker();
     for (int index = 0; index < markers && index < MARKERS; index++)
       if (marker_position[index] >= seek_position)
@@ -111,13 +117,23 @@ module ingest_source #(
   always @(posedge clock)
     reset_at_edge = !(core_reset_n && ingest_reset_n);
 
+  // in capture a core reset stops the clock, so its assertion is noted here as well
+  logic reset_noted = 1'b0;
+  logic core_reset_noted = 1'b0;
+
+  always @(negedge core_reset_n or negedge ingest_reset_n) begin
+    reset_noted = 1'b1;
+    if (!core_reset_n)
+      core_reset_noted = 1'b1;
+  end
+
   always @(negedge clock) begin
     logic reset_now;
     int bound;
     reset_now = !(core_reset_n && ingest_reset_n);
 
     // transfer at the last rising edge
-    if (tvalid && ready_seen && !reset_at_edge) begin
+    if (tvalid && ready_seen && !reset_at_edge && !reset_noted) begin
       if (stream[position][63:62] == 2'b00)
         points++;
       position++;
@@ -125,9 +141,9 @@ module ingest_source #(
     end
 
     // a reset empties the fifo
-    if (!core_reset_n)
+    if (!core_reset_n || core_reset_noted)
       seek_position = position;
-    if (reset_now) begin
+    if (reset_now || reset_noted) begin
       empty_position = position;
       popped_position = position;
       armed = 1'b0;
@@ -136,6 +152,8 @@ module ingest_source #(
       in_reset = 1'b0;
       awaiting_access = 1'b1;
     end
+    reset_noted = 1'b0;
+    core_reset_noted = 1'b0;
 
     // a readout shows that every lane's marker of that frame left its fifo
     if (read_count < seen_reads)
@@ -147,8 +165,8 @@ module ingest_source #(
         popped_position = bound;
     end
 
-    // offer the next beat
-    if (!tvalid && running && !stopped) begin
+    // offer the next beat, unless the lane is held at this entry
+    if (!tvalid && running && !stopped && position != hold_entry) begin
       if (stream[position][79:72] == 8'hff) begin
         stopped = 1'b1;
       end else if (stream[position][79:72] != 8'h00) begin

@@ -140,8 +140,15 @@ module readout_sink #(
   always @(posedge clock)
     reset_at_edge = !core_reset_n;
 
+  // in capture a core reset stops the clock, so its assertion is noted here as well
+  logic reset_noted = 1'b0;
+
+  always @(negedge core_reset_n)
+    reset_noted = 1'b1;
+
   always @(negedge clock) begin
-    if (!core_reset_n) begin
+    if (!core_reset_n || reset_noted) begin
+      reset_noted = 1'b0;
       if (busy)
         note($sformatf("readout frame %0d cut by the core reset after %0d beats", started - 1, beat));
       busy = 1'b0;

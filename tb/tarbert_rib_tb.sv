@@ -41,6 +41,14 @@ module tarbert_rib_tb;
     .clock(clk_test)
   );
 
+  // in capture every flop runs on clk_shift0, so the ports are driven and sampled against test_shift_clock
+  logic capture = 1'b0;
+  wire test_shift_clock;
+  wire core_side_clock = capture ? test_shift_clock : clk_core;
+  wire ingest_side_clock = capture ? test_shift_clock : clk_ingest;
+  real core_cycle_ns = 1.0;
+  real ingest_cycle_ns = 1.333;
+
   // design inputs
   logic rst_core_n = 1'b1;
   logic rst_ingest_n = 1'b1;
@@ -49,7 +57,6 @@ module tarbert_rib_tb;
   logic [35:0] test_scan_in = '0;
   logic [3:0] status_select = '0;
   wire [35:0] test_scan_out;
-  wire test_shift_clock;
   wire [15:0] status_count;
 
   // bench state
@@ -74,6 +81,8 @@ module tarbert_rib_tb;
   int points [LANES];
   logic exhausted [LANES];
   int first_accesses [LANES];
+  int hold_entry [LANES] = '{-1, -1, -1, -1};
+  logic holding = 1'b0;
   int read_count = 0;
   logic [7:0] read_frame = 8'h0;
 
@@ -83,12 +92,13 @@ module tarbert_rib_tb;
       .ENTRIES(ENTRIES),
       .FIFO_DEPTH(FIFO_DEPTH)
     ) source (
-      .clock(clk_ingest),
+      .clock(ingest_side_clock),
       .core_reset_n(rst_core_n),
       .ingest_reset_n(rst_ingest_n),
       .judging(judging),
       .running(sources_running),
       .gap_percent(gap_percent),
+      .hold_entry(holding ? hold_entry[lane] : -1),
       .read_count(read_count),
       .read_frame(read_frame),
       .tdata(ingest_tdata[lane]),
@@ -115,7 +125,7 @@ module tarbert_rib_tb;
   readout_sink #(
     .FRAMES(FRAMES)
   ) sink (
-    .clock(clk_core),
+    .clock(core_side_clock),
     .core_reset_n(rst_core_n),
     .judging(judging),
     .comparing(comparing),
@@ -190,7 +200,7 @@ module tarbert_rib_tb;
   logic frame_base_known = 1'b0;
   logic [7:0] frame_base = 8'h0;
 
-  always @(negedge clk_core) begin
+  always @(negedge core_side_clock) begin
     int total;
     core_cycles++;
     if (readout_busy)
@@ -211,8 +221,22 @@ module tarbert_rib_tb;
       fail($sformatf("test_shift_clock is %b with test_mode low", test_shift_clock));
   end
 
+  // tready rises only once the flush handshake has crossed both ways (Resets in the specification)
+  real earliest_ready = 0.0;
+
+  always @(posedge rst_core_n or posedge rst_ingest_n)
+    if (rst_core_n && rst_ingest_n)
+      earliest_ready = $realtime + 8.0 * core_cycle_ns + 2.0 * ingest_cycle_ns;
+
+  always @(negedge ingest_side_clock)
+    if (judging && $realtime < earliest_ready)
+      for (int lane = 0; lane < LANES; lane++)
+        if (ingest_tready[lane] === 1'b1)
+          fail($sformatf("ingest%0d_tready rose %0.3f ns before the flush handshake can have finished", lane,
+                         earliest_ready - $realtime));
+
   // number of the frame that each readout closes, for the fifo bound of ingest_source
-  always @(negedge clk_core) begin
+  always @(negedge core_side_clock) begin
     if (!rst_core_n) begin
       frame_base_known = 1'b0;
       read_count = 0;
@@ -225,6 +249,16 @@ module tarbert_rib_tb;
       end
     end
   end
+
+  // every lane has had a marker accepted since the core reset or a restarted seek
+  function automatic logic first_markers_seen();
+    logic [8:0] first [LANES];
+    first[0] = lane_source[0].source.first_marker();
+    first[1] = lane_source[1].source.first_marker();
+    first[2] = lane_source[2].source.first_marker();
+    first[3] = lane_source[3].source.first_marker();
+    return first[0][8] && first[1][8] && first[2][8] && first[3][8];
+  endfunction
 
   // after a core reset the lanes close the frame after the latest of their first markers
   task automatic find_frame_base();
@@ -253,7 +287,7 @@ module tarbert_rib_tb;
     last_progress = -1;
     last_change = 0.0;
     forever begin
-      #(1000.0 * period_ns);
+      #(1000.0 * core_cycle_ns);
       progress = readouts_started + readouts_finished + shift_pulses;
       for (int lane = 0; lane < LANES; lane++)
         progress += position[lane];
@@ -261,7 +295,7 @@ module tarbert_rib_tb;
         last_progress = progress;
         last_change = $realtime;
       end
-      if ($realtime - last_change > 40000.0 * period_ns || $realtime > time_limit) begin
+      if ($realtime - last_change > 10000.0 * core_cycle_ns || $realtime > time_limit) begin
         fail($sformatf("watchdog: no end by %0.0f ns; lanes at entries %0d %0d %0d %0d, tready %b%b%b%b, readouts %0d started %0d finished",
                        $realtime, position[0], position[1], position[2], position[3], ingest_tready[0], ingest_tready[1],
                        ingest_tready[2], ingest_tready[3], readouts_started, readouts_finished));
@@ -287,7 +321,16 @@ module tarbert_rib_tb;
 
   task automatic wait_core_cycles(int count);
     repeat (count)
-      @(negedge clk_core);
+      @(negedge core_side_clock);
+  endtask
+
+  // a core reset stops the phase clocks in capture, so its cycles are counted on clk_test
+  task automatic wait_reset_cycles(int count);
+    if (capture)
+      repeat (4 * count)
+        @(negedge clk_test);
+    else
+      wait_core_cycles(count);
   endtask
 
   task automatic load_case(string name);
@@ -317,18 +360,30 @@ module tarbert_rib_tb;
 
   // clocks on, both resets asserted and released
   task automatic power_up();
-    core_running = 1'b1;
-    ingest_running = 1'b1;
-    #(0.25 * period_ns);
+    if (capture) begin
+      wait_quiet_point();
+    end else begin
+      core_running = 1'b1;
+      ingest_running = 1'b1;
+      #(0.25 * period_ns);
+    end
     rst_core_n = 1'b0;
     rst_ingest_n = 1'b0;
     judging = 1'b1;
-    wait_core_cycles(16);
+    wait_reset_cycles(16);
     wait_quiet_point();
     rst_ingest_n = 1'b1;
-    wait_core_cycles(4);
+    wait_reset_cycles(4);
     wait_quiet_point();
     rst_core_n = 1'b1;
+  endtask
+
+  task automatic rewind_sources();
+    sources_running = 1'b0;
+    lane_source[0].source.rewind();
+    lane_source[1].source.rewind();
+    lane_source[2].source.rewind();
+    lane_source[3].source.rewind();
   endtask
 
   // every lane whose stream goes on must take a beat in the first cycle that tready is high again
@@ -343,11 +398,11 @@ module tarbert_rib_tb;
     waited = 0;
     while (!(ingest_tready[0] === 1'b1 && ingest_tready[1] === 1'b1 && ingest_tready[2] === 1'b1 && ingest_tready[3] === 1'b1)
            && waited < 20000) begin
-      @(negedge clk_ingest);
+      @(negedge ingest_side_clock);
       waited++;
     end
-    @(negedge clk_ingest);
-    @(negedge clk_ingest);
+    @(negedge ingest_side_clock);
+    @(negedge ingest_side_clock);
   endtask
 
   task automatic check_ready_low(string reset_name);
@@ -357,19 +412,27 @@ module tarbert_rib_tb;
         fail($sformatf("M6: ingest%0d_tready is %b just after the %s assertion", lane, ingest_tready[lane], reset_name));
   endtask
 
+  // held lanes offer their next entry once the reset is asserted
   task automatic ingest_reset_pulse();
     int accesses [LANES];
     logic pending [LANES];
     wait_quiet_point();
-    for (int lane = 0; lane < LANES; lane++) begin
-      pending[lane] = ingest_tvalid[lane];
+    for (int lane = 0; lane < LANES; lane++)
       accesses[lane] = first_accesses[lane];
-    end
     note($sformatf("ingest reset at entries %0d %0d %0d %0d", position[0], position[1], position[2], position[3]));
+    if (!first_markers_seen()) begin
+      lane_source[0].source.restart_seek();
+      lane_source[1].source.restart_seek();
+      lane_source[2].source.restart_seek();
+      lane_source[3].source.restart_seek();
+    end
     rst_ingest_n = 1'b0;
     check_ready_low("ingest reset");
+    holding = 1'b0;
     repeat (12)
-      @(negedge clk_ingest);
+      @(negedge ingest_side_clock);
+    for (int lane = 0; lane < LANES; lane++)
+      pending[lane] = ingest_tvalid[lane];
     wait_quiet_point();
     rst_ingest_n = 1'b1;
     wait_ready_again();
@@ -395,28 +458,31 @@ module tarbert_rib_tb;
     check_first_access("core reset", accesses, pending);
   endtask
 
-  // bench reset points: meta[18] resets, each as lane and entry in meta[19 + 2r] and meta[20 + 2r]
+  // the reset point: lane meta[19] at entry meta[20], or every lane held at its entry in meta[21 + lane]
+  // and its FIFO read
   task automatic reset_when_reached(logic core);
-    int resets;
     int lane;
     int entry;
-    resets = meta[18] == 32'hffff_ffff ? 0 : int'(meta[18]);
-    if (resets == 0)
+    if (meta[18] != 32'd1)
       fail("the case names no reset point");
-    for (int reset = 0; reset < resets; reset++) begin
-      lane = int'(meta[19 + 2 * reset]);
-      entry = int'(meta[20 + 2 * reset]);
-      while (position[lane] < entry)
-        @(negedge clk_ingest);
-      if (core)
-        core_reset_pulse();
-      else
-        ingest_reset_pulse();
+    lane = int'(meta[19]);
+    entry = int'(meta[20]);
+    if (holding) begin
+      while (position[0] != hold_entry[0] || position[1] != hold_entry[1] || position[2] != hold_entry[2]
+             || position[3] != hold_entry[3])
+        @(negedge ingest_side_clock);
+      wait_core_cycles(64);
     end
+    while (position[lane] < entry)
+      @(negedge ingest_side_clock);
+    if (core)
+      core_reset_pulse();
+    else
+      ingest_reset_pulse();
   endtask
 
   task automatic read_status(int select, output logic [15:0] value);
-    @(negedge clk_core);
+    @(negedge core_side_clock);
     status_select = 4'(select);
     wait_core_cycles(4);
     value = status_count;
@@ -451,7 +517,7 @@ module tarbert_rib_tb;
   // all beats in, every expected readout done, then a quiet spell with no further readout
   task automatic wait_case_end();
     while (!(exhausted[0] && exhausted[1] && exhausted[2] && exhausted[3] && readouts_finished >= expected_readouts && !readout_busy))
-      @(negedge clk_core);
+      @(negedge core_side_clock);
     wait_core_cycles(3000);
     if (readouts_started != expected_readouts)
       fail($sformatf("%0d readouts since the core reset, expected %0d", readouts_started, expected_readouts));
@@ -461,7 +527,7 @@ module tarbert_rib_tb;
 
   // watchdog limit, several times what the beats and readouts need
   task automatic start_sources(int gaps, int pattern);
-    time_limit = $realtime + period_ns * (20000.0 + 2.0 * case_beats + 8000.0 * expected_readouts);
+    time_limit = $realtime + core_cycle_ns * (20000.0 + 2.0 * case_beats + 8000.0 * expected_readouts);
     gap_percent = gaps;
     readout_pattern = pattern;
     sources_running = 1'b1;
@@ -493,11 +559,7 @@ module tarbert_rib_tb;
   task automatic readout_run();
     load_case("readout");
     for (int pass = 0; pass < 3; pass++) begin
-      sources_running = 1'b0;
-      lane_source[0].source.rewind();
-      lane_source[1].source.rewind();
-      lane_source[2].source.rewind();
-      lane_source[3].source.rewind();
+      rewind_sources();
       power_up();
       start_sources(0, pass == 0 ? READY_HIGH : pass == 1 ? READY_ROW_GAPS : READY_RANDOM);
       wait_case_end();
@@ -512,8 +574,12 @@ module tarbert_rib_tb;
 
   // in core_reset the expected frames are those after the reset in mid-traffic
   task automatic reset_run(string name, logic core);
+    rewind_sources();
     load_case(name);
     comparing = !core;
+    holding = meta[21] != 32'hffff_ffff;
+    for (int lane = 0; lane < LANES; lane++)
+      hold_entry[lane] = int'(meta[21 + lane]);
     power_up();
     start_sources(0, READY_HIGH);
     reset_when_reached(core);
@@ -563,8 +629,24 @@ module tarbert_rib_tb;
     #(8.0 * test_period);
   endtask
 
+  // capture: every flop on clk_shift0, the case replayed against test_shift_clock with clk_core and
+  // clk_ingest stopped
+  task automatic capture_replay(string name);
+    shift_settled = 1'b0;
+    test_scan_en = 1'b0;
+    @(negedge test_shift_clock);
+    capture = 1'b1;
+    core_cycle_ns = 4.0 * test_clock.period();
+    ingest_cycle_ns = core_cycle_ns;
+    rewind_sources();
+    load_case(name);
+    power_up();
+    start_sources(0, READY_HIGH);
+    wait_case_end();
+    check_counters();
+  endtask
+
   task automatic shift_run();
-    load_case("geometry");
     core_running = 1'b1;
     ingest_running = 1'b1;
     power_up();
@@ -588,11 +670,19 @@ module tarbert_rib_tb;
     if (shift_pulses == 0)
       fail("test_shift_clock never rose in test mode");
 
+    // capture replay, then shift again for four revolutions
+    capture_replay("config");
+    judging = 1'b0;
+    test_scan_en = 1'b1;
+    #(16.0 * test_clock.period());
+
     // functional mode with clk_test stopped and test_scan_en left high
     @(negedge test_shift_clock);
     #(0.25 * test_clock.period());
-    shift_settled = 1'b0;
     test_running = 1'b0;
+    capture = 1'b0;
+    core_cycle_ns = core_clock.period();
+    ingest_cycle_ns = ingest_clock.period();
     test_scan_en = 1'b1;
     core_running = 1'b1;
     ingest_running = 1'b1;
@@ -602,6 +692,8 @@ module tarbert_rib_tb;
     if (test_shift_clock !== 1'b0)
       fail($sformatf("test_shift_clock is %b after test_mode fell", test_shift_clock));
     wait_core_cycles(4);
+    rewind_sources();
+    load_case("geometry");
     power_up();
     start_sources(0, READY_HIGH);
     wait_case_end();
@@ -618,6 +710,8 @@ module tarbert_rib_tb;
     core_clock.set_period(period_ns);
     ingest_clock.set_period(1.333 * period_ns);
     test_clock.set_period(2.5 * period_ns);
+    core_cycle_ns = core_clock.period();
+    ingest_cycle_ns = ingest_clock.period();
     shift_monitor.set_period(test_clock.period());
     note($sformatf("run %s, clk_core %0.3f ns, clk_ingest %0.3f ns, clk_test %0.3f ns", test_name, core_clock.period(),
                    ingest_clock.period(), test_clock.period()));
@@ -629,7 +723,10 @@ module tarbert_rib_tb;
       "config": replay("config", 10, READY_HIGH);
       "readout": readout_run();
       "markers": replay("markers", 20, READY_RANDOM);
-      "ingest_reset": reset_run("ingest_reset", 1'b0);
+      "ingest_reset": begin
+        reset_run("ingest_reset", 1'b0);
+        reset_run("ingest_reset_seek", 1'b0);
+      end
       "core_reset": reset_run("core_reset", 1'b1);
       "status": status_run();
       "shift": shift_run();

@@ -153,6 +153,7 @@ class Case:
         self.name = name
         self.lanes = [[] for _ in range(LANES)]
         self.reset = None
+        self.holds = None
 
     def add(self, lane, beats):
         self.lanes[lane] += list(beats)
@@ -264,6 +265,28 @@ TIE_POSES = (
 )
 
 
+def bank_burst(pose, partition, bank):
+    """sixteen points into two words of one bank, a same-word run on each around an alternation, so that
+    when the queue is full the third of any three reads meets its word only in the write of the cycle
+    before"""
+    words = []
+    for row in (36, 44):
+        local = 8 + (bank - row) % 8
+        group = 4 * local + (partition - (local >> 3)) % 4
+        words.append((4 * group, row))
+    code = 320 + 8 * bank
+    first = [(0, slot, code + 8) for slot in range(4)]
+    alternation = []
+    for slot, offset in enumerate((2, 12, 4, 9)):
+        alternation += [(1, slot, code + 8), (0, slot, code + offset)]
+    last = [(1, slot, code + offset) for slot, offset in enumerate((6, 10, 3, 8))]
+    beats = []
+    for word, slot, value in first + alternation + last:
+        column, row = words[word]
+        beats.append(model.point_beat(*find_point(pose, column + slot, row, value)))
+    return beats
+
+
 def ties():
     case = Case("ties")
     generator = random.Random(3)
@@ -308,6 +331,11 @@ def ties():
             for column in range(64 * lane, 64 * lane + 48, 8):
                 filler += lidar_firing(pose, column, range(16), distance)
             case.add(lane, model.config_packet(pose_transform(pose)))
+
+            # the lanes' FIFOs are full when frame 2 starts, so these points reach the banks one a cycle
+            if frame == 2:
+                for bank in range(model.BANKS):
+                    case.add(lane, bank_burst(pose, lane, bank))
             case.add(lane, bursts[lane] + early[lane] + filler + late[lane] + bursts[lane])
         case.marker_all(frame)
     return case
@@ -536,6 +564,30 @@ def core_reset():
     return reset_case("core_reset", CORE_LENGTHS, lambda lane, frame: 3, RESET_CORE, 9)
 
 
+def ingest_reset_seek():
+    """lanes 0 and 1 wait at their first markers and lanes 2 and 3 still seek theirs when every lane is
+    held and the ingest reset comes. each lane resumes on marker 20, whose loss would move the first frame"""
+    case = Case("ingest_reset_seek")
+    generator = random.Random(17)
+    case.add(0, probe_points(3, 21, [model.IDENTITY]) + [model.marker_beat(250)] + probe_points(20, 22, [model.IDENTITY]))
+    case.add(1, [model.marker_beat(251), model.header_beat()] + model.config_packet(model.IDENTITY)[1:3])
+    case.add(1, probe_points(30, 23, [model.IDENTITY]))
+    case.add(2, probe_points(40, 24, [model.IDENTITY]) + [model.header_beat()])
+    case.add(3, probe_points(70, 25, [model.IDENTITY]))
+    case.holds = [case.position(lane) for lane in range(LANES)]
+    case.reset = Reset(RESET_INGEST, 0, case.holds[0], None)
+    case.marker_all(20)
+    for lane, pose in enumerate(RESET_POSES):
+        case.add(lane, model.config_packet(pose_transform(pose)))
+        case.add(lane, lidar_firing(pose, 200 + 30 * lane, range(0, 64, 2), scene_distance(generator)))
+    case.marker_all(21)
+    return case
+
+
+# beats that each lane of the status case discards without the raised counts
+STATUS_DISCARDED = (5, 39, 4, 3)
+
+
 def status():
     case = Case("status")
     generator = random.Random(11)
@@ -545,7 +597,13 @@ def status():
         case.add(lane, model.config_packet(pose_transform(poses[lane])))
         case.add(lane, lidar_firing(poses[lane], 30 * frame + 7 * lane, range(0, 64, 2), scene_distance(generator)))
 
+    # counts of 63 + 64 * lane, so that every lane's counters show bits 0 to 5 set
+    def raise_count(lane, count, beat):
+        case.add(lane, [beat] * (63 + 64 * lane - count))
+
     # synchronization: lanes start at different frames, lane 0 behind some stray beats
+    for lane, discarded in enumerate(STATUS_DISCARDED):
+        raise_count(lane, discarded, model.point_beat(0, 0, 0))
     case.add(0, probe_points(3, 1, [model.IDENTITY]) + [model.header_beat(), model.marker_beat(3)])
     case.add(1, [model.marker_beat(2)])
     frame_points(1, 3)
@@ -565,6 +623,8 @@ def status():
     case.add(3, model.config_packet(pose_transform(poses[3])))
     for lane, errors in enumerate((4, 3, 2, 1)):
         case.add(lane, [model.header_beat(tlast=1)] * errors)
+        raise_count(lane, lane + 1, model.point_beat(0, 0, 0))
+        raise_count(lane, errors, model.header_beat(tlast=1))
     case.marker_all(4)
 
     # frames 5 to 8: markers behind, repeated and skipped
@@ -587,7 +647,7 @@ def status():
     return case
 
 
-CASE_BUILDERS = (workload, geometry, ties, config, readout, markers, ingest_reset, core_reset, status)
+CASE_BUILDERS = (workload, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status)
 
 
 # expected results
@@ -663,9 +723,39 @@ def expect_reset(case):
     return Expected(readouts, readouts[0].index, reference.status(), exact_counters), reference
 
 
+def run_held_reset(case, resumes):
+    """an ingest reset before the lanes agree returns every lane to SEEK and drops the recorded numbers.
+    the model takes an ingest reset only after agreement, so the lanes are set back here: what a lane
+    still holds was in its FIFO and is flushed, and what SEEK discarded before stays counted"""
+    engine = model.Engine()
+    engine.feed([lane[:hold] for lane, hold in zip(case.lanes, case.holds)])
+    assert any(lane.state == "seek" for lane in engine.lanes)
+    for lane in engine.lanes:
+        lane.pending.clear()
+        lane.state = "seek"
+        lane.first_marker = None
+    engine.feed([lane[resume:] for lane, resume in zip(case.lanes, resumes)])
+    return engine
+
+
+def expect_held_reset(case):
+    """every lane is held, so each resumes exactly at its hold entry, and losing its first beat changes
+    the frames"""
+    engine = run_held_reset(case, case.holds)
+    expected = [readout.image for readout in engine.readouts]
+    assert expected
+    for lane in range(LANES):
+        resumes = list(case.holds)
+        resumes[lane] += 1
+        assert [readout.image for readout in run_held_reset(case, resumes).readouts] != expected, lane
+    return Expected(engine.readouts, 0, engine.status()), engine
+
+
 def expect(case):
     if case.reset is None:
         return expect_plain(case)
+    if case.holds is not None:
+        return expect_held_reset(case)
     return expect_reset(case)
 
 
@@ -686,6 +776,8 @@ def write_case(directory, case, expected):
     meta = [len(expected.readouts), expected.first_index] + expected.counters
     if case.reset is not None:
         meta += [1, case.reset.lane, case.reset.entry]
+    if case.holds is not None:
+        meta += case.holds
     with open(os.path.join(path, "meta.memh"), "w") as output:
         for value in meta:
             output.write(f"{value:08X}\n")
@@ -724,7 +816,15 @@ def check_geometry(case, engine):
     assert count == len(cells) == LANES * 2 * model.ROWS, (count, len(cells))
 
 
-CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry": check_geometry}
+def check_status(case, engine):
+    raised = [63 + 64 * lane for lane in range(LANES)]
+    counts = engine.status()
+    assert counts[0:4] == counts[4:8] == counts[12:16] == raised, counts
+    assert counts[8:12] == [1, 2, 3, 4], counts
+
+
+CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry": check_geometry,
+               "status": check_status}
 
 
 def generate(directory):
@@ -787,6 +887,7 @@ def write_readme(directory, summaries):
         readout_writebacks=", ".join(str(readout.writebacks) for readout in details["readout"][2].readouts),
         flush_reach=FLUSH_REACH,
         held_reach=HELD_REACH,
+        seek_holds=", ".join(str(hold) for hold in details["ingest_reset_seek"][0].holds),
         workload_readouts=len(details["workload"][2].readouts),
     )
     with open(os.path.join(directory, "README.rst"), "w") as output:
@@ -814,7 +915,8 @@ frames.memh        the expected readout beats, 2048 lines of 64 hex digits a fra
 meta.memh          32-bit lines: [0] number of frames in frames.memh, [1] readout index of its first frame,
                    [2..17] status_count for status_select 0 to 15 after the last frame (FFFFFFFF where
                    not exact); reset cases add [18] the number of resets (1), [19] the lane and [20] the
-                   entry that place the reset
+                   entry that place the reset, and ingest_reset_seek adds [21..24] the entry at which
+                   each lane is held
 =================  ======================================================================================
 
 Running a case
@@ -842,6 +944,10 @@ entry not yet accepted, presenting it in the first cycle in which its tready is 
 were accepted before the reset but had not reached the lane logic are lost. A readout under way when a
 core reset is asserted is abandoned. Each case's reset point is placed so that the exact frames do not
 depend on where the other lanes stand or on how many beats the reset removes.
+
+In ingest_reset_seek the lanes are held instead. Each lane stops presenting beats at its hold entry,
+and once every lane stands there and lane sync has read what it takes, the ingest reset is asserted
+and every lane goes on from its hold entry. Each lane's position at the reset is therefore exact.
 
 Cases
 -----
@@ -898,7 +1004,13 @@ tie. Every lane also sends, first and again last in each frame, eight back-to-ba
 word of columns 200 to 203 of row 25 (every slot twice) and six into slot 1 of the word of columns
 300 to 303 of row 26, so several sources hit one word in consecutive cycles and the bank must forward
 its merged word. Frame 2 repeats the pairs in the other order with codes 20 higher, so a value left
-from frame 1 must not win. All frames are exact.
+from frame 1 must not win. Frame 2 starts on every lane with sixteen points into two words of each
+bank of one partition (lane s, partition s), rows 36 and 44 of one column group: four into every
+slot of the first word, eight alternating between the words, then four into the second word, some
+nearer and some farther than the stored cell. The lanes' FIFOs are full when frame 2 starts, so the
+points reach the bank one a cycle, its queue stays full and the bank reads three points in
+consecutive cycles. Of any three alternating points the third meets its word only in the word written
+in the cycle before, the merge base of the protocol model's fault P4. All frames are exact.
 
 {facts[ties]}
 
@@ -977,6 +1089,23 @@ inserted and discarded beat counters depend on them and are not defined.
 
 {facts[ingest_reset]}
 
+ingest_reset_seek
+~~~~~~~~~~~~~~~~~
+
+An ingest reset before the lanes agree (S2, S5). Lane 0 sends three points and marker 250, lane 1
+marker 251 and a header with two payloads, and both then send points into their FIFOs while they
+wait. Lanes 2 and 3 send only points, and lane 2 a header, so they are still seeking their first
+marker. The testbench holds every lane at its hold entry ({seek_holds}), resets, and every lane
+resumes with marker 20, a configuration packet, one firing and marker 21. The reset returns every
+lane to SEEK and drops the recorded numbers 250 and 251, and the flush removes what lanes 0 and 1
+had waiting, so every lane's first marker is 20 and frame 21 is the only frame, exact as readout
+frame 0. A design that sent the lanes to RESEEK would insert or discard markers, and one that let
+a lane lose its marker 20 would start at frame 22. The generator checks that the image changes if
+any lane loses its first beat after the reset. The beats that SEEK discarded before the reset stay
+counted, so every counter is exact.
+
+{facts[ingest_reset_seek]}
+
 core_reset
 ~~~~~~~~~~
 
@@ -1005,7 +1134,10 @@ outside the rows, and lane 3 two points beyond the longest range and two saturat
 behind, discarded), and marker 4 once more after its marker 5. Every lane sends points for frames 5
 to 8 and ends on marker 9, but lane 0 leaves out marker 8, lane 1 markers 5 and 6, lane 2 markers 6
 to 8 and lane 3 markers 5 to 8, so the design inserts 1, 2, 3 and 4 markers and the points of the
-missing frames fall into the frame that the next real marker closes. Frames 4 to 9 are exact.
+missing frames fall into the frame that the next real marker closes. Every lane also starts with
+zero points before its first marker and sends more zero points and headers with tlast in frame 4, so
+that its dropped, configuration error and discarded counts are 63 + 64 times the lane number, which
+sets bits 0 to 5 of each counter. Frames 4 to 9 are exact.
 
 {facts[status]}
 """
