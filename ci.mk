@@ -6,9 +6,10 @@ CI_STEPS = model top_function partition_function partition_place partition_floor
 # the reference model's self-test, and the committed cases against a fresh run of their generator
 ci_model = python3 model/rib_model.py --self-test && python3 tests/gen_cases.py --check
 
-# function: locks, design files, testbench and mutants of the top, which holds the partitions
-ci_top_function = signoff run signoff/tarbert_rib.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI)/top_function
-ci_partition_function = signoff run signoff/rib_partition.toml -j $(THREADS) --only lock,design --out $(CI)/partition_function
+# function: locks, design files, testbench, mutants and coverage of the top, which holds the
+# partitions, and the partitions tested where they stand in it
+ci_top_function = signoff run signoff/tarbert_rib.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI)/top_function
+ci_partition_function = signoff run signoff/rib_partition.toml -j $(THREADS) --only lock,design,bench --out $(CI)/partition_function
 
 # the partition through placement and repair, which ends in the placement checks
 ci_partition_place = $(MAKE) --no-print-directory -j 1 place-partition

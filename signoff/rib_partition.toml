@@ -14,6 +14,11 @@ name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 lib = { typical = "build/power_views/fakeram_256x64.lib" }
 
+# the partition is tested where it stands in the top's testbench, which holds the ingest FIFOs
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rib_partition/func.sdc"]
