@@ -81,6 +81,16 @@ module rib_bank_queue #(
 
   assign in_ready = ready_q;
   assign out_valid = valid_q;
-  assign out_data = entries[read_index_q];
+
+  // an index past the last entry, which only a depth other than a power of two
+  // leaves room for and no reset reaches, reads entry 0 rather than an unknown
+  always_comb begin
+    out_data = entries[0];
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      if (read_index_q == INDEX_WIDTH'(entry)) begin
+        out_data = entries[entry];
+      end
+    end
+  end
 
 endmodule
