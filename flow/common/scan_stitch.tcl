@@ -175,6 +175,10 @@ foreach chain $chains group $groups {
   if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
     odb::dbInst_destroy [$tie getInst]
     odb::dbNet_destroy $tie_net
+  } elseif {[$block findBTerm [$tie_net getName]] ne "NULL"} {
+    # the tie net can also feed constant flop inputs and still bear the port's
+    # name, which a Verilog netlist would then drive from both the tie and the chain
+    $tie_net rename "scan_tie_$chain"
   }
   lappend lengths [llength $order]
 }
