@@ -86,7 +86,8 @@ module rib_lane_sync
     logic [7:0]  expected_q;
     logic        restart_q;
     logic        link_valid_q;
-    logic [63:0] link_data_q;
+    logic [1:0]  link_kind_q;
+    logic [47:0] link_values_q;
     logic        link_last_q;
     logic        link_restart_q;
     logic [15:0] inserted_q;
@@ -216,17 +217,20 @@ module rib_lane_sync
 
     always_ff @(posedge link_clk) begin
       if (insert) begin
-        link_data_q <= {KIND_MARKER, 54'd0, expected_q};
+        link_kind_q <= KIND_MARKER;
+        link_values_q <= 48'(expected_q);
         link_last_q <= 1'b0;
       end else begin
-        link_data_q <= {head_data[lane][63:62], 1'b0, head_data[lane][60:0]};
+        link_kind_q <= head_data[lane][63:62];
+        link_values_q <= head_data[lane][47:0];
         link_last_q <= head_data[lane][61];
       end
       link_restart_q <= restart_q;
     end
 
     assign beat_valid[lane] = link_valid_q;
-    assign beat_data[lane] = link_data_q;
+    // the reserved bits 61:48 go to the partition low and take no register
+    assign beat_data[lane] = {link_kind_q, 14'd0, link_values_q};
     assign beat_last[lane] = link_last_q;
     assign beat_restart[lane] = link_restart_q;
 
