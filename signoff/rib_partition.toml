@@ -1,7 +1,8 @@
 include = "signoff/rib_partition.limits.toml"
 design = "designs/rib_partition.json"
 
-# sign-off is of the routed partition; early runs are given the placed one (build/rib_partition/3_place.def)
+# sign-off is of the routed partition from make finish-partition; early runs are given the placed one
+# (build/rib_partition/3_place.def)
 [files]
 synth = "build/rib_partition/1_synth.v"
 def = "build/rib_partition/6_final.def"
@@ -44,6 +45,13 @@ hold = { test_scan_en = 0, test_mode = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are swapped in and stitched after the floorplan"
+
+# the port carries the whole stream word as the plan names it, and no beat kind uses these bits
+[[allow]]
+what = "unread_input"
+names = ["beat_data[61]", "beat_data[60]", "beat_data[59]", "beat_data[58]", "beat_data[57]", "beat_data[56]", "beat_data[55]",
+  "beat_data[54]", "beat_data[53]", "beat_data[52]", "beat_data[51]", "beat_data[50]", "beat_data[49]", "beat_data[48]"]
+reason = "bits 61:48 of a beat are reserved and ignored; the top drives them low"
 
 [[crossing]]
 scheme = "static"
