@@ -5,7 +5,8 @@ Before design work the architecture was worked through in concrete cases: area a
 against the floorplan, timing budgets across boundaries and corners, the clock and power plans and
 the design's own hazards. Each fault below was shown with a failing case and fixed in the architecture
 before the RTL. A second pass over the extended architecture found S1 to S5, the protocol models
-found P1 to P4, and the first top placement found S6, which was fixed in the RTL. The rules that the
+found P1 to P4, the first top placement found S6, and the equivalence check and the first sign-off
+run of the routed partition found I1 and I2. All four were fixed in the RTL. The rules that the
 fixes set are in *Tarbert-RIB interface specification* and *Tarbert-RIB design specification*.
 Covering runs name the testbench cases (workload, geometry, ties, config, readout, markers,
 ingest_reset, core_reset, status) and the scan shift simulation (shift).
@@ -80,9 +81,9 @@ M11   minor     A mirrored copy cannot be on the top's M4 and M6    Partition pi
                 tracks at once.                                                                                   access error
 M12   minor     The shift IR analysis applied the 1.25 factor       Shift at 1.25 times its power against 0.6%    shift IR script
                 twice.                                              and 2.4%.
-S1    serious   The generator's scan enable drives the scan muxes   The registered scan enable is ANDed with      gate simulation from all ones in functional
-                in functional mode too, so a functional chip        ``test_mode`` before it drives any scan mux,  mode with ``clk_test`` stopped, every bench
-                depends on ``clk_test`` running and on the          clock-gate test enable or partition port.     case passing
+S1    serious   The generator's scan enable drives the scan muxes   The registered scan enable is ANDed with      shift: ``clk_test`` stopped with the
+                in functional mode too, so a functional chip        ``test_mode`` before it drives any scan mux,  registered scan enable at 1, then a
+                depends on ``clk_test`` running and on the          clock-gate test enable or partition port.     functional replay with exact frames
                 generator's reset.
 S2    serious   After a reset of one clock domain, the inserted     Frame numbers in every marker. Lane sync      ingest_reset, core_reset, status, markers
                 markers of the first scheme let one lidar's frame   discards, forwards or inserts markers by
@@ -123,4 +124,12 @@ P4    serious   Forwarding only from the point in its write cycle   The merge ba
                 loses a point: points A and C to one cell read two  else the word written in the cycle before,    sources into one word, bank model
                 cycles apart, A writes after C reads and has left   else the registered read data.
                 the write register by C's merge (bank model).
+I1    minor     At a bank queue depth of 3 the two-bit read index   The read returns entry 0 for an index past    partition equivalence in the landing check
+                has a fourth value. No reset reaches it, but the    the last entry.                               (the reference writer reports no x)
+                array read gave x there in simulation and any
+                value in the netlist, and the equivalence check
+                found no relation between the registers.
+I2    minor     The top's link register carried the reserved        The top drives bits 61:48 low from no         structure check of the partition's sign-off
+                bits 61:48 of every beat to the partitions, which   register, and the partition's sign-off        (unread inputs listed with the reason)
+                read none of them: 56 flops that served nothing.    configuration lists them as unread.
 ====  ========  ==================================================  ============================================  ============================================
