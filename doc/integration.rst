@@ -90,6 +90,12 @@ placement, so the RTL ties ``test_scan_out`` to 0 and the scan-inserted netlists
 test patterns. No chain crosses from one phase to another. Paths between registers on different
 phases, and shared test nets, are hold paths in shift and are closed in the shift mode's timing.
 
+Every partition chain passes a phase-0 retiming register at the top on its way in and on its way
+out. At the ports a partition chain of L flops is therefore L + 2 shifts long in partition 0, whose
+own flops shift on the same edge as the retiming registers, and L + 1 shifts long in partitions 1 to
+3, whose flops shift later in the revolution in which the input register has taken its bit. Test patterns
+must be aligned to these lengths.
+
 Pins
 ----
 
