@@ -44,7 +44,6 @@ module rib_readout
   logic                     ring_push;
   logic                     ring_pop;
   logic                     out_load;
-  logic                     first_issue;
 
   // credits for every beat held or in flight
   assign accept = out_valid_q & readout_tready;
@@ -152,8 +151,26 @@ module rib_readout
   assign readout_tlast = out_last_q & out_valid_q;
   assign frame_done = accept & out_last_q;
 
+`ifndef SYNTHESIS
+  // checks hold from a reset on, and no longer once the scan chains have
+  // shifted, which leaves every register of every partition on its own phase
+  logic state_from_reset;
+  logic first_issue;
+
+  initial begin
+    state_from_reset = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      state_from_reset <= 1'b1;
+    end else if (scan_enable) begin
+      state_from_reset <= 1'b0;
+    end
+  end
+
   // every partition returns its word in the same cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) word_valid == {4{word_valid[0]}})
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !state_from_reset) word_valid == {4{word_valid[0]}})
     else $error("partition words out of step: %b", word_valid);
 
   // with readout_tready high the image leaves within 2048 + READOUT_LATENCY cycles of the first index:
@@ -161,10 +178,11 @@ module rib_readout
   // no beat of a frame is followed by a gap while the port is ready
   assign first_issue = issue & (credit_q == CREDIT_WIDTH'(BUFFER_BEATS));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(first_issue, READOUT_LATENCY) |-> readout_tvalid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !state_from_reset) $past(first_issue, READOUT_LATENCY) |-> readout_tvalid)
     else $error("first readout beat later than %0d cycles", READOUT_LATENCY);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(accept && !out_last_q) |-> readout_tvalid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !state_from_reset) $past(accept && !out_last_q) |-> readout_tvalid)
     else $error("gap in the readout stream");
+`endif
 
 endmodule
