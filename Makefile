@@ -81,37 +81,128 @@ $(PARTITION)/3_place.def: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb
 	$(partition_flow) 3_6_place_repair_timing.odb.def
 	cp $(PARTITION_RESULTS)/3_6_place_repair_timing.odb.def $@
 
-# clock tree and global route; the flow's tree step starts from 3_place.odb,
-# which is the placement before repair, so the repaired one is put there
-.PHONY: cts-partition grt-partition
+# stages after placement read route.mk, which takes in the placed
+# partition's settings, so that their own settings redo none before them
+PARTITION_ROUTE_SETTINGS = $(PARTITION_FLOW)/config.mk $(PARTITION_FLOW)/route.mk tools/layout.mk
+partition_route_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(PARTITION_FLOW)/route.mk) WORK_HOME=$(abspath $(PARTITION)) \
+  SDC_FILE=$(abspath $(PARTITION_SDC)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE)
+
+.PHONY: cts-partition grt-partition route-partition finish-partition
 cts-partition: $(PARTITION_RESULTS)/4_cts.odb
 grt-partition: $(PARTITION_RESULTS)/5_1_grt.odb
+route-partition: $(PARTITION_RESULTS)/5_route.odb
+finish-partition: $(PARTITION)/6_final.def $(PARTITION)/6_final.gds
 
-$(PARTITION)/stamps/cts: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb $(PARTITION_FLOW)/config.mk \
-  flow/common/clock_tree_prepare.tcl flow/common/clock_tree_finish.tcl FORCE
+# clock tree; the flow's tree step starts from 3_place.odb, which is the
+# placement before repair, so the repaired one is put there
+$(PARTITION)/stamps/cts: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb $(PARTITION_ROUTE_SETTINGS) \
+  flow/common/clock_tree_prepare.tcl flow/common/clock_tree_finish.tcl flow/common/scan_cells.tcl FORCE
 	$(call stamp,$(LAYOUT_EXE))
 
 $(PARTITION_RESULTS)/4_cts.odb: $(PARTITION)/stamps/cts
 	cp $(PARTITION_RESULTS)/3_6_place_repair_timing.odb $(PARTITION_RESULTS)/3_place.odb
-	$(partition_flow) do-cts
+	$(partition_route_flow) do-cts
 
-$(PARTITION)/stamps/grt: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_FLOW)/config.mk FORCE
+# global route with repair on its parasitics
+$(PARTITION)/stamps/grt: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_ROUTE_SETTINGS) flow/common/port_buffers.tcl FORCE
 	$(call stamp,$(LAYOUT_EXE))
 
 $(PARTITION_RESULTS)/5_1_grt.odb: $(PARTITION)/stamps/grt
-	$(partition_flow) do-grt
+	$(partition_route_flow) do-grt
 
-# views of the placed partition for the top, one corner a session
-$(PARTITION)/stamps/abstract: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb $(PARTITION_FLOW)/abstract.tcl FORCE
+# detailed route with antenna repair, then filler cells
+$(PARTITION)/stamps/route: $(PARTITION_RESULTS)/5_1_grt.odb $(PARTITION_ROUTE_SETTINGS) FORCE
+	$(call stamp,$(LAYOUT_EXE))
+
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION)/stamps/route
+	$(partition_route_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, extraction, reports and GDS; sign-off reads the DEF and GDS
+$(PARTITION)/stamps/finish: $(PARTITION_RESULTS)/5_route.odb $(PARTITION_ROUTE_SETTINGS) FORCE
+	$(call stamp,$(LAYOUT_EXE))
+
+$(PARTITION_RESULTS)/6_final.odb: $(PARTITION)/stamps/finish
+	$(partition_route_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(partition_route_flow) do-gds
+	cp $(PARTITION_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/6_final.v $(PARTITION)/
+
+$(PARTITION)/6_final.def $(PARTITION)/6_final.gds $(PARTITION)/6_final.v: $(PARTITION_RESULTS)/6_final.odb
+
+# views of the routed partition for the top, one corner a session
+$(PARTITION)/stamps/abstract: $(PARTITION_RESULTS)/6_final.odb $(PARTITION_FLOW)/abstract.tcl FORCE
 	$(call stamp,$(LAYOUT_EXE))
 
 $(PARTITION)/rib_partition.lef $(PARTITION)/rib_partition_slow.lib $(PARTITION)/rib_partition_typical.lib $(PARTITION)/rib_partition_fast.lib &: $(PARTITION)/stamps/abstract
-	$(partition_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
-	$(partition_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical
-	$(partition_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	$(partition_route_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
+	$(partition_route_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical
+	$(partition_route_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+
+# hand-off views of the routed partition: layout, abstract, timing views,
+# netlist, parasitics and the constraints of each mode
+PARTITION_HANDOFF = $(PARTITION)/handoff
+PARTITION_MODES = func shift capture
+PARTITION_HANDOFF_FILES = $(addprefix $(PARTITION_HANDOFF)/rib_partition, .gds .lef .v .spef \
+  _slow.lib _typical.lib _fast.lib $(foreach mode,$(PARTITION_MODES),_$(mode).sdc))
+
+.PHONY: handoff-partition
+handoff-partition: $(PARTITION_HANDOFF_FILES)
+
+define copy_view
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+
+$(PARTITION_HANDOFF)/rib_partition.gds: $(PARTITION)/6_final.gds
+	$(copy_view)
+
+$(PARTITION_HANDOFF)/rib_partition.v: $(PARTITION)/6_final.v
+	$(copy_view)
+
+$(PARTITION_HANDOFF)/rib_partition.spef: $(PARTITION_RESULTS)/6_final.spef
+	$(copy_view)
+
+$(PARTITION_RESULTS)/6_final.spef: $(PARTITION_RESULTS)/6_final.odb
+
+$(PARTITION_HANDOFF)/rib_partition.lef: $(PARTITION)/rib_partition.lef
+	$(copy_view)
+
+$(PARTITION_HANDOFF)/rib_partition_%.lib: $(PARTITION)/rib_partition_%.lib
+	$(copy_view)
+
+$(PARTITION_HANDOFF)/rib_partition_%.sdc: constraints/rib_partition/%.sdc $(PARTITION_RESULTS)/6_final.odb $(PARTITION_FLOW)/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	$(partition_route_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_$* \
+	  CORNERS=slow HANDOFF_SDC=$(abspath $<) HANDOFF_OUT=$(abspath $@)
+
+# a small picture of the routed partition
+PARTITION_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+
+.PHONY: picture-partition
+picture-partition: $(PARTITION)/layout.png
+
+$(PARTITION)/layout.png: $(PARTITION)/6_final.def $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PARTITION_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
+	  openroad -threads $(THREADS) -exit $(TOP_FLOW)/picture.tcl > $(PARTITION)/picture.log 2>&1
 
 # the placed partition against its RTL
 include tools/equivalence.mk
 
 clean-partition:
 	rm -rf $(PARTITION)
+
+# views of the placed partition, from which the top is synthesized and
+# checked early before the partition is routed
+PARTITION_PLACED_VIEWS = $(PARTITION)/placed_views
+
+.PHONY: views-partition-placed
+views-partition-placed: $(PARTITION_PLACED_VIEWS)/rib_partition.lef
+
+$(PARTITION)/stamps/placed_views: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb $(PARTITION_FLOW)/placed_views.tcl FORCE
+	$(call stamp,$(LAYOUT_EXE))
+
+$(PARTITION_PLACED_VIEWS)/rib_partition.lef $(PARTITION_PLACED_VIEWS)/rib_partition_slow.lib $(PARTITION_PLACED_VIEWS)/rib_partition_typical.lib $(PARTITION_PLACED_VIEWS)/rib_partition_fast.lib &: $(PARTITION)/stamps/placed_views
+	@mkdir -p $(PARTITION_PLACED_VIEWS)
+	$(foreach corner,slow typical fast,$(partition_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/placed_views.tcl) \
+	  RUN_LOG_NAME_STEM=placed_views_$(corner) CORNERS=$(corner) VIEWS_DIR=$(abspath $(PARTITION_PLACED_VIEWS)) &&) true

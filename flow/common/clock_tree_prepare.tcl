@@ -20,3 +20,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 861 "[llength $::macro_clock_pins] macro clock pins held out of the tree"
+
+# The regions that held groups of cells together in global placement are
+# dropped: the legalizer keeps every cell outside a group out of them, which
+# put the lane's clock and repair buffers up to 70 um from their loads.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  set name [$region getName]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  utl::info FLW 864 "region $name dropped after placement"
+}

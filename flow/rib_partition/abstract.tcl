@@ -7,8 +7,8 @@ if {[llength $view_corner] != 1} {
 }
 
 # the driving cell at an input would count into every arc of the view
-set sdc_in [open $::env(RESULTS_DIR)/3_place.sdc]
-set sdc_file $::env(OBJECTS_DIR)/abstract.sdc
+set sdc_in [open $::env(RESULTS_DIR)/6_final.sdc]
+set sdc_file $::env(OBJECTS_DIR)/abstract_$view_corner.sdc
 set sdc_out [open $sdc_file w]
 foreach line [split [read $sdc_in] \n] {
   if {![string match set_driving_cell* [string trimleft $line]]} {
@@ -18,11 +18,13 @@ foreach line [split [read $sdc_in] \n] {
 close $sdc_in
 close $sdc_out
 
+# the routed partition with its extracted wires; the kit has one set of
+# extraction rules, so every corner reads the same parasitics
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $sdc_file
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner $::env(WORK_HOME)/$::env(DESIGN_NAME)_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(WORK_HOME)/$::env(DESIGN_NAME).lef

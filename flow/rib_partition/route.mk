@@ -1,0 +1,29 @@
+# the stages after placement read the placed partition's settings, then these
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# clock tree
+# The trunk runs on M5 and M6 (19 and 12 ohm/um, against the platform's
+# 51 for clock wires), with leaves of at most 16 registers within 16 um.
+# Skew is bounded at 25 ps, half of what sign-off allows around the mean at
+# port registers, and register pin slew at 45 ps at SS, under the 60 ps
+# limit at typical.
+export MIN_CLK_ROUTING_LAYER = M5
+export CLOCK_SKEW_LIMIT = 25
+export CLOCK_SINK_SLEW = 45
+export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -root_buf BUFx16f_ASAP7_75t_R -sink_clustering_size 16 -sink_clustering_max_diameter 16 $(TREE_TOOL_ARGS)
+export PRE_CTS_TCL = $(DESIGN_DIR)/../common/clock_tree_prepare.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/../common/clock_tree_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+include $(dir $(DESIGN_CONFIG))../../tools/layout.mk
+
+# banks
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+
+# hold is repaired to 10 ps from the tree on, since flat timing at the top
+# reads hold inside a block 4 to 6 ps worse than the block alone
+export HOLD_SLACK_MARGIN = 10
+
+# port buffers, put in ahead of global route
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/port_buffers.tcl
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
