@@ -49,6 +49,7 @@ set_false_path -hold -from [get_ports test_scan_en] -to $scan_enable_sync
 
 # The generator changes its registered scan enable only in the middle of a revolution with every phase held low,
 # two test clock periods (5 ns) from any phase edge, which an assertion in the generator checks in simulation.
+# Setup is therefore checked two test clock periods after the change, and hold two periods before it.
 set scan_enable_register [get_cells u_shift_clock.scan_enable_q*]
 set_multicycle_path 2 -setup -start -from $scan_enable_register -to [get_clocks clk_shift*]
-set_multicycle_path 1 -hold -start -from $scan_enable_register -to [get_clocks clk_shift*]
+set_multicycle_path 3 -hold -start -from $scan_enable_register -to [get_clocks clk_shift*]
