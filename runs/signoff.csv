@@ -1,0 +1,14 @@
+name,figure,value
+rib_partition,bench_points_per_cycle,2.664
+rib_partition,cell_area_um2,5271.14
+rib_partition,core_area_um2,20424.1
+rib_partition,die_area_um2,21681.9
+rib_partition,excepted_endpoints,0
+rib_partition,exceptions,6
+rib_partition,hold_slack_ns,0.009427
+rib_partition,period_ns,1
+rib_partition,power_mw,25.3899
+rib_partition,setup_slack_ns,0.02297
+rib_partition,synth_cells,30935
+rib_partition,timed_endpoints,38585
+rib_partition,wire_length_um,223896
