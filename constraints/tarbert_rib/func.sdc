@@ -41,11 +41,10 @@ set_output_delay {*}$outside -max 450 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # The scan data ports carry nothing in functional mode, where every scan enable is low and no tester clock exists.
-# A bound without hold keeps their nets short. It is the tester's 4 ns scan window, because the scan inputs carry
-# the hold delay that shift mode needs at the retiming registers, whose clock arrives through the whole tree.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports test_scan_in*]
+# A bound without hold keeps their nets short.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports test_scan_in*]
 set_false_path -hold -from [get_ports test_scan_in*]
-set_max_delay 4000 -ignore_clock_latency -to [get_ports test_scan_out*]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports test_scan_out*]
 set_false_path -hold -to [get_ports test_scan_out*]
 
 # the resets are asynchronous and reach only their synchronizers, so their paths are bounded, not timed
