@@ -73,6 +73,12 @@ ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are swapped in and stitched after the floorplan"
 
+# bit 61 of every beat is reserved and ignored, and the ingest word carries tlast in its place
+[[allow]]
+what = "unread_input"
+names = ["ingest0_tdata[61]", "ingest1_tdata[61]", "ingest2_tdata[61]", "ingest3_tdata[61]"]
+reason = "bit 61 of a beat is reserved and ignored; the FIFO word holds tlast there"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ingest_n"]
