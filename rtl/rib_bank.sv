@@ -243,7 +243,8 @@ module rib_bank
   assign busy = head_valid | stage1_point_q | stage2_point_q | write_point_q;
 
 `ifndef SYNTHESIS
-  // checks start once a reset has cleared the pipeline
+  // checks hold once a reset has cleared the pipeline, and no longer once the
+  // scan chains have shifted, which leaves the pipeline in any state
   logic reset_seen;
 
   initial begin
@@ -253,6 +254,8 @@ module rib_bank
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else if (test_scan_en) begin
+      reset_seen <= 1'b0;
     end
   end
 
