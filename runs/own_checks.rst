@@ -81,13 +81,16 @@ shift drop at the top, VDD            0.644%                0.644%
 ====================================  ====================  ==================
 
 All times are in ps. In the first run the functional misses were the 36 scan inputs, which the
-functional SDC then bounded at 1 ns (now 4 ns) while the flow's hold repair had padded each with 13
+functional SDC bounded at 1 ns while the flow's hold repair had padded each with 13
 or 14 delay cells (1.33 ns on ``test_scan_in[6]``). The test-mode misses started at ``u_shift_clock.scan_enable_q``,
 whose hold was checked at the same edge as the phase clocks 480 to 690 ps later, at every scan-enable
 pin of both levels (down to -181 ps inside partition 1, which only the flat run sees, since the
 partition's SDCs hold ``test_scan_en`` by case analysis). Both were settled in the constraints.
 
-The final run meets setup in every mode and hold in functional mode.
+The final run meets setup in every mode and hold in functional mode. It read the functional SDC
+of commit 5ec2496, which bounded the scan data ports at 4 ns. That bound exceeds the specification's
+longest set_max_delay of 1 ns and was set back to 1 ns in commit fa4595e, under which the same scan
+inputs miss their functional bound again until the layout mends their padding.
 
 =======  ======  =========  =========  ========  ==========  ==============  =============
 mode     corner  setup WNS  setup TNS  hold WNS  hold TNS    boundary setup  boundary hold
