@@ -12,3 +12,4 @@ LAYOUT_EXE := /usr/local/bin/laypnr
 # simulation and equivalence
 SIMULATOR := /usr/local/bin/poppy
 EQUIVALENCE := /usr/local/bin/eqcheck
+include tools/xcheck.mk
