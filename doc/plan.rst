@@ -183,8 +183,9 @@ FIFOs                             at the south end of the spine, lanes 0 and 1 a
 ================================  =====================================================================
 
 The first estimate of about 360 x 300 um grew with the measured partition. Each copy is placed on the
-routing grid, north by less than one M4 track where needed, so that its M4 pins meet the top's
-tracks. The crossbar, frame control and the clock root sit at the die centre south of the keep-out,
+routing grid, by less than one M4 track where needed, so that its M4 pins meet the top's tracks.
+The north copies move south and the south copies north, so that neither the channel nor an edge
+margin grows past 10 um (the channel is 9.960 um). The crossbar, frame control and the clock root sit at the die centre south of the keep-out,
 with the FIFOs below them. The keep-out, the lanes beside it and the 10 um edge margins carry no rows,
 since rows that short get no taps. Boundary and port buffers go into the channel rows or south of the
 keep-out. The keep-out has no cells and routing blockages on M1 to M7.

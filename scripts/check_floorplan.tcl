@@ -292,12 +292,17 @@ if {$level eq "tarbert_rib"} {
   set channel_south [um [[dict get $boxes 1] yMax]]
   set channel_north [um [[dict get $boxes 0] yMin]]
   check partitions/spine [near [expr {$spine_east - $spine_west}] $spine 0.1] [format "spine %.3f um wide" [expr {$spine_east - $spine_west}]]
-  check partitions/channel [near [expr {$channel_north - $channel_south}] $channel 0.1] [format "channel %.3f um high" [expr {$channel_north - $channel_south}]]
 
-  # mirrored copies must put their M4 pins on the top's M4 tracks
+  # The channel may lose at most one M4 track to placing the copies on the track grid, and never grows past 10 um.
   set tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
   set offset [lindex $tracks 0]
   set pitch [expr {[lindex $tracks 1] - $offset}]
+  set channel_height [expr {$channel_north - $channel_south}]
+  set channel_floor [expr {$channel - [um $pitch]}]
+  check partitions/channel [expr {$channel_height <= $channel + 1e-6 && $channel_height >= $channel_floor - 1e-6}] \
+    [format "channel %.3f um high (%.3f to %.3f um)" $channel_height $channel_floor $channel]
+
+  # mirrored copies must put their M4 pins on the top's M4 tracks
   set off_track {}
   foreach inst $partitions {
     foreach iterm [$inst getITerms] {

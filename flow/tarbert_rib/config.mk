@@ -22,7 +22,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PARTI
 
 # the platform sets this list after the design, so it takes override; DFFHQx4
 # and DFFLQx4 have no scan twin
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+# The weak xp cells stay barred but for the HB delay cells, which give hold repair three times the delay
+# of a BUFx2 for 1.4 times its area; with buffers alone hold took 12.5% of the cell area at global route.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # floorplan: outline from the partition, then partitions, FIFOs, keep-out and pins
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/die.tcl
@@ -51,3 +54,6 @@ export LEVEL_SDC_FILE = $(SDC_FILE)
 
 # checks that stop the flow after placement and repair
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/place_checks.tcl
+
+# clock tree, routing and finish; only the later stages read these settings
+include $(dir $(DESIGN_CONFIG))route.mk

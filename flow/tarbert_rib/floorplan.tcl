@@ -11,9 +11,9 @@ if { abs($die_width - [lindex [dict get $outline die] 2]) > 0.01 || abs($die_hei
   utl::error FLW 10 "die $die_width x $die_height does not follow the partition outline [dict get $outline die]"
 }
 
-# a macro's lower-left corner goes to x y, then north by less than a track, so that its M4 pins
-# (and a mirrored copy's) lie on the top's M4 tracks
-proc rib_place { inst x y orientation } {
+# A macro's lower-left corner goes to x y, then by less than a track to the nearest M4 track in the
+# given direction, so that its M4 pins (and a mirrored copy's) lie on the top's M4 tracks.
+proc rib_place { inst x y orientation direction } {
   set block [ord::get_db_block]
   set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
   set offset [lindex $tracks 0]
@@ -25,6 +25,9 @@ proc rib_place { inst x y orientation } {
       set pin [$iterm getBBox]
       set center [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
       set shift [expr { ($offset - $center) % $pitch }]
+      if { $direction == "south" && $shift > 0 } {
+        set shift [expr { $shift - $pitch }]
+      }
       $inst setLocation [rib_dbu $x] [expr { [rib_dbu $y] + $shift }]
       break
     }
@@ -42,8 +45,12 @@ set partitions [rib_instances_of rib_partition]
 if { [llength $partitions] != 4 } {
   utl::error FLW 11 "expected 4 partitions, found [llength $partitions]"
 }
+# The north copies move south onto the track grid and the south copies north, so that neither the
+# channel nor an edge margin grows past its 10 um.
 foreach inst $partitions {
-  rib_place $inst {*}[rib_partition_slot $outline [rib_index [$inst getName] u_partition]]
+  lassign [rib_partition_slot $outline [rib_index [$inst getName] u_partition]] x y orientation
+  set direction [expr { $orientation in {R0 MY} ? "south" : "north" }]
+  rib_place $inst $x $y $orientation $direction
 }
 
 # ingest FIFOs stand in the spine south of the partition ports, pins facing the axis
@@ -55,10 +62,16 @@ set fifo_master [[lindex $fifos 0] getMaster]
 set fifo_width [expr { [$fifo_master getWidth] / double([$block getDbUnitsPerMicron]) }]
 set fifo_height [expr { [$fifo_master getHeight] / double([$block getDbUnitsPerMicron]) }]
 lassign [dict get $outline spine] spine_west spine_south spine_east
+
+# The mirrored FIFOs stand 152 nm off the spine's west edge. Their M4 pins end 24 nm short of their own
+# M4 supply bars, and routing trials with the copy flush with the edge, or 56 nm off it, left about 850
+# spacing faults between pin vias and bar ends; 8 nm off it left only the sliver to the partition.
+# 152 nm keeps the 8 nm position on the 36 nm and 48 nm track grids.
+set mirrored_offset 0.152
 foreach inst $fifos {
   set lane [rib_index [$inst getName] u_ingest_fifo]
   if { $lane < 2 } {
-    set x $spine_west
+    set x [expr { $spine_west + $mirrored_offset }]
     set orientation MY
   } else {
     set x [expr { $spine_east - $fifo_width }]
@@ -66,7 +79,7 @@ foreach inst $fifos {
   }
   # lanes 0 and 2 stand a track above lanes 1 and 3, since placing on track may move each north by up to one
   set y [expr { $spine_south + (1 - $lane % 2) * ($fifo_height + 0.048) }]
-  rib_place $inst $x $y $orientation
+  rib_place $inst $x $y $orientation north
 }
 
 # keep-out for the thermal sensor: no cells, no routing below M8

@@ -41,16 +41,14 @@ proc rib_outline { } {
   set axis [expr { $die_width / 2 }]
   set keepout_south [expr { $die_height / 2 + $::rib_keepout_offset }]
 
-  # The core's edges lie on the site grid just outside the margins, so that it holds the partitions,
-  # which placing on the top's M4 tracks moves north by up to one track.
+  # the core's edges lie on the site grid just outside the margins, so that it holds the partitions
   set site [rib_site]
   set site_width [expr { [$site getWidth] / double($units) }]
   set row_height [expr { [$site getHeight] / double($units) }]
-  set track [expr { [[[ord::get_db_tech] findLayer M4] getPitch] / double($units) }]
   set core_west [expr { floor($::rib_margin / $site_width + 1e-6) * $site_width }]
   set core_south [expr { floor($::rib_margin / $row_height + 1e-6) * $row_height }]
   set core_east [expr { ceil(($die_width - $::rib_margin) / $site_width - 1e-6) * $site_width }]
-  set core_north [expr { ceil(($die_height - $::rib_margin + $track) / $row_height - 1e-6) * $row_height }]
+  set core_north [expr { ceil(($die_height - $::rib_margin) / $row_height - 1e-6) * $row_height }]
 
   return [dict create \
     partition_width $width \

@@ -15,9 +15,12 @@ TOP_LIBERTY = $(call corner_libraries,SS) $(ASAP7_LIB)/fakeregfile_128x64.lib $(
 # No scan flop replaces it, so these flops stay out of the chains.
 TOP_SYNTH_DONT_USE = $(filter-out DFFASRHQNx1*,$(SYNTH_DONT_USE))
 
+# the routed partition's layout beside its views, merged into the top's GDS
+TOP_PARTITION_GDS = $(TOP_VIEWS)/6_final.gds
+
 top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP)) \
-  SDC_FILE=$(abspath $(TOP_SDC)) PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) \
+  SDC_FILE=$(abspath $(TOP_SDC)) PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE)
 
 .PHONY: synth-top floorplan-top place-top picture-top power-views clean-top
@@ -62,6 +65,76 @@ $(TOP)/3_place.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	$(top_flow) 3_6_place_repair_timing.odb.def
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb.def $@
 
+# clock tree, global and detailed routing with fill cells, then the final database and GDS; the
+# settings of these stages stand in route.mk, which the stamps of the earlier stages leave out
+.PHONY: cts-top grt-top route-top finish-top gds-top
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+finish-top: $(TOP)/6_final.def
+gds-top: $(TOP)/6_final.gds
+
+# the flow's tree step starts from 3_place.odb, which is the placement before repair, so the
+# repaired one is put there
+$(TOP)/stamps/cts: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/route.mk tools/layout.mk \
+  $(TOP_FLOW)/clock_tree_prepare.tcl $(TOP_FLOW)/clock_tree_finish.tcl $(TOP_FLOW)/scan_reorder.tcl \
+  flow/common/scan_cells.tcl FORCE
+	$(call stamp,$(LAYOUT_EXE))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP)/stamps/cts
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(top_flow) do-cts
+
+$(TOP)/stamps/grt: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/route.mk $(TOP_FLOW)/global_route_prepare.tcl \
+  $(TOP_FLOW)/port_buffers.tcl FORCE
+	$(call stamp,$(LAYOUT_EXE))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP)/stamps/grt
+	$(top_flow) do-grt
+
+$(TOP)/stamps/route: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route.mk FORCE
+	$(call stamp,$(LAYOUT_EXE))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP)/stamps/route
+	$(top_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP)/stamps/finish: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/route.mk $(TOP_FLOW)/final_prepare.tcl FORCE
+	$(call stamp,$(LAYOUT_EXE))
+
+$(TOP)/6_final.def: $(TOP)/stamps/finish
+	$(top_flow) do-finish
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP)/stamps/gds: $(TOP)/6_final.def $(TOP_PARTITION_GDS) FORCE
+	$(call stamp,$(LAYOUT_EXE))
+
+$(TOP)/6_final.gds: $(TOP)/stamps/gds
+	$(top_flow) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# hand-off views of the routed top: GDS, netlist, parasitics and the constraints of each mode
+TOP_HANDOFF = $(TOP)/handoff
+TOP_MODES = func shift capture
+TOP_HANDOFF_FILES = $(TOP_HANDOFF)/tarbert_rib.gds $(TOP_HANDOFF)/tarbert_rib.v $(TOP_HANDOFF)/tarbert_rib.spef \
+  $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/tarbert_rib_$(mode).sdc)
+.PHONY: handoff-top
+handoff-top: $(TOP_HANDOFF_FILES)
+
+$(TOP_HANDOFF)/tarbert_rib.gds: $(TOP)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/tarbert_rib.v $(TOP_HANDOFF)/tarbert_rib.spef &: $(TOP)/6_final.def
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/tarbert_rib.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/tarbert_rib.spef
+
+$(TOP_HANDOFF)/tarbert_rib_%.sdc: constraints/tarbert_rib/%.sdc $(TOP)/6_final.def $(TOP_FLOW)/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	HANDOFF_LIBERTY="$(TOP_LIBERTY)" HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(TOP_FLOW)/handoff_sdc.tcl > $(TOP_HANDOFF)/sdc_$*.log 2>&1
+
 # a small picture of the placed top
 TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -71,6 +144,14 @@ picture-top: $(TOP)/layout.png
 $(TOP)/layout.png: $(TOP)/3_place.def $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
 	  openroad -threads $(THREADS) -exit $(TOP_FLOW)/picture.tcl > $(TOP)/picture.log 2>&1
+
+# a small picture of the routed top
+.PHONY: picture-top-routed
+picture-top-routed: $(TOP)/layout_routed.png
+
+$(TOP)/layout_routed.png: $(TOP)/6_final.def $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+	  openroad -threads $(THREADS) -exit $(TOP_FLOW)/picture.tcl > $(TOP)/picture_routed.log 2>&1
 
 clean-top:
 	rm -rf $(TOP)
