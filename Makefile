@@ -206,3 +206,27 @@ $(PARTITION_PLACED_VIEWS)/rib_partition.lef $(PARTITION_PLACED_VIEWS)/rib_partit
 	@mkdir -p $(PARTITION_PLACED_VIEWS)
 	$(foreach corner,slow typical fast,$(partition_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/placed_views.tcl) \
 	  RUN_LOG_NAME_STEM=placed_views_$(corner) CORNERS=$(corner) VIEWS_DIR=$(abspath $(PARTITION_PLACED_VIEWS)) &&) true
+
+# the project's own checks: timing across the levels, shares, shift IR and
+# clocks at the port registers; scan shift through every chain
+include scripts/measure.mk
+include scripts/checks.mk
+
+# hand-off views of both levels
+.PHONY: handoff
+handoff: handoff-partition handoff-top
+
+# Both levels from the sources to GDS, the whole sign-off of each, the partition
+# first since the top's run needs it, then the project's own checks. One sign-off
+# run at a time, since each takes most of the memory.
+SIGNOFF_RUNS = build/signoff
+SIGNOFF_THREADS = 4
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory finish-partition abstract-partition handoff-partition
+	signoff run signoff/rib_partition.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/rib_partition
+	$(MAKE) --no-print-directory gds-top handoff-top
+	signoff run signoff/tarbert_rib.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/tarbert_rib
+	$(MAKE) --no-print-directory -k measure scan-partition scan-top xcheck-rtl xcheck-netlist \
+	  SCAN_STAGE=final XCHECK_STAGE=final

@@ -23,9 +23,12 @@ ci_partition_floorplan = CHECK_LEVEL=rib_partition CHECK_DB=$(PARTITION_RESULTS)
 # memory views that sign-off reads
 ci_partition_early = $(MAKE) --no-print-directory -j 1 power-views && \
   signoff run signoff/rib_partition.toml -j $(THREADS) --early $(PARTITION)/3_place.def --out $(CI)/partition_early
-ci_top_synthesis = $(MAKE) --no-print-directory -j 1 synth-top
+# the top against the placed partition's views, since the routed ones take the whole partition flow
+ci_top_synthesis = $(MAKE) --no-print-directory -j 1 views-partition-placed && \
+  $(MAKE) --no-print-directory -j 1 synth-top TOP_VIEWS=$(PARTITION_PLACED_VIEWS)
 ci_top_early = $(MAKE) --no-print-directory -j 1 power-views && \
-  signoff run signoff/tarbert_rib.toml -j $(THREADS) --early $(TOP)/1_synth.v --out $(CI)/top_early
+  signoff run signoff/tarbert_rib.toml -j $(THREADS) -D partition_views=$(PARTITION_PLACED_VIEWS) \
+  --early $(TOP)/1_synth.v --out $(CI)/top_early
 
 # two lanes side by side: the function checks, and the layout with the checks
 # that read it, each in order
