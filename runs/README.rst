@@ -91,3 +91,30 @@ that crosses a macro pin is an estimate.
      -
      -
      - 3,618 um2 of cells with taps, 87.5% of the core with macros
+   * - partition, equivalence at depth 3 (`Partition equivalence at depth 3 <partition_equivalence.rst>`_)
+     - 1c5e2d4, then 5a112ca
+     - placement and repair
+     - +23.2 ps at 9b5a26b
+     - 0
+     - met (4 hold buffers)
+     -
+     -
+     - 52.7% at 9b5a26b
+   * - partition, clock tree plan and routing (`Partition clock tree and routing <partition_route.rst>`_)
+     - efd2be5, signed off there
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +23.0 ps (sign-off, func SS)
+     - 0
+     - +9.4 ps (sign-off, FF)
+     - 0
+     - 0
+     - 5,271 um2 of cells, 53.7%
+   * - top, clock tree and routing with the routed partition's views (`Top clock tree and routing <top_route.rst>`_)
+     - 5387763 and the flow files of the next commits
+     - GDS, whole sign-off (SIGNOFF FAIL, see the record)
+     - -301 ps (sign-off, func SS, 34 scan inputs); +44.8 ps in the flow
+     - -8.0 ns in sign-off
+     - -211 ps (sign-off, shift and capture, SS)
+     - 0 over the real capacity
+     - 0
+     - 3,898 um2 of cells with taps, 87.7% of the core with macros

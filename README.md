@@ -9,71 +9,83 @@ The block is built in ASAP7 at 1.0 GHz as four copies of the hardened partition 
 (eight 256 x 64 SRAM banks each) around the top level `tarbert_rib` (four 128 x 64 FIFO macros, the
 point crossbar, frame control, readout and the staggered shift clocks of the scan test).
 
-![placed top level](runs/tarbert_rib_placed.png)
+![routed top level](runs/tarbert_rib_layout.png)
 
-The placed top (commit 542f11c): partitions P0 to P3 in a 2x2 array around the 50 um spine, ingest
-pins on the west edge, readout on the east, test and clock pins on the south, the keep-out north of
-the centre. Colour is cell density.
+The routed top: partitions P0 to P3 in a 2x2 array around the 50 um spine, ingest pins on the west
+edge, readout on the east, test and clock pins on the south, the keep-out north of the centre. The
+routed partition is in `runs/partition_layout.png`.
 
-**Status: not signed off.** Both levels are synthesized, floorplanned, scan-stitched and placed
-with timing met at placement. Clock trees, routing, GDS and the sign-off runs are the next work.
+**Status: the partition is signed off; the top is not.** `rib_partition` passes the whole sign-off
+run (SIGNOFF PASS, layout of commit efd2be5, last run at commit d6b9342). `tarbert_rib` is routed to GDS and has
+been through the whole sign-off once; it fails on scan-port and test-mode hold timing, listed in
+`signoff/pending` and in `runs/top_route.rst`.
 
 ## Targets and results
 
-Figures at placement use ideal clocks and estimated parasitics, and every path into or out of an
-SRAM or FIFO rests on the kit's typical-only macro views, so they are estimates, not sign-off
-figures. Each names the run that made it; the runs are listed in `runs/README.rst`.
+Every path into or out of an SRAM or FIFO rests on the kit's typical-only macro views, so slack on
+those paths is an estimate. Each figure names the run that made it; the runs are listed in
+`runs/README.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +26.3 ps, top +124.8 ps at placement | placement, 542f11c |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | met at placement (10 and 36 hold buffers) | placement, 542f11c |
-| throughput, four-lidar replay | >= 2.4 points per cycle | 2.664 | bench workload, 833e382 |
-| cells per partition | about 27,000 | 31,186 at synthesis (15% over) | depth sweep, 833e382 |
-| cells at the top | about 16,000 | 15,696 at synthesis | top synthesis, 542f11c |
+| setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.0 ps; top -301 ps on 34 scan inputs (functional 1 ns bound), +44.8 ps in the flow | partition sign-off, efd2be5; top slack run, see `runs/top_route.rst` |
+| hold at SS, TT and FF, every mode | slack >= 0 | partition +9.4 ps; top -211 ps in shift and capture (tester inputs and ingest-to-core scan links) | partition sign-off, efd2be5; top whole sign-off |
+| throughput, four-lidar replay | >= 2.4 points per cycle | 2.664 | bench workload, every run since 833e382 |
+| cells per partition | about 27,000 | 30,935 at synthesis (15% over) | partition sign-off, efd2be5 |
+| cells at the top | about 16,000 | 15,154 at synthesis | top synthesis, 3072578 |
 | bank queue depth | 2 to 8, nearest 27,000 cells reaching 2.4 | 3 | `runs/bank_queue_depth.rst` |
-| SLVT share | <= 28% of cells per level | partition 9.2%, top 3.8% at placement | placement, 542f11c |
-| partition utilization | 54% at the routed database | 52.4% at placement | placement, 542f11c |
-| channels between partitions | <= 10 um | 10.008 um (north partitions moved onto the M4 track grid) | top placement, 542f11c |
-| scan chains | 8 balanced per partition, 4 at the top | 733 to 734 flops per partition chain, 1,581 to 1,582 at the top | placement, 542f11c |
-| routing layers | partition M1-M6, top M1-M7, M8-M9 power | settings and pins checked | floorplan check, 542f11c |
-| hold buffers | < 8% of cell area per level and mode | not measured after the clock tree | not run |
-| static IR drop | 0.48% partition, 1.92% top (functional); 0.6% and 2.4% in shift | not run | not run |
-| port budgets | ingest 600 ps, readout 450 ps, scan 4 ns | in every mode's SDC; early sign-off passes sdc, constrained and exceptions | early sign-off, 542f11c |
+| SLVT share | <= 28% of cells per level | partition 9.5%, top 7.6% | own checks on the routed levels, `runs/own_checks.rst` |
+| partition utilization | 54% at the routed database | 53.7% | partition sign-off, efd2be5 |
+| channels between partitions | <= 10 um | 9.960 um | floorplan check of the routed top |
+| scan chains | 8 balanced per partition, 4 at the top | 734 and 7 x 733 flops per partition, 1,528 to 1,529 at the top; every chain shifted in gate-level simulation | `runs/scan_and_x_checks.rst` |
+| routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified; no DRC or router violation at either level | partition sign-off; top whole sign-off |
+| hold buffers | < 8% of cell area per level and mode | partition 1.5%, top 2.1% | own checks on the routed levels |
+| static IR drop, functional | 0.48% partition, 1.92% top | partition 0.255% | partition sign-off, efd2be5 |
+| static IR drop, shift at 1.25 times its power | 0.6% partition, 2.4% top | partition 0.118%, top 0.644% | own checks on the routed levels |
+| port-register clock arrival | within 5% of the period or 30 ps of the mean | top 26.4 ps from the mean at SS, partitions within | own checks on the routed levels |
+| port budgets | ingest 600 ps, readout 450 ps, scan 4 ns | in every mode's SDC; sign-off passes sdc, constrained and exceptions at the partition | partition sign-off |
+| coverage | >= 90% of lines and branches | passes, and runs in CI | landing check |
 
 ## What is closed and what is open
 
 Closed: the specification with its review table (`doc/`), the two protocol models (`make model`),
 the bit-exact reference model and its cases, the RTL of both levels, the self-checking testbench
-(ten runs, all passing, with coverage above 90% of lines and branches), the constraints of every
-level and mode, synthesis, floorplans, power grids, scan insertion and placement of both levels, the
-equivalence of the placed partition with the RTL, and the landing check.
+(ten runs, all passing, coverage above 90%, all drawn mutants of the top caught), the constraints of
+every level and mode, synthesis, floorplans, power grids, scan insertion, placement, clock trees,
+routing and GDS of both levels, the hand-off views (`make handoff`), the whole sign-off of the
+partition, the equivalence of the placed partition with the RTL, and the project's own checks:
+flat timing, shares, shift-mode IR, port-register clocks, scan shift through every chain and the
+four-state check.
 
-Open, in the order they will be worked:
-- clock trees of both levels (a trial tree on the partition spreads its register arrivals by 79 ps
-  at typical, `runs/partition_clock_tree.rst`), routing, GDS and the hand-off views;
-- the whole sign-off run at each level, flat timing across the hierarchy, and the project's own
-  checks after routing (scan shift through every chain, the four-state check, hold-buffer share,
-  shift-mode IR, skew and insertion delay at the port registers);
-- the channel between the north and south partitions, 8 nm over its 10 um bound;
-- RTL freeze.
-
-The open items that the sign-off command judges are listed in `signoff/pending` with their figures.
+Open:
+- the top's timing misses in its whole sign-off: the functional bound on the scan inputs, whose
+  hold padding from the flow reaches 1.32 ns, and hold in shift and capture at the tester-timed
+  inputs and on scan links from `clk_ingest` to `clk_core` registers, whose trees differ by about
+  150 ps (`runs/top_route.rst`, `signoff/pending`);
+- the RTL freeze, which waits for the change these misses call for: `test_shift_clock` leaves the
+  design ahead of the clock tree, so every tester-timed input needs hold delay;
+- the ingest word register still carries the reserved beat bits 60:48 into the FIFO, which no
+  reader uses since commit 3072578;
+- the locked cell figures (54,000 and 32,000) are twice the specification's estimates and stand as
+  a pending row.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 12 minutes on 15 cores). It runs the
+The test command is `make ci` (run by `.ci/run`, about 10 minutes on 15 cores). It runs the
 reference model's self-test and the check of the committed cases against their generator, the lock,
-design, bench and mutant checks of the sign-off command, the partition through synthesis, placement
-and repair with the placement checks, the equivalence of the placed partition with the RTL, the
-floorplan and scan check, and the early sign-off of both levels. Its last line is `N passed, M
-failed`.
+design, bench, mutant and coverage checks of the sign-off command at the top and the lock, design
+and bench checks at the partition, the partition through synthesis, placement and repair with the
+placement checks, the equivalence of the placed partition with the RTL, the floorplan and scan
+check, and the early sign-off of both levels. Its last line is `N passed, M failed`.
 
 | command | result |
 |---|---|
-| `make place-partition`, `make abstract-partition` | partition synthesis, floorplan, placement and its views for the top |
-| `make place-top`, `make picture-top` | top synthesis, floorplan and placement, and its picture |
-| `make cts-partition`, `make grt-partition` | partition clock tree and global route (trial) |
+| `make place-partition` | partition synthesis, floorplan, scan insertion and placement |
+| `make finish-partition abstract-partition` | partition clock tree, routing, GDS, LEF and the three timing views |
+| `make gds-top` | top synthesis to GDS with the routed partition |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode for both levels |
+| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks |
+| `make measure`, `make scan-partition scan-top`, `make xcheck-rtl xcheck-netlist` | the project's own checks |
 | `make model` | the Murphi models of the frame protocol and the bank pipeline (outside CI) |
 | `make ci` | the landing check |
 
@@ -92,8 +104,8 @@ by `make` from the committed files.
 | `model/` | reference model, queue study, Murphi models |
 | `tb/`, `tests/` | testbench; cases and their generator |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan and placement hooks of each level |
-| `tools/` | synthesis script, tool settings, equivalence job |
+| `flow/` | floorplan, power grid, scan, clock tree, routing and hand-off scripts of each level |
+| `tools/` | synthesis script, tool settings, equivalence job, the four-state check's runner |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
 | `scripts/` | the project's own checks |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records, sign-off figures (`signoff.csv`) and layout pictures |
