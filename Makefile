@@ -207,6 +207,9 @@ $(PARTITION_PLACED_VIEWS)/rib_partition.lef $(PARTITION_PLACED_VIEWS)/rib_partit
 	$(foreach corner,slow typical fast,$(partition_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/placed_views.tcl) \
 	  RUN_LOG_NAME_STEM=placed_views_$(corner) CORNERS=$(corner) VIEWS_DIR=$(abspath $(PARTITION_PLACED_VIEWS)) &&) true
 
+# the top's timing ECO on its routed database
+include flow/tarbert_rib/eco.mk
+
 # the project's own checks: timing across the levels, shares, shift IR and
 # clocks at the port registers; scan shift through every chain
 include scripts/measure.mk
@@ -226,7 +229,8 @@ SIGNOFF_THREADS = 4
 signoff:
 	$(MAKE) --no-print-directory finish-partition abstract-partition handoff-partition
 	signoff run signoff/rib_partition.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/rib_partition
-	$(MAKE) --no-print-directory gds-top handoff-top
+	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory eco-top
 	signoff run signoff/tarbert_rib.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/tarbert_rib
 	$(MAKE) --no-print-directory -k measure scan-partition scan-top xcheck-rtl xcheck-netlist \
 	  SCAN_STAGE=final XCHECK_STAGE=final
