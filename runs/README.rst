@@ -118,3 +118,12 @@ that crosses a macro pin is an estimate.
      - 0 over the real capacity
      - 0
      - 3,898 um2 of cells with taps, 87.7% of the core with macros
+   * - top, timing ECO on the routed database (`Top timing ECO <top_eco.rst>`_)
+     - 6d8cf6d
+     - GDS, whole sign-off stopped during DRC (27 checks passed, no verdict)
+     - +35.9 ps (sign-off, func SS)
+     - 0
+     - +6.4 ps (sign-off, capture FF)
+     - 0
+     - 0 router faults; sign-off DRC not finished
+     - hold cells 2.3% of cell area

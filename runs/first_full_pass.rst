@@ -68,12 +68,22 @@ the keep-out, where the north partitions' links run on the vertical layers; with
 M3, M5 and M7 the final route had no overflow over the real capacity. No congestion map was
 committed; the routed layouts are in ``tarbert_rib_layout.png`` and ``partition_layout.png``.
 
+After the ECO
+-------------
+
+A scripted ECO stage on the routed top (`Top timing ECO <top_eco.rst>`_) delays the forwarded
+tester clock by three cells, takes 273 surplus hold cells off the scan inputs and pads 239 pins
+where the test modes missed hold, only where functional setup keeps 25 ps. Sign-off then reads
++35.9 ps of setup and +6.4 ps of hold, and the whole run passed every check it finished (27). It was
+stopped during DRC, so the top has no verdict yet.
+
 Next
 ----
 
+- Run the whole sign-off of the top after the ECO to its end, and record its figures.
 - Forward ``test_shift_clock`` from the phase-0 tree, so that the tester's clock leaves with the
   registers' insertion delay (an RTL and clock-tree change), and give the flow a test-mode SDC so
-  that hold repair sees the shift paths.
+  that hold repair sees the shift paths, which the ECO now mends by hand.
 - Balance ``clk_ingest`` against ``clk_core`` and the partitions' phase muxes against ``clk_shift0``
-  in the test modes, or repair those links in a scripted ECO stage on the routed top.
+  in the test modes, which would spare most of the ECO's padding.
 - Stop the ingest word register carrying the reserved beat bits 60:48, then freeze the RTL.

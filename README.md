@@ -15,10 +15,11 @@ The routed top: partitions P0 to P3 in a 2x2 array around the 50 um spine, inges
 edge, readout on the east, test and clock pins on the south, the keep-out north of the centre. The
 routed partition is in `runs/partition_layout.png`.
 
-**Status: the partition is signed off; the top is not.** `rib_partition` passes the whole sign-off
-run (SIGNOFF PASS, layout of commit efd2be5, last run at commit d6b9342). `tarbert_rib` is routed to GDS and has
-been through the whole sign-off once; it fails on scan-port and test-mode hold timing, listed in
-`signoff/pending` and in `runs/top_route.rst`.
+**Status: the partition is signed off; the top is not yet.** `rib_partition` passes the whole
+sign-off run (SIGNOFF PASS, layout of commit efd2be5, last run at commit d6b9342). `tarbert_rib` is
+routed to GDS and mended by a scripted timing ECO (commit 6d8cf6d). Its last whole sign-off run
+passed every check it finished (27), timing included, but was stopped during DRC, so the top has no
+verdict and no row in `runs/signoff.csv` yet (`runs/top_eco.rst`).
 
 ## Targets and results
 
@@ -28,8 +29,8 @@ those paths is an estimate. Each figure names the run that made it; the runs are
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.0 ps; top -301 ps on 34 scan inputs (functional 1 ns bound), +44.8 ps in the flow | partition sign-off, efd2be5; top slack run, see `runs/top_route.rst` |
-| hold at SS, TT and FF, every mode | slack >= 0 | partition +9.4 ps; top -211 ps in shift and capture (tester inputs and ingest-to-core scan links) | partition sign-off, efd2be5; top whole sign-off |
+| setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.0 ps; top +35.9 ps (-301 ps before the ECO) | partition sign-off, efd2be5; top sign-off after the ECO, 6d8cf6d |
+| hold at SS, TT and FF, every mode | slack >= 0 | partition +9.4 ps; top +6.4 ps (capture FF; -211 ps before the ECO) | partition sign-off, efd2be5; top sign-off after the ECO, 6d8cf6d |
 | throughput, four-lidar replay | >= 2.4 points per cycle | 2.664 | bench workload, every run since 833e382 |
 | cells per partition | about 27,000 | 30,935 at synthesis (15% over) | partition sign-off, efd2be5 |
 | cells at the top | about 16,000 | 15,154 at synthesis | top synthesis, 3072578 |
@@ -38,12 +39,12 @@ those paths is an estimate. Each figure names the run that made it; the runs are
 | partition utilization | 54% at the routed database | 53.7% | partition sign-off, efd2be5 |
 | channels between partitions | <= 10 um | 9.960 um | floorplan check of the routed top |
 | scan chains | 8 balanced per partition, 4 at the top | 734 and 7 x 733 flops per partition, 1,528 to 1,529 at the top; every chain shifted in gate-level simulation | `runs/scan_and_x_checks.rst` |
-| routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified; no DRC or router violation at either level | partition sign-off; top whole sign-off |
-| hold buffers | < 8% of cell area per level and mode | partition 1.5%, top 2.1% | own checks on the routed levels |
-| static IR drop, functional | 0.48% partition, 1.92% top | partition 0.255% | partition sign-off, efd2be5 |
+| routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified; no router violation at either level; DRC clean at the partition and on the top before the ECO | partition sign-off; top whole sign-off before the ECO |
+| hold buffers | < 8% of cell area per level and mode | partition 1.5%, top 2.3% after the ECO | own checks on the routed levels; `runs/top_eco.rst` |
+| static IR drop, functional | 0.48% partition, 1.92% top | partition 0.255%, top 1.53% | partition sign-off, efd2be5; top whole sign-off before the ECO |
 | static IR drop, shift at 1.25 times its power | 0.6% partition, 2.4% top | partition 0.118%, top 0.644% | own checks on the routed levels |
 | port-register clock arrival | within 5% of the period or 30 ps of the mean | top 26.4 ps from the mean at SS, partitions within | own checks on the routed levels |
-| port budgets | ingest 600 ps, readout 450 ps, scan 4 ns | in every mode's SDC; sign-off passes sdc, constrained and exceptions at the partition | partition sign-off |
+| port budgets | ingest 600 ps, readout 450 ps, scan 4 ns | in every mode's SDC; sign-off passes sdc, constrained and exceptions at both levels | partition sign-off; top sign-off after the ECO |
 | coverage | >= 90% of lines and branches | passes, and runs in CI | landing check |
 
 ## What is closed and what is open
@@ -58,14 +59,16 @@ flat timing, shares, shift-mode IR, port-register clocks, scan shift through eve
 four-state check.
 
 Open:
-- the top's timing misses in its whole sign-off: the functional bound on the scan inputs, whose
-  hold padding from the flow reaches 1.32 ns, and hold in shift and capture at the tester-timed
-  inputs and on scan links from `clk_ingest` to `clk_core` registers, whose trees differ by about
-  150 ps (`runs/top_route.rst`, `signoff/pending`);
-- the RTL freeze, which waits for the change these misses call for: `test_shift_clock` leaves the
-  design ahead of the clock tree, so every tester-timed input needs hold delay;
-- the ingest word register still carries the reserved beat bits 60:48 into the FIFO, which no
-  reader uses since commit 3072578;
+- the top's verdict: its whole sign-off after the ECO was stopped during DRC, so DRC of the ECO
+  layout, the levels and goals checks and the top's row in `runs/signoff.csv` are still to come
+  (the router reported no fault, and the layout before the ECO passed DRC);
+- the ECO delays the forwarded tester clock `test_shift_clock` by three cells (229 ps at SS) so that
+  the tester-timed inputs meet hold; forwarding it from the phase-0 tree and giving the flow a
+  test-mode SDC would settle this in the RTL and the flow;
+- the RTL freeze, which waits for the ingest word register to stop carrying the reserved beat bits
+  60:48 into the FIFO (52 flops that no reader uses since commit 3072578);
+- three control mutants of the partition's sign-off draw survive (91, 100, 109), listed in
+  `tb/README.rst`;
 - the locked cell figures (54,000 and 32,000) are twice the specification's estimates and stand as
   a pending row.
 
