@@ -62,6 +62,8 @@ Open:
 - the top's verdict: its whole sign-off after the ECO was stopped during DRC, so DRC of the ECO
   layout, the levels and goals checks and the top's row in `runs/signoff.csv` are still to come
   (the router reported no fault, and the layout before the ECO passed DRC);
+- flat timing across the hierarchy, which failed test-mode hold by 217 ps on the layout before the
+  ECO (`runs/own_checks.rst`), is to be run again on the ECO's layout;
 - the ECO delays the forwarded tester clock `test_shift_clock` by three cells (229 ps at SS) so that
   the tester-timed inputs meet hold; forwarding it from the phase-0 tree and giving the flow a
   test-mode SDC would settle this in the RTL and the flow;
