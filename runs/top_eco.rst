@@ -138,6 +138,16 @@ coverage, ir, clocks, constrained, exceptions, sdc, gatesim and mutants; frozen,
 had nothing to judge. Drc, levels, goals and record did not report. The router found no fault, and the
 design rule check of the layout before the ECO passed.
 
+With the pending row removed, a run of the slack, levels and goals checks on the same layout
+gave::
+
+  PASS  slack        63 of 63 items passed, 110 s
+  PASS  levels       1 of 1 items passed, 0 s
+  figures: period_ns=1 setup_slack_ns=0.035884 hold_slack_ns=0.00637
+
+Its goals check could not judge ``bench_points_per_cycle``, which only the bench check measures and
+which that run left out.
+
 Bad inputs
 ----------
 
