@@ -17,6 +17,7 @@
     "rtl/rib_sync.sv",
     "rtl/rib_reset_sync.sv",
     "rtl/rib_clock_mux.sv",
+    "rtl/rib_clock_forward.sv",
     "rtl/rib_shift_clock.sv",
     "rtl/rib_fifo_ram_128x64.sv",
     "rtl/rib_ingest.sv",

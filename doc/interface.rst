@@ -112,8 +112,8 @@ config payload       11     v0 = tdata[15:0], v1 = tdata[31:16], v2 = tdata[47:3
 ``tlast`` matters only in a configuration packet. A point or marker with ``tlast`` is taken as if
 ``tlast`` were 0.
 
-Each lane's FIFO holds 128 words of ``{tdata[63:62], tlast, tdata[60:0]}``, written by the ingest side
-from its input register and read by the core side. ``tready`` is registered. It is high in a cycle
+Each lane's FIFO holds 128 words of ``{tdata[63:62], tlast, 13'd0, tdata[47:0]}``, written by the
+ingest side from its input register and read by the core side. The reserved bits are not registered. ``tready`` is registered. It is high in a cycle
 when the FIFO still has an entry for a beat accepted in that cycle, so a lane takes a beat every
 ``clk_ingest`` cycle until its FIFO is full.
 

@@ -3,7 +3,7 @@ module rib_ingest (
   input  logic        rst_core_n,
   input  logic        rst_ingest_n,
   input  logic        scan_enable,
-  // reserved bit 61 is replaced by tlast
+  // reserved bits 61:48 are not read, and tlast takes bit 61 in the fifo word
   // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0] tdata,
   // verilator lint_on UNUSEDSIGNAL
@@ -31,7 +31,7 @@ module rib_ingest (
   logic [7:0]   write_pointer_next;
   logic [7:0]   write_pointer_gray_q;
   logic         in_valid_q;
-  logic [63:0]  in_word_q;
+  logic [50:0]  in_word_q;
   logic         tready_q;
   flush_state_t flush_state_q;
   logic         in_reset_n;
@@ -84,7 +84,7 @@ module rib_ingest (
   end
 
   always_ff @(posedge clk) begin
-    in_word_q <= {tdata[63:62], tlast, tdata[60:0]};
+    in_word_q <= {tdata[63:62], tlast, tdata[47:0]};
   end
 
   // fifo write, pointer frozen by an ingest reset and cleared only by a core reset
@@ -104,7 +104,7 @@ module rib_ingest (
   // the macro stays idle during shift
   assign write_enable = write & ~scan_enable;
   assign write_address = write_pointer_q[6:0];
-  assign write_data = in_word_q;
+  assign write_data = {in_word_q[50:48], 13'd0, in_word_q[47:0]};
   assign write_pointer_gray = write_pointer_gray_q;
 
   // flush handshake, flush_done must fall and rise again after any reset

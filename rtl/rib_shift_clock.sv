@@ -4,8 +4,7 @@ module rib_shift_clock (
   input  logic       test_mode,
   input  logic       test_scan_en,
   output logic [3:0] clk_shift,
-  output logic       scan_enable,
-  output logic       test_shift_clock
+  output logic       scan_enable
 );
 
   logic       rst_n;
@@ -69,7 +68,6 @@ module rib_shift_clock (
   // scan enable is low in functional mode whether or not clk_test runs
   assign clk_shift = phase_q;
   assign scan_enable = scan_enable_q & test_mode;
-  assign test_shift_clock = phase_q[0] & test_mode;
 
   // the scan enable stays two test clock periods (5 ns) clear of every phase edge
   assert property (@(posedge clk_test) disable iff (rst_n !== 1'b1)

@@ -97,8 +97,7 @@ module tarbert_rib
     .test_mode        (test_mode),
     .test_scan_en     (test_scan_en),
     .clk_shift        (clk_shift),
-    .scan_enable      (scan_enable),
-    .test_shift_clock (test_shift_clock)
+    .scan_enable      (scan_enable)
   );
 
   // clock muxes at the clock root
@@ -142,6 +141,14 @@ module tarbert_rib
     .test_clk       (clk_shift[3]),
     .test_mode      (test_mode),
     .clk_out        (partition_clk[3])
+  );
+
+  // The tester's clock leaves from the phase 0 clock tree beside the registers that it times, so that
+  // it reaches the port in step with them rather than ahead of the tree.
+  rib_clock_forward u_tester_clock (
+    .clk     (core_clk),
+    .enable  (test_mode),
+    .clk_out (test_shift_clock)
   );
 
   // both resets in both domains

@@ -73,11 +73,22 @@ ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are swapped in and stitched after the floorplan"
 
-# bit 61 of every beat is reserved and ignored, and the ingest word carries tlast in its place
+# bits 61:48 of every beat are reserved and ignored, and the ingest word carries tlast in bit 61
 [[allow]]
 what = "unread_input"
-names = ["ingest0_tdata[61]", "ingest1_tdata[61]", "ingest2_tdata[61]", "ingest3_tdata[61]"]
-reason = "bit 61 of a beat is reserved and ignored; the FIFO word holds tlast there"
+names = ["ingest0_tdata[48]", "ingest0_tdata[49]", "ingest0_tdata[50]", "ingest0_tdata[51]", "ingest0_tdata[52]",
+  "ingest0_tdata[53]", "ingest0_tdata[54]", "ingest0_tdata[55]", "ingest0_tdata[56]", "ingest0_tdata[57]",
+  "ingest0_tdata[58]", "ingest0_tdata[59]", "ingest0_tdata[60]", "ingest0_tdata[61]", "ingest1_tdata[48]",
+  "ingest1_tdata[49]", "ingest1_tdata[50]", "ingest1_tdata[51]", "ingest1_tdata[52]", "ingest1_tdata[53]",
+  "ingest1_tdata[54]", "ingest1_tdata[55]", "ingest1_tdata[56]", "ingest1_tdata[57]", "ingest1_tdata[58]",
+  "ingest1_tdata[59]", "ingest1_tdata[60]", "ingest1_tdata[61]", "ingest2_tdata[48]", "ingest2_tdata[49]",
+  "ingest2_tdata[50]", "ingest2_tdata[51]", "ingest2_tdata[52]", "ingest2_tdata[53]", "ingest2_tdata[54]",
+  "ingest2_tdata[55]", "ingest2_tdata[56]", "ingest2_tdata[57]", "ingest2_tdata[58]", "ingest2_tdata[59]",
+  "ingest2_tdata[60]", "ingest2_tdata[61]", "ingest3_tdata[48]", "ingest3_tdata[49]", "ingest3_tdata[50]",
+  "ingest3_tdata[51]", "ingest3_tdata[52]", "ingest3_tdata[53]", "ingest3_tdata[54]", "ingest3_tdata[55]",
+  "ingest3_tdata[56]", "ingest3_tdata[57]", "ingest3_tdata[58]", "ingest3_tdata[59]", "ingest3_tdata[60]",
+  "ingest3_tdata[61]"]
+reason = "bits 61:48 of a beat are reserved and ignored; the FIFO word holds tlast in bit 61 and 0 in bits 60:48"
 
 [[crossing]]
 scheme = "reset"

@@ -9,8 +9,10 @@ create_generated_clock -name clk_shift1 -source [get_ports clk_test] -edges {1 3
 create_generated_clock -name clk_shift2 -source [get_ports clk_test] -edges {1 3 9} [get_pins u_partition2_clock_mux.u_mux/B1]
 create_generated_clock -name clk_shift3 -source [get_ports clk_test] -edges {1 3 9} [get_pins u_partition3_clock_mux.u_mux/B1]
 
-# the tester's clock is ring state 0, forwarded on its own output
-create_generated_clock -name test_shift_clock -source [get_ports clk_test] -edges {1 3 9} [get_ports test_shift_clock]
+# The tester's clock is phase 0, forwarded on its own output from the core clock tree, so it is created from
+# the core clock mux's phase input with that input's clock as master.
+create_generated_clock -name test_shift_clock -source [get_pins u_core_clock_mux.u_mux/B1] -master_clock clk_shift0 \
+  -divide_by 1 [get_ports test_shift_clock]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
