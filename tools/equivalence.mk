@@ -7,10 +7,10 @@ PARTITION_EQUIVALENCE = $(PARTITION)/equivalence
 equivalence-partition: $(PARTITION_EQUIVALENCE)/verdict.txt
 eqcheck-partition: equivalence-partition
 
-$(PARTITION_EQUIVALENCE)/in/ref.v: $(RTL_FILES)
+$(PARTITION_EQUIVALENCE)/in/ref.v: $(PARTITION_RTL_FILES)
 	mkdir -p $(@D)
 	$(SYNTHESIS_EXE) ref --top rib_partition $(addprefix --lib ,$(PARTITION_LIBERTY)) \
-	  --remove-port test_scan_out --findings $(@D)/ref_findings.txt -o $@ $(RTL_FILES) \
+	  --remove-port test_scan_out --findings $(@D)/ref_findings.txt -o $@ $(PARTITION_RTL_FILES) \
 	  > $(PARTITION_EQUIVALENCE)/ref.log 2>&1
 
 $(PARTITION_EQUIVALENCE)/in/net.v: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb tools/equivalence_netlist.tcl
