@@ -12,8 +12,9 @@ FLOW_HOME ?= /opt/orfs/flow
 .PHONY: all
 all: place-partition abstract-partition
 
-# sources, package first
+# sources, package first; the partition's own are those its design file lists
 RTL_FILES = rtl/rib_pkg.sv $(filter-out rtl/rib_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PARTITION_RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("designs/rib_partition.json"))["files"])')
 
 # the kit's cell libraries of one corner at three thresholds
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -45,12 +46,12 @@ floorplan-partition: $(PARTITION_RESULTS)/2_floorplan.odb
 place-partition: $(PARTITION)/3_place.def
 abstract-partition: $(PARTITION)/rib_partition.lef
 
-$(PARTITION)/stamps/synth: $(RTL_FILES) $(PARTITION_SDC) tools/synth.tcl FORCE
+$(PARTITION)/stamps/synth: $(PARTITION_RTL_FILES) $(PARTITION_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(SYNTHESIS) $(SYNTH_DONT_USE) $(PARTITION_LIBERTY))
 
 $(PARTITION)/1_synth.v: $(PARTITION)/stamps/synth
 	LIBERTY="$(PARTITION_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  $(SYNTHESIS) rib_partition $(THREADS) $(PARTITION_SDC) $@ $(PARTITION)/synth $(RTL_FILES) \
+	  $(SYNTHESIS) rib_partition $(THREADS) $(PARTITION_SDC) $@ $(PARTITION)/synth $(PARTITION_RTL_FILES) \
 	  > $(PARTITION)/synth.log 2>&1
 	cat $(PARTITION)/synth/summary.txt
 
