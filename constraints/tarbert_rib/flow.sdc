@@ -55,14 +55,15 @@ set_false_path -hold -from [get_ports test_mode]
 # the tester's clock output is a clock only in the test modes; a bound sizes its driver here
 set_max_delay 1000 -ignore_clock_latency -to [get_ports test_shift_clock]
 
-# The scan data ports are timed against clk_core with no delay outside. In shift the tester's clock leaves
-# the generator ahead of the clock tree, so the scan inputs need the hold repair that this gives them.
+# The tester's clock leaves from the phase 0 tree at the registers' level, so the scan data ports are timed
+# against clk_core's mean arrival, as the tester times them in shift.
 set scan_inputs [get_ports test_scan_in*]
 set scan_outputs [get_ports test_scan_out*]
-set_input_delay -clock clk_core -max 0 $scan_inputs
-set_input_delay -clock clk_core -min 0 $scan_inputs
-set_output_delay -clock clk_core -max 0 $scan_outputs
-set_output_delay -clock clk_core -min 0 $scan_outputs
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 0 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 0 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
 
 # the resets are asynchronous and reach only their synchronizers, so their paths are bounded, not timed
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ingest_n}]

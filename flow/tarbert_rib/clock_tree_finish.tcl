@@ -26,10 +26,10 @@ proc tree_nets {root} {
   return $found
 }
 
-# Each FIFO clock pin gets a buffer of its own beside it, fed from the nearest net of its own clock's
-# register tree that drives leaf buffers. The FIFO is then clocked with the registers that read and
-# write it, at the level of a leaf; fed from a leaf net it came 78 ps after them and took hold buffers
-# on every input.
+# Each FIFO clock pin, and the tester's clock gate, gets a buffer of its own beside it, fed from the
+# nearest net of its own clock's register tree that drives leaf buffers. The FIFO is then clocked with
+# the registers that read and write it, at the level of a leaf; fed from a leaf net it came 78 ps after
+# them and took hold buffers on every input.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 if {$buffer_master eq "NULL"} {
@@ -37,7 +37,7 @@ if {$buffer_master eq "NULL"} {
 }
 set trees [dict create]
 set index 0
-foreach entry $::fifo_clock_pins {
+foreach entry $::held_clock_pins {
   lassign $entry iterm root
   if {![dict exists $trees $root]} {
     dict set trees $root [tree_nets $root]
@@ -58,11 +58,11 @@ foreach entry $::fifo_clock_pins {
       }
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_fifo_$index]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_held_$index]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [input_of $buffer] connect $feed
-  set net [odb::dbNet_create $block clknet_fifo_$index]
+  set net [odb::dbNet_create $block clknet_held_$index]
   $net setSigType CLOCK
   [output_of $buffer] connect $net
   $iterm connect $net

@@ -4,7 +4,7 @@ set_routing_layers -clock $::env(CLOCK_LAYERS)
 # The FIFOs' clock pins leave the tree builder, which would put them on a macro tree of their own and
 # clock them early; they join the register tree once it is built. The partitions' clock pins stay on,
 # since the tree allows for the insertion delay that their timing views give.
-set ::fifo_clock_pins {}
+set ::held_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $::env(FIFO_MASTER)} {
     continue
@@ -14,15 +14,33 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     if {[get_property [sta::db_to_sta_pin $iterm] is_clock]} {
-      lappend ::fifo_clock_pins [list $iterm [$iterm getNet]]
+      lappend ::held_clock_pins [list $iterm [$iterm getNet]]
       $iterm disconnect
     }
   }
 }
-if {[llength $::fifo_clock_pins] == 0} {
+if {[llength $::held_clock_pins] == 0} {
   utl::error FLW 870 "no clock pin of a $::env(FIFO_MASTER) is connected"
 }
-utl::info FLW 871 "[llength $::fifo_clock_pins] FIFO clock pins held out of the tree"
+utl::info FLW 871 "[llength $::held_clock_pins] FIFO clock pins held out of the tree"
+
+# The gate that forwards the tester's clock leaves it as well, and joins the register tree beside the
+# port, so that the tester's clock leaves at the level of the registers' clock pins. It is moved to the
+# cell that drives the port.
+set gate [[ord::get_db_block] findInst $::env(TESTER_CLOCK_GATE)]
+set port [[ord::get_db_block] findBTerm test_shift_clock]
+if {$gate eq "NULL" || $port eq "NULL"} {
+  utl::error FLW 878 "no cell $::env(TESTER_CLOCK_GATE) or no port test_shift_clock"
+}
+set gate_pin [$gate findITerm $::env(TESTER_CLOCK_PIN)]
+set port_driver [lindex [[$port getNet] getITerms] 0]
+if {[llength [[$port getNet] getITerms]] != 1 || ![$port_driver isOutputSignal]} {
+  utl::error FLW 879 "test_shift_clock is not driven by one cell alone"
+}
+$gate setLocation {*}[[$port_driver getInst] getLocation]
+lappend ::held_clock_pins [list $gate_pin [$gate_pin getNet]]
+$gate_pin disconnect
+utl::info FLW 880 "[$gate getName] held out of the tree, beside [[$port_driver getInst] getName]"
 
 # The shift clock generator joins the clock muxes at the clock root, so that the phase clocks reach the
 # muxes on short wires. The placer had left it 80 um south of them, beside its test ports, which put

@@ -18,6 +18,10 @@ export SCAN_CHAINS = 4
 export FIFO_MASTER = fakeregfile_128x64
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 
+# the tester's clock is forwarded from the register tree beside its port
+export TESTER_CLOCK_GATE = u_tester_clock.u_gate
+export TESTER_CLOCK_PIN = A
+
 # the flow's hold repair reads the partitions' views, which may be a few ps kinder than flat timing
 export HOLD_SLACK_MARGIN = 5
 
