@@ -12,9 +12,10 @@ ECO_SETUP_MARGIN = 25
 # The wires that take over from removed hold cells are rerouted longer, so scan inputs keep more hold.
 ECO_TRIM_MARGIN = 20
 
-# delay cells, the first also for the tester's clock, which three of them bring to the registers' side
+# Delay cells, the first also for the tester's clock. That clock now leaves from the register tree, so it
+# takes none; the edit stays for a layout whose tester clock leads the registers.
 ECO_DELAY_CELLS = HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
-ECO_CLOCK_CELLS = 3
+ECO_CLOCK_CELLS = 0
 
 eco_view = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 eco_liberty = $(call corner_libraries,$(1)) $(ASAP7_LIB)/fakeregfile_128x64.lib $(TOP_VIEWS)/rib_partition_$(call eco_view,$(1)).lib
@@ -52,7 +53,7 @@ eco-top-measure: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/eco.tcl
 	for mode in shift capture func; do \
 	  for corner in $(ECO_CORNERS); do \
 	    case $$corner in SS) libs="$(call eco_liberty,SS)";; TT) libs="$(call eco_liberty,TT)";; *) libs="$(call eco_liberty,FF)";; esac; \
-	    ECO_STEP=measure ECO_MODE=$$mode ECO_CORNER=$$corner ECO_LIBERTY="$$libs" \
+	    ECO_STEP=measure ECO_MODE=$$mode ECO_CORNER=$$corner ECO_LIBERTY="$$libs" ECO_DELAY_CELLS="$(ECO_DELAY_CELLS)" \
 	      ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(ECO_TABLES)/5_route.spef ECO_SDC=constraints/tarbert_rib/$$mode.sdc \
 	      $(eco_session) $(TOP_FLOW)/eco.tcl > $(ECO_TABLES)/$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \

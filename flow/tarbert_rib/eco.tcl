@@ -64,7 +64,19 @@ if {$step eq "measure"} {
     foreach path [find_timing_paths -path_delay min -slack_max $window -group_path_count 1000000 -endpoint_path_count 1] {
       set start [get_property $path startpoint]
       set port [expr {[get_property $start direction] eq "input" && [llength [get_ports -quiet [get_full_name $start]]]}]
-      puts $out [list hold [get_full_name [get_property $path endpoint]] [get_property $path slack] $port]
+      set end [get_property $path endpoint]
+      set name [get_full_name $end]
+
+      # an output is padded ahead of the buffer that drives it
+      if {[llength [get_ports -quiet $name]]} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $end] -filter "direction == output"]
+        set inputs [get_pins -quiet -of_objects [get_property $driver instance] -filter "direction == input"]
+        if {[llength $driver] != 1 || [llength $inputs] != 1} {
+          utl::error FLW 911 "output $name is not driven by one buffer"
+        }
+        set name [get_full_name $inputs]
+      }
+      puts $out [list hold $name [get_property $path slack] $port]
     }
 
     # every scan input path with the delay of each of its hold buffers
@@ -80,13 +92,36 @@ if {$step eq "measure"} {
           set master [get_property [get_property $instance liberty_cell] name]
           set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
           set fanout [expr {[llength $loads] + [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]}]
-          if {[string match HB* $master] && $fanout == 1} {
+          # a cell at the port itself stays, as the port's buffer
+          set input [get_pins -of_objects $instance -filter "direction == input"]
+          set at_port [llength [get_ports -quiet -of_objects [get_nets -of_objects $input]]]
+          if {[string match HB* $master] && $fanout == 1 && !$at_port} {
             lappend cells [get_full_name $instance] $master [expr {$arrival - $last}]
           }
         }
         set last $arrival
       }
       puts $out [list scan [get_full_name $port] [get_full_name [get_property $path endpoint]] [get_property $path slack] $cells]
+    }
+
+    # early delay of each kind of delay cell, the median over its instances that drive one pin
+    foreach master [need ECO_DELAY_CELLS] {
+      set delays {}
+      foreach instance [lrange [get_cells -quiet -hierarchical -filter "ref_name == $master"] 0 499] {
+        set output [get_pins -of_objects $instance -filter "direction == output"]
+        set input [get_pins -of_objects $instance -filter "direction == input"]
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        if {[llength $loads] != 1 || [llength [get_ports -quiet -of_objects [get_nets -of_objects $output]]]} continue
+        set rise [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+        set fall [expr {[get_property $output arrival_min_fall] - [get_property $input arrival_min_fall]}]
+        if {$rise > 0 && $fall > 0 && $rise < 1e4 && $fall < 1e4} {
+          lappend delays [expr {min($rise, $fall)}]
+        }
+      }
+      if {[llength $delays]} {
+        set delays [lsort -real $delays]
+        puts $out [list cell $master [lindex $delays [expr {[llength $delays] / 2}]]]
+      }
     }
 
     # the worst hold at the outputs, which the tester's clock is compared with
@@ -170,6 +205,10 @@ foreach corner $corners {
             }
           }
         }
+        cell {
+          lassign $line - master delay
+          dict lappend cell_delay $master,$corner $delay
+        }
         outputs {
           set slack [lindex $line 1]
           if {![dict exists $outputs $corner] || $slack < [dict get $outputs $corner]} {
@@ -184,12 +223,13 @@ foreach corner $corners {
   }
 }
 
-# early delay of each delay cell, as measured on the scan input paths; late is 1.05 / 0.95 of it
+# early delay of each delay cell, as measured on the scan input paths and over its instances; late is
+# 1.05 / 0.95 of it
 set delay_cells [need ECO_DELAY_CELLS]
 foreach master $delay_cells {
   foreach corner $corners {
     if {![dict exists $cell_delay $master,$corner]} {
-      utl::error FLW 896 "no $master on a scan input path at $corner, so its delay is unknown"
+      utl::error FLW 896 "no $master driving one pin at $corner, so its delay is unknown"
     }
     set delays [dict get $cell_delay $master,$corner]
     dict set early $master $corner [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
@@ -204,7 +244,7 @@ foreach corner $corners {
   dict set clock_delay $corner [expr {$clock_cells * [dict get $early $clock_master $corner]}]
   set left [expr {[dict get $outputs $corner] - [late [dict get $clock_delay $corner]]}]
   utl::info FLW 897 "tester clock later by [format %.1f [dict get $clock_delay $corner]] ps at $corner, output hold [format %.1f $left] ps"
-  if {$left < $hold_margin} {
+  if {$clock_cells > 0 && $left < $hold_margin} {
     utl::error FLW 898 "delaying the tester clock by $clock_cells cells leaves output hold at [format %.1f $left] ps at $corner"
   }
 }
@@ -394,29 +434,37 @@ foreach {name cells} $inserts {
     set net [odb::dbNet_create $block net_[$inst getName]]
     [$inst findITerm Y] connect $net
   }
+
+  # port buffers are dont_touch, which also bars moving their input to the new net
+  set owner [$iterm getInst]
+  set kept [$owner isDoNotTouch]
+  $owner setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
+  $owner setDoNotTouch $kept
 }
 
 # the tester's clock leaves later, in step with the registers that read its data
-set port [$block findBTerm test_shift_clock]
-set clock_net [$port getNet]
-set driver [lindex [$clock_net getITerms] 0]
-if {[llength [$clock_net getITerms]] != 1 || ![$driver isOutputSignal]} {
-  utl::error FLW 908 "test_shift_clock is not a port driven by one cell alone"
-}
-dict set touched [$clock_net getName] 1
-set net [odb::dbNet_create $block net_test_shift_clock_eco]
-$driver disconnect
-$driver connect $net
-for {set index 1} {$index <= $clock_cells} {incr index} {
-  set inst [new_cell $clock_master [$driver getInst] $net]
-  if {$index == $clock_cells} {
-    set net $clock_net
-  } else {
-    set net [odb::dbNet_create $block net_[$inst getName]]
+if {$clock_cells > 0} {
+  set port [$block findBTerm test_shift_clock]
+  set clock_net [$port getNet]
+  set driver [lindex [$clock_net getITerms] 0]
+  if {[llength [$clock_net getITerms]] != 1 || ![$driver isOutputSignal]} {
+    utl::error FLW 908 "test_shift_clock is not a port driven by one cell alone"
   }
-  [$inst findITerm Y] connect $net
+  dict set touched [$clock_net getName] 1
+  set net [odb::dbNet_create $block net_test_shift_clock_eco]
+  $driver disconnect
+  $driver connect $net
+  for {set index 1} {$index <= $clock_cells} {incr index} {
+    set inst [new_cell $clock_master [$driver getInst] $net]
+    if {$index == $clock_cells} {
+      set net $clock_net
+    } else {
+      set net [odb::dbNet_create $block net_[$inst getName]]
+    }
+    [$inst findITerm Y] connect $net
+  }
 }
 utl::info FLW 909 "[llength $removed] cells removed, [llength $added] added, [dict size $touched] nets rerouted"
 
