@@ -66,7 +66,10 @@ in the middle of that hold. A tester should therefore change ``test_scan_en`` an
 revolutions (30 ns) before it counts shift or capture pulses.
 
 ``test_shift_clock`` follows ring state 0, the waveform of ``clk_shift0`` (high for 2.5 ns of every
-10 ns, or every 10 ns in capture), while ``test_mode`` is 1, and is 0 otherwise. The scan data ports,
+10 ns, or every 10 ns in capture), while ``test_mode`` is 1, and is 0 otherwise. It is the core clock
+after its mux, gated by ``test_mode`` and taken from the clock tree at the level of the registers'
+clock pins, so its edge at the port stays in step with the registers that drive and sample the
+tester's data. The scan data ports,
 and in test mode the functional data ports, are timed against it with 4 ns outside the block in each
 direction. The tester samples ``test_scan_out`` and drives ``test_scan_in`` from this output, not
 from ``clk_test``.

@@ -38,7 +38,7 @@ port                     dir   width  clock         edge   function
 ``test_scan_en``         in    1      async         south  scan enable request, 1 shift, 0 capture
 ``test_scan_in``         in    36     phase clock   south  scan chain inputs, chain c on bit c
 ``test_scan_out``        out   36     phase clock   south  scan chain outputs
-``test_shift_clock``     out   1      clk_test      south  ring state 0 while test_mode is 1, else 0
+``test_shift_clock``     out   1      clk_shift0    south  ring state 0 while test_mode is 1, else 0
 ``status_select``        in    4      clk_core      south  counter select
 ``status_count``         out   16     clk_core      south  selected counter, registered
 =======================  ====  =====  ============  =====  ====================================================

@@ -79,7 +79,7 @@ clock                         source                     period     clocks
 ``clk_test``                  port, south                2.500 ns   shift clock generator only
 ``clk_shift0`` to ``3``       generator, from clk_test   10 ns      partition p on clk_shift<p>, top flops on
                                                                     clk_shift0
-``test_shift_clock``          generator, output port     10 ns      none, ring state 0 for the tester
+``test_shift_clock``          core clock tree, output    10 ns      none, ring state 0 for the tester
 ============================  =========================  =========  ===========================================
 
 The generator is a one-hot ring of four flops on ``clk_test``, reset by its own synchronized copy of
