@@ -287,6 +287,15 @@ def bank_burst(pose, partition, bank):
     return beats
 
 
+def first_word_burst(pose, lane, code):
+    """points into the lane's slot of the word of columns 0 to 3 of row 0, each nearer than the one before.
+    the word is in bank 0 of partition 0, which the readout reads first"""
+    return [model.point_beat(*find_point(pose, lane, 0, code - 2 * index)) for index in range(FIRST_WORD_POINTS)]
+
+
+FIRST_WORD_POINTS = 12
+
+
 def ties():
     case = Case("ties")
     generator = random.Random(3)
@@ -337,6 +346,9 @@ def ties():
                 for bank in range(model.BANKS):
                     case.add(lane, bank_burst(pose, lane, bank))
             case.add(lane, bursts[lane] + early[lane] + filler + late[lane] + bursts[lane])
+
+            # the frame ends while partition 0's bank 0 still merges these
+            case.add(lane, first_word_burst(pose, lane, 260 + step))
         case.marker_all(frame)
     return case
 
@@ -489,9 +501,10 @@ RESET_POSES = (
 Reset = collections.namedtuple("Reset", "kind lane entry resumes")
 
 
-def reset_frames(case, lengths, leading, seed):
+def reset_frames(case, lengths, leading, seed, closing=lambda lane, frame, pose: []):
     """frames 1 onward: leading points, a configuration packet, half of the frame's points, a second
-    packet, the other half and the marker. returns the entries of every frame's second packet and marker"""
+    packet, the other half, the closing points and the marker. returns the entries of every frame's second
+    packet and marker"""
     generator = random.Random(seed)
     positions = [dict() for _ in range(LANES)]
     for frame, frame_lengths in enumerate(lengths, start=1):
@@ -510,18 +523,19 @@ def reset_frames(case, lengths, leading, seed):
             positions[lane][("packet", frame)] = case.position(lane)
             case.add(lane, model.config_packet(pose_transform(motion_pose(pose, frame + 0.5))))
             case.add(lane, points[half:frame_lengths[lane]])
+            case.add(lane, closing(lane, frame, motion_pose(pose, frame + 0.5)))
             positions[lane][("marker", frame)] = case.position(lane)
             case.add(lane, [model.marker_beat(frame)])
     return positions
 
 
-def reset_case(name, lengths, leading, kind, seed):
+def reset_case(name, lengths, leading, kind, seed, closing=lambda lane, frame, pose: []):
     """lane 0 is reset inside frame 3's second packet, after its header and two payloads, while lanes 1
     to 3, whose frame 3 is short, are held after their marker 3 with their next frame longer than the
     FIFO and the lane pipeline hold"""
     case = Case(name)
     case.marker_all(0)
-    positions = reset_frames(case, lengths, leading, seed)
+    positions = reset_frames(case, lengths, leading, seed, closing)
     entry = positions[0][("packet", 3)] + 3
     resumes = [(entry, entry + 6)]
     for lane in range(1, LANES):
@@ -554,10 +568,24 @@ CORE_LENGTHS = (
 )
 
 
+def every_bank(pose, partition):
+    """one point into each bank of one partition, in row 41, which ingest_reset_seek leaves empty"""
+    beats = []
+    for bank in range(model.BANKS):
+        local = 8 + (bank - SWEEP_ROW) % 8
+        group = 4 * local + (partition - (local >> 3)) % 4
+        beats.append(model.point_beat(*find_point(pose, 4 * group + bank % 4, SWEEP_ROW, 600 + 10 * bank)))
+    return beats
+
+
+SWEEP_ROW = 41
+
+
 def ingest_reset():
     # lane 3 may restart at marker 4 or 5, so its frames 5 and 6 have no leading points
+    # frame 7 leaves a cell in every bank for the core reset that follows the case in its run
     return reset_case("ingest_reset", INGEST_LENGTHS, lambda lane, frame: 0 if lane == 3 and frame in (5, 6) else 3,
-                      RESET_INGEST, 7)
+                      RESET_INGEST, 7, lambda lane, frame, pose: every_bank(pose, lane) if frame == 7 else [])
 
 
 def core_reset():
@@ -723,11 +751,13 @@ def expect_reset(case):
     return Expected(readouts, readouts[0].index, reference.status(), exact_counters), reference
 
 
-def run_held_reset(case, resumes):
+def run_held_reset(case, resumes, memory=None):
     """an ingest reset before the lanes agree returns every lane to SEEK and drops the recorded numbers.
     the model takes an ingest reset only after agreement, so the lanes are set back here: what a lane
     still holds was in its FIFO and is flushed, and what SEEK discarded before stays counted"""
     engine = model.Engine()
+    if memory is not None:
+        engine.memory = memory
     engine.feed([lane[:hold] for lane, hold in zip(case.lanes, case.holds)])
     assert any(lane.state == "seek" for lane in engine.lanes)
     for lane in engine.lanes:
@@ -827,6 +857,21 @@ CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry":
                "status": check_status}
 
 
+def check_sweep(summaries):
+    """the ingest_reset run replays ingest_reset_seek after a core reset. the last frame before it has the
+    parity of the first frame after it, so any bank that kept its words through the reset changes the image"""
+    engines = {case.name: (case, engine) for case, _, engine in summaries}
+    _, before = engines["ingest_reset"]
+    seek, after = engines["ingest_reset_seek"]
+    expected = [readout.image for readout in after.readouts]
+    for partition in range(model.PARTITIONS):
+        for bank in range(model.BANKS):
+            memory = [[[model.EMPTY_WORD] * model.BANK_WORDS for _ in range(model.BANKS)] for _ in range(model.PARTITIONS)]
+            memory[partition][bank] = list(before.memory[partition][bank])
+            images = [readout.image for readout in run_held_reset(seek, seek.holds, memory).readouts]
+            assert images != expected, (partition, bank)
+
+
 def generate(directory):
     summaries = []
     for builder in CASE_BUILDERS:
@@ -837,6 +882,7 @@ def generate(directory):
             check(case, engine)
         write_case(directory, case, expected)
         summaries.append((case, expected, engine))
+    check_sweep(summaries)
     write_readme(directory, summaries)
     return summaries
 
@@ -992,25 +1038,29 @@ frames are exact.
 ties
 ~~~~
 
-The merge key and same-word forwarding (R5). Each lane has its own pose; every tie point is searched
-so that the model bins it into the named cell with the named range code. In frame 1 cells at
-columns 100 and 110 of row 30 get range code 500 from lanes 0 and 2, once with lane 0 first and once
-with lane 2 first, and cells at columns 120 and 130 of row 31 the same from lanes 1 and 3. Between the
-first and the second point of a pair each lane sends 96 filler points, so the arrival order in the
-bank is the order in the streams. The cell at column 140 of row 32 gets the same code from all four
-lanes at once. Cells at columns 150 and 160 of row 33 get code 400 from lane 3 and code 401 from
-lane 0, in both orders, so the nearer return wins over the lower sensor. The lower sensor wins every
-tie. Every lane also sends, first and again last in each frame, eight back-to-back points into the
-word of columns 200 to 203 of row 25 (every slot twice) and six into slot 1 of the word of columns
-300 to 303 of row 26, so several sources hit one word in consecutive cycles and the bank must forward
-its merged word. Frame 2 repeats the pairs in the other order with codes 20 higher, so a value left
-from frame 1 must not win. Frame 2 starts on every lane with sixteen points into two words of each
-bank of one partition (lane s, partition s), rows 36 and 44 of one column group: four into every
-slot of the first word, eight alternating between the words, then four into the second word, some
-nearer and some farther than the stored cell. The lanes' FIFOs are full when frame 2 starts, so the
-points reach the bank one a cycle, its queue stays full and the bank reads three points in
-consecutive cycles. Of any three alternating points the third meets its word only in the word written
-in the cycle before, the merge base of the protocol model's fault P4. All frames are exact.
+The merge key and same-word forwarding (R5). Each lane has its own pose; every tie point is searched so
+that the model bins it into the named cell with the named range code. In frame 1 cells at columns 100
+and 110 of row 30 get range code 500 from lanes 0 and 2, once with lane 0 first and once with lane 2
+first, and cells at columns 120 and 130 of row 31 the same from lanes 1 and 3. Between the first and the
+second point of a pair each lane sends 96 filler points, so the arrival order in the bank is the order
+in the streams. The cell at column 140 of row 32 gets the same code from all four lanes at once. Cells
+at columns 150 and 160 of row 33 get code 400 from lane 3 and code 401 from lane 0, in both orders, so
+the nearer return wins over the lower sensor. The lower sensor wins every tie. Every lane also sends,
+first and again after its late pairs in each frame, eight back-to-back points into the word of columns
+200 to 203 of row 25 (every slot twice) and six into slot 1 of the word of columns 300 to 303 of row 26,
+so several sources hit one word in consecutive cycles and the bank must forward its merged word. Each
+frame then ends on every lane with twelve points into the lane's slot of the word of columns 0 to 3 of
+row 0, each nearer than the one before. That word is in bank 0 of partition 0, which the readout reads
+first, and the four lanes keep that bank's queue full up to their markers. A drained report sent before
+the bank has merged them starts the readout early, and the word then shows an older point. Frame 2
+repeats the pairs in the other order with codes 20 higher, so a value left from frame 1 must not win.
+Frame 2 starts on every lane with sixteen points into two words of each bank of one partition (lane s,
+partition s), rows 36 and 44 of one column group: four into every slot of the first word, eight
+alternating between the words, then four into the second word, some nearer and some farther than the
+stored cell. The lanes' FIFOs are full when frame 2 starts, so the points reach the bank one a cycle,
+its queue stays full and the bank reads three points in consecutive cycles. Of any three alternating
+points the third meets its word only in the word written in the cycle before, the merge base of the
+protocol model's fault P4. All frames are exact.
 
 {facts[ties]}
 
@@ -1086,6 +1136,12 @@ they, and the drop and configuration error counters, are the same for every posi
 within {held_reach} entries after their marker 3, of lane 0 within 6 entries after its reset entry,
 and for every number of beats up to {flush_reach} before those positions that the flush removes. The
 inserted and discarded beat counters depend on them and are not defined.
+
+Frame 7 ends on lane s with one point into each bank of partition s, in row 41. Its readout has parity
+0, as does the first frame after a core reset. The ingest_reset run replays ingest_reset_seek after this
+case, and the core reset between them must clear these cells through the initialization sweep. The
+generator checks that the frame of ingest_reset_seek changes if any one of the 32 banks keeps its words
+through that reset.
 
 {facts[ingest_reset]}
 
