@@ -127,3 +127,12 @@ that crosses a macro pin is an estimate.
      - 0
      - 0 router faults; sign-off DRC not finished
      - hold cells 2.3% of cell area
+   * - top, tester clock from the register tree, ECO and whole sign-off of both levels (`Tester clock from the register tree <top_tester_clock.rst>`_)
+     - a1770d6, signed off there
+     - GDS, whole sign-off of both levels (SIGNOFF PASS)
+     - +8.1 ps (sign-off, func SS); +10.1 ps flat
+     - 0
+     - +0.7 ps (sign-off, shift and capture SS; -111.9 ps before the ECO); +5.2 ps flat
+     - 0
+     - 0
+     - 3,759 um2 of cells, hold cells 1.4% of it

@@ -87,3 +87,10 @@ Next
 - Balance ``clk_ingest`` against ``clk_core`` and the partitions' phase muxes against ``clk_shift0``
   in the test modes, which would spare most of the ECO's padding.
 - Stop the ingest word register carrying the reserved beat bits 60:48, then freeze the RTL.
+
+Outcome
+-------
+
+The tester clock was then forwarded from the phase-0 tree (RTL commit 3070d7b, flow commit 6de5031),
+and both levels passed the whole sign-off at commit a1770d6, with flat timing passing in every mode
+and corner (`Tester clock from the register tree <top_tester_clock.rst>`_).

@@ -175,6 +175,30 @@ worst point is a partition's pin. The solver reads about 0.4 mV at the partition
 with current; the figures are kept as the solver gives them. The SRAM and FIFO views are typical
 only, so slack on their pins is an estimate.
 
+Signed-off layout
+-----------------
+
+The third routed run read the signed-off layouts of commit a1770d6, whose tester clock leaves from the
+register tree (`Tester clock from the register tree <top_tester_clock.rst>`_), with 2 threads.
+
+=======  ======  =========  =========  ========  ========  ==============  =============
+mode     corner  setup WNS  setup TNS  hold WNS  hold TNS  boundary setup  boundary hold
+=======  ======  =========  =========  ========  ========  ==============  =============
+func     slow    +10.14     0          +19.16    0         +102.59         +113.46
+func     fast    +229.12    0          +8.37     0         +536.77         +47.59
+shift    slow    +599.49    0          +5.25     0         +1,314.73       +131.89
+shift    fast    +806.51    0          +5.15     0         +1,764.56       +55.66
+capture  slow    +599.49    0          +5.25     0         +3,623.20       +88.25
+capture  fast    +806.51    0          +5.15     0         +4,340.49       +45.37
+=======  ======  =========  =========  ========  ========  ==============  =============
+
+Every mode and corner passes. The phase clocks now reach their registers within 18 ps of one another
+(mean insertion 596 to 614 ps at SS in shift), so the partitions' outputs no longer miss hold at the
+top's registers in capture. SLVT is 8.19% of the top's cells and 9.49% of the partition's, hold
+cells 1.44% of the top's cell area (1.16% in func) and 1.53% of the partition's, the top's port
+registers lie within 21.7 ps of their clock's mean at SS, and the drop in shift at 1.25 times its
+power is 0.644% at the top and 0.132% in the partition. Each verdict was PASS.
+
 Bad inputs
 ----------
 

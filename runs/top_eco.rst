@@ -1,6 +1,10 @@
 Top timing ECO
 ==============
 
+This record is of the first ECO, on the layout of commit 6d8cf6d, whose tester clock left the shift
+clock generator ahead of the tree. The signed-off layout forwards that clock from the register tree
+instead, and its ECO adds no clock cells (`Tester clock from the register tree <top_tester_clock.rst>`_).
+
 The routed ``tarbert_rib`` missed two sets of sign-off paths that its layout could settle without a new
 route. In functional mode the 34 scan inputs into ``u_scan_retime.scan_in_q`` exceeded their 1 ns bound
 by up to 301 ps at SS, because hold repair against ``clk_core`` had padded each with 13 or 14 delay

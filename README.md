@@ -15,11 +15,14 @@ The routed top: partitions P0 to P3 in a 2x2 array around the 50 um spine, inges
 edge, readout on the east, test and clock pins on the south, the keep-out north of the centre. The
 routed partition is in `runs/partition_layout.png`.
 
-**Status: the partition is signed off; the top is not yet.** `rib_partition` passes the whole
-sign-off run (SIGNOFF PASS, layout of commit efd2be5, last run at commit d6b9342). `tarbert_rib` is
-routed to GDS and mended by a scripted timing ECO (commit 6d8cf6d). Its last whole sign-off run
-passed every check it finished (27), timing included, but was stopped during DRC, so the top has no
-verdict and no row in `runs/signoff.csv` yet (`runs/top_eco.rst`).
+**Status: both levels are signed off.** `rib_partition` and `tarbert_rib` each pass the whole
+sign-off run (SIGNOFF PASS) at commit a1770d6, with their figures in `runs/signoff.csv`. The top's
+layout is the flow's route of that commit mended by its scripted timing ECO (`make eco-top`), and the
+partition's is the route of commit efd2be5, whose sources are unchanged since
+(`runs/top_tester_clock.rst`).
+
+**RTL freeze: commit 3070d7b.** An RTL change after it needs a reason from a report, a review or a
+failing test, written in its commit and in `runs/`.
 
 ## Targets and results
 
@@ -29,48 +32,41 @@ those paths is an estimate. Each figure names the run that made it; the runs are
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.0 ps; top +35.9 ps (-301 ps before the ECO) | partition sign-off, efd2be5; top sign-off after the ECO, 6d8cf6d |
-| hold at SS, TT and FF, every mode | slack >= 0 | partition +9.4 ps; top +6.4 ps (capture FF; -211 ps before the ECO) | partition sign-off, efd2be5; top sign-off after the ECO, 6d8cf6d |
-| throughput, four-lidar replay | >= 2.4 points per cycle | 2.664 | bench workload, every run since 833e382 |
-| cells per partition | about 27,000 | 30,935 at synthesis (15% over) | partition sign-off, efd2be5 |
-| cells at the top | about 16,000 | 15,154 at synthesis | top synthesis, 3072578 |
+| setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.0 ps; top +8.1 ps; flat across the levels +10.1 ps | whole sign-off of each level, a1770d6; flat timing (own check), a1770d6 |
+| hold at SS, TT and FF, every mode | slack >= 0 | partition +9.4 ps; top +0.7 ps (shift and capture, SS); flat +5.2 ps (shift, fast) | whole sign-off of each level, a1770d6; flat timing, a1770d6 |
+| throughput, four-lidar replay | >= 2.4 points per cycle | 2.664 | bench workload, both sign-off runs at a1770d6 |
+| cells per partition | about 27,000 | 30,935 at synthesis (15% over) | partition sign-off, a1770d6 |
+| cells at the top | about 16,000 | 15,071 at synthesis | top sign-off, a1770d6 |
 | bank queue depth | 2 to 8, nearest 27,000 cells reaching 2.4 | 3 | `runs/bank_queue_depth.rst` |
-| SLVT share | <= 28% of cells per level | partition 9.5%, top 7.6% | own checks on the routed levels, `runs/own_checks.rst` |
+| SLVT share | <= 28% of cells per level | partition 9.5%, top 8.2% | own checks on the routed levels, a1770d6 |
 | partition utilization | 54% at the routed database | 53.7% | partition sign-off, efd2be5 |
 | channels between partitions | <= 10 um | 9.960 um | floorplan check of the routed top |
-| scan chains | 8 balanced per partition, 4 at the top | 734 and 7 x 733 flops per partition, 1,528 to 1,529 at the top; every chain shifted in gate-level simulation | `runs/scan_and_x_checks.rst` |
-| routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified; no router violation at either level; DRC clean at the partition and on the top before the ECO | partition sign-off; top whole sign-off before the ECO |
-| hold buffers | < 8% of cell area per level and mode | partition 1.5%, top 2.3% after the ECO | own checks on the routed levels; `runs/top_eco.rst` |
-| static IR drop, functional | 0.48% partition, 1.92% top | partition 0.255%, top 1.53% | partition sign-off, efd2be5; top whole sign-off before the ECO |
-| static IR drop, shift at 1.25 times its power | 0.6% partition, 2.4% top | partition 0.118%, top 0.644% | own checks on the routed levels |
-| port-register clock arrival | within 5% of the period or 30 ps of the mean | top 26.4 ps from the mean at SS, partitions within | own checks on the routed levels |
-| port budgets | ingest 600 ps, readout 450 ps, scan 4 ns | in every mode's SDC; sign-off passes sdc, constrained and exceptions at both levels | partition sign-off; top sign-off after the ECO |
-| coverage | >= 90% of lines and branches | passes, and runs in CI | landing check |
+| scan chains | 8 balanced per partition, 4 at the top | 735 to 736 flops per partition chain, 1,515 to 1,516 at the top | scan shift simulation of the routed netlists, `runs/scan_and_x_checks.rst` |
+| routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified; no router violation; DRC and LVS pass at both levels | whole sign-off of each level, a1770d6 |
+| hold buffers | < 8% of cell area per level and mode | partition 1.5%, top 1.4% (1.2% in func) | own checks on the routed levels, a1770d6 |
+| static IR drop, functional | 0.48% partition, 1.92% top | partition 0.255%, top 1.53% | whole sign-off of each level, a1770d6 |
+| static IR drop, shift at 1.25 times its power | 0.6% partition, 2.4% top | partition 0.132%, top 0.644% | own checks on the routed levels, a1770d6 |
+| port-register clock arrival | within 5% of the period or 30 ps of the mean | top 21.7 ps from the mean at SS, partitions within 8.2 ps | own checks on the routed levels, a1770d6 |
+| port budgets | ingest 600 ps, readout 450 ps, scan 4 ns | in every mode's SDC; sign-off passes sdc, constrained and exceptions at both levels | whole sign-off of each level, a1770d6 |
+| coverage | >= 90% of lines and branches | 99.7% of lines, 98.9% of branches | top sign-off, a1770d6; runs in CI |
 
 ## What is closed and what is open
 
 Closed: the specification with its review table (`doc/`), the two protocol models (`make model`),
-the bit-exact reference model and its cases, the RTL of both levels, the self-checking testbench
-(ten runs, all passing, coverage above 90%, all drawn mutants of the top caught), the constraints of
-every level and mode, synthesis, floorplans, power grids, scan insertion, placement, clock trees,
-routing and GDS of both levels, the hand-off views (`make handoff`), the whole sign-off of the
-partition, the equivalence of the placed partition with the RTL, and the project's own checks:
-flat timing, shares, shift-mode IR, port-register clocks, scan shift through every chain and the
-four-state check.
+the bit-exact reference model and its cases, the RTL of both levels (frozen at 3070d7b), the
+self-checking testbench (ten runs, all passing, coverage above 90%, all drawn mutants of the top
+caught), the constraints of every level and mode, synthesis, floorplans, power grids, scan insertion,
+placement, clock trees, routing and GDS of both levels, the top's scripted timing ECO, the hand-off
+views (`make handoff`), the whole sign-off of both levels, the equivalence of the placed partition
+with the RTL, and the project's own checks on the signed-off layouts: flat timing in every mode and
+corner, shares, shift-mode IR and port-register clocks (`runs/top_tester_clock.rst`).
 
 Open:
-- the top's verdict: its whole sign-off after the ECO was stopped during DRC, so DRC of the ECO
-  layout, the levels and goals checks and the top's row in `runs/signoff.csv` are still to come
-  (the router reported no fault, and the layout before the ECO passed DRC);
-- flat timing across the hierarchy, which failed test-mode hold by 217 ps on the layout before the
-  ECO (`runs/own_checks.rst`), is to be run again on the ECO's layout;
-- the ECO delays the forwarded tester clock `test_shift_clock` by three cells (229 ps at SS) so that
-  the tester-timed inputs meet hold; forwarding it from the phase-0 tree and giving the flow a
-  test-mode SDC would settle this in the RTL and the flow;
-- the RTL freeze, which waits for the ingest word register to stop carrying the reserved beat bits
-  60:48 into the FIFO (52 flops that no reader uses since commit 3072578);
-- three control mutants of the partition's sign-off draw survive (91, 100, 109), listed in
-  `tb/README.rst`;
+- the top's functional setup (+8.1 ps) and test-mode hold (+0.7 ps) pass with no margin for a later
+  edit; the `clk_ingest` and `clk_core` trees are not balanced for the test modes, so the ECO pads
+  61 pins, and the port buffer of `test_shift_clock` is a weak delay cell;
+- control mutant 100 of the partition's sign-off draw survives, since no top-level source can make
+  the item it changes (`tb/README.rst`);
 - the locked cell figures (54,000 and 32,000) are twice the specification's estimates and stand as
   a pending row.
 
