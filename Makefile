@@ -7,6 +7,11 @@ include ci.mk
 .DEFAULT_GOAL := all
 
 THREADS = 6
+
+# The layout tools repeat a run exactly only at the same thread count, so each level's synthesis and
+# layout keep the count that built its signed-off layout, whatever THREADS is.
+PARTITION_THREADS = 6
+TOP_THREADS = 8
 FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all
@@ -38,7 +43,7 @@ PARTITION_RESULTS = $(PARTITION)/results/asap7/rib_partition/base
 PARTITION_LIBERTY = $(call corner_libraries,SS) $(ASAP7_LIB)/fakeram_256x64.lib
 partition_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PARTITION_FLOW)/config.mk) WORK_HOME=$(abspath $(PARTITION)) \
-  SDC_FILE=$(abspath $(PARTITION_SDC)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE)
+  SDC_FILE=$(abspath $(PARTITION_SDC)) NUM_CORES=$(PARTITION_THREADS) OPENROAD_EXE=$(LAYOUT_EXE)
 
 .PHONY: synth-partition floorplan-partition place-partition abstract-partition clean-partition
 synth-partition: $(PARTITION)/1_synth.v
@@ -51,7 +56,7 @@ $(PARTITION)/stamps/synth: $(PARTITION_RTL_FILES) $(PARTITION_SDC) tools/synth.t
 
 $(PARTITION)/1_synth.v: $(PARTITION)/stamps/synth
 	LIBERTY="$(PARTITION_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  $(SYNTHESIS) rib_partition $(THREADS) $(PARTITION_SDC) $@ $(PARTITION)/synth $(PARTITION_RTL_FILES) \
+	  $(SYNTHESIS) rib_partition $(PARTITION_THREADS) $(PARTITION_SDC) $@ $(PARTITION)/synth $(PARTITION_RTL_FILES) \
 	  > $(PARTITION)/synth.log 2>&1
 	cat $(PARTITION)/synth/summary.txt
 
@@ -87,7 +92,7 @@ $(PARTITION)/3_place.def: $(PARTITION_RESULTS)/3_6_place_repair_timing.odb
 PARTITION_ROUTE_SETTINGS = $(PARTITION_FLOW)/config.mk $(PARTITION_FLOW)/route.mk tools/layout.mk
 partition_route_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PARTITION_FLOW)/route.mk) WORK_HOME=$(abspath $(PARTITION)) \
-  SDC_FILE=$(abspath $(PARTITION_SDC)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE)
+  SDC_FILE=$(abspath $(PARTITION_SDC)) NUM_CORES=$(PARTITION_THREADS) OPENROAD_EXE=$(LAYOUT_EXE)
 
 .PHONY: cts-partition grt-partition route-partition finish-partition
 cts-partition: $(PARTITION_RESULTS)/4_cts.odb

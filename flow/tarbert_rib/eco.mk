@@ -22,7 +22,7 @@ eco_liberty = $(call corner_libraries,$(1)) $(ASAP7_LIB)/fakeregfile_128x64.lib 
 
 eco_session = ECO_TABLES=$(abspath $(ECO_TABLES)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN) \
-  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
+  $(LAYOUT_EXE) -exit -no_init -threads $(TOP_THREADS)
 
 # The stage starts from the routed database, which the flow's later stages leave as it is, and its
 # results replace the final ones, so that the GDS and hand-off rules find the ECO's layout.

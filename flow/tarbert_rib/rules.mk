@@ -21,7 +21,7 @@ TOP_PARTITION_GDS = $(TOP_VIEWS)/6_final.gds
 top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP)) \
   SDC_FILE=$(abspath $(TOP_SDC)) PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS)) \
-  NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE)
+  NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(LAYOUT_EXE)
 
 .PHONY: synth-top floorplan-top place-top picture-top power-views clean-top
 synth-top: $(TOP)/1_synth.v
@@ -33,7 +33,7 @@ $(TOP)/stamps/synth: $(wildcard rtl/*.sv) $(TOP_SDC) tools/synth.tcl $(TOP_VIEWS
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	LIBERTY="$(TOP_LIBERTY)" SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" BLACKBOXES=rib_partition \
-	  $(SYNTHESIS) tarbert_rib $(THREADS) $(TOP_SDC) $@ $(TOP)/synth $(RTL_FILES) \
+	  $(SYNTHESIS) tarbert_rib $(TOP_THREADS) $(TOP_SDC) $@ $(TOP)/synth $(RTL_FILES) \
 	  > $(TOP)/synth.log 2>&1
 	cat $(TOP)/synth/summary.txt
 
