@@ -119,5 +119,12 @@ Open
   ECO is +0.7 ps. Both pass, with no margin for a later edit.
 - The ``clk_ingest`` and ``clk_core`` trees are not balanced for the test modes, which the ECO pads at
   61 pins. Balancing their insertion at the roots in the tree step would remove most of that.
-- The port buffer on ``test_shift_clock`` is a weak delay cell; a ``BUFx2`` there would take most of
-  its 89 ps and the output padding that follows from it.
+- The port buffer on ``test_shift_clock`` is a weak delay cell (``HB1xp67``). Repair put it there: it
+  was a ``BUFx6f`` after placement, and the tree step's repair, which sizes cells with slack for area,
+  shrank it, as the flow SDC gives that port only a 1 ns bound. A trial on a copy of the top set a
+  ``BUFx4f`` there as the tree was built, kept it from repair and took hold at that port out of the
+  flow SDC. The ECO then padded 54 pins instead of 61, but sign-off's slack check of that layout failed
+  in functional mode, by -5.2 ps of setup from ``readout_tready`` to the clock gate of
+  ``u_readout.gen_ring[3]`` (SS) and -0.8 ps of hold at ``u_ingest3.in_word_q[7]`` (FF), paths that
+  the change does not touch but whose placement it moved. It was not adopted; it needs the ECO to
+  mend functional setup as well.

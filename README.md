@@ -72,7 +72,7 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 10 minutes on 15 cores). It runs the
+The test command is `make ci` (run by `.ci/run`, about 6 minutes on 15 cores). It runs the
 reference model's self-test and the check of the committed cases against their generator, the lock,
 design, bench, mutant and coverage checks of the sign-off command at the top and the lock, design
 and bench checks at the partition, the partition through synthesis, placement and repair with the
