@@ -114,6 +114,27 @@ had passed. Entering test mode in the middle of a readout, without a reset, made
 assertion "gap in the readout stream" fire in the RTL run, so the bench asserts the core reset before
 it sets ``test_mode``.
 
+Signed-off layout
+-----------------
+
+The scan shift and both four-state runs were repeated on the signed-off layouts of commit a1770d6
+(`Tester clock from the register tree <top_tester_clock.rst>`_), whose top forwards
+``test_shift_clock`` from the register tree and no longer registers the reserved beat bits.
+
+==========================  =================================================================================
+run                         result
+==========================  =================================================================================
+scan shift, top             SCAN PASS. 36 chains: 1,516, 1,515, 1,516 and 1,515 stages at the top (6,273 or
+                            6,274 bits compared each), 735 or 736 stages on each partition chain (7,054 or
+                            7,055 bits), 295,860 flop states checked, none wrong; 78 us simulated in 32
+                            minutes after a 46-minute build
+four-state, RTL             XCHECK PASS. 94,592 samples, none unknown, 2 readout frames
+four-state, netlist         XCHECK PASS. 94,592 samples, none unknown, the same traffic as the RTL run
+==========================  =================================================================================
+
+The testbench takes its shift and capture pulses from ``test_shift_clock`` alone, so these runs also
+show that the clock forwarded from the tree carries phase 0 in both test modes.
+
 Inputs that failed on purpose
 -----------------------------
 
