@@ -59,7 +59,8 @@ caught), the constraints of every level and mode, synthesis, floorplans, power g
 placement, clock trees, routing and GDS of both levels, the top's scripted timing ECO, the hand-off
 views (`make handoff`), the whole sign-off of both levels, the equivalence of the placed partition
 with the RTL, and the project's own checks on the signed-off layouts: flat timing in every mode and
-corner, shares, shift-mode IR and port-register clocks (`runs/top_tester_clock.rst`).
+corner, shares, shift-mode IR, port-register clocks, scan shift through all 36 chains and the
+four-state check (`runs/top_tester_clock.rst`, `runs/scan_and_x_checks.rst`).
 
 Open:
 - the top's functional setup (+8.1 ps) and test-mode hold (+0.7 ps) pass with no margin for a later
