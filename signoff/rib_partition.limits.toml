@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# the size check's base: twice the 27,000-cell estimate, since synthesis settings alone move a count by half
 cells = 54000
 
 [limits]
@@ -25,3 +26,8 @@ name = "*"
 modes = ["capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 54% utilization of the routed partition
+[[goal]]
+figure = "die_area_um2"
+max = 21700

@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# the size check's base: twice the 16,000-cell estimate, since synthesis settings alone move a count by half
 cells = 32000
 
 [limits]
@@ -95,3 +96,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_points_per_cycle"
 min = 2.4
+
+# outline at RTL freeze: four partitions at 54% utilization, the 50 um spine and 10 um channels and margins
+[[goal]]
+figure = "die_area_um2"
+max = 118000

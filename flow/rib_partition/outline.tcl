@@ -34,9 +34,6 @@ set tap_width [ord::dbu_to_microns [$tap getWidth]]
 set row_height [ord::dbu_to_microns [$tap getHeight]]
 set tap_distance 25.0
 
-# the plan's outline is 145 by 135 um
-set aspect [expr {135.0 / 145.0}]
-
 # a margin of 8 rows keeps the grid off the die edge, where it would make
 # supply pins below M6; with the core in multiples of 8 rows and the die 24 nm
 # taller than core and margins, the macro pins and the pins of every copy,
@@ -46,13 +43,21 @@ set margin $row_step
 set width_step 0.432
 set die_top_extra 0.024
 
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 2} {incr pass} {
-  set core_height [expr {ceil(sqrt($core_area * $aspect) / $row_step) * $row_step}]
-  set core_width [expr {ceil($core_area / $core_height / $width_step) * $width_step}]
-  set rows [expr {round($core_height / $row_height)}]
-  set tap_area [expr {$rows * ($core_width / $tap_distance + 2) * $tap_width * $row_height}]
-  set core_area [expr {($cell_area * $growth + $tap_area + $macro_area) / $utilization}]
+# The outline is fixed at the one of the RTL freeze, which the specification's die-area goal holds at
+# 21,700 um2 (54% utilization of the routed partition) and the top's floorplan follows. It was found from the
+# netlist's scan cell area grown by the factor above at that utilization, near the plan's 145 by 135 um; a changed netlist is measured against it and stopped if it no longer
+# fits, rather than given a new outline.
+set core_width 147.744
+set core_height 138.240
+set rows [expr {round($core_height / $row_height)}]
+set tap_area [expr {$rows * ($core_width / $tap_distance + 2) * $tap_width * $row_height}]
+if {abs($core_height / $row_step - round($core_height / $row_step)) > 1e-6 \
+    || abs($core_width / $width_step - round($core_width / $width_step)) > 1e-6} {
+  utl::error FLW 803 "the fixed core $core_width by $core_height um is off the row and track grid"
+}
+set fitted [expr {($cell_area * $growth + $tap_area + $macro_area) / ($core_width * $core_height)}]
+if {$fitted > $utilization + 0.01} {
+  utl::error FLW 804 [format "the netlist needs %.3f of the fixed core at its growth, over %.2f" $fitted $utilization]
 }
 
 # the lane beside the two macro rows needs at least a row that takes taps
@@ -73,7 +78,7 @@ puts $report [format "tap_area_um2 %.1f" $tap_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "core_um %.3f %.3f" $core_width $core_height]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
-puts $report [format "utilization_at_growth %.3f" [expr {($cell_area * $growth + $tap_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "utilization_at_growth %.3f" $fitted]
 close $report
 utl::info FLW 802 "outline $::env(DIE_AREA), core $::env(CORE_AREA)"
 
