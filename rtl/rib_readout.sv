@@ -43,7 +43,7 @@ module rib_readout
   logic                     bypass;
   logic                     ring_push;
   logic                     ring_pop;
-  logic                     out_load;
+  logic                     out_offer;
 
   // credits for every beat held or in flight
   assign accept = out_valid_q & readout_tready;
@@ -81,7 +81,7 @@ module rib_readout
   assign bypass = arrive & ring_empty & out_free;
   assign ring_push = arrive & ~bypass;
   assign ring_pop = out_free & ~ring_empty;
-  assign out_load = out_free & (~ring_empty | arrive);
+  assign out_offer = ~ring_empty | arrive;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,10 +103,14 @@ module rib_readout
     end
   end
 
+  // Every arriving beat is written into the entry at the write pointer, whether it enters the ring or
+  // passes it, so that the entries' clock gates do not wait on readout_tready. A beat that passes leaves
+  // the pointer where it is, and the entry is free: the ring is empty then, and credits keep it from
+  // filling, so the entry is written again before it is read.
   for (genvar entry = 0; entry < RING_BEATS; entry++) begin : gen_ring
     rib_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (ring_push & write_select_q[entry]),
+      .enable      (arrive & write_select_q[entry]),
       .test_enable (scan_enable),
       .gated_clk   (ring_clk[entry])
     );
@@ -128,21 +132,25 @@ module rib_readout
     end
   end
 
-  // output register at the port
+  // Output register at the port. Its clock gate opens whenever a beat is on offer, and readout_tready
+  // selects at the register's data input whether the beat is taken. On the gate's enable the ready would
+  // meet the gate's clock, which the register's wide tree puts about 250 ps ahead of the registers.
   rib_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_offer),
     .test_enable (scan_enable),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (ring_empty) begin
-      out_last_q <= beat_last;
-      out_data_q <= beat;
-    end else begin
-      out_last_q <= ring_head[256];
-      out_data_q <= ring_head[255:0];
+    if (out_free) begin
+      if (ring_empty) begin
+        out_last_q <= beat_last;
+        out_data_q <= beat;
+      end else begin
+        out_last_q <= ring_head[256];
+        out_data_q <= ring_head[255:0];
+      end
     end
   end
 
@@ -183,6 +191,10 @@ module rib_readout
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !state_from_reset) $past(accept && !out_last_q) |-> readout_tvalid)
     else $error("gap in the readout stream");
+
+  // an arriving beat always finds a free entry at the write pointer, which the entries' clock gates rely on
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !state_from_reset) arrive |-> (count_q < COUNT_WIDTH'(RING_BEATS)))
+    else $error("readout beat arrived at a full ring");
 `endif
 
 endmodule
