@@ -90,6 +90,11 @@ names = ["ingest0_tdata[48]", "ingest0_tdata[49]", "ingest0_tdata[50]", "ingest0
   "ingest3_tdata[61]"]
 reason = "bits 61:48 of a beat are reserved and ignored; the FIFO word holds tlast in bit 61 and 0 in bits 60:48"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk_ingest and clk_core trees; they only feed scan inputs"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ingest_n"]

@@ -15,3 +15,6 @@ set ::env(SLEW_MARGIN) $::env(GLOBAL_ROUTE_SLEW_MARGIN)
 
 # every switching port gets a buffer of its own, which repair leaves in place
 source [file join [file dirname [info script]] port_buffers.tcl]
+
+# the repair that follows sees the test modes too
+source [file join [file dirname [info script]] modes.tcl]

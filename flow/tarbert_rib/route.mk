@@ -18,9 +18,21 @@ export SCAN_CHAINS = 4
 export FIFO_MASTER = fakeregfile_128x64
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 
-# the tester's clock is forwarded from the register tree beside its port
+# the tester's clock is forwarded from the register tree beside its port, through the smallest of these
+# buffers that meets the register pins' slew, fed from a core tree net within reach of the gate
 export TESTER_CLOCK_GATE = u_tester_clock.u_gate
 export TESTER_CLOCK_PIN = A
+export TESTER_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export TESTER_CLOCK_REACH = 30
+
+# the ingest tree is delayed at its root by at most so many buffers to meet the core tree in test modes
+export TREE_BALANCE_CELLS = 10
+
+# lockup latch where a scan chain passes between the two trees, open while its clock is low
+export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_R
+
+# repair after the tree and at global route works on the test modes too
+export TEST_MODE_SDC_FILES = $(DESIGN_DIR)/../../constraints/tarbert_rib/shift.sdc $(DESIGN_DIR)/../../constraints/tarbert_rib/capture.sdc
 
 # the flow's hold repair reads the partitions' views, which may be a few ps kinder than flat timing
 export HOLD_SLACK_MARGIN = 5

@@ -76,9 +76,11 @@ gds-top: $(TOP)/6_final.gds
 
 # the flow's tree step starts from 3_place.odb, which is the placement before repair, so the
 # repaired one is put there
+TOP_TEST_SDC = constraints/tarbert_rib/shift.sdc constraints/tarbert_rib/capture.sdc
+
 $(TOP)/stamps/cts: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/route.mk tools/layout.mk \
   $(TOP_FLOW)/clock_tree_prepare.tcl $(TOP_FLOW)/clock_tree_finish.tcl $(TOP_FLOW)/scan_reorder.tcl \
-  flow/common/scan_cells.tcl FORCE
+  $(TOP_FLOW)/modes.tcl $(TOP_TEST_SDC) flow/common/scan_cells.tcl FORCE
 	$(call stamp,$(LAYOUT_EXE))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP)/stamps/cts
@@ -86,7 +88,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP)/stamps/cts
 	$(top_flow) do-cts
 
 $(TOP)/stamps/grt: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/route.mk $(TOP_FLOW)/global_route_prepare.tcl \
-  $(TOP_FLOW)/port_buffers.tcl FORCE
+  $(TOP_FLOW)/port_buffers.tcl $(TOP_FLOW)/modes.tcl $(TOP_TEST_SDC) FORCE
 	$(call stamp,$(LAYOUT_EXE))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP)/stamps/grt

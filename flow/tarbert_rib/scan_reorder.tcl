@@ -2,8 +2,27 @@ source [file join [file dirname [info script]] ../common/scan_cells.tcl]
 
 # The chains were stitched by place before the tree existed, so two links in three joined flops on
 # different leaves of the tree, and hold repair put a buffer or more on each. Each chain keeps its flops
-# and its first and last flop, and the rest are ordered leaf by leaf, the nearest leaf next.
+# and its first and last flop, and the rest are ordered tree by tree, starting with the first flop's, and
+# leaf by leaf within a tree, the nearest leaf next. Where a chain passes from one tree to another it
+# goes through a lockup latch on the clock of the flop before it.
 set block [ord::get_db_block]
+set latch_master [[ord::get_db] findMaster $::env(SCAN_LOCKUP_LATCH)]
+if {$latch_master eq "NULL"} {
+  utl::error FLW 927 "no cell $::env(SCAN_LOCKUP_LATCH) for lockup latches"
+}
+set ::flop_tree [dict create]
+dict for {tree sinks} $tree_sinks {
+  dict for {name iterm} $sinks {
+    dict set ::flop_tree $name $tree
+  }
+}
+
+proc tree_of {inst} {
+  if {[dict exists $::flop_tree [$inst getName]]} {
+    return [dict get $::flop_tree [$inst getName]]
+  }
+  return other
+}
 
 proc scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
@@ -124,7 +143,28 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set first [lindex $order 0]
   set last [lindex $order end]
   set before [leaf_changes $order]
-  set middle [leaf_walk [lrange $order 1 end-1] [place_of $first]]
+  set groups [dict create]
+  foreach inst [lrange $order 1 end-1] {
+    dict lappend groups [tree_of $inst] $inst
+  }
+  set tree_order [list [tree_of $first]]
+  foreach tree [lsort [dict keys $groups]] {
+    if {$tree ni $tree_order && $tree ne [tree_of $last]} {
+      lappend tree_order $tree
+    }
+  }
+  if {[tree_of $last] ni $tree_order} {
+    lappend tree_order [tree_of $last]
+  }
+  set middle {}
+  set here [place_of $first]
+  foreach tree $tree_order {
+    if {[dict exists $groups $tree]} {
+      set walk [leaf_walk [dict get $groups $tree] $here]
+      lappend middle {*}$walk
+      set here [place_of [lindex $walk end]]
+    }
+  }
   set new_order [concat [list $first] $middle [list $last]]
   if {[llength $new_order] != [llength $order]} {
     utl::error FLW 882 "chain $chain: [llength $new_order] flops after reordering, [llength $order] before"
@@ -133,11 +173,24 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   foreach inst [lrange $new_order 1 end] {
     [$inst findITerm SI] disconnect
   }
+  set latches 0
   for {set index 1} {$index < [llength $new_order]} {incr index} {
     set previous [lindex $new_order [expr {$index - 1}]]
-    [[lindex $new_order $index] findITerm SI] connect [[$previous findITerm QN] getNet]
+    set next [lindex $new_order $index]
+    set link [[$previous findITerm QN] getNet]
+    if {[tree_of $previous] ne [tree_of $next]} {
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$latches]
+      $latch setLocation {*}[$previous getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $link
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      set link [odb::dbNet_create $block scan_lockup_net_${chain}_$latches]
+      [$latch findITerm Q] connect $link
+      incr latches
+    }
+    [$next findITerm SI] connect $link
   }
-  utl::info FLW 883 "chain $chain: [llength $order] flops, links across leaves $before before, [leaf_changes $new_order] after"
+  utl::info FLW 883 "chain $chain: [llength $order] flops in trees [join $tree_order {, }], links across leaves $before before, [leaf_changes $new_order] after, $latches lockup latches"
 }
 
 # buffers that drove only the old links
@@ -162,3 +215,5 @@ while {$found} {
   }
 }
 utl::info FLW 884 "$removed buffers of the old links removed"
+global_connect
+detailed_placement
