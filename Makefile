@@ -231,12 +231,25 @@ handoff: handoff-partition handoff-top
 SIGNOFF_RUNS = build/signoff
 SIGNOFF_THREADS = 4
 
+# --record adds each run's figures to runs/signoff.csv
+SIGNOFF_FLAGS =
+
+# the routed levels against the floorplan and scan targets
+.PHONY: floorplan-check-partition floorplan-check-top
+floorplan-check-partition:
+	CHECK_LEVEL=rib_partition CHECK_DB=$(PARTITION_RESULTS)/6_final.odb \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+floorplan-check-top:
+	CHECK_LEVEL=tarbert_rib CHECK_DB=$(TOP_RESULTS)/6_final.odb \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory finish-partition abstract-partition handoff-partition
-	signoff run signoff/rib_partition.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/rib_partition
+	signoff run signoff/rib_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/rib_partition
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory eco-top
-	signoff run signoff/tarbert_rib.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/tarbert_rib
+	signoff run signoff/tarbert_rib.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/tarbert_rib
 	$(MAKE) --no-print-directory -k measure scan-partition scan-top xcheck-rtl xcheck-netlist \
-	  SCAN_STAGE=final XCHECK_STAGE=final
+	  floorplan-check-partition floorplan-check-top SCAN_STAGE=final XCHECK_STAGE=final

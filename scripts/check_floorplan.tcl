@@ -146,6 +146,8 @@ proc follow {net} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDF* $master] && $pin eq "SI"} {
       lappend found [list flop $inst]
+    } elseif {[string match DLL* $master] && $pin eq "D"} {
+      lappend found [list latch $inst]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -200,12 +202,16 @@ foreach inst [$block getInsts] {
 set lengths {}
 set broken {}
 set mixed {}
+set latch_count 0
+set misplaced_latches {}
 set expected_roots [expr {$level eq "tarbert_rib" ? {u_core_clock_mux.u_mux u_ingest_clock_mux.u_mux} : {clk}}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set start [$block findBTerm "test_scan_in\[$chain\]"]
   set length 0
   set ended 0
   set net [expr {$start eq "NULL" ? "NULL" : [$start getNet]}]
+  set previous_root ""
+  set latch ""
   while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
     set next [follow $net]
     if {[llength $next] != 1} {
@@ -216,10 +222,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set ended [expr {[$object getName] eq "test_scan_out\[$chain\]"}]
       break
     }
+
+    # a lockup latch stands exactly where the chain changes clock tree
+    if {$kind eq "latch"} {
+      if {$latch ne ""} {
+        lappend misplaced_latches "[$object getName] after [$latch getName]"
+      }
+      set latch $object
+      incr latch_count
+      set net [[$object findITerm Q] getNet]
+      continue
+    }
+    set root [clock_root $object]
+    if {$previous_root ne "" && ($root ne $previous_root) != ($latch ne "")} {
+      lappend misplaced_latches [expr {$latch eq "" ? "no latch before [$object getName]" : "[$latch getName] within one tree"}]
+    }
+    set previous_root $root
+    set latch ""
+
     dict incr scan_flops [$object getName]
     incr length
-    if {[clock_root $object] ni $expected_roots} {
-      lappend mixed "[$object getName] on [clock_root $object]"
+    if {$root ni $expected_roots} {
+      lappend mixed "[$object getName] on $root"
     }
     set net [[$object findITerm QN] getNet]
   }
@@ -239,6 +263,8 @@ check chains/coverage [expr {[llength $outside] == 0 && [llength $twice] == 0}] 
   "[dict size $scan_flops] scan flops, [llength $outside] in no chain, [llength $twice] in more than one"
 check chains/phase [expr {[llength $mixed] == 0}] \
   [expr {[llength $mixed] ? "flops off the shift phase: [lrange $mixed 0 3]" : "every chained flop is clocked from [join $expected_roots { or }]"}]
+check chains/lockup [expr {[llength $misplaced_latches] == 0}] \
+  [expr {[llength $misplaced_latches] ? "[lrange $misplaced_latches 0 3]" : "$latch_count lockup latches, one at each change of clock tree"}]
 
 # partition: banks unrotated, every port on M4 in the 60 um of the east edge nearest the south-east corner
 if {$level eq "rib_partition"} {
