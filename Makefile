@@ -240,3 +240,6 @@ signoff:
 	signoff run signoff/tarbert_rib.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/tarbert_rib
 	$(MAKE) --no-print-directory -k measure scan-partition scan-top xcheck-rtl xcheck-netlist \
 	  SCAN_STAGE=final XCHECK_STAGE=final
+
+# hold and static drop reports in each level's hand-off folder, from the sign-off runs and the own checks
+include scripts/reports.mk

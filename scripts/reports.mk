@@ -1,0 +1,35 @@
+# runs the reports read, and the commit each was made from
+REPORTS_SIGNOFF = $(SIGNOFF_RUNS)
+REPORTS_SIGNOFF_COMMIT = a1770d6
+REPORTS_MEASURE = $(MEASURE)/routed
+REPORTS_MEASURE_COMMIT = a1770d6
+
+# contents
+REPORTS_LEVELS = rib_partition tarbert_rib
+REPORTS_MODES = func shift capture
+REPORTS_CORNERS = slow fast
+REPORTS_PATHS = 5
+
+# memories whose views are typical only, so that slack that rests on them is an estimate
+REPORTS_ESTIMATE_MACROS = fakeram_256x64 fakeregfile_128x64
+
+# The sign-off report's sources are compared with the named commit, and its layouts with the DEFs in build/,
+# so a report never quotes a run of other files. Like the own checks, no rule names another stage's results.
+reports_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k
+
+.PHONY: reports reports-hold
+reports:
+	rm -rf $(PARTITION_HANDOFF)/reports $(TOP_HANDOFF)/reports
+	$(reports_make) reports-hold
+
+reports-hold:
+	status=0; \
+	for level in $(REPORTS_LEVELS); do \
+	  python3 scripts/reports/hold.py --level $$level --signoff $(REPORTS_SIGNOFF)/$$level \
+	    --signoff-commit $(REPORTS_SIGNOFF_COMMIT) --flat $(REPORTS_MEASURE)/flat --flat-commit $(REPORTS_MEASURE_COMMIT) \
+	    --def build/$$level/6_final.def --top-def $(TOP)/6_final.def --partition-def $(PARTITION)/6_final.def \
+	    --estimate-masters $(REPORTS_ESTIMATE_MACROS) --modes $(REPORTS_MODES) --corners $(REPORTS_CORNERS) \
+	    --paths $(REPORTS_PATHS) --out build/$$level/handoff/reports || status=1; \
+	done; \
+	exit $$status
+
