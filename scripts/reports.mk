@@ -9,6 +9,9 @@ REPORTS_LEVELS = rib_partition tarbert_rib
 REPORTS_MODES = func shift capture
 REPORTS_CORNERS = slow fast
 REPORTS_PATHS = 5
+REPORTS_IR_TOTAL_PCT = 3
+REPORTS_SUPPLY = 0.7
+REPORTS_PICTURE_KB = 150
 
 # memories whose views are typical only, so that slack that rests on them is an estimate
 REPORTS_ESTIMATE_MACROS = fakeram_256x64 fakeregfile_128x64
@@ -17,10 +20,10 @@ REPORTS_ESTIMATE_MACROS = fakeram_256x64 fakeregfile_128x64
 # so a report never quotes a run of other files. Like the own checks, no rule names another stage's results.
 reports_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k
 
-.PHONY: reports reports-hold
+.PHONY: reports reports-hold reports-ir
 reports:
 	rm -rf $(PARTITION_HANDOFF)/reports $(TOP_HANDOFF)/reports
-	$(reports_make) reports-hold
+	$(reports_make) reports-hold reports-ir
 
 reports-hold:
 	status=0; \
@@ -33,3 +36,10 @@ reports-hold:
 	done; \
 	exit $$status
 
+reports-ir:
+	python3 scripts/reports/ir.py --levels $(REPORTS_LEVELS) --shares $(MEASURE_IR_PARTITION_PCT) $(MEASURE_IR_TOP_PCT) \
+	  --total $(REPORTS_IR_TOTAL_PCT) --scale $(MEASURE_POWER_SCALE) --supply $(REPORTS_SUPPLY) \
+	  --signoff $(REPORTS_SIGNOFF) --signoff-commit $(REPORTS_SIGNOFF_COMMIT) \
+	  --shift $(REPORTS_MEASURE)/ir --shift-commit $(REPORTS_MEASURE_COMMIT) \
+	  --lefs $(MEASURE_VIEWS)/rib_partition.lef $(MEASURE_KIT_LEF)/fakeregfile_128x64.lef \
+	  --outline-masters rib_partition fakeregfile_128x64 --picture-limit-kb $(REPORTS_PICTURE_KB)

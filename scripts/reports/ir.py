@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import subprocess
+import sys
+import tomllib
+import textwrap
+from pathlib import Path
+
+from common import Failure, def_instances, layout_digest, lef_sizes, number, read_lines, signoff_report, table, title
+from picture import drop_map
+
+RAILS = ("VDD", "VSS")
+SIGNOFF_DROP = re.compile(r"^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (\S+) \((-?[0-9.]+), (-?[0-9.]+)\)$")
+SHIFT_DROP = re.compile(r"^drop (VDD|VSS) ([0-9.]+) mV ([0-9.]+) % at (\S+) (-?[0-9.]+) (-?[0-9.]+)$")
+
+
+def voltages(path, rail_volts):
+    lines = read_lines(path)
+    if not lines or lines[0] != "Instance,Terminal,Layer,X location,Y location,Voltage":
+        raise Failure(f"{path}: unexpected heading")
+    nodes = []
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 6:
+            raise Failure(f"{path}: unparsed line '{line}'")
+        x, y, volts = (number(field, path) for field in fields[3:6])
+        nodes.append((x, y, 1e3 * abs(volts - rail_volts), fields[0]))
+    if not nodes:
+        raise Failure(f"{path}: no node")
+    nodes.sort(key=lambda node: -node[2])
+    return nodes
+
+
+def matches(nodes, millivolts, instance, x, y, where):
+    # The quoted place must be one of the equal worst nodes, since several pins can share a node.
+    worst = nodes[0][2]
+    if abs(worst - millivolts) > max(0.05, 0.005 * worst):
+        raise Failure(f"{where}: worst drop {worst:.3f} mV, but the report gives {millivolts} mV")
+    for node in nodes:
+        if worst - node[2] > 1e-3:
+            break
+        if node[3] == instance and abs(node[0] - x) < 0.01 and abs(node[1] - y) < 0.01:
+            return
+    raise Failure(f"{where}: {instance} ({x}, {y}) is not among the worst nodes, {nodes[0][3]} "
+                  f"({nodes[0][0]:.3f}, {nodes[0][1]:.3f}) at {worst:.3f} mV first")
+
+
+def functional(args, level, share):
+    folder = args.signoff / level
+    report = signoff_report(folder, args.signoff_commit)
+    digest = layout_digest(report, f"build/{level}/6_final.def")
+    check = report["checks"].get("ir")
+    if not check or "items" not in check or "status" not in check:
+        raise Failure(f"{folder}/report.json: no ir check")
+    limit_at_workload = round(share / args.scale, 4)
+    drops = {}
+    for item in check["items"]:
+        name, text = item.get("name", ""), item.get("text", "")
+        if not name.startswith("drop/"):
+            raise Failure(f"{folder}/report.json: unparsed ir item '{name}'")
+        match = SIGNOFF_DROP.match(text)
+        if not match:
+            raise Failure(f"{folder}/report.json: unparsed ir item '{name}: {text}'")
+        pct, limit, millivolts, instance, x, y = match.groups()
+        if abs(float(limit) - limit_at_workload) > 1e-6:
+            raise Failure(f"{folder}/report.json: sign-off's limit {limit}% is not the {share}% share divided by {args.scale}")
+        rail = name.split("/", 1)[1]
+        nodes = voltages(folder / "ir" / f"{rail}.voltage.csv", args.supply if rail == "VDD" else 0.0)
+        matches(nodes, float(millivolts), instance, float(x), float(y), f"{folder}/ir/{rail}.voltage.csv")
+        drops[rail] = dict(pct=float(pct), mv=float(millivolts), instance=instance, x=float(x), y=float(y),
+                           status=item.get("status"), nodes=nodes)
+    if set(drops) != set(RAILS):
+        raise Failure(f"{folder}/report.json: ir drops for {sorted(drops)}, not VDD and VSS")
+    shown = subprocess.run(["git", "show", f"{args.signoff_commit}:signoff/{level}.toml"], capture_output=True, text=True)
+    if shown.returncode != 0:
+        raise Failure(f"signoff/{level}.toml is not in commit {args.signoff_commit}")
+    try:
+        settings = tomllib.loads(shown.stdout).get("power")
+    except tomllib.TOMLDecodeError as error:
+        raise Failure(f"signoff/{level}.toml at {args.signoff_commit}: {error}")
+    if not settings or settings.get("mode") != "func" or not settings.get("macro_mw"):
+        raise Failure(f"signoff/{level}.toml at {args.signoff_commit}: no functional [power] with macro_mw")
+    power = report["figures"].get("power_mw")
+    if power is None:
+        raise Failure(f"{folder}/report.json: no power_mw")
+    notes = check.get("notes", []) + [note for note in report["checks"].get("power", {}).get("notes", [])
+                                      if "estimate" in note or "counts with" in note]
+    return dict(report=report, digest=digest, status=check["status"], drops=drops, power=power, notes=notes,
+                limit=limit_at_workload, macro_mw=settings["macro_mw"])
+
+
+def shift(args, level):
+    folder = args.shift / level
+    lines = read_lines(folder / "ir.txt")
+    if not lines or not lines[0].startswith("level "):
+        raise Failure(f"{folder}/ir.txt has no heading")
+    if lines[-1] != "end ir":
+        raise Failure(f"{folder}/ir.txt ends before 'end ir'")
+    heading = lines[0].split()
+    if len(heading) != 8 or heading[1] != level:
+        raise Failure(f"{folder}/ir.txt: unparsed heading '{lines[0]}'")
+    supply, scale = number(heading[5], folder / "ir.txt"), number(heading[7], folder / "ir.txt")
+    if abs(supply - args.supply) > 1e-9 or abs(scale - args.scale) > 1e-9:
+        raise Failure(f"{folder}/ir.txt: supply {supply} V and scale {scale}, expected {args.supply} V and {args.scale}")
+    drops = {}
+    power = None
+    sources = []
+    for line in lines[1:-1]:
+        words = line.split()
+        match = SHIFT_DROP.match(line)
+        if match:
+            rail, millivolts, pct, instance, x, y = match.groups()
+            nodes = voltages(folder / f"{rail}.voltage.csv", args.supply if rail == "VDD" else 0.0)
+            matches(nodes, float(millivolts), instance, float(x), float(y), f"{folder}/{rail}.voltage.csv")
+            drops[rail] = dict(pct=float(pct), mv=float(millivolts), instance=instance, x=float(x), y=float(y), nodes=nodes)
+        elif len(words) == 3 and words[0] == "power" and words[1] == level:
+            power = 1e3 * number(words[2], folder / "ir.txt")
+        elif words and words[0] in ("scaled_power", "resistances"):
+            continue
+        elif words and words[0] in ("sources", "sources:"):
+            sources.append(line)
+        else:
+            raise Failure(f"{folder}/ir.txt: unparsed line '{line}'")
+    if set(drops) != set(RAILS):
+        raise Failure(f"{folder}/ir.txt: drops for {sorted(drops)}, not VDD and VSS")
+    if power is None:
+        raise Failure(f"{folder}/ir.txt: no power line for {level}")
+    return dict(drops=drops, power=power, sources=sources)
+
+
+def place(drop):
+    return f"{drop['instance']} ({drop['x']:.3f}, {drop['y']:.3f})"
+
+
+def wrap(lines):
+    def fill(line):
+        if line.startswith(("=", " ", "..")) or "\n" in line:
+            return line
+        return textwrap.fill(line, 100, subsequent_indent="  " if line.startswith("- ") else "")
+    return "\n".join(fill(line) for line in lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--levels", nargs=2, required=True, help="the partition, then the top")
+    parser.add_argument("--shares", nargs=2, type=float, required=True)
+    parser.add_argument("--total", type=float, required=True)
+    parser.add_argument("--scale", type=float, required=True)
+    parser.add_argument("--supply", type=float, required=True)
+    parser.add_argument("--signoff", type=Path, required=True)
+    parser.add_argument("--signoff-commit", required=True)
+    parser.add_argument("--shift", type=Path, required=True)
+    parser.add_argument("--shift-commit", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--outline-masters", nargs="+", required=True)
+    parser.add_argument("--picture-limit-kb", type=float, required=True)
+    args = parser.parse_args()
+
+    misses = []
+    try:
+        func = {level: functional(args, level, share) for level, share in zip(args.levels, args.shares)}
+        test = {level: shift(args, level) for level in args.levels}
+        top = args.levels[1]
+        die, outlines = def_instances(f"build/{top}/6_final.def", set(args.outline_masters))
+        sizes = lef_sizes(args.lefs, args.outline_masters)
+        boxes = []
+        for name, (master, x, y, orient) in sorted(outlines.items()):
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes.append((x, y, x + width, y + height))
+        if not boxes:
+            raise Failure(f"build/{top}/6_final.def: no instance of {' '.join(args.outline_masters)}")
+
+        # both levels' drops add
+        totals = {}
+        for mode, runs, limit in (("func", func, args.total / args.scale), ("shift", test, args.total)):
+            for rail in RAILS:
+                value = sum(runs[level]["drops"][rail]["pct"] for level in args.levels)
+                totals[(mode, rail)] = (value, limit)
+                if value > limit:
+                    misses.append(f"{mode} {rail}: partition and top together {value:.4f}%, limit {limit:.2f}%")
+        for level, share in zip(args.levels, args.shares):
+            for rail in RAILS:
+                drop = test[level]["drops"][rail]
+                if drop["pct"] > share:
+                    misses.append(f"{level} shift {rail}: {drop['pct']:.4f}%, limit {share}%")
+
+        pictures = {}
+        for mode, runs in (("func", func), ("shift", test)):
+            path = Path(f"build/{top}/handoff/reports/ir_{mode}.png")
+            path.parent.mkdir(parents=True, exist_ok=True)
+            scale_mv = drop_map(path, die, boxes, {rail: runs[top]["drops"][rail]["nodes"] for rail in RAILS},
+                                {rail: (runs[top]["drops"][rail]["x"], runs[top]["drops"][rail]["y"]) for rail in RAILS})
+            kilobytes = path.stat().st_size / 1024
+            if kilobytes > args.picture_limit_kb:
+                raise Failure(f"{path} is {kilobytes:.0f} KB, more than {args.picture_limit_kb:.0f} KB")
+            pictures[mode] = (path, scale_mv, kilobytes)
+    except Failure as failure:
+        print(f"FAIL ir report: {failure}")
+        return 1
+
+    for level, share in zip(args.levels, args.shares):
+        out = Path(f"build/{level}/handoff/reports")
+        out.mkdir(parents=True, exist_ok=True)
+        (out / "ir_func.rst").write_text(functional_page(args, level, share, func[level], totals,
+                                                         pictures["func"] if level == top else None))
+        (out / "ir_shift.rst").write_text(shift_page(args, level, share, test[level], totals,
+                                                     pictures["shift"] if level == top else None))
+        print(f"wrote {out / 'ir_func.rst'} and {out / 'ir_shift.rst'}")
+    for mode, (path, scale_mv, kilobytes) in pictures.items():
+        print(f"wrote {path} ({kilobytes:.0f} KB, 0 to {scale_mv:.2f} mV)")
+    for (mode, rail), (value, limit) in totals.items():
+        print(f"{mode} {rail}: partition and top together {value:.4f}%, limit {limit:.2f}%")
+    for miss in misses:
+        print(f"FAIL ir report: {miss}")
+    print(f"{'FAIL' if misses else 'PASS'} ir report")
+    return 1 if misses else 0
+
+
+def total_table(args, totals, mode):
+    rows = []
+    for rail in RAILS:
+        value, limit = totals[(mode, rail)]
+        rows.append([rail, f"{value:.4f}%", f"{limit:.2f}%", "yes" if value <= limit else "no"])
+    return table(["rail", "partition and top", "limit", "within"], rows)
+
+
+def picture_lines(picture, mode):
+    if picture is None:
+        return []
+    path, scale_mv, _ = picture
+    return [title("Drop map", "-"), "",
+            f".. image:: {path.name}", "",
+            f"VDD on the left, VSS on the right, 1 um to a pixel with north up. Each pixel shows the largest drop "
+            f"of the nodes in it, from dark blue at 0 mV through cyan, green and yellow to red at {scale_mv:.2f} mV. "
+            "Nodes are the cells' supply pins, and each partition and FIFO (white outlines) is one node at its pins, "
+            "whose colour fills its outline. Dark grey is a place with no node. The white cross is the worst node "
+            "of the rail. Every drop is an estimate.", ""]
+
+
+def functional_page(args, level, share, run, totals, picture):
+    lines = [title(f"Static IR drop of {level} in functional mode"), ""]
+    lines.append(f"Quoted by scripts/reports/ir.py from the whole sign-off of commit {args.signoff_commit} "
+                 f"(verdict {run['report']['verdict']}, ir check {run['status']}, layout sha256 {run['digest'][:12]}), "
+                 "which solves the drop itself at the workload's power. Its limit is the level's share divided by "
+                 f"{args.scale}, which is the share at {args.scale} times the power. The memories' power is the "
+                 "plan's figure on views that are typical only, so every figure here is an estimate.")
+    lines.append("")
+    rows = []
+    for rail in RAILS:
+        drop = run["drops"][rail]
+        rows.append([rail, f"{drop['mv']:.3g} mV", f"{drop['pct']:.4f}%", f"{run['limit']:.2f}%", f"{share}%",
+                     place(drop), drop["status"]])
+    memories = ", ".join(f"{master} at {value:g} mW" for master, value in sorted(run["macro_mw"].items()))
+    lines += [f"The run replays the full-rate workload with every bank busy, with the memories' power set in "
+              f"signoff/{level}.toml ({memories}). Workload power {run['power']:.2f} mW at the typical corner "
+              "(estimate).", "",
+              table(["rail", "drop", "of 0.7 V", "limit", "share", "worst node (x, y in um)", "sign-off"], rows), ""]
+    lines += ["Sign-off notes:", ""] + [f"- {note}" for note in run["notes"]] + [""]
+    lines += [title("Both levels", "-"), "",
+              f"The partition's worst drop added to the top's worst, at the workload's power, against the "
+              f"{args.total:g}% of the whole divided by {args.scale}. The worst points of the two levels need not lie "
+              "over one another, so the sum is an upper bound.", "", total_table(args, totals, "func"), ""]
+    lines += picture_lines(picture, "func")
+    return wrap(lines)
+
+
+def shift_page(args, level, share, run, totals, picture):
+    lines = [title(f"Static IR drop of {level} in shift mode"), ""]
+    lines.append(f"From the own checks' shift run (scripts/measure/shift_ir.tcl) on the layouts of commit "
+                 f"{args.shift_commit}: half the flops toggling at 100 MHz, the functional inputs still, the SRAMs "
+                 f"and FIFOs idle, at {args.scale} times the power and the typical corner. The memories' idle power "
+                 "is the plan's figure on views that are typical only, so every figure here is an estimate.")
+    lines.append("")
+    rows = []
+    for rail in RAILS:
+        drop = run["drops"][rail]
+        rows.append([rail, f"{drop['mv']:.3f} mV", f"{drop['pct']:.4f}%", f"{share}%",
+                     "yes" if drop["pct"] <= share else "no", place(drop)])
+    lines += [f"Shift power {run['power']:.2f} mW before scaling (estimate). "
+              + " ".join(line.replace("sources:", "Sources:") + "." for line in run["sources"] if line.startswith("sources:")),
+              "", table(["rail", "drop", "of 0.7 V", "share", "within", "worst node (x, y in um)"], rows), ""]
+    lines += [title("Both levels", "-"), "",
+              f"The partition's worst drop added to the top's worst, both at {args.scale} times the shift power, "
+              f"against the {args.total:g}% of the whole. The sum is an upper bound.", "",
+              total_table(args, totals, "shift"), ""]
+    lines += picture_lines(picture, "shift")
+    return wrap(lines)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
