@@ -1,0 +1,129 @@
+Hand-off reports
+================
+
+``make reports`` writes the hold and static IR-drop reports of both levels into their hand-off
+folders, ``build/rib_partition/handoff/reports`` and ``build/tarbert_rib/handoff/reports``. The
+reports are read from the whole sign-off run of each level (``build/signoff``) and from the own checks
+on the routed levels (``build/measure/routed``). They time nothing and solve no grid themselves.
+``scripts/reports/hold.py`` writes the hold reports and ``scripts/reports/ir.py`` the drop reports,
+with the top's drop maps drawn by ``scripts/reports/picture.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - read from
+   * - ``hold_func.rst``, ``hold_shift.rst``, ``hold_capture.rst``
+     - the five worst hold and output-hold checks of the level alone at SS and FF; the hold cells
+       (``hold*``, from repair and the ECO) and those on a path with a hold check in the mode; the
+       worst hold path through the input and the output pins of each partition copy
+     - the sign-off timing tables of the mode at SS and FF; the flat sessions' ``cells.txt`` and
+       ``timing.txt`` of the mode at the slow and fast corners
+   * - ``ir_func.rst``
+     - the worst drop per rail, its place, the limit and the sum of both levels at the workload's
+       power
+     - the sign-off report's ir check, checked against the worst node of its voltage files, and the
+       ``[power]`` settings of the level's sign-off configuration
+   * - ``ir_shift.rst``
+     - the worst drop per rail at 1.25 times the shift power, its place and the sum of both levels
+     - ``ir.txt`` and the voltage files of the own checks' shift run
+   * - ``ir_func.png``, ``ir_shift.png`` (top only)
+     - the top's drop per rail, VDD left and VSS right, 1 um to a pixel, with the partitions and FIFOs
+       outlined and the worst node marked
+     - the same voltage files
+
+The sign-off report is accepted only when the sources it lists are those of the commit that
+``REPORTS_SIGNOFF_COMMIT`` names and its layout is the DEF in ``build/``. The worst hold of each
+timing table must equal the sign-off report's figure for that mode and corner, and the worst drop it
+quotes must be one of the worst nodes of its voltage file. Sign-off's functional limits are the
+shares divided by 1.25 (0.48% and 1.92%) and are taken as they stand. The reports judge only what
+sign-off does not: the sum of both levels' drops per rail against 3% of the supply (2.4% at the
+workload's power), and the shift drop of each level against its share. Every drop and every slack at
+an SRAM or FIFO pin rests on the typical-only memory views and is marked as an estimate.
+
+Signed-off layouts
+------------------
+
+The reports were made from the whole sign-off of commit a1770d6 and the own checks' third routed run
+on the same layouts (`Own checks <own_checks.rst>`_, Signed-off layout). Slack is in ps.
+
+=================  =======  ==============  ==============  ===============  ================
+level              mode     worst hold SS   worst hold FF   hold cells       in the mode
+=================  =======  ==============  ==============  ===============  ================
+``rib_partition``  func     +18.04          +9.43           1,045 (1.530%)   1,045 (1.530%)
+``rib_partition``  shift    +18.04          +9.43           1,045 (1.530%)   1,045 (1.530%)
+``rib_partition``  capture  +18.04          +9.43           1,045 (1.530%)   1,045 (1.530%)
+``tarbert_rib``    func     +23.39          +7.83           844 (1.442%)     729 (1.159%)
+``tarbert_rib``    shift    +0.68           +3.01           844 (1.442%)     844 (1.442%)
+``tarbert_rib``    capture  +0.68           +3.01           844 (1.442%)     844 (1.442%)
+=================  =======  ==============  ==============  ===============  ================
+
+The top's worst hold in the test modes is the output hold of ``test_scan_out[14]``. Across the
+partition boundary, in the flat design, the worst hold is +47.59 ps in func (FF, into
+``u_partition3``), +55.66 ps in shift (FF, into ``u_partition0``) and +45.37 ps in capture (FF, into
+``u_partition3``). No worst path listed starts or ends at a memory pin.
+
+=================  =====  ======================================  ======================================  =====
+level              mode   VDD                                     VSS                                     limit
+=================  =====  ======================================  ======================================  =====
+``rib_partition``  func   0.2547% (``clkbuf_leaf_5_clk``)         0.2550% (``clkbuf_leaf_5_clk``)         0.48%
+``tarbert_rib``    func   1.5266% (``u_partition3``)              1.3341% (``u_partition0``)              1.92%
+both               func   1.7813%                                 1.5891%                                 2.40%
+``rib_partition``  shift  0.1183% (``u_lane.u_quantize._0762_``)  0.1320% (``u_lane.u_quantize._0774_``)  0.6%
+``tarbert_rib``    shift  0.6440% (``u_partition3``)              0.5667% (``u_partition0``)              2.4%
+both               shift  0.7623%                                 0.6987%                                 3%
+=================  =====  ======================================  ======================================  =====
+
+The drop figures are estimates. The functional ones are at the workload's power against the shares
+divided by 1.25, the shift ones at 1.25 times the shift power against the shares. The top's worst node on each rail is the node at a partition's
+pins, so the top's grid, not the partition's, sets most of the total. The maps are 35 KB and 36 KB.
+
+Bad inputs
+----------
+
+Each check was run once on an input that must make it fail. The inputs are kept in
+``build/reports_bad``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - input
+     - result
+   * - ``hold.py``
+     - the top's shift FF timing table cut off at 4 MB
+     - ``sta.tsv ends before its 'end' line``, exit 1
+   * - ``hold.py``
+     - the sign-off run named as of commit 0cea475
+     - ``constraints/tarbert_rib/capture.sdc differs from its copy in commit 0cea475``, exit 1
+   * - ``hold.py``
+     - a cell count written ``21,820`` in a flat ``cells.txt``
+     - ``unparsed number '21,820'``, exit 1
+   * - ``hold.py``
+     - the sign-off report's func FF hold figure changed to 12.3 ps
+     - ``worst hold 7.825 ps, the sign-off report's hold_slack_func_FF_ns 12.300 ps``, exit 1
+   * - ``ir.py``
+     - the top's shift ``ir.txt`` without its last line
+     - ``ir.txt ends before 'end ir'``, exit 1
+   * - ``ir.py``
+     - the top's shift VDD voltage file without the partition node
+     - ``worst drop 4.203 mV, but the report gives 4.508 mV``, exit 1
+   * - ``ir.py``
+     - the partition's sign-off ir item rewritten without its coordinates
+     - ``unparsed ir item``, exit 1
+   * - ``ir.py``
+     - a total limit of 1.5%
+     - ``func VDD: partition and top together 1.7813%, limit 1.20%``, exit 1
+   * - ``ir.py``
+     - a picture limit of 20 KB
+     - ``ir_func.png is 35 KB, more than 20 KB``, exit 1
+
+Not checked
+-----------
+
+The own checks' flat and shift runs read their own copies of the netlists, SPEF and DEFs, which are
+not matched with the signed-off layouts here. The level-alone hold table does not follow a path into
+a partition, so a top path at a partition pin is marked as timed by the partition's views rather
+than traced to a memory. The functional drop is not solved at 1.25 times the power. The partition's
+drop is not drawn.

@@ -60,7 +60,8 @@ placement, clock trees, routing and GDS of both levels, the top's scripted timin
 views (`make handoff`), the whole sign-off of both levels, the equivalence of the placed partition
 with the RTL, and the project's own checks on the signed-off layouts: flat timing in every mode and
 corner, shares, shift-mode IR, port-register clocks, scan shift through all 36 chains and the
-four-state check (`runs/top_tester_clock.rst`, `runs/scan_and_x_checks.rst`).
+four-state check (`runs/top_tester_clock.rst`, `runs/scan_and_x_checks.rst`), and the hold and
+IR-drop reports of both levels' hand-off (`runs/handoff_reports.rst`).
 
 Open:
 - the top's functional setup (+8.1 ps) and test-mode hold (+0.7 ps) pass with no margin for a later
@@ -90,6 +91,7 @@ check, and the early sign-off of both levels. Its last line is `N passed, M fail
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode for both levels |
 | `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks |
 | `make measure`, `make scan-partition scan-top`, `make xcheck-rtl xcheck-netlist` | the project's own checks |
+| `make reports` | hold and static IR-drop reports of both levels in their hand-off folders, from the sign-off runs and the own checks (`runs/handoff_reports.rst`) |
 | `make model` | the Murphi models of the frame protocol and the bank pipeline (outside CI) |
 | `make ci` | the landing check |
 
