@@ -36,7 +36,10 @@ with the top's drop maps drawn by ``scripts/reports/picture.py``.
 The sign-off report is accepted only when the sources it lists are those of the commit that
 ``REPORTS_SIGNOFF_COMMIT`` names and its layout is the DEF in ``build/``. The worst hold of each
 timing table must equal the sign-off report's figure for that mode and corner, and the worst drop it
-quotes must be one of the worst nodes of its voltage file. Sign-off's functional limits are the
+quotes must be one of the worst nodes of its voltage file. The flat run must count as many standard
+cells in each level as sign-off placed, and the shift run's grid nodes (instance and place) must be
+exactly those of sign-off's functional run, so that both own-check runs are tied to the signed-off
+layouts. Sign-off's functional limits are the
 shares divided by 1.25 (0.48% and 1.92%) and are taken as they stand. The reports judge only what
 sign-off does not: the sum of both levels' drops per rail against 3% of the supply (2.4% at the
 workload's power), and the shift drop of each level against its share. Every drop and every slack at
@@ -103,6 +106,12 @@ Each check was run once on an input that must make it fail. The inputs are kept 
    * - ``hold.py``
      - the sign-off report's func FF hold figure changed to 12.3 ps
      - ``worst hold 7.825 ps, the sign-off report's hold_slack_func_FF_ns 12.300 ps``, exit 1
+   * - ``hold.py``
+     - the flat run of the first routed top (``build/measure/routed_run1``)
+     - ``24334 standard cells in tarbert_rib, but sign-off placed 21820``, exit 1
+   * - ``ir.py``
+     - the shift run of the placed layouts
+     - ``the shift run's VDD nodes of rib_partition differ from sign-off's in 75489 places``, exit 1
    * - ``ir.py``
      - the top's shift ``ir.txt`` without its last line
      - ``ir.txt ends before 'end ir'``, exit 1
@@ -122,8 +131,8 @@ Each check was run once on an input that must make it fail. The inputs are kept 
 Not checked
 -----------
 
-The own checks' flat and shift runs read their own copies of the netlists, SPEF and DEFs, which are
-not matched with the signed-off layouts here. The level-alone hold table does not follow a path into
+The flat run is tied to the signed-off layouts by its cell counts only, not by the hashes of the
+netlists and SPEF it read. The level-alone hold table does not follow a path into
 a partition, so a top path at a partition pin is marked as timed by the partition's views rather
 than traced to a memory. The functional drop is not solved at 1.25 times the power. The partition's
 drop is not drawn.

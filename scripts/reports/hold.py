@@ -179,6 +179,9 @@ def page(args, report, digest, macros, mode):
             figures = levels[name]
             if not figures["area"]:
                 raise Failure(f"{path}: no cell area for {name}")
+            if figures["count"] != report["figures"].get("placed_cells"):
+                raise Failure(f"{path}: {figures['count']:.0f} standard cells in {name}, but sign-off placed "
+                              f"{report['figures'].get('placed_cells')}, so the flat run read another layout")
             totals.setdefault(name, figures)
             if (figures["area"], figures["hold_area"]) != (totals[name]["area"], totals[name]["hold_area"]):
                 raise Failure(f"{path}: cell figures of {name} differ between corners")

@@ -3,8 +3,8 @@ import argparse
 import re
 import subprocess
 import sys
-import tomllib
 import textwrap
+import tomllib
 from pathlib import Path
 
 from common import Failure, def_instances, layout_digest, lef_sizes, number, read_lines, signoff_report, table, title
@@ -161,6 +161,14 @@ def main():
     try:
         func = {level: functional(args, level, share) for level, share in zip(args.levels, args.shares)}
         test = {level: shift(args, level) for level in args.levels}
+
+        # The shift run must have solved the signed-off layout, so its nodes must be sign-off's own.
+        for level in args.levels:
+            for rail in RAILS:
+                places = [{(node[3], node[0], node[1]) for node in runs[level]["drops"][rail]["nodes"]} for runs in (func, test)]
+                if places[0] != places[1]:
+                    raise Failure(f"the shift run's {rail} nodes of {level} differ from sign-off's in "
+                                  f"{len(places[0] ^ places[1])} places, so it did not solve the signed-off layout")
         top = args.levels[1]
         die, outlines = def_instances(f"build/{top}/6_final.def", set(args.outline_masters))
         sizes = lef_sizes(args.lefs, args.outline_masters)
