@@ -253,3 +253,6 @@ signoff:
 	signoff run signoff/tarbert_rib.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/tarbert_rib
 	$(MAKE) --no-print-directory -k measure scan-partition scan-top xcheck-rtl xcheck-netlist \
 	  floorplan-check-partition floorplan-check-top SCAN_STAGE=final XCHECK_STAGE=final
+
+# hold and static drop reports in each level's hand-off folder, from the sign-off runs and the own checks
+include scripts/reports.mk
