@@ -225,9 +225,9 @@ include scripts/checks.mk
 .PHONY: handoff
 handoff: handoff-partition handoff-top
 
-# Both levels from the sources to GDS, the whole sign-off of each, the partition
-# first since the top's run needs it, then the project's own checks. One sign-off
-# run at a time, since each takes most of the memory.
+# Both levels from the sources to GDS, the whole sign-off of each and the project's own checks. The
+# top's layout and the own checks run beside the sign-off runs, but the two sign-off runs take turns,
+# the partition first, since each takes most of the memory.
 SIGNOFF_RUNS = build/signoff
 SIGNOFF_THREADS = 4
 
@@ -244,14 +244,27 @@ floorplan-check-top:
 	CHECK_LEVEL=tarbert_rib CHECK_DB=$(TOP_RESULTS)/6_final.odb \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
-.PHONY: signoff
+.PHONY: signoff signoff-steps layout-partition layout-top signoff-partition signoff-top own-checks
 signoff:
-	$(MAKE) --no-print-directory finish-partition abstract-partition handoff-partition
-	signoff run signoff/rib_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/rib_partition
+	$(MAKE) --no-print-directory -k -j 3 signoff-steps
+
+signoff-steps: signoff-partition signoff-top own-checks
+
+layout-partition:
+	$(MAKE) --no-print-directory finish-partition abstract-partition handoff-partition power-views
+
+layout-top: layout-partition
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory eco-top
+
+signoff-partition: layout-partition
+	signoff run signoff/rib_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/rib_partition
+
+signoff-top: layout-top signoff-partition
 	signoff run signoff/tarbert_rib.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/tarbert_rib
-	$(MAKE) --no-print-directory -k measure scan-partition scan-top xcheck-rtl xcheck-netlist \
+
+own-checks: layout-top
+	$(MAKE) --no-print-directory -k -j 3 measure scan-partition scan-top xcheck-rtl xcheck-netlist \
 	  floorplan-check-partition floorplan-check-top SCAN_STAGE=final XCHECK_STAGE=final
 
 # hold and static drop reports in each level's hand-off folder, from the sign-off runs and the own checks
