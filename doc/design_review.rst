@@ -6,7 +6,8 @@ against the floorplan, timing budgets across boundaries and corners, the clock a
 the design's own hazards. Each fault below was shown with a failing case and fixed in the architecture
 before the RTL. A second pass over the extended architecture found S1 to S5, the protocol models
 found P1 to P4, the first top placement found S6, and the equivalence check and the first sign-off
-run of the routed partition found I1 and I2. All four were fixed in the RTL. The rules that the
+run of the routed partition found I1 and I2. All four were fixed in the RTL. A reading of the first
+signed-off top found C1 to C4, which were fixed in the flow and, for C4, in the readout unit. The rules that the
 fixes set are in *Tarbert-RIB interface specification* and *Tarbert-RIB design specification*.
 Covering runs name the testbench cases (workload, geometry, ties, config, readout, markers,
 ingest_reset, core_reset, status) and the scan shift simulation (shift).
@@ -132,4 +133,23 @@ I1    minor     At a bank queue depth of 3 the two-bit read index   The read ret
 I2    minor     The top's link register carried the reserved        The top drives bits 61:48 low from no         structure check of the partition's sign-off
                 bits 61:48 of every beat to the partitions, which   register, and the partition's sign-off        (unread inputs listed with the reason)
                 read none of them: 56 flops that served nothing.    configuration lists them as unread.
+C1    serious   In shift and capture ``clk_core`` and               The tree step delays the ingest tree at its   sign-off slack in shift and capture at SS,
+                ``clk_ingest`` both carry phase 0, but their trees  root until the two trees' mean register       TT and FF before and after the ECO; floorplan
+                were built about 100 ps apart, so scan links and    arrivals meet in shift, and a lockup latch    check ``chains/lockup``; scan shift
+                synchronizer first stages from ingest into core     stands where a chain changes tree.
+                registers missed hold by up to 112 ps before the
+                ECO.
+C2    serious   The flow repaired hold against one functional SDC,  Repair after the tree and at global route     the ECO's own measurement of the routed top
+                so every test-mode hold miss fell to the ECO,       times func, shift and capture at both         before it (pins to pad)
+                which padded 61 pins.                               corners at once.
+C3    minor     ``test_shift_clock`` left through a hold delay      A clock buffer sized for the port, held from  port-register clocks (own check), sign-off
+                cell that repair had shrunk, 116 ps behind the      repair, fed from the core tree net that       output hold at ``test_scan_out``
+                registers at SS; output hold at the scan ports      brings the port within 10 ps of the
+                passed by 0.7 ps.                                   registers' mean arrival.
+C4    serious   ``readout_tready`` (450 ps outside and 170 um of    Every arriving beat is written into the ring  workload, readout and mutant runs; sign-off
+                wire) reached the enables of the ring's and the     entry at the write pointer, and the ready     setup at SS
+                output register's clock gates, which the wide       selects at the output register's data input
+                gated trees clock about 250 ps early: +8.1 ps at    while its gate opens on any beat on offer.
+                sign-off, and -138 ps once the ring no longer
+                waited on the ready.
 ====  ========  ==================================================  ============================================  ============================================
