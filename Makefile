@@ -144,43 +144,6 @@ $(PARTITION)/rib_partition.lef $(PARTITION)/rib_partition_slow.lib $(PARTITION)/
 	$(partition_route_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical
 	$(partition_route_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/abstract.tcl) RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
 
-# hand-off views of the routed partition: layout, abstract, timing views,
-# netlist, parasitics and the constraints of each mode
-PARTITION_HANDOFF = $(PARTITION)/handoff
-PARTITION_MODES = func shift capture
-PARTITION_HANDOFF_FILES = $(addprefix $(PARTITION_HANDOFF)/rib_partition, .gds .lef .v .spef \
-  _slow.lib _typical.lib _fast.lib $(foreach mode,$(PARTITION_MODES),_$(mode).sdc))
-
-.PHONY: handoff-partition
-handoff-partition: $(PARTITION_HANDOFF_FILES)
-
-define copy_view
-	@mkdir -p $(@D)
-	cp $< $@
-endef
-
-$(PARTITION_HANDOFF)/rib_partition.gds: $(PARTITION)/6_final.gds
-	$(copy_view)
-
-$(PARTITION_HANDOFF)/rib_partition.v: $(PARTITION)/6_final.v
-	$(copy_view)
-
-$(PARTITION_HANDOFF)/rib_partition.spef: $(PARTITION_RESULTS)/6_final.spef
-	$(copy_view)
-
-$(PARTITION_RESULTS)/6_final.spef: $(PARTITION_RESULTS)/6_final.odb
-
-$(PARTITION_HANDOFF)/rib_partition.lef: $(PARTITION)/rib_partition.lef
-	$(copy_view)
-
-$(PARTITION_HANDOFF)/rib_partition_%.lib: $(PARTITION)/rib_partition_%.lib
-	$(copy_view)
-
-$(PARTITION_HANDOFF)/rib_partition_%.sdc: constraints/rib_partition/%.sdc $(PARTITION_RESULTS)/6_final.odb $(PARTITION_FLOW)/handoff_sdc.tcl
-	@mkdir -p $(@D)
-	$(partition_route_flow) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_$* \
-	  CORNERS=slow HANDOFF_SDC=$(abspath $<) HANDOFF_OUT=$(abspath $@)
-
 # a small picture of the routed partition
 PARTITION_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
@@ -222,8 +185,7 @@ include scripts/measure.mk
 include scripts/checks.mk
 
 # hand-off views of both levels
-.PHONY: handoff
-handoff: handoff-partition handoff-top
+include flow/handoff.mk
 
 # Both levels from the sources to GDS, the whole sign-off of each, the partition
 # first since the top's run needs it, then the project's own checks. One sign-off

@@ -34,16 +34,7 @@ eco-top: eco-top-edit
 	for file in $(ECO_FINAL); do cp $(ECO_RESULTS)/$$file $(TOP_RESULTS)/$$file || exit 1; done
 	cp $(TOP_RESULTS)/6_final.def $(TOP)/6_final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP)/6_final.gds
-	@mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/tarbert_rib.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/tarbert_rib.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/tarbert_rib.spef
-	for mode in $(TOP_MODES); do \
-	  HANDOFF_LIBERTY="$(TOP_LIBERTY)" HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
-	    HANDOFF_MODE_SDC=constraints/tarbert_rib/$$mode.sdc HANDOFF_SDC=$(TOP_HANDOFF)/tarbert_rib_$$mode.sdc \
-	    $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(TOP_FLOW)/handoff_sdc.tcl > $(TOP_HANDOFF)/sdc_$$mode.log 2>&1 \
-	    || exit 1; \
-	done
+	$(MAKE) --no-print-directory handoff-top
 
 # slack of the routed top, one mode and corner a session, the functional mode last
 eco-top-measure: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/eco.tcl

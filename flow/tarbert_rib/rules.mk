@@ -112,29 +112,6 @@ $(TOP)/6_final.gds: $(TOP)/stamps/gds
 	$(top_flow) do-gds
 	cp $(TOP_RESULTS)/6_final.gds $@
 
-# hand-off views of the routed top: GDS, netlist, parasitics and the constraints of each mode
-TOP_HANDOFF = $(TOP)/handoff
-TOP_MODES = func shift capture
-TOP_HANDOFF_FILES = $(TOP_HANDOFF)/tarbert_rib.gds $(TOP_HANDOFF)/tarbert_rib.v $(TOP_HANDOFF)/tarbert_rib.spef \
-  $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/tarbert_rib_$(mode).sdc)
-.PHONY: handoff-top
-handoff-top: $(TOP_HANDOFF_FILES)
-
-$(TOP_HANDOFF)/tarbert_rib.gds: $(TOP)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(TOP_HANDOFF)/tarbert_rib.v $(TOP_HANDOFF)/tarbert_rib.spef &: $(TOP)/6_final.def
-	@mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/tarbert_rib.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/tarbert_rib.spef
-
-$(TOP_HANDOFF)/tarbert_rib_%.sdc: constraints/tarbert_rib/%.sdc $(TOP)/6_final.def $(TOP_FLOW)/handoff_sdc.tcl
-	@mkdir -p $(@D)
-	HANDOFF_LIBERTY="$(TOP_LIBERTY)" HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ \
-	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(TOP_FLOW)/handoff_sdc.tcl > $(TOP_HANDOFF)/sdc_$*.log 2>&1
-
 # a small picture of the placed top
 TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
