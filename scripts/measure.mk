@@ -19,7 +19,8 @@ MEASURE_MACRO_LIBS = $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeregfile_12
 measure_corner = $(if $(filter slow,$(1)),SS,FF)
 
 # Placed layouts are measured from their DEF with parasitics estimated from placement and ideal clocks.
-# Routed ones are measured from each level's final netlist and SPEF with propagated clocks.
+# Routed ones are measured from each level's final netlist and SPEF with propagated clocks. The kit has
+# one set of extraction rules, so every corner reads the same SPEF.
 # The layouts and views are other stages' results, so no rule here names them as a prerequisite, and
 # every script fails on a missing input instead.
 ifeq ($(MEASURE_STAGE),placed)
@@ -40,9 +41,9 @@ MEASURE_PARTITION_DEF ?= build/rib_partition/6_final.def
 MEASURE_TOP_DEF ?= build/tarbert_rib/6_final.def
 MEASURE_VIEWS ?= build/rib_partition
 MEASURE_PARTITION_NETLIST ?= build/rib_partition/handoff/rib_partition.v
-MEASURE_PARTITION_SPEF ?= build/rib_partition/handoff/rib_partition.spef
+MEASURE_PARTITION_SPEF ?= build/rib_partition/handoff/rib_partition_slow.spef
 MEASURE_TOP_NETLIST ?= build/tarbert_rib/handoff/tarbert_rib.v
-MEASURE_TOP_SPEF ?= build/tarbert_rib/handoff/tarbert_rib.spef
+MEASURE_TOP_SPEF ?= build/tarbert_rib/handoff/tarbert_rib_slow.spef
 MEASURE_OWN_VIEWS =
 MEASURE_PARASITICS = extracted
 MEASURE_CLOCKS = propagated
@@ -142,3 +143,36 @@ measure-ir:
 	-$(measure_make) $(MEASURE_OUT)/ir/tarbert_rib/ir.txt
 	$(call measure_judge,ir $(MEASURE_OUT)/ir --levels rib_partition tarbert_rib \
 	  --limits $(MEASURE_IR_PARTITION_PCT) $(MEASURE_IR_TOP_PCT),ir)
+
+# The top's timing views against flat timing of the same layout, for a few ports of each interface: the
+# slack of each port's path in a wrapper around the view, less the slack of the flat path.
+MEASURE_VIEWS_OUT = $(MEASURE)/views
+MEASURE_VIEW_CORNERS = slow typical fast
+MEASURE_VIEW_PORTS = ingest0_tdata[0]:clk_ingest ingest2_tvalid:clk_ingest ingest1_tready:clk_ingest \
+  readout_tready:clk_core readout_tdata[0]:clk_core readout_tvalid:clk_core
+# the SDC's output load in fF, and the largest difference in ps
+MEASURE_VIEW_LOAD = 5
+MEASURE_VIEW_LIMIT = 10
+MEASURE_VIEW_HANDOFF = build/tarbert_rib/handoff
+MEASURE_VIEW_SDC = build/tarbert_rib/results/asap7/tarbert_rib/base/6_final.sdc
+measure_view_session = MEASURE_VIEW_PORTS="$(MEASURE_VIEW_PORTS)" MEASURE_VIEW_LOAD=$(MEASURE_VIEW_LOAD) \
+  MEASURE_VIEW_LIMIT=$(MEASURE_VIEW_LIMIT) MEASURE_VIEW_TABLE=$@ \
+  $(LAYOUT_EXE) -exit -no_init -threads $(MEASURE_THREADS) scripts/measure/view_arcs.tcl > $@.log 2>&1
+
+.PHONY: measure-views
+.SECONDARY: $(foreach corner,$(MEASURE_VIEW_CORNERS),$(MEASURE_VIEWS_OUT)/flat_$(corner).txt)
+measure-views: $(foreach corner,$(MEASURE_VIEW_CORNERS),$(MEASURE_VIEWS_OUT)/arcs_$(corner).txt)
+	cat $^
+
+$(MEASURE_VIEWS_OUT)/flat_%.txt: FORCE
+	@mkdir -p $(@D)
+	MEASURE_VIEW_STEP=flat MEASURE_LIBS="$(call corner_libraries,$(call handoff_kit_corner,$*)) $(MEASURE_MACRO_LIBS)" \
+	  MEASURE_PARTITION_NETLIST=build/rib_partition/handoff/rib_partition.v \
+	  MEASURE_PARTITION_SPEF=build/rib_partition/handoff/rib_partition_$*.spef \
+	  MEASURE_TOP_NETLIST=$(MEASURE_VIEW_HANDOFF)/tarbert_rib.v MEASURE_TOP_SPEF=$(MEASURE_VIEW_HANDOFF)/tarbert_rib_$*.spef \
+	  MEASURE_SDC=$(MEASURE_VIEW_SDC) $(measure_view_session)
+
+# MEASURE_VIEW_LIB puts another view in place of the corner's
+$(MEASURE_VIEWS_OUT)/arcs_%.txt: $(MEASURE_VIEWS_OUT)/flat_%.txt FORCE
+	MEASURE_VIEW_STEP=view MEASURE_LIBS=$(or $(MEASURE_VIEW_LIB),$(MEASURE_VIEW_HANDOFF)/tarbert_rib_$*.lib) \
+	  MEASURE_FLAT_TABLE=$< MEASURE_SDC=$(MEASURE_VIEW_SDC) $(measure_view_session)
