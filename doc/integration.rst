@@ -144,21 +144,87 @@ above, or enter from above.
 Hand-off views
 --------------
 
-The Makefile builds these views of each level from a clean checkout and the installed tools.
+``make handoff`` writes the views of each level from its signed-off layout into a folder of its own,
+``build/tarbert_rib/handoff`` and ``build/rib_partition/handoff``. Each folder holds a manifest
+(``manifest.tsv``) that lists every file with its size, its sha256, the stage that made it and the
+commit of the checkout that ran make.
 
-============  ==================================================================================
-view          content
-============  ==================================================================================
-GDS           merged layout of ``tarbert_rib`` with the four partitions, and of ``rib_partition``
-LEF           abstract of each level: outline, pins, power pins, obstructions
-Liberty       timing model of each level at the slow (SS 0.63 V 100 C) and fast (FF) corners
-netlist       scan-inserted, routed Verilog netlist of each level
-SPEF          extracted parasitics of each level at both corners
-SDC           constraints of each level in each mode: func, shift and capture
-============  ==================================================================================
+=================================  ====================================================================
+file                               content
+=================================  ====================================================================
+``tarbert_rib.gds``                merged layout: the top's cells with filler, decap and tap cells,
+                                   and the four partitions from the partition's routed GDS
+``tarbert_rib.lef``                abstract of the hard block
+``tarbert_rib_<corner>.lib``       timing model at the slow, typical and fast corners
+``tarbert_rib.v``                  routed netlist with the scan chains as stitched, instantiating
+                                   ``rib_partition``
+``tarbert_rib_<corner>.spef``      parasitics of the top's own nets
+``tarbert_rib_<mode>.sdc``         constraints of the func, shift and capture modes
+``rib_partition.*``                the same views of the partition
+=================================  ====================================================================
 
-Figures of the SRAM and FIFO macros rest on the kit's typical-only placeholder views and are
-estimates.
+The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). The
+FIFO and SRAM macros are empty cells in the GDS, since the kit has no layout for them, and the layout
+holds no metal fill. Figures that cross a FIFO or SRAM pin rest on the kit's typical-only views and
+are estimates.
+
+Using the views
+~~~~~~~~~~~~~~~
+
+The block is placed from ``tarbert_rib.lef``. Its signal pins lie in the bands and in the order given
+under Pins, and the west edge keeps the sensor DMA's pin order. The abstract blocks M1 to M7 over the
+whole block and lists the keep-out as its own obstruction on each of these layers. Every M8 and M9 strap is a VDD or
+VSS pin, and M8 and M9 carry no obstruction, so that the chip's grid and the bumps described under
+Power connect anywhere along the straps.
+
+The timing model is written from the flow's constraints, in which the clock muxes pass ``clk_core``
+and ``clk_ingest``, so it times the functional interfaces. Its setup and hold arcs already hold the
+block's 5% on-chip variation, and its delay arcs (clock to output and the clock tree's insertion delay
+on each clock pin) hold none. The level above must therefore time the model with propagated clocks
+and the same global derates (``set_timing_derate -early 0.95`` and ``-late 1.05``). ``test_shift_clock``
+appears as an arc from ``clk_core`` through the core clock mux, which passes ``clk_shift0`` instead
+once ``test_mode`` is 1.
+
+Shift and capture are timed on the netlist with the SPEF, in the mode's SDC. In shift every data
+port, the scan ports included, is timed against the generated clock on ``test_shift_clock`` with 4 ns
+outside the block in each direction, so the tester's strobe must follow that port and not
+``clk_test``. ``test_scan_en`` is asynchronous and is bounded only into the generator's synchronizer,
+so a tester sequences it by time as described under Modes and test clocking.
+
+The SDC files are the mode's constraints as the routed layout resolves them: port delays count from
+a named register clock pin at the mean clock arrival, and the files need none of the sign-off
+command's procedures. Use ``func`` for the functional clocks and ``shift`` or ``capture`` with
+``test_mode`` at 1.
+
+The SPEF is OpenROAD's extraction of the final DEF with the kit's one set of rules and the platform's
+via resistances, the extraction that sign-off times. No corner scales it, so the three files of a
+level are the same extraction under each corner's name. In flat timing across the levels, the
+partition's SPEF is read once for each instance (``read_spef -path``).
+
+Timing views of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure-views`` times six ports of the ingest and readout interfaces twice at each corner,
+once in a wrapper around the top's timing model and once flat across the routed netlists of both
+levels with their SPEF, each port from or to its clock's source with no external delay and no
+uncertainty. It fails if a slack differs by more than 10 ps. At commit aa3e6af the views agree with
+flat timing to within 0.51 ps.
+
+===============================  ===================  ===================
+port (clock)                     setup, view − flat   hold, view − flat
+===============================  ===================  ===================
+``ingest0_tdata[0]`` (ingest)    0.00 ps              0.00 ps
+``ingest2_tvalid`` (ingest)      0.00 ps              0.00 ps
+``ingest1_tready`` (ingest)      −0.21 to −0.51 ps    −0.10 to −0.32 ps
+``readout_tready`` (core)        0.00 ps              0.00 ps
+``readout_tdata[0]`` (core)      −0.17 to −0.41 ps    −0.17 to −0.37 ps
+``readout_tvalid`` (core)        −0.11 to +0.08 ps    −0.17 to −0.47 ps
+===============================  ===================  ===================
+
+The ranges run over the slow, typical and fast corners. In a session without the global derates,
+at the same commit and the slow corner, the model read 32 to 39 ps more slack than flat timing on the
+three output ports. None of these ports has a path through a partition, so the check does not cover
+the partition's timing model.
 
 Partition abstract
 ------------------

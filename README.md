@@ -87,9 +87,9 @@ check, and the early sign-off of both levels. Its last line is `N passed, M fail
 | `make place-partition` | partition synthesis, floorplan, scan insertion and placement |
 | `make finish-partition abstract-partition` | partition clock tree, routing, GDS, LEF and the three timing views |
 | `make gds-top` | top synthesis to GDS with the routed partition |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode for both levels |
+| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and the SDC of each mode for both levels, with a manifest |
 | `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks |
-| `make measure`, `make scan-partition scan-top`, `make xcheck-rtl xcheck-netlist` | the project's own checks |
+| `make measure`, `make measure-views`, `make scan-partition scan-top`, `make xcheck-rtl xcheck-netlist` | the project's own checks |
 | `make model` | the Murphi models of the frame protocol and the bank pipeline (outside CI) |
 | `make ci` | the landing check |
 
