@@ -57,7 +57,8 @@ $(SCAN_SIM)/$(SCAN_STAGE)/tarbert_rib.v: $(SCAN_SIM)/$(SCAN_STAGE)/tarbert_rib.d
 
 # chain map of a level: order, inversions and clock gates of every stage, traced in the netlist
 scan_map = python3 $(SCAN_SCRIPTS)/chains.py --top $(1) --chains $(2) --json $(@D)/chains.json \
-  --params $(@D)/chain_params.svh --probes $(@D)/chain_probes.svh --memory $(@D)/stages.memh $(3)
+  --params $(@D)/chain_params.svh --probes $(@D)/chain_probes.svh --memory $(@D)/stages.memh \
+  --report $(@D)/scan_report.txt $(3)
 
 $(SCAN_SIM)/$(SCAN_STAGE)/partition/stages.memh: $(SCAN_SIM)/$(SCAN_STAGE)/rib_partition.v $(SCAN_SCRIPTS)/chains.py
 	@mkdir -p $(@D)

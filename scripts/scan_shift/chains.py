@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -139,13 +140,14 @@ def cell_kind(master, modules):
         (r"^SDF[HL]", "scan"),
         (r"^DFF[HL]QN", "plain"),
         (r"^ICG", "gate"),
+        (r"^DLL", "lockup"),
     ):
         if re.match(pattern, master):
             return kind
     return "other"
 
 
-OUTPUTS = {"buffer": "Y", "inverter": "Y", "scan": "QN", "plain": "QN", "gate": "GCLK"}
+OUTPUTS = {"buffer": "Y", "inverter": "Y", "scan": "QN", "plain": "QN", "gate": "GCLK", "lockup": "Q"}
 
 
 def index_drivers(module, modules):
@@ -223,15 +225,24 @@ def trace_chain(module, modules, net, prefix, elements):
                 "path": prefix + [instance], "kind": "scan" if kind == "scan" else "retime",
                 "clock": prefix_name(prefix) + clock, "gates": gates,
                 "falling": master.startswith(("SDFL", "DFFL")) != bool(clock_inverted),
+                "clock_inverted": bool(clock_inverted),
             })
             elements.append("inverter")
             net = pin_net(module, instance, "SI" if kind == "scan" else "D")
+        elif kind == "lockup":
+            clock, gates, clock_inverted = trace_clock(module, modules, pin_net(module, instance, "CLK"), prefix)
+            elements.append({
+                "path": prefix + [instance], "kind": "lockup", "clock": prefix_name(prefix) + clock,
+                "gates": gates, "clock_inverted": bool(clock_inverted),
+            })
+            net = pin_net(module, instance, "D")
         elif kind == "block":
             block = modules[master]
             inner = trace_chain(block, modules, pin, prefix + [instance], elements)
             net = pin_net(module, instance, inner)
         else:
-            raise NetlistError(f"chain passes {master} {strip(instance)}, which is not a buffer, inverter or flop")
+            raise NetlistError(f"chain passes {master} {strip(instance)}, which is not a buffer, inverter, "
+                               "flop or lockup latch")
     raise NetlistError("chain does not end")
 
 
@@ -242,22 +253,30 @@ def prefix_name(prefix):
 def walk(top, modules, chain):
     output = f"test_scan_out[{chain}]"
     elements = []
-    source = trace_chain(top, modules, output, [], elements)
+    try:
+        source = trace_chain(top, modules, output, [], elements)
+    except NetlistError as error:
+        raise NetlistError(f"chain {chain}: {error}") from None
     if source != f"test_scan_in[{chain}]":
         raise NetlistError(f"{output} leads back to {source}")
 
-    # from the input: inversions before each stage's data pin, and after the last stage
+    # from the input: inversions before each stage's data pin, and after the last stage; a lockup
+    # latch is no stage and does not invert, and "after" is the count of stages in front of it
     stages = []
+    lockups = []
     inverted = 0
     for element in reversed(elements):
         if element == "inverter":
             inverted ^= 1
+        elif element["kind"] == "lockup":
+            element["after"] = len(stages)
+            lockups.append(element)
         else:
             element["invert_in"] = inverted
             stages.append(element)
             inverted = 0
     # invert_in counts the inverters in front of a stage and the stage's own, since it keeps QN
-    return {"chain": chain, "stages": stages, "invert_out": inverted}
+    return {"chain": chain, "stages": stages, "lockups": lockups, "invert_out": inverted}
 
 
 def check(top, modules, chains):
@@ -284,6 +303,9 @@ def check(top, modules, chains):
         if max(counts) - min(counts) > 1:
             raise NetlistError(f"chains of one level are not balanced: {sorted(set(counts))} flops")
 
+    for chain in chains:
+        check_lockups(chain)
+
     flops = set()
 
     def collect(module, prefix):
@@ -299,6 +321,86 @@ def check(top, modules, chains):
     if missing:
         example = "/".join(map(strip, sorted(missing)[0]))
         raise NetlistError(f"{len(missing)} scan flops are in no chain, {example} among them")
+
+
+def check_lockups(chain):
+    """A top-level chain crosses between clock trees at most twice, through one lockup latch at each
+    crossing that is clocked like the flop in front of it; no other link holds a latch."""
+    number = chain["chain"]
+    stages = chain["stages"]
+    links = {}
+    for lockup in chain["lockups"]:
+        links.setdefault(lockup["after"], []).append(lockup)
+
+    crossings = 0
+    for position in range(len(stages) + 1):
+        latches = links.get(position, [])
+        before = stages[position - 1] if position > 0 else None
+        after = stages[position] if position < len(stages) else None
+        if before is None or after is None:
+            if latches:
+                end = "input" if before is None else "output"
+                raise NetlistError(f"chain {number} has lockup latch {name(latches[0]['path'])} at its scan {end}")
+            continue
+        crossing = domain(before) == 0 and domain(after) == 0 and before["clock"] != after["clock"]
+        if crossing:
+            crossings += 1
+            if not latches:
+                raise NetlistError(f"chain {number} goes from clock tree {before['clock']} to {after['clock']} "
+                                   f"between {name(before['path'])} and {name(after['path'])} without a lockup latch")
+        elif latches:
+            raise NetlistError(f"chain {number} has lockup latch {name(latches[0]['path'])} between "
+                               f"{name(before['path'])} and {name(after['path'])}, which do not change clock tree")
+        if len(latches) > 1:
+            raise NetlistError(f"chain {number} has {len(latches)} lockup latches between {name(before['path'])} "
+                               f"and {name(after['path'])}")
+        for latch in latches:
+            if latch["clock"] != before["clock"] or latch["clock_inverted"] != before["clock_inverted"]:
+                raise NetlistError(f"lockup latch {name(latch['path'])} of chain {number} is clocked from "
+                                   f"{latch['clock']}, not like {name(before['path'])} on {before['clock']}")
+    if crossings > 2:
+        raise NetlistError(f"chain {number} changes clock tree {crossings} times, more than twice")
+    chain["crossings"] = crossings
+
+
+def name(path):
+    return "/".join(map(strip, path))
+
+
+def phase(chain):
+    """Shift phase of a chain: that of its scan flops, partition p on phase p, the top on phase 0."""
+    blocks = {domain(stage) for stage in chain["stages"] if stage["kind"] == "scan"}
+    block = blocks.pop()
+    return 0 if block == 0 else block - 1
+
+
+def write_report(path, top, chains):
+    rows = []
+    for chain in chains:
+        scan = [stage for stage in chain["stages"] if stage["kind"] == "scan"]
+        block = domain(scan[0])
+        rows.append([str(chain["chain"]), top if block == 0 else strip(scan[0]["path"][0]), str(len(scan)),
+                     str(len(chain["stages"])), str(phase(chain)), str(len(chain["lockups"])),
+                     name(scan[0]["path"]), name(scan[-1]["path"])])
+    heads = ["chain", "block", "flops", "shifts", "phase", "lockups", "first flop", "last flop"]
+    widths = [max(len(row[column]) for row in rows + [heads]) for column in range(len(heads))]
+
+    def line(cells):
+        return "  ".join(cell.rjust(width) if cell.isdigit() else cell.ljust(width)
+                         for cell, width in zip(cells, widths)).rstrip()
+
+    lines = [f"scan chains of {top}", "", line(heads)] + [line(row) for row in rows]
+    lines += ["", "lockup latches", ""]
+    latches = [[str(chain["chain"]), str(lockup["after"]), name(lockup["path"]),
+                chain["stages"][lockup["after"] - 1]["clock"], chain["stages"][lockup["after"]]["clock"]]
+               for chain in chains for lockup in chain["lockups"]]
+    heads = ["chain", "after", "latch", "from tree", "to tree"]
+    widths = [max(len(row[column]) for row in latches + [heads]) for column in range(len(heads))]
+    lines += [line(heads)] + [line(row) for row in latches] if latches else ["none"]
+    stages = sum(len(chain["stages"]) for chain in chains)
+    lines += ["", f"{len(chains)} chains, {stages} shift stages, {len(latches)} lockup latches"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def reference(instance, path, pin):
@@ -353,9 +455,14 @@ def main():
     parser.add_argument("--params", required=True)
     parser.add_argument("--probes", required=True)
     parser.add_argument("--memory", required=True)
+    parser.add_argument("--report", required=True)
     parser.add_argument("--instance", default="dut")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
+
+    for path in (arguments.report, arguments.json, arguments.params, arguments.probes, arguments.memory):
+        if os.path.exists(path):
+            os.remove(path)
 
     try:
         modules = parse(arguments.netlists)
@@ -373,8 +480,11 @@ def main():
     with open(arguments.json, "w") as handle:
         json.dump({"top": arguments.top, "chains": chains}, handle, indent=1)
     write_include(arguments.params, arguments.probes, arguments.memory, arguments.instance, chains)
+    write_report(arguments.report, arguments.top, chains)
     lengths = [len(chain["stages"]) for chain in chains]
     print(f"{len(chains)} chains, stages {' '.join(map(str, lengths))}")
+    lockups = [len(chain["lockups"]) for chain in chains]
+    print(f"{sum(lockups)} lockup latches, per chain {' '.join(map(str, lockups))}")
     return 0
 
 
