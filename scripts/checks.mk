@@ -98,3 +98,44 @@ scan-partition: $(SCAN_SIM)/$(SCAN_STAGE)/partition/obj/scan_tb
 
 scan-top: $(SCAN_SIM)/$(SCAN_STAGE)/top/obj/scan_tb
 	$(call scan_run,$(SCAN_SIM)/$(SCAN_STAGE)/top)
+
+# lockup latch cases: copies of the level's top whose chains keep the flops of each clock tree together,
+# with a lockup latch at each change of tree (good), one left out (missing), a link cut behind a latch
+# (cut), a latch between two flops of one tree (extra), and a latch on the clock of the wrong tree (clock)
+SCAN_LOCKUP = $(SCAN_SIM)/$(SCAN_STAGE)/lockup
+SCAN_LOCKUP_FAULTS = missing cut extra clock
+
+$(SCAN_LOCKUP)/%/tarbert_rib.v: $(SCAN_SIM)/$(SCAN_STAGE)/tarbert_rib.v $(SCAN_SCRIPTS)/lockup_cases.py
+	@mkdir -p $(@D)
+	PYTHONPATH=$(SCAN_SCRIPTS) python3 $(SCAN_SCRIPTS)/lockup_cases.py --case $* --output $@ $< > $(@D)/case.log
+
+# the chain walk must stop on each faulty copy and leave no report
+.PHONY: scan-lockup-faults
+scan-lockup-faults: $(foreach case,$(SCAN_LOCKUP_FAULTS),$(SCAN_LOCKUP)/$(case)/tarbert_rib.v) \
+  $(SCAN_SIM)/$(SCAN_STAGE)/rib_partition.v
+	@for case in $(SCAN_LOCKUP_FAULTS); do \
+	  folder=$(SCAN_LOCKUP)/$$case; \
+	  python3 $(SCAN_SCRIPTS)/chains.py --top tarbert_rib --chains 36 --json $$folder/chains.json \
+	    --params $$folder/chain_params.svh --probes $$folder/chain_probes.svh --memory $$folder/stages.memh \
+	    --report $$folder/scan_report.txt $$folder/tarbert_rib.v $(SCAN_SIM)/$(SCAN_STAGE)/rib_partition.v \
+	    > $$folder/chains.log 2>&1; \
+	  status=$$?; echo "$$case: exit $$status, $$(tail -n 1 $$folder/chains.log)"; \
+	  if [ $$status -ne 1 ] || ! grep -q '^scan chain error' $$folder/chains.log || [ -f $$folder/scan_report.txt ]; then \
+	    echo "$$case: the chain walk did not stop"; exit 1; \
+	  fi; \
+	done
+
+$(SCAN_LOCKUP)/good/stages.memh: $(SCAN_LOCKUP)/good/tarbert_rib.v $(SCAN_SIM)/$(SCAN_STAGE)/rib_partition.v \
+  $(SCAN_SCRIPTS)/chains.py
+	$(call scan_map,tarbert_rib,36,$(filter %.v,$^)) > $(@D)/chains.log 2>&1 || { cat $(@D)/chains.log; exit 1; }
+	cat $(@D)/chains.log
+
+$(SCAN_LOCKUP)/good/obj/scan_tb: $(SCAN_LOCKUP)/good/stages.memh $(SCAN_SIM)/cells.v \
+  models/fakeram_256x64.sv models/fakeregfile_128x64.sv $(SCAN_SCRIPTS)/top_scan_tb.sv $(SCAN_SCRIPTS)/chain_model.svh
+	$(call scan_build,top_scan_tb,$(SCAN_SIM)/cells.v models/fakeram_256x64.sv models/fakeregfile_128x64.sv \
+	  $(SCAN_SIM)/$(SCAN_STAGE)/rib_partition.v $(SCAN_LOCKUP)/good/tarbert_rib.v $(SCAN_SCRIPTS)/top_scan_tb.sv)
+
+# the good copy shifted and captured like the top
+.PHONY: scan-lockup
+scan-lockup: $(SCAN_LOCKUP)/good/obj/scan_tb
+	$(call scan_run,$(SCAN_LOCKUP)/good)
