@@ -16,18 +16,10 @@ SCAN_CELL_MODELS = $(sort $(wildcard $(ASAP7_PLATFORM)/verilog/stdcell/asap7sc7p
 SCAN_CELL_LEFS = $(addprefix $(ASAP7_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 
-# The kit models RVT cells only. The LVT and SLVT cells behave the same, so their models are
-# copies under the other names, with the shared primitives left out of the copies. Every flop and
-# latch output gets 10 ps of delay: without it a flop behind a clock gate, whose clock comes a
-# delta later, takes the new value of the flop before it and the chain shifts through.
-$(SCAN_SIM)/cells.v: $(SCAN_CELL_MODELS)
+# the kit's cell models without their timing, with clocked processes for its primitives
+$(SCAN_SIM)/cells.v: $(SCAN_CELL_MODELS) $(SCAN_SCRIPTS)/cell_models.py
 	@mkdir -p $(@D)
-	rm -f $@.new
-	for vt in R L SL; do \
-	  awk -v vt=$$vt 'vt != "R" && /^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $^ | \
-	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
-	      -e 's/^\tbuf (\(QN*\), \(int_fwire_IQN*\));/\tassign #0.01 \1 = \2;/' >> $@.new; \
-	done
+	python3 $(SCAN_SCRIPTS)/cell_models.py --output $@.new $(SCAN_CELL_MODELS)
 	mv $@.new $@
 
 # The layouts are read as they stand and never rebuilt from here: each DEF is copied, and the copy
