@@ -47,7 +47,7 @@ $(SCAN_SIM)/$(SCAN_STAGE)/tarbert_rib.v: $(SCAN_SIM)/$(SCAN_STAGE)/tarbert_rib.d
 	  NETLIST_DEF=$< NETLIST_VERILOG=$@ \
 	  openroad -exit -no_init -threads $(SCAN_THREADS) $(SCAN_SCRIPTS)/netlist.tcl > $(@D)/tarbert_rib_netlist.log 2>&1
 
-# chain map of a level: order, inversions and clock gates of every stage, traced in the netlist
+# chain map of a level (order, inversions and clock gates of every stage) and its scan report
 scan_map = python3 $(SCAN_SCRIPTS)/chains.py --top $(1) --chains $(2) --json $(@D)/chains.json \
   --params $(@D)/chain_params.svh --probes $(@D)/chain_probes.svh --memory $(@D)/stages.memh \
   --report $(@D)/scan_report.txt $(3)
