@@ -67,7 +67,11 @@ Open:
   edit; the `clk_ingest` and `clk_core` trees are not balanced for the test modes, so the ECO pads
   61 pins, and the port buffer of `test_shift_clock` is a weak delay cell;
 - control mutant 100 of the partition's sign-off draw survives, since no top-level source can make
-  the item it changes (`tb/README.rst`).
+  the item it changes (`tb/README.rst`);
+- the scan check now requires a lockup latch wherever a top chain changes between the `clk_ingest`
+  and `clk_core` trees, and the signed-off top's chains make 45 such changes without one, so
+  `make scan-top SCAN_STAGE=final` stops at its chain walk until the top is stitched again
+  (`runs/scan_and_x_checks.rst`).
 
 The specification's size check takes twice each level's cell estimate as its base (54,000 and 32,000),
 so the synthesized counts stay compared with the estimates in the table above; the partition's measured
@@ -90,6 +94,7 @@ check, and the early sign-off of both levels. Its last line is `N passed, M fail
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode for both levels |
 | `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks |
 | `make measure`, `make scan-partition scan-top`, `make xcheck-rtl xcheck-netlist` | the project's own checks |
+| `make scan-lockup scan-lockup-faults SCAN_STAGE=final` | the scan check on copies of the routed top with lockup latches |
 | `make model` | the Murphi models of the frame protocol and the bank pipeline (outside CI) |
 | `make ci` | the landing check |
 
