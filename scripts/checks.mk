@@ -22,6 +22,21 @@ $(SCAN_SIM)/cells.v: $(SCAN_CELL_MODELS) $(SCAN_SCRIPTS)/cell_models.py
 	python3 $(SCAN_SCRIPTS)/cell_models.py --output $@.new $(SCAN_CELL_MODELS)
 	mv $@.new $@
 
+# The four-state check keeps the kit's own primitives, whose tables give an unknown where a clock or
+# enable is unknown. The kit models RVT cells only. The LVT and SLVT cells behave the same, so their
+# models are copies under the other names, with the shared primitives left out of the copies. Every
+# flop and latch output gets 10 ps of delay: without it a flop behind a clock gate, whose clock comes
+# a delta later, takes the new value of the flop before it.
+$(SCAN_SIM)/kit_cells.v: $(SCAN_CELL_MODELS)
+	@mkdir -p $(@D)
+	rm -f $@.new
+	for vt in R L SL; do \
+	  awk -v vt=$$vt 'vt != "R" && /^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $^ | \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	      -e 's/^\tbuf (\(QN*\), \(int_fwire_IQN*\));/\tassign #0.01 \1 = \2;/' >> $@.new; \
+	done
+	mv $@.new $@
+
 # The layouts are read as they stand and never rebuilt from here: each DEF is copied, and the copy
 # is replaced only when the layout has changed, so that the steps below rerun for that alone.
 .PHONY: scan-layouts
