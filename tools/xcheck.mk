@@ -17,6 +17,6 @@ xcheck-rtl:
 XCHECK_STAGE = place
 XCHECK_NETLISTS = build/scan_sim/$(XCHECK_STAGE)/rib_partition.v build/scan_sim/$(XCHECK_STAGE)/tarbert_rib.v
 
-xcheck-netlist: $(XCHECK_NETLISTS) build/scan_sim/cells.v
-	$(call xcheck_run,-nospecify build/scan_sim/cells.v models/fakeram_256x64.sv models/fakeregfile_128x64.sv \
+xcheck-netlist: $(XCHECK_NETLISTS) build/scan_sim/kit_cells.v
+	$(call xcheck_run,-nospecify build/scan_sim/kit_cells.v models/fakeram_256x64.sv models/fakeregfile_128x64.sv \
 	  $(XCHECK_NETLISTS) $(XCHECK_BENCH),$(XCHECK)/$(XCHECK_STAGE))
