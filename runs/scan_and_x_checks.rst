@@ -84,7 +84,10 @@ which keeps each cell's function, drops its timing part and replaces the kit's s
 with clocked processes. A flop takes its input at the edge and shows the new value only after every
 flop on that edge has sampled, however many evaluations its clock takes through gates and buffers, so
 no delay is needed. The copies also carry the LVT and SLVT names, for which the kit has no models of
-its own.
+its own. The four-state check reads the former copies instead (``build/scan_sim/kit_cells.v``), with
+the kit's primitives and the 10 ps delay, because those primitives give an unknown output for an
+unknown clock or enable and the clocked processes do not. On them it passed again on the routed
+netlists at commit f5ad009: XCHECK PASS, 94,592 samples, none unknown.
 
 Scan output tie net
 ~~~~~~~~~~~~~~~~~~~
