@@ -8,6 +8,9 @@ import chains as chain_walk
 CASES = ("good", "missing", "cut", "extra", "clock")
 LATCH = "DLLx1_ASAP7_75t_R"
 
+# cells in front of and behind some latches, as placement may add them: (chain, latch): (in, out)
+AROUND = {(0, 0): ("BUFx2_ASAP7_75t_R", "BUFx2_ASAP7_75t_R"), (2, 1): ("INVx1_ASAP7_75t_R", None)}
+
 
 def verilog_name(name):
     return name + " " if name.startswith("\\") else name
@@ -65,7 +68,12 @@ def main():
     chain_walk.index_drivers(top, modules)
 
     wires = []
-    latches = []
+    cells = []
+
+    def add(master, name, pins):
+        connections = ",\n    ".join(f".{pin}({verilog_name(net)})" for pin, net in pins.items())
+        cells.append(f" {master} {name} ({connections});")
+
     changed = []
     for chain in range(arguments.chains):
         walked = chain_walk.walk(top, modules, chain)
@@ -81,18 +89,26 @@ def main():
             crossing = before["clock"] != after["clock"]
             if crossing or (arguments.case == "extra" and chain == 0 and count == 0 and before is order[0]):
                 name = f"scan_lockup_{chain}_{count}"
-                skip = arguments.case == "missing" and chain == 1 and crossing
-                if not skip:
+                first = count == 0
+                if not (arguments.case == "missing" and chain == 1 and crossing):
                     clock = pins_before["CLK"][0]
-                    if arguments.case == "clock" and chain == 2 and crossing:
+                    if arguments.case == "clock" and chain == 2 and crossing and first:
                         _, pins_after = top.instances[after["path"][0]]
                         clock = pins_after["CLK"][0]
+                    front, back = AROUND.get((chain, count), (None, None))
+                    if front:
+                        wires.append(f"{name}_d")
+                        add(front, f"{name}_front", {"A": source, "Y": f"{name}_d"})
+                        source = f"{name}_d"
                     wires.append(f"{name}_q")
-                    latches.append(f" {LATCH} {name} (.CLK({verilog_name(clock)}),\n"
-                                   f"    .D({verilog_name(source)}),\n    .Q({name}_q));")
+                    add(LATCH, name, {"CLK": clock, "D": source, "Q": f"{name}_q"})
                     source = f"{name}_q"
+                    if back:
+                        wires.append(f"{name}_si")
+                        add(back, f"{name}_back", {"A": source, "Y": f"{name}_si"})
+                        source = f"{name}_si"
                     count += 1
-                if arguments.case == "cut" and chain == 2 and crossing:
+                if arguments.case == "cut" and chain == 2 and crossing and first:
                     source = "scan_cut"
                     wires.append(source)
             netlist.set_pin(after["path"][0], "SI", source)
@@ -107,13 +123,15 @@ def main():
     position = text.index("module tarbert_rib") + header_end.start()
     text = text[:position] + "".join(f" wire {wire};\n" for wire in wires) + text[position:]
     end = text.index("endmodule", text.index("module tarbert_rib"))
-    text = text[:end] + "\n".join(latches) + "\n" + text[end:]
+    text = text[:end] + "\n".join(cells) + "\n" + text[end:]
 
     with open(arguments.output, "w") as handle:
         handle.write(f"// written by scripts/scan_shift/lockup_cases.py, case {arguments.case}, from "
                      f"{arguments.netlist}\n")
         handle.write(text)
-    print(f"case {arguments.case}: {len(latches)} lockup latches, {len(changed)} scan inputs rewired")
+    latches = sum(cell.startswith(f" {LATCH} ") for cell in cells)
+    print(f"case {arguments.case}: {latches} lockup latches, {len(cells) - latches} other cells, "
+          f"{len(changed)} scan inputs rewired")
     return 0
 
 
