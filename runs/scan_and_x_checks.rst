@@ -177,12 +177,14 @@ show that the clock forwarded from the tree carries phase 0 in both test modes.
 Lockup latches and run time
 ---------------------------
 
-The runs below are of commit b6b33e0 with seed 1. ``make scan-lockup SCAN_STAGE=final`` simulates a
+The runs below are of commit b0baee6 with seed 1. ``make scan-lockup SCAN_STAGE=final`` simulates a
 copy of the signed-off routed top (``scripts/scan_shift/lockup_cases.py``, case ``good``) in which
 each top chain keeps its flops in order but grouped by clock tree, with a lockup latch at each change
 of tree, beside the four signed-off partitions. Chains 0 and 2 start and end on ``clk_core`` and hold
 their ``clk_ingest`` flops in the middle (two latches each), chain 1 goes from ``clk_ingest`` to
-``clk_core`` (one latch), and chain 3 has ``clk_core`` flops only.
+``clk_core`` (one latch), and chain 3 has ``clk_core`` flops only. Latch ``scan_lockup_0_0`` has a
+buffer on each side and ``scan_lockup_2_1`` an inverter in front, so that the map gives the stage
+after it no inversion of its own.
 
 ==========================  =================================================================================
 run                         result
@@ -210,32 +212,35 @@ Run time
 
 On the signed-off layout the top's check took 85.6 minutes, 46.5 of them to build the simulation and
 32.4 to run it. The simulator spent 600 s converting the design and 2,124 s compiling 719 MB of C++
-on two jobs, then 1,943 s simulating 78 us. A profile of
-the first 90 s of that simulation put 75% of the time in the active region, in the triggers and
-processes of the kit's primitives and of the 10 ps output delays, one set for each flop, and under 8%
-in the flops' clocked logic. The partition's build was 715 s of its 12 minutes.
+on two jobs, then 1,943 s simulating 78 us. A profile of the first 90 s of that simulation put 75%
+of the time in the active region, in the triggers and processes of the kit's primitives and of the
+10 ps output delays, one set for each flop, and under 8% in the flops' clocked logic. The
+partition's build was 715 s of its 12 minutes.
 
 The models of ``cell_models.py`` leave the cells' gates as they are and turn their flops and latches
-into ordinary clocked processes without delays, so the design is evaluated once per edge. Both
-figures below are on two jobs (``SCAN_THREADS = 2``) and include the netlist and chain walk.
+into ordinary clocked processes without delays, so the simulator no longer schedules a process and a
+delayed update for every flop. The figures below are on two jobs (``SCAN_THREADS = 2``) and include
+the netlist and chain walk.
 
 ========================  ==========================  ==============================  ========================
-level                     step                        before (kit primitives, 10 ps)  after (b6b33e0)
+level                     step                        before (kit primitives, 10 ps)  after
 ========================  ==========================  ==============================  ========================
-top                       conversion                  600 s                           187 s
-top                       C++ compile                 2,124 s (719 MB)                162 s (180 MB)
-top                       simulation of 78 us         1,943 s                         17.2 s
-top                       whole check                 85.6 min                        6.6 min
+top                       conversion                  600 s                           216 s
+top                       C++ compile                 2,124 s (719 MB)                160 s (180 MB)
+top                       simulation of 78 us         1,943 s                         18.0 s
+top                       whole check                 85.6 min                        7.3 min
 partition                 build                       715 s (placed netlist)          128 s (routed netlist)
 partition                 simulation of 38 us         13.1 s                          0.3 s
 partition                 whole check                 12.2 min                        2.2 min
 ========================  ==========================  ==============================  ========================
 
-The top's "before" is the signed-off netlist and its "after" the copy with lockup latches, which has
-the same cells and five latches more. On four jobs the top's check took 5.7 minutes. The stimulus and
-the checks of the testbenches are unchanged: every chain is loaded, captured and unloaded end to end
-with random bits at each of the four scan enable offsets, and every flop is compared around each
-capture.
+The top's "before" is the signed-off netlist and its "after" the copy with lockup latches at
+b0baee6, which has the same cells and eight more (five latches, two buffers and an inverter). Its
+7.3 minutes include the four walks of ``make scan-lockup-faults``, run in the same call. The
+partition's "after" is of b6b33e0, whose partition check is the same. At b6b33e0 the top's check
+took 6.6 minutes on two jobs and 5.7 on four. The stimulus and the checks of the testbenches are
+unchanged: every chain is loaded, captured and unloaded end to end with random bits at each of the
+four scan enable offsets, and every flop is compared around each capture.
 
 To show that the new models still find chain faults, three partition netlists with a fault in one
 chain were simulated against the map of the good netlist: the routed netlist with a scan input tied
@@ -266,15 +271,15 @@ top with lockup latches, the latch of chain  the chain walk stops: "chain 1 goes
 1 left out (``missing``)                     u_ingest_clock_mux.u_mux/Y to u_core_clock_mux.u_mux/Y between
                                              u_ingest0.in_word_q[10]$_DFF_P_ and
                                              u_crossbar...entry_q[8]$_DFF_P_ without a lockup latch"
-the same, with the scan inputs behind both   the chain walk stops: "chain 2: chain net scan_cut in
-latches of chain 2 on an undriven net        tarbert_rib has no driver"; no scan report is written
+the same, with the scan input behind the     the chain walk stops: "chain 2: chain net scan_cut in
+first latch of chain 2 on an undriven net    tarbert_rib has no driver"; no scan report is written
 (``cut``)
 the same, with a latch between the first     the chain walk stops: "chain 0 has lockup latch
 two flops of chain 0, both on ``clk_core``   scan_lockup_0_0 between u_status.select_q[3]$_DFF_P_ and
 (``extra``)                                  u_ingest_fifo1.entry2_q[6]$_DFF_P_, which do not change clock
                                              tree"
-the same, with both latches of chain 2       the chain walk stops: "lockup latch scan_lockup_2_0 of chain 2
-clocked from the flop after them             is clocked from u_ingest_clock_mux.u_mux/Y, not like
+the same, with the first latch of chain 2    the chain walk stops: "lockup latch scan_lockup_2_0 of chain 2
+clocked from the flop after it               is clocked from u_ingest_clock_mux.u_mux/Y, not like
 (``clock``)                                  u_crossbar...entry_q[0]$_DFF_P_ on u_core_clock_mux.u_mux/Y"
 ``make scan-lockup-faults`` given the good   "good: the chain walk did not stop" (exit 2 from make), after
 copy as a fault                              the ``missing`` copy had been stopped as before
