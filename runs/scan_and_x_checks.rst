@@ -200,6 +200,10 @@ lockup latches              the same 1,516, 1,515, 1,516 and 1,515 stages at the
                             7,055 on each partition chain, 295,860 flop states checked, none wrong
 scan shift, partition       SCAN PASS on the routed partition: 8 chains of 734 and 7 x 733 stages, 3,020 or
                             3,021 bits compared per chain, 52,785 flop states checked, none wrong
+scan shift, signed-off top  SCAN PASS with the new models, for comparison only, with the latch rule left out
+                            of the walk: the bits compared on every chain and the 295,860 flop states
+                            checked are the same as in the signed-off run with the old models; build 401 s,
+                            simulation 19.2 s
 ==========================  =================================================================================
 
 The testbench passed with a chain map in which the latches are neither stages nor inverters, so
@@ -238,9 +242,11 @@ The top's "before" is the signed-off netlist and its "after" the copy with locku
 b0baee6, which has the same cells and eight more (five latches, two buffers and an inverter). Its
 7.3 minutes include the four walks of ``make scan-lockup-faults``, run in the same call. The
 partition's "after" is of b6b33e0, whose partition check is the same. At b6b33e0 the top's check
-took 6.6 minutes on two jobs and 5.7 on four. The stimulus and the checks of the testbenches are
-unchanged: every chain is loaded, captured and unloaded end to end with random bits at each of the
-four scan enable offsets, and every flop is compared around each capture.
+took 6.6 minutes on two jobs and 5.7 on four. On the signed-off netlist itself, with the latch rule
+left out of the walk by hand, the build took 401 s and the simulation 19.2 s. The stimulus and the
+checks of the testbenches are unchanged: every chain is loaded, captured and unloaded end to end
+with random bits at each of the four scan enable offsets, and every flop is compared around each
+capture.
 
 To show that the new models still find chain faults, three partition netlists with a fault in one
 chain were simulated against the map of the good netlist: the routed netlist with a scan input tied
