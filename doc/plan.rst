@@ -104,6 +104,15 @@ Each clock mux (``rib_clock_mux``) selects on ``test_mode`` alone, which is stat
 All muxes and the generator sit together at the clock root in the spine, so the functional and test
 trees share every buffer below the muxes. The generator's flops are not scanned.
 
+In shift and capture the ``clk_core`` and ``clk_ingest`` trees both carry phase 0, so paths between
+them are timed. The ingest tree, which has 392 registers against the core tree's 5,742, is delayed at
+its root until the mean register arrivals of the two trees meet in shift. Each top chain holds the
+flops of one tree and then those of the other, and where it changes tree it passes a lockup latch
+(DLLx1, open while its clock is low) clocked like the flop before it, so a chain link between the
+trees has the high phase of the clock (2.5 ns in shift) as hold. ``test_shift_clock`` leaves through
+a clock buffer fed from the core tree, so that it reaches the port with phase 0 at the top's
+registers.
+
 Setup is signed off at SS 0.63 V 100 C and hold at SS and FF, with extracted parasitics and 5% OCV.
 Uncertainty is 30 ps for setup (300 ps in shift) and 8 ps for hold. The SRAM and FIFO macros have a
 typical view only and carry 10% derate. Port delays outside the block are 600 ps on ingest, 450 ps on
