@@ -67,11 +67,10 @@ revolutions (30 ns) before it counts shift or capture pulses.
 
 ``test_shift_clock`` follows ring state 0, the waveform of ``clk_shift0`` (high for 2.5 ns of every
 10 ns, or every 10 ns in capture), while ``test_mode`` is 1, and is 0 otherwise. It is the core clock
-after its mux, gated by ``test_mode`` and taken from the clock tree at the level of the registers'
-clock pins, so its edge at the port stays in step with the registers that drive and sample the
-tester's data. The scan data ports,
-and in test mode the functional data ports, are timed against it with 4 ns outside the block in each
-direction. The tester samples ``test_scan_out`` and drives ``test_scan_in`` from this output, not
+after its mux, gated by ``test_mode`` and taken from the core clock tree, and it leaves through a
+clock buffer, so that its edge reaches the port with phase 0 at the top's registers, which drive and
+sample the tester's data. The scan data ports, and in test mode the functional data ports, are timed
+against it with 4 ns outside the block in each direction. The tester samples ``test_scan_out`` and drives ``test_scan_in`` from this output, not
 from ``clk_test``.
 
 In shift the SRAM and FIFO write enables are held off, so a scan load does not change the memories.
@@ -92,6 +91,12 @@ The chains of each level are balanced and each lies within one shift phase. They
 placement, so the RTL ties ``test_scan_out`` to 0 and the scan-inserted netlists are the reference for
 test patterns. No chain crosses from one phase to another. Paths between registers on different
 phases, and shared test nets, are hold paths in shift and are closed in the shift mode's timing.
+
+A top chain holds the flops of the ``clk_core`` tree and those of the ``clk_ingest`` tree in two
+groups, and passes a lockup latch (``scan_lockup_<chain>_<n>``, open while its clock is low) where it
+changes tree. The latch is transparent in shift and does not add a shift, so a top chain's length at
+the ports is its flop count. The scan report of the hand-off lists every chain with its length,
+phase, first and last flop and latches.
 
 Every partition chain passes a phase-0 retiming register at the top on its way in and on its way
 out. At the ports a partition chain of L flops is therefore L + 2 shifts long in partition 0, whose
