@@ -20,10 +20,16 @@ REPORTS_ESTIMATE_MACROS = fakeram_256x64 fakeregfile_128x64
 # so a report never quotes a run of other files. Like the own checks, no rule names another stage's results.
 reports_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k
 
-.PHONY: reports reports-hold reports-ir
+.PHONY: reports reports-hold reports-ir reports-scan
 reports:
 	rm -rf $(PARTITION_HANDOFF)/reports $(TOP_HANDOFF)/reports
-	$(reports_make) reports-hold reports-ir
+	$(reports_make) reports-hold reports-ir reports-scan
+
+# the chains as the scan check of the routed levels traced them: the partition's 8, and all 36 at the top
+reports-scan:
+	@mkdir -p $(PARTITION_HANDOFF)/reports $(TOP_HANDOFF)/reports
+	cp $(SCAN_SIM)/final/partition/scan_report.txt $(PARTITION_HANDOFF)/reports/scan_report.txt
+	cp $(SCAN_SIM)/final/top/scan_report.txt $(TOP_HANDOFF)/reports/scan_report.txt
 
 reports-hold:
 	status=0; \
