@@ -136,3 +136,12 @@ that crosses a macro pin is an estimate.
      - 0
      - 0
      - 3,759 um2 of cells, hold cells 1.4% of it
+   * - top, trees balanced for the test modes, every mode repaired, tester clock buffer, ready off the readout gates (`Top closure at the causes <top_closure.rst>`_)
+     - 6a987b6 and c5470d8
+     - GDS, whole sign-off of the top (SIGNOFF FAIL on levels and record only, see the record)
+     - +71.6 ps (sign-off, func SS); +23.0 ps flat
+     - 0
+     - +6.9 ps (sign-off, FF); +7.0 ps before the ECO, no miss; +6.9 ps flat
+     - 0 over the real capacity
+     - 0
+     - 3,924 um2 of cells, hold cells 2.2% of it

@@ -94,8 +94,22 @@ The worst functional setup path still starts at ``readout_tready``, but now ends
 register's data inputs (``u_readout.out_data_q[106]`` D, +71.6 ps), and the worst hold is a scan link
 between two of those registers at FF (+6.9 ps).
 
-What was not run here
----------------------
+The whole sign-off of this top (6 threads, 41 minutes) then passed 28 checks, DRC, LVS, IR drop,
+crossings and the RTL comparison with the lockup latches among them, and failed two::
 
-This layout was not signed off as a whole on its own: the closing run is the clean ``make signoff`` at
-one commit, recorded in `Clean sign-off <clean_signoff.rst>`_.
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail rib_partition: build/signoff/rib_partition/report.json says PASS, but changed since: rtl/rib_readout.sv
+  FAIL  record       13 of 17 items passed, 0 s
+        fail setup_slack_ns: 0.071551, recorded as 0.008103 (within 0.02)
+        fail synth_cells: 15564, recorded as 15071 (within 301)
+
+The partition's sign-off report was older than the readout change, and the figures differ from the
+recorded ones of a1770d6. Neither is a fault of the layout: both close in one ``make signoff`` from a
+clean checkout, with ``--record``, which is the signed-off run (`Clean sign-off <clean_signoff.rst>`_).
+The top's synthesized count rose from 15,071 to 15,564 cells, about half of it the output register's 257
+data-input multiplexers.
+
+The project's own checks on this layout (``make measure measure-views scan-partition scan-top
+xcheck-rtl xcheck-netlist floorplan-check-partition floorplan-check-top``) all passed: flat timing
++23.0 ps setup (inside a partition) and +6.9 ps hold, hold cells 2.2% of the top's cell area (1.8%
+in func), scan shift through all 36 chains with the 5 latches, and both four-state runs.
