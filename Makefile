@@ -212,12 +212,13 @@ signoff:
 
 signoff-steps: signoff-partition signoff-top own-checks
 
+# the flow's stages follow one another, so the layout takes no part of the parallel jobs
 layout-partition:
-	$(MAKE) --no-print-directory finish-partition abstract-partition handoff-partition power-views
+	$(MAKE) --no-print-directory -j 1 finish-partition abstract-partition handoff-partition power-views
 
 layout-top: layout-partition
-	$(MAKE) --no-print-directory gds-top
-	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory -j 1 gds-top
+	$(MAKE) --no-print-directory -j 1 eco-top
 
 signoff-partition: layout-partition
 	signoff run signoff/rib_partition.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/rib_partition
