@@ -145,3 +145,12 @@ that crosses a macro pin is an estimate.
      - 0 over the real capacity
      - 0
      - 3,924 um2 of cells, hold cells 2.2% of it
+   * - both levels, clean ``make signoff`` from a fresh clone (`Clean sign-off <clean_signoff.rst>`_)
+     - 2d4c8ea, signed off there
+     - GDS, whole sign-off of both levels (SIGNOFF PASS) and every own check
+     - partition +23.0 ps, top +71.6 ps (sign-off, func SS); +23.0 ps flat
+     - 0
+     - partition +9.4 ps, top +6.9 ps (sign-off, FF); +6.9 ps flat
+     - 0 over the real capacity
+     - 0
+     - partition 5,271 um2 of cells (53.7%), top 3,924 um2 of cells

@@ -13,17 +13,17 @@ rib_partition,synth_cells,30935
 rib_partition,timed_endpoints,38585
 rib_partition,wire_length_um,223896
 tarbert_rib,bench_points_per_cycle,2.664
-tarbert_rib,cell_area_um2,3759.26
+tarbert_rib,cell_area_um2,3924.24
 tarbert_rib,core_area_um2,104619
 tarbert_rib,die_area_um2,117913
-tarbert_rib,excepted_endpoints,25144
+tarbert_rib,excepted_endpoints,25064
 tarbert_rib,exceptions,27
-tarbert_rib,hold_slack_ns,0.000683
+tarbert_rib,hold_slack_ns,0.006859
 tarbert_rib,max_delays_ns,1
 tarbert_rib,multicycles,5
 tarbert_rib,period_ns,1
-tarbert_rib,power_mw,113.235
-tarbert_rib,setup_slack_ns,0.008103
-tarbert_rib,synth_cells,15071
-tarbert_rib,timed_endpoints,53305
-tarbert_rib,wire_length_um,351214
+tarbert_rib,power_mw,113.484
+tarbert_rib,setup_slack_ns,0.071551
+tarbert_rib,synth_cells,15564
+tarbert_rib,timed_endpoints,53320
+tarbert_rib,wire_length_um,356850

@@ -55,12 +55,12 @@ The top was rebuilt from synthesis with the routed partition's views on 8 thread
 flow c5470d8); synthesis to the routed ECO took about 10 minutes. The routed top before its ECO, as the
 ECO's own measurement reads it (one session for each mode and corner, sign-off's extraction):
 
-======  ==========================  ==========================
-mode    worst hold SS / TT / FF     hold misses
-======  ==========================  ==========================
-shift   +20.4 / +11.9 / +7.0 ps     0
-capture +20.4 / +11.9 / +7.0 ps     0
-======  ==========================  ==========================
+=======  ==========================  ==========================
+mode     worst hold SS / TT / FF     hold misses
+=======  ==========================  ==========================
+shift    +20.4 / +11.9 / +7.0 ps     0
+capture  +20.4 / +11.9 / +7.0 ps     0
+=======  ==========================  ==========================
 
 The ECO (``make eco-top``) then reported::
 

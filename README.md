@@ -15,64 +15,59 @@ The routed top: partitions P0 to P3 in a 2x2 array around the 50 um spine, inges
 edge, readout on the east, test and clock pins on the south, the keep-out north of the centre. The
 routed partition is in `runs/partition_layout.png`.
 
-**Status: both levels are signed off.** `rib_partition` and `tarbert_rib` each pass the whole
-sign-off run (SIGNOFF PASS) at commit a1770d6, with their figures in `runs/signoff.csv`. The top's
-layout is the flow's route of that commit mended by its scripted timing ECO (`make eco-top`), and the
-partition's is the route of commit efd2be5, whose sources are unchanged since
-(`runs/top_tester_clock.rst`).
+**Status: both levels are signed off.** One `make signoff` from a clean checkout of commit 2d4c8ea,
+with an empty build folder, gave SIGNOFF PASS at `rib_partition` and `tarbert_rib` and passed every
+one of the project's own checks (`runs/clean_signoff.rst`). Its figures are in `runs/signoff.csv`.
+The top's layout is the flow's route mended by its scripted ECO (`make eco-top`), which at this commit
+pads no pin and only removes 41 surplus scan-input hold cells.
 
-**RTL freeze: commit 3070d7b.** An RTL change after it needs a reason from a report, a review or a
-failing test, written in its commit and in `runs/`.
+**RTL freeze: commit 3070d7b.** Each RTL change after it names its cause in its commit and in `runs/`;
+the one change so far is the readout unit's ready (6a987b6, `runs/top_closure.rst`).
 
 ## Targets and results
 
 Every path into or out of an SRAM or FIFO rests on the kit's typical-only macro views, so slack on
-those paths is an estimate. Each figure names the run that made it; the runs are listed in
-`runs/README.rst`.
+those paths is an estimate, and so are the IR figures, which take the specification's memory power.
+Every figure below comes from the clean sign-off run at commit 2d4c8ea and the own checks of that run
+(`runs/clean_signoff.rst`), unless the row names another run.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.0 ps; top +8.1 ps; flat across the levels +10.1 ps | whole sign-off of each level, a1770d6; flat timing (own check), a1770d6 |
-| hold at SS, TT and FF, every mode | slack >= 0 | partition +9.4 ps; top +0.7 ps (shift and capture, SS); flat +5.2 ps (shift, fast) | whole sign-off of each level, a1770d6; flat timing, a1770d6 |
-| throughput, four-lidar replay | >= 2.4 points per cycle | 2.664 | bench workload, both sign-off runs at a1770d6 |
-| cells per partition | about 27,000 | 30,935 at synthesis (15% over) | partition sign-off, a1770d6 |
-| cells at the top | about 16,000 | 15,071 at synthesis | top sign-off, a1770d6 |
+| setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +23.0 ps; top +71.6 ps; flat across the levels +23.0 ps | sign-off of each level; flat timing (own check) |
+| hold at SS, TT and FF, every mode | slack >= 0 | partition +9.4 ps; top +6.9 ps (FF), test modes +20.1 ps at SS; flat +6.9 ps | sign-off of each level; flat timing |
+| throughput, four-lidar replay | >= 2.4 points per cycle | 2.664 | bench workload in both sign-off runs |
+| cells per partition | about 27,000 | 30,935 at synthesis (15% over), the planned size (`doc/plan.rst`) | partition sign-off |
+| cells at the top | about 16,000 | 15,564 at synthesis | top sign-off |
 | bank queue depth | 2 to 8, nearest 27,000 cells reaching 2.4 | 3 | `runs/bank_queue_depth.rst` |
-| SLVT share | <= 28% of cells per level | partition 9.5%, top 8.2% | own checks on the routed levels, a1770d6 |
-| partition utilization | 54% at the routed database | 53.7% | partition sign-off, efd2be5 |
+| SLVT share | <= 28% of cells per level | partition 9.5%, top 12.6% | shares (own check) |
+| partition utilization | 54% at the routed database | 53.7%, outline 21,682 um2 (goal at most 21,700) | partition sign-off, floorplan check |
+| top outline | at most 118,000 um2 (goal) | 117,913 um2 | top sign-off |
 | channels between partitions | <= 10 um | 9.960 um | floorplan check of the routed top |
-| scan chains | 8 balanced per partition, 4 at the top | 735 to 736 flops per partition chain, 1,515 to 1,516 at the top | scan shift simulation of the routed netlists, `runs/scan_and_x_checks.rst` |
-| routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified; no router violation; DRC and LVS pass at both levels | whole sign-off of each level, a1770d6 |
-| hold buffers | < 8% of cell area per level and mode | partition 1.5%, top 1.4% (1.2% in func) | own checks on the routed levels, a1770d6 |
-| static IR drop, functional | 0.48% partition, 1.92% top | partition 0.255%, top 1.53% | whole sign-off of each level, a1770d6 |
-| static IR drop, shift at 1.25 times its power | 0.6% partition, 2.4% top | partition 0.132%, top 0.644% | own checks on the routed levels, a1770d6 |
-| port-register clock arrival | within 5% of the period or 30 ps of the mean | top 21.7 ps from the mean at SS, partitions within 8.2 ps | own checks on the routed levels, a1770d6 |
-| port budgets | ingest 600 ps, readout 450 ps, scan 4 ns | in every mode's SDC; sign-off passes sdc, constrained and exceptions at both levels | whole sign-off of each level, a1770d6 |
-| coverage | >= 90% of lines and branches | 99.7% of lines, 98.9% of branches | top sign-off, a1770d6; runs in CI |
+| scan chains | 8 balanced per partition, 4 at the top | 733 to 734 flops per partition chain, 1,515 to 1,516 at the top, 5 lockup latches | scan shift of all 36 chains, floorplan check |
+| routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified; no router violation; DRC and LVS pass at both levels | sign-off of each level |
+| hold buffers | < 8% of cell area per level and mode | partition 1.5%; top 2.2% (1.8% in func) | shares (own check) |
+| static IR drop, functional | 0.48% partition, 1.92% top | partition 0.255%, top 1.53% | sign-off of each level |
+| static IR drop, shift at 1.25 times its power | 0.6% partition, 2.4% top | partition 0.131%, top 0.639% | shift IR (own check) |
+| port-register clock arrival | within 5% of the period or 30 ps of the mean | func at SS: top 24.5 ps from the mean, partitions within 8.6 ps (limit 50 ps); shift and capture within 68.4 ps (limit 500 ps) | port clocks (own check) |
+| port budgets | ingest 600 ps, readout 450 ps, scan 4 ns | in every mode's SDC; sign-off passes sdc, constrained and exceptions at both levels | sign-off of each level |
+| coverage | >= 90% of lines and branches | 99.7% of lines, 98.9% of branches | top sign-off; runs in CI |
+| mutants | all drawn mutants caught, control at least 70% | top 30 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | sign-off of each level |
 
 ## What is closed and what is open
 
 Closed: the specification with its review table (`doc/`), the two protocol models (`make model`),
-the bit-exact reference model and its cases, the RTL of both levels (frozen at 3070d7b), the
-self-checking testbench (ten runs, all passing, coverage above 90%, all drawn mutants of the top
-caught), the constraints of every level and mode, synthesis, floorplans, power grids, scan insertion,
-placement, clock trees, routing and GDS of both levels, the top's scripted timing ECO, the hand-off
-views (`make handoff`), the whole sign-off of both levels, the equivalence of the placed partition
-with the RTL, and the project's own checks on the signed-off layouts: flat timing in every mode and
-corner, shares, shift-mode IR, port-register clocks, scan shift through all 36 chains and the
-four-state check (`runs/top_tester_clock.rst`, `runs/scan_and_x_checks.rst`), and the hold and
-IR-drop reports of both levels' hand-off (`runs/handoff_reports.rst`).
+the bit-exact reference model and its cases, the RTL of both levels, the self-checking testbench (ten
+runs, all passing), the constraints of every level and mode, synthesis, floorplans, power grids, scan
+insertion with lockup latches, placement, clock trees balanced for the test modes, routing and GDS of
+both levels, the top's scripted ECO, the hand-off views (`make handoff`) with the hold, IR and scan
+reports (`make reports`), the clean sign-off of both levels, and the project's own checks on the
+signed-off layouts: flat timing in every mode and corner, shares, shift-mode IR, port-register clocks,
+the top's timing views against flat timing, scan shift through all 36 chains, the four-state check and
+the floorplan check (`runs/clean_signoff.rst`, `runs/top_closure.rst`).
 
 Open:
-- the top's functional setup (+8.1 ps) and test-mode hold (+0.7 ps) pass with no margin for a later
-  edit; the `clk_ingest` and `clk_core` trees are not balanced for the test modes, so the ECO pads
-  61 pins, and the port buffer of `test_shift_clock` is a weak delay cell;
 - control mutant 100 of the partition's sign-off draw survives, since no top-level source can make
-  the item it changes (`tb/README.rst`);
-- the scan check now requires a lockup latch wherever a top chain changes between the `clk_ingest`
-  and `clk_core` trees, and the signed-off top's chains make 45 such changes without one, so
-  `make scan-top SCAN_STAGE=final` stops at its chain walk until the top is stitched again
-  (`runs/scan_and_x_checks.rst`).
+  the item it changes (`tb/README.rst`); the mutant check passes at 95%.
 
 The specification's size check takes twice each level's cell estimate as its base (54,000 and 32,000),
 so the synthesized counts stay compared with the estimates in the table above; the partition's measured
