@@ -48,8 +48,9 @@ an SRAM or FIFO pin rests on the typical-only memory views and is marked as an e
 Signed-off layouts
 ------------------
 
-The reports were made from the whole sign-off of commit a1770d6 and the own checks' third routed run
-on the same layouts (`Own checks <own_checks.rst>`_, Signed-off layout). Slack is in ps.
+The reports in the hand-off were made from the clean sign-off of commit 2d4c8ea and the own checks of
+the same run (`Clean sign-off <clean_signoff.rst>`_), with ``make reports
+REPORTS_SIGNOFF_COMMIT=2d4c8ea``. Slack is in ps.
 
 =================  =======  ==============  ==============  ===============  ================
 level              mode     worst hold SS   worst hold FF   hold cells       in the mode
@@ -57,30 +58,34 @@ level              mode     worst hold SS   worst hold FF   hold cells       in 
 ``rib_partition``  func     +18.04          +9.43           1,045 (1.530%)   1,045 (1.530%)
 ``rib_partition``  shift    +18.04          +9.43           1,045 (1.530%)   1,045 (1.530%)
 ``rib_partition``  capture  +18.04          +9.43           1,045 (1.530%)   1,045 (1.530%)
-``tarbert_rib``    func     +23.39          +7.83           844 (1.442%)     729 (1.159%)
-``tarbert_rib``    shift    +0.68           +3.01           844 (1.442%)     844 (1.442%)
-``tarbert_rib``    capture  +0.68           +3.01           844 (1.442%)     844 (1.442%)
+``tarbert_rib``    func     +20.09          +6.86           1,325 (2.208%)   1,126 (1.813%)
+``tarbert_rib``    shift    +20.09          +6.86           1,325 (2.208%)   1,325 (2.208%)
+``tarbert_rib``    capture  +20.09          +6.86           1,325 (2.208%)   1,325 (2.208%)
 =================  =======  ==============  ==============  ===============  ================
 
-The top's worst hold in the test modes is the output hold of ``test_scan_out[14]``. Across the
-partition boundary, in the flat design, the worst hold is +47.59 ps in func (FF, into
-``u_partition3``), +55.66 ps in shift (FF, into ``u_partition0``) and +45.37 ps in capture (FF, into
-``u_partition3``). No worst path listed starts or ends at a memory pin.
+The top's worst hold in every mode is a scan link between two of the readout unit's output registers.
+Across the partition boundary, in the flat design, the worst hold is +53.12 ps in func (FF, into
+``u_partition3``), +67.10 ps in shift (FF, into ``u_partition0``) and +50.40 ps in capture (FF, out
+of ``u_partition3``). No worst path listed starts or ends at a memory pin.
 
 =================  =====  ======================================  ======================================  =====
 level              mode   VDD                                     VSS                                     limit
 =================  =====  ======================================  ======================================  =====
 ``rib_partition``  func   0.2547% (``clkbuf_leaf_5_clk``)         0.2550% (``clkbuf_leaf_5_clk``)         0.48%
-``tarbert_rib``    func   1.5266% (``u_partition3``)              1.3341% (``u_partition0``)              1.92%
-both               func   1.7813%                                 1.5891%                                 2.40%
-``rib_partition``  shift  0.1183% (``u_lane.u_quantize._0762_``)  0.1320% (``u_lane.u_quantize._0774_``)  0.6%
-``tarbert_rib``    shift  0.6440% (``u_partition3``)              0.5667% (``u_partition0``)              2.4%
-both               shift  0.7623%                                 0.6987%                                 3%
+``tarbert_rib``    func   1.5269% (``u_partition3``)              1.3334% (``u_partition0``)              1.92%
+both               func   1.7816%                                 1.5884%                                 2.40%
+``rib_partition``  shift  0.1171% (``u_lane.u_quantize._0762_``)  0.1310% (``u_lane.u_quantize._0774_``)  0.6%
+``tarbert_rib``    shift  0.6393% (``u_partition3``)              0.5617% (``u_partition0``)              2.4%
+both               shift  0.7564%                                 0.6927%                                 3%
 =================  =====  ======================================  ======================================  =====
 
 The drop figures are estimates. The functional ones are at the workload's power against the shares
-divided by 1.25, the shift ones at 1.25 times the shift power against the shares. The top's worst node on each rail is the node at a partition's
-pins, so the top's grid, not the partition's, sets most of the total. The maps are 35 KB and 36 KB.
+divided by 1.25, the shift ones at 1.25 times the shift power against the shares. The top's worst
+node on each rail is the node at a partition's pins, so the top's grid, not the partition's, sets
+most of the total. The top's drop maps are kept beside this record (``tarbert_rib_ir_func.png`` and
+``tarbert_rib_ir_shift.png``, 36 KB and 38 KB). The scan reports of both levels go into the same
+folders. The first version of these reports was made from the sign-off of a1770d6, whose top then
+read +0.68 ps of hold in the test modes.
 
 Bad inputs
 ----------
