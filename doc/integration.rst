@@ -212,22 +212,22 @@ Timing views of the top
 ``make measure-views`` times six ports of the ingest and readout interfaces twice at each corner,
 once in a wrapper around the top's timing model and once flat across the routed netlists of both
 levels with their SPEF, each port from or to its clock's source with no external delay and no
-uncertainty. It fails if a slack differs by more than 10 ps. At commit aa3e6af the views agree with
-flat timing to within 0.51 ps.
+uncertainty. It fails if a slack differs by more than 10 ps. On the signed-off layout of commit
+2d4c8ea the views agree with flat timing to within 0.69 ps.
 
 ===============================  ===================  ===================
 port (clock)                     setup, view − flat   hold, view − flat
 ===============================  ===================  ===================
 ``ingest0_tdata[0]`` (ingest)    0.00 ps              0.00 ps
 ``ingest2_tvalid`` (ingest)      0.00 ps              0.00 ps
-``ingest1_tready`` (ingest)      −0.21 to −0.51 ps    −0.10 to −0.32 ps
+``ingest1_tready`` (ingest)      −0.22 to −0.42 ps    −0.25 to −0.52 ps
 ``readout_tready`` (core)        0.00 ps              0.00 ps
-``readout_tdata[0]`` (core)      −0.17 to −0.41 ps    −0.17 to −0.37 ps
-``readout_tvalid`` (core)        −0.11 to +0.08 ps    −0.17 to −0.47 ps
+``readout_tdata[0]`` (core)      −0.15 to −0.36 ps    −0.22 to −0.36 ps
+``readout_tvalid`` (core)        −0.09 to −0.26 ps    −0.11 to −0.69 ps
 ===============================  ===================  ===================
 
-The ranges run over the slow, typical and fast corners. In a session without the global derates,
-at the same commit and the slow corner, the model read 32 to 39 ps more slack than flat timing on the
+The ranges run over the slow, typical and fast corners. In a session without the global derates, on
+the layout of a1770d6 at the slow corner, the model read 32 to 39 ps more slack than flat timing on the
 three output ports. None of these ports has a path through a partition, so the check does not cover
 the partition's timing model.
 
@@ -248,3 +248,23 @@ The top is built against an abstract of ``rib_partition``, which assumes:
   insertion delay inside the partition is part of the view.
 * The timing views are written from the partition's own layout, one corner each, without the input
   driving cell, which the top's own netlist provides.
+
+Known limits
+------------
+
+* The kit's SRAM (``fakeram_256x64``) and FIFO (``fakeregfile_128x64``) views are typical only and
+  have no layout. Every slack on a path through a memory pin, and every power and IR figure, which
+  takes the specification's memory power in place of the views' clock energy, is an estimate. The
+  memories carry twice the 5% derate in timing, and are empty cells in the GDS.
+* The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts no
+  device, and it traces the partition to its pins without checking inside it at the top.
+* Sign-off's DRC runs on a drawn sample of the die's windows (244 of 1,216 at the top), and 16 rules
+  that stock blocks also break are not judged.
+* The SPEF of every corner is one extraction, since the kit has one set of extraction rules.
+* The partition's timing views were compared with flat timing only through the top's ports; no port
+  that the comparison times has a path through a partition. Flat timing across both levels is the
+  project's own check and passed in every mode and corner.
+* The scan shift check simulates the netlists without delays, so it shows that every chain shifts and
+  captures, and the shift mode's timing shows that it does so at speed. Stuck-at test patterns were
+  not generated.
+* The layout holds no metal fill.
