@@ -154,3 +154,12 @@ that crosses a macro pin is an estimate.
      - 0 over the real capacity
      - 0
      - partition 5,271 um2 of cells (53.7%), top 3,924 um2 of cells
+   * - release 1.0: ``signoff run --release`` of both levels on the clean build (`Release 1.0 <release_1_0.rst>`_)
+     - layout of 2d4c8ea, run at cb79c23
+     - release sign-off of both levels (SIGNOFF PASS, 29 and 30 checks)
+     - partition +23.0 ps, top +71.6 ps (sign-off, func SS)
+     - 0
+     - partition +9.4 ps, top +6.9 ps (sign-off, FF)
+     - 0 over the real capacity
+     - 0
+     - as the clean sign-off

@@ -15,11 +15,12 @@ The routed top: partitions P0 to P3 in a 2x2 array around the 50 um spine, inges
 edge, readout on the east, test and clock pins on the south, the keep-out north of the centre. The
 routed partition is in `runs/partition_layout.png`.
 
-**Status: both levels are signed off.** One `make signoff` from a clean checkout of commit 2d4c8ea,
+**Status: release 1.0, signed off.** One `make signoff` from a clean checkout of commit 2d4c8ea,
 with an empty build folder, gave SIGNOFF PASS at `rib_partition` and `tarbert_rib` and passed every
-one of the project's own checks (`runs/clean_signoff.rst`). Its figures are in `runs/signoff.csv`.
-The top's layout is the flow's route mended by its scripted ECO (`make eco-top`), which at this commit
-pads no pin and only removes 41 surplus scan-input hold cells.
+one of the project's own checks (`runs/clean_signoff.rst`); `signoff run --release` then passed at
+both levels on that build (`runs/release_1_0.rst`). The figures are in `runs/signoff.csv`. The top's
+layout is the flow's route mended by its scripted ECO (`make eco-top`), which at this commit pads no
+pin and only removes 41 surplus scan-input hold cells.
 
 **RTL freeze: commit 3070d7b.** Each RTL change after it names its cause in its commit and in `runs/`;
 the one change so far is the readout unit's ready (6a987b6, `runs/top_closure.rst`).
@@ -73,6 +74,16 @@ The specification's size check takes twice each level's cell estimate as its bas
 so the synthesized counts stay compared with the estimates in the table above; the partition's measured
 size stands in the specification as the planned one (`doc/plan.rst`, Sizes).
 
+## Release 1.0
+
+Release 1.0 is the layout of commit 2d4c8ea. Its hand-off set, built by `make signoff` and
+`make handoff` into `build/rib_partition/handoff` and `build/tarbert_rib/handoff`, holds for each level
+the GDS (the top's merged with the four partitions), the scan-inserted netlist, the LEF, Liberty at
+the slow, typical and fast corners, SPEF for each corner, the SDC of func, shift and capture, a
+manifest with each file's stage, commit and sha256, and the hold, IR and scan reports of `make
+reports`. The release runs and the checksums of the GDS and netlists are in `runs/release_1_0.rst`,
+and the use of each view and its known limits in `doc/integration.rst`.
+
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`, about 6 minutes on 15 cores). It runs the
@@ -88,7 +99,7 @@ check, and the early sign-off of both levels. Its last line is `N passed, M fail
 | `make finish-partition abstract-partition` | partition clock tree, routing, GDS, LEF and the three timing views |
 | `make gds-top` | top synthesis to GDS with the routed partition |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and the SDC of each mode for both levels, with a manifest |
-| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks |
+| `make signoff` | both levels to GDS, the whole sign-off of each and the project's own checks (48 minutes on 15 cores from a clean checkout) |
 | `make measure`, `make measure-views`, `make scan-partition scan-top`, `make xcheck-rtl xcheck-netlist` | the project's own checks |
 | `make reports` | hold and static IR-drop reports of both levels in their hand-off folders, from the sign-off runs and the own checks (`runs/handoff_reports.rst`) |
 | `make scan-lockup scan-lockup-faults SCAN_STAGE=final` | the scan check on copies of the routed top with lockup latches, good and faulty |
