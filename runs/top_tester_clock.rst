@@ -71,7 +71,7 @@ func setup, SS                  +35.9 ps           +8.9 ps            +8.1 ps
 hold, worst mode and corner     +6.4 ps            -111.9 ps          +0.7 ps
 test-mode hold misses (SS)      0                  54 + 4 outputs     0
 cells added by the ECO          433 (273 removed)                     114 (102 removed)
-clock cells on test_shift_clock 3                                     0
+tester clock cells by the ECO   3                                     0
 ==============================  =================  =================  ==============
 
 Own checks on this layout (``make measure``, 2 threads):
