@@ -28,7 +28,9 @@ the SDC of func, shift and capture, a manifest with each file's stage, commit (2
 and ``reports/`` with the hold report of each mode, the IR report of each mode and the scan report.
 The top's drop maps are also kept in this folder (``tarbert_rib_ir_func.png``,
 ``tarbert_rib_ir_shift.png``). How each view is used is in the integration notes
-(``doc/integration.rst``).
+(``doc/integration.rst``). The top's LEF, read into OpenROAD with the kit's technology LEF, gives
+one macro of 374.128 by 315.168 um with 627 signal pins (270 west, 259 east and 98 south), the VDD
+and VSS pins and 20 obstructions.
 
 =========================  ================================================================  ==========
 file                       sha256 (first 16 characters)                                      bytes
