@@ -87,6 +87,30 @@ most of the total. The top's drop maps are kept beside this record (``tarbert_ri
 folders. The first version of these reports was made from the sign-off of a1770d6, whose top then
 read +0.68 ps of hold in the test modes.
 
+The scan report of the top (``scan_report.txt``, written by the scan check's chain walk) lists all 36
+chains; its top chains, one partition chain and its latches read::
+
+  chain  block         flops  shifts  phase  lockups  first flop                                   last flop
+      0  tarbert_rib    1516    1516      0        2  u_ingest_fifo1.entry2_q[47]$_DFF_P_          u_ingest_fifo3.entry2_q[19]$_DFF_P_
+      1  tarbert_rib    1515    1515      0        2  u_crossbar...u_voq.out_data_q[13]$_DFF_P_    u_readout.out_data_q[111]$_DFFE_PP_
+      2  tarbert_rib    1516    1516      0        1  u_ingest1.in_word_q[19]$_DFF_P_              u_readout.gen_ring[3].entry_q[22]$_DFF_P_
+      3  tarbert_rib    1515    1515      0        0  u_readout.gen_ring[0].entry_q[192]$_DFF_P_   u_readout.gen_ring[0].entry_q[168]$_DFF_P_
+     12  u_partition1    734     736      1        0  u_partition1/g_bank[1].u_bank.last_data_q[42]$_DFF_P_ ...
+
+  chain  after  latch            from tree                   to tree
+      0   1294  scan_lockup_0_0  u_core_clock_mux.u_mux/Y    u_ingest_clock_mux.u_mux/Y
+      0   1515  scan_lockup_0_1  u_ingest_clock_mux.u_mux/Y  u_core_clock_mux.u_mux/Y
+      1   1380  scan_lockup_1_0  u_core_clock_mux.u_mux/Y    u_ingest_clock_mux.u_mux/Y
+      1   1514  scan_lockup_1_1  u_ingest_clock_mux.u_mux/Y  u_core_clock_mux.u_mux/Y
+      2     33  scan_lockup_2_0  u_ingest_clock_mux.u_mux/Y  u_core_clock_mux.u_mux/Y
+
+  36 chains, 29586 shift stages, 5 lockup latches
+
+The shifts column of a partition chain counts its flops and the top's two retiming registers. At the
+ports, partition 0's chains take two revolutions more than their flops and partitions 1 to 3's one
+more, since their flops shift later in the revolution in which the input register took its bit
+(``doc/integration.rst``, Scan chains).
+
 Bad inputs
 ----------
 
