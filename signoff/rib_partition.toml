@@ -1,5 +1,12 @@
-include = "signoff/rib_partition.limits.toml"
-design = "designs/rib_partition.json"
+# One file serves both grades of the same layout: -D grade=-1100mhz gives rib_partition-1100mhz, with clk_core at
+# 909 ps. What differs between the grades (design.json's clock, the functional SDC, memory power, goals) is in
+# signoff/clock/rib_partition$grade.toml and the files named with $grade.
+include = ["signoff/rib_partition.limits.toml", "signoff/clock/rib_partition$grade.toml"]
+name = "rib_partition$grade"
+design = "designs/rib_partition$grade.json"
+
+[vars]
+grade = ""
 
 # sign-off is of the routed partition from make finish-partition; early runs are given the placed one
 # (build/rib_partition/3_place.def)
@@ -22,7 +29,7 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rib_partition/func.sdc"]
+sdc = ["constraints/rib_partition/func$grade.sdc"]
 
 [[mode]]
 name = "shift"
@@ -63,7 +70,6 @@ scheme = "static"
 from = ["test_scan_en"]
 reason = "the top's shift clock generator changes it only while every phase clock is held low, which a testbench assertion checks"
 
-# the workload keeps every bank busy
+# the workload keeps every bank busy; each grade's bank power is in its signoff/clock file
 [power]
 mode = "func"
-macro_mw.fakeram_256x64 = 2.0

@@ -1,8 +1,13 @@
-include = "signoff/tarbert_rib.limits.toml"
-design = "designs/tarbert_rib.json"
+# One file serves both grades of the same layout: -D grade=-1100mhz gives tarbert_rib-1100mhz, with clk_core at
+# 909 ps. What differs between the grades (design.json's clocks, the functional SDC, memory power, goals) is in
+# signoff/clock/tarbert_rib$grade.toml and the files named with $grade.
+include = ["signoff/tarbert_rib.limits.toml", "signoff/clock/tarbert_rib$grade.toml"]
+name = "tarbert_rib$grade"
+design = "designs/tarbert_rib$grade.json"
 patience = 3
 
 [vars]
+grade = ""
 partition_views = "build/rib_partition"
 
 # sign-off is of the routed top; early runs are given the placed one (build/tarbert_rib/3_place.def) or the synthesized netlist
@@ -28,10 +33,12 @@ name = "rib_partition"
 lef = "$partition_views/rib_partition.lef"
 gds = "$partition_views/6_final.gds"
 lib = { slow = "$partition_views/rib_partition_slow.lib", typical = "$partition_views/rib_partition_typical.lib", fast = "$partition_views/rib_partition_fast.lib" }
+# the partition's own run at the same grade gives its power and the level's verdict
+report = "build/signoff/rib_partition$grade/report.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tarbert_rib/func.sdc"]
+sdc = ["constraints/tarbert_rib/func$grade.sdc"]
 
 [[mode]]
 name = "shift"
@@ -130,8 +137,8 @@ reason = "the core side's flush-done level back to clk_ingest, which holds tread
 # points on the two M9 straps of its rail under its 20 um pad; the lists are printed by flow/tarbert_rib/bumps.tcl
 [power]
 mode = "func"
-# every FIFO is active in full-rate replay, and each partition brings its own run's power
-macro_mw.fakeregfile_128x64 = 1.2
+# every FIFO is active in full-rate replay (its power is in each grade's signoff/clock file), and each partition
+# brings its own run's power
 sources.VDD = [
   ["M9", 22.5, 17.5], ["M9", 22.5, 22.5], ["M9", 22.5, 27.5], ["M9", 22.5, 32.5], ["M9", 32.5, 17.5], ["M9", 32.5, 22.5], ["M9", 32.5, 27.5], ["M9", 32.5, 32.5],
   ["M9", 122.5, 17.5], ["M9", 122.5, 22.5], ["M9", 122.5, 27.5], ["M9", 122.5, 32.5], ["M9", 132.5, 17.5], ["M9", 132.5, 22.5], ["M9", 132.5, 27.5], ["M9", 132.5, 32.5],
