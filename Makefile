@@ -39,6 +39,8 @@ FORCE:
 PARTITION = build/rib_partition
 PARTITION_FLOW = flow/rib_partition
 PARTITION_SDC = constraints/rib_partition/flow.sdc
+# synthesis reads the layout's constraints unless another file is named here
+PARTITION_SYNTH_SDC = $(PARTITION_SDC)
 PARTITION_RESULTS = $(PARTITION)/results/asap7/rib_partition/base
 PARTITION_LIBERTY = $(call corner_libraries,SS) $(ASAP7_LIB)/fakeram_256x64.lib
 partition_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -51,12 +53,12 @@ floorplan-partition: $(PARTITION_RESULTS)/2_floorplan.odb
 place-partition: $(PARTITION)/3_place.def
 abstract-partition: $(PARTITION)/rib_partition.lef
 
-$(PARTITION)/stamps/synth: $(PARTITION_RTL_FILES) $(PARTITION_SDC) tools/synth.tcl FORCE
+$(PARTITION)/stamps/synth: $(PARTITION_RTL_FILES) $(PARTITION_SYNTH_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(SYNTHESIS) $(SYNTH_DONT_USE) $(PARTITION_LIBERTY))
 
 $(PARTITION)/1_synth.v: $(PARTITION)/stamps/synth
 	LIBERTY="$(PARTITION_LIBERTY)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  $(SYNTHESIS) rib_partition $(PARTITION_THREADS) $(PARTITION_SDC) $@ $(PARTITION)/synth $(PARTITION_RTL_FILES) \
+	  $(SYNTHESIS) rib_partition $(PARTITION_THREADS) $(PARTITION_SYNTH_SDC) $@ $(PARTITION)/synth $(PARTITION_RTL_FILES) \
 	  > $(PARTITION)/synth.log 2>&1
 	cat $(PARTITION)/synth/summary.txt
 
@@ -206,11 +208,16 @@ floorplan-check-top:
 	CHECK_LEVEL=tarbert_rib CHECK_DB=$(TOP_RESULTS)/6_final.odb \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
-.PHONY: signoff signoff-steps layout-partition layout-top signoff-partition signoff-top own-checks
-signoff:
-	$(MAKE) --no-print-directory -k -j 3 signoff-steps
+# the 1.1 GHz grade: the same layouts, signed off with clk_core at 909 ps as rib_partition-1100mhz and
+# tarbert_rib-1100mhz
+GRADE = -1100mhz
 
-signoff-steps: signoff-partition signoff-top own-checks
+.PHONY: signoff signoff-steps layout-partition layout-top signoff-partition signoff-top own-checks
+.PHONY: signoff-partition-grade signoff-top-grade
+signoff:
+	$(MAKE) --no-print-directory -k -j 4 signoff-steps
+
+signoff-steps: signoff-partition signoff-partition-grade signoff-top signoff-top-grade own-checks
 
 # the flow's stages follow one another, so the layout takes no part of the parallel jobs
 layout-partition:
@@ -225,6 +232,14 @@ signoff-partition: layout-partition
 
 signoff-top: layout-top signoff-partition
 	signoff run signoff/tarbert_rib.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/tarbert_rib
+
+signoff-partition-grade: layout-partition
+	signoff run signoff/rib_partition.toml -D grade=$(GRADE) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_RUNS)/rib_partition$(GRADE)
+
+signoff-top-grade: layout-top signoff-partition-grade
+	signoff run signoff/tarbert_rib.toml -D grade=$(GRADE) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_RUNS)/tarbert_rib$(GRADE)
 
 own-checks: layout-top
 	$(MAKE) --no-print-directory -k -j 3 measure measure-views scan-partition scan-top xcheck-rtl xcheck-netlist \

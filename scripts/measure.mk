@@ -3,7 +3,7 @@ MEASURE = build/measure
 MEASURE_THREADS = 2
 MEASURE_STAGE ?= routed
 MEASURE_OUT = $(MEASURE)/$(MEASURE_STAGE)
-MEASURE_MODES = func shift capture
+MEASURE_MODES = func func-1100mhz shift capture
 MEASURE_CORNERS = slow fast
 
 # limits of the targets

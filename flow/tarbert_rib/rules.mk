@@ -2,6 +2,8 @@
 TOP = build/tarbert_rib
 TOP_FLOW = flow/tarbert_rib
 TOP_SDC = constraints/tarbert_rib/flow.sdc
+# synthesis reads the layout's constraints unless another file is named here
+TOP_SYNTH_SDC = $(TOP_SDC)
 TOP_RESULTS = $(TOP)/results/asap7/tarbert_rib/base
 
 # the placed partition's abstract and timing views
@@ -28,12 +30,12 @@ synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP)/3_place.def
 
-$(TOP)/stamps/synth: $(wildcard rtl/*.sv) $(TOP_SDC) tools/synth.tcl $(TOP_VIEWS)/rib_partition_slow.lib FORCE
+$(TOP)/stamps/synth: $(wildcard rtl/*.sv) $(TOP_SYNTH_SDC) tools/synth.tcl $(TOP_VIEWS)/rib_partition_slow.lib FORCE
 	$(call stamp,$(SYNTHESIS) $(TOP_SYNTH_DONT_USE) $(TOP_LIBERTY))
 
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	LIBERTY="$(TOP_LIBERTY)" SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" BLACKBOXES=rib_partition \
-	  $(SYNTHESIS) tarbert_rib $(TOP_THREADS) $(TOP_SDC) $@ $(TOP)/synth $(RTL_FILES) \
+	  $(SYNTHESIS) tarbert_rib $(TOP_THREADS) $(TOP_SYNTH_SDC) $@ $(TOP)/synth $(RTL_FILES) \
 	  > $(TOP)/synth.log 2>&1
 	cat $(TOP)/synth/summary.txt
 
