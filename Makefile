@@ -39,8 +39,8 @@ FORCE:
 PARTITION = build/rib_partition
 PARTITION_FLOW = flow/rib_partition
 PARTITION_SDC = constraints/rib_partition/flow.sdc
-# synthesis reads the layout's constraints unless another file is named here
-PARTITION_SYNTH_SDC = $(PARTITION_SDC)
+# the partition is synthesized for 1.0 ns (see its synth.sdc) and laid out at the grade
+PARTITION_SYNTH_SDC = constraints/rib_partition/synth.sdc
 PARTITION_RESULTS = $(PARTITION)/results/asap7/rib_partition/base
 PARTITION_LIBERTY = $(call corner_libraries,SS) $(ASAP7_LIB)/fakeram_256x64.lib
 partition_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

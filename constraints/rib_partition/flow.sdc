@@ -1,5 +1,5 @@
-# partition clock: clk_core through its clock mux
-create_clock -name clk -period 1000 [get_ports clk]
+# partition clock: clk_core through its clock mux; the layout is closed at the 1.1 GHz grade (909 ps)
+create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -20,17 +20,17 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# every port is registered inside: 700 ps of the period lie at the top, 300 ps here
+# every port is registered inside: 70% of the 909 ps period lies at the top (636.3 ps, rounded up to 637), 30% here
 set inputs [get_ports {rst_n beat_valid beat_data* beat_last beat_restart pout_ready pin*_valid pin*_data* frame_parity frame_advance word_req_valid word_req_index* test_scan_in*}]
 set outputs [get_ports {beat_ready pout_valid pout_dest* pout_data* pin*_ready frame_drained frame_drained_parity word_valid word_data* count_dropped* count_config_error* test_scan_out*}]
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 700 $inputs
+set_input_delay {*}$outside -max 637 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 700 $outputs
+set_output_delay {*}$outside -max 637 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # the scan enable stays free, so that the shift paths get hold repair at the functional clock
-set_input_delay {*}$outside -max 700 [get_ports test_scan_en]
+set_input_delay {*}$outside -max 637 [get_ports test_scan_en]
 set_input_delay {*}$outside -min 0 [get_ports test_scan_en]
 
 # the top's shift clock generator changes the scan enable only while every

@@ -1,5 +1,5 @@
-# functional clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# functional clocks; the layout is closed at the 1.1 GHz grade, clk_core at 909 ps
+create_clock -name clk_core -period 909 [get_ports clk_core]
 create_clock -name clk_ingest -period 1333 [get_ports clk_ingest]
 create_clock -name clk_test -period 2500 [get_ports clk_test]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -86,7 +86,7 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports test_mode] -to $partit
 
 # clk_core and clk_ingest are asynchronous: Gray FIFO pointers and the flush handshake cross through two-flop synchronizers.
 # A bound of one core period keeps each crossing within one synchronizer stage.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ingest] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ingest]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_ingest] -to [get_clocks clk_core]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ingest]
 set_false_path -hold -from [get_clocks clk_ingest] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ingest]

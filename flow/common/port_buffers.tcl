@@ -35,6 +35,13 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if {!$needed} {
+    # the placement's own port buffer is held too: repair at global route had removed one and put
+    # logic straight on its port
+    foreach iterm $iterms {
+      if {[is_port_buffer $iterm]} {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+      }
+    }
     continue
   }
 

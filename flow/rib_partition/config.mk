@@ -64,3 +64,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # hold inside the block reads some 5 ps worse in the top's flat timing
 export HOLD_SLACK_MARGIN = 6
+
+# setup is repaired to a margin of 15 ps, towards 10 ps at sign-off at the grade
+export SETUP_SLACK_MARGIN = 15

@@ -20,9 +20,10 @@ include $(dir $(DESIGN_CONFIG))../../tools/layout.mk
 # banks
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 
-# hold is repaired to 10 ps from the tree on, since flat timing at the top
-# reads hold inside a block 4 to 6 ps worse than the block alone
-export HOLD_SLACK_MARGIN = 10
+# hold is repaired to 15 ps from the tree on: sign-off read hold 5 ps under
+# the flow's margin at FF, and flat timing at the top reads hold inside a
+# block 4 to 6 ps worse than the block alone
+export HOLD_SLACK_MARGIN = 15
 
 # port buffers, put in ahead of global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/port_buffers.tcl
