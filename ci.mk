@@ -1,7 +1,7 @@
 # steps of the landing check; each runs whatever the steps before it gave
 CI = build/ci
-CI_STEPS = model top_function partition_function partition_place partition_floorplan partition_equivalence \
-  partition_early top_synthesis top_early
+CI_STEPS = model top_function partition_function grade_function grade_bench partition_place partition_floorplan \
+  partition_equivalence partition_early grade_partition_early top_synthesis top_early grade_top_early
 
 # the reference model's self-test, and the committed cases against a fresh run of their generator
 ci_model = python3 model/rib_model.py --self-test && python3 tests/gen_cases.py --check
@@ -10,6 +10,13 @@ ci_model = python3 model/rib_model.py --self-test && python3 tests/gen_cases.py 
 # partitions, and the partitions tested where they stand in it
 ci_top_function = signoff run signoff/tarbert_rib.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI)/top_function
 ci_partition_function = signoff run signoff/rib_partition.toml -j $(THREADS) --only lock,design,bench --out $(CI)/partition_function
+
+# the same at the 1.1 GHz grade, whose top bench items that the bench's clocks cannot meet stand in
+# signoff/pending; the bench at the grade's own clocks
+ci_grade_function = signoff run signoff/tarbert_rib.toml -D grade=$(GRADE) -j $(THREADS) --only lock,design,bench \
+  --out $(CI)/grade_top_function && signoff run signoff/rib_partition.toml -D grade=$(GRADE) -j $(THREADS) \
+  --only lock,design,bench --out $(CI)/grade_partition_function
+ci_grade_bench = $(MAKE) --no-print-directory grade-bench
 
 # the partition through placement and repair, which ends in the placement checks
 ci_partition_place = $(MAKE) --no-print-directory -j 1 place-partition
@@ -23,22 +30,30 @@ ci_partition_floorplan = CHECK_LEVEL=rib_partition CHECK_DB=$(PARTITION_RESULTS)
 # memory views that sign-off reads
 ci_partition_early = $(MAKE) --no-print-directory -j 1 power-views && \
   signoff run signoff/rib_partition.toml -j $(THREADS) --early $(PARTITION)/3_place.def --out $(CI)/partition_early
+ci_grade_partition_early = signoff run signoff/rib_partition.toml -D grade=$(GRADE) -j $(THREADS) \
+  --early $(PARTITION)/3_place.def --out $(CI)/grade_partition_early
 # the top against the placed partition's views, since the routed ones take the whole partition flow
 ci_top_synthesis = $(MAKE) --no-print-directory -j 1 views-partition-placed && \
   $(MAKE) --no-print-directory -j 1 synth-top TOP_VIEWS=$(PARTITION_PLACED_VIEWS)
 ci_top_early = $(MAKE) --no-print-directory -j 1 power-views && \
   signoff run signoff/tarbert_rib.toml -j $(THREADS) -D partition_views=$(PARTITION_PLACED_VIEWS) \
   --early $(TOP)/1_synth.v --out $(CI)/top_early
+ci_grade_top_early = signoff run signoff/tarbert_rib.toml -D grade=$(GRADE) -j $(THREADS) \
+  -D partition_views=$(PARTITION_PLACED_VIEWS) --early $(TOP)/1_synth.v --out $(CI)/grade_top_early
 
 # two lanes side by side: the function checks, and the layout with the checks
 # that read it, each in order
 ci-top_function: | ci-model
 ci-partition_function: | ci-top_function
+ci-grade_function: | ci-partition_function
+ci-grade_bench: | ci-grade_function
 ci-partition_floorplan: | ci-partition_place
 ci-partition_equivalence: | ci-partition_floorplan
 ci-partition_early: | ci-partition_equivalence
-ci-top_synthesis: | ci-partition_early
+ci-grade_partition_early: | ci-partition_early
+ci-top_synthesis: | ci-grade_partition_early
 ci-top_early: | ci-top_synthesis
+ci-grade_top_early: | ci-top_early
 
 # a step that fails is counted and the others still run; its log and time stay in build/ci
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
