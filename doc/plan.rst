@@ -119,6 +119,94 @@ typical view only and carry 10% derate. Port delays outside the block are 600 ps
 readout and status, and 4 ns on the scan data ports. Inside the hierarchy each partition port path
 gives 300 ps to the partition and 700 ps to the top.
 
+The 1.1 GHz grade
+-----------------
+
+Release 1.1 is a faster grade of the same block: ``clk_core`` at 1.1 GHz (0.909 ns), so that four-lidar
+replay at 2.4 points per core cycle gives 2.64 G points per second. One layout per level is closed at the
+grade and signed off twice, as ``rib_partition`` and ``tarbert_rib`` at 1.0 GHz and as
+``rib_partition-1100mhz`` and ``tarbert_rib-1100mhz`` at 1.1 GHz. Everything else stays: ``clk_ingest``
+at 1.333 ns and asynchronous, ``clk_test`` at 2.5 ns, the shift and capture clocks at 10 ns, the ports,
+the interface behaviour, the floorplan and the hand-off set.
+
+==============================  ====================  ====================  =================================
+item                            1.0 GHz               1.1 GHz grade         note
+==============================  ====================  ====================  =================================
+``clk_core`` period             1.000 ns              0.909 ns              layout flow SDCs at 0.909 ns
+ingest port budget              600 ps outside        600 ps outside        against ``clk_ingest``, unchanged
+readout and status budget       450 ps outside        450 ps outside        against ``clk_core``: 550 ps
+                                                                            inside at 1.0 GHz, 459 ps at the
+                                                                            grade, less uncertainty
+test port budget                4 ns                  4 ns                  unchanged
+partition port budget, top      700 ps                637 ps                70% of the period, rounded up
+partition port budget, inside   300 ps                272 ps                30% of the period
+crossing bounds at the top      1,000 ps              909 ps                one core period
+arrivals, four lidars           3.0 points/cycle      2.727 points/cycle    4 x 750 MHz / ``clk_core``
+throughput target               2.4 points/cycle      2.4 points/cycle      2.4 and 2.64 G points/s
+FIFO output to bank             30 cycles             30 cycles             bound 36
+readout round trip L            6 cycles              6 cycles              unchanged
+active 256x64 bank              2.0 mW                2.2 mW                scales with the core clock
+FIFO                            1.2 mW                1.32 mW               overstates its write side
+idle SRAM                       0.1 mW                0.11 mW
+IR limit at workload power      0.48% / 1.92%         0.48% / 1.92%         0.6% / 2.4% at 1.25 times
+==============================  ====================  ====================  =================================
+
+Uncertainty (30 ps setup, 8 ps hold), OCV (5%) and the macros' 10% derate are the same at both grades.
+The partition's port budget keeps the 70/30 split of the period, since the top's side of each partition
+port path had the most slack at the top at 1.0 GHz (flat timing's worst boundary path at the grade, on
+the 1.0 GHz layout, had 40.9 ps to spare). The grade's functional SDCs are
+``constraints/rib_partition/func-1100mhz.sdc`` and ``constraints/tarbert_rib/func-1100mhz.sdc``. Shift
+and capture are the same at both grades and have one SDC each.
+
+The testbench ties ``clk_ingest`` and ``clk_test`` to ``clk_core``'s period (1.333 and 2.5 times it), so
+at the grade it runs them at 1.212 and 2.273 ns. Sign-off's bench check of the grade fails on those two
+clocks and stays open. ``make grade-bench`` runs every run of the same bench with the grade's own clocks
+(0.909, 1.333 and 2.5 ns) through a wrapper that sets them before they start, and checks the periods,
+the verdicts and the workload's figure.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+At 0.909 ns the released layouts missed setup at both levels (run record *The 1.1 GHz grade: causes*).
+Every failing partition endpoint was in the lane, in CORDIC stages and transform multipliers, with
+about 900 ps of logic a stage in a netlist built for 1.0 ns and two thirds RVT. Synthesis and layout of
+both levels therefore target the grade. The partition's synthesis takes more effort, so that its
+netlist still fits the frozen outline at 54% utilization, and the layout's repair aims at 15 ps of
+setup and hold margin. SLVT stays within 28% of cells.
+
+At the top, every failing endpoint was ``readout_tready`` into the 256 data registers at the readout
+port: 138 ps of wire from the east-edge pin to the spine, a fan-out tree of 85 ps to 257 multiplexer
+selects, and 450 ps outside. A layout of the top closed at the grade still missed by 7.5 ps there. The
+readout port therefore gets a registered ready (below), which takes ``readout_tready`` off the data
+registers.
+
+Readout port stage
+~~~~~~~~~~~~~~~~~~
+
+The port register becomes a two-entry port stage: two beat registers (``tdata`` and ``tlast``), a
+registered read pointer that selects the shown entry, a registered write pointer and a registered
+count of full entries (0 to 2). ``readout_tvalid`` is the count being non-zero, and ``readout_tdata``
+and ``readout_tlast`` come from the shown entry through a multiplexer whose select is the read
+pointer. ``readout_tready`` reaches only the read pointer, the count and the unit's credit and frame
+counters, each a register.
+
+- A transfer happens at an edge with the count non-zero and ``readout_tready`` high. It advances the
+  read pointer and lowers the count.
+- A beat enters the stage at the write pointer, which advances. It comes from the ring while the ring
+  holds beats, else straight from the partitions' words in the cycle they arrive. Entry is decided on
+  the registered count: a beat enters when the count at the start of the cycle is under 2.
+- The shown entry is never written while it is full: with one full entry the write pointer names the
+  other, and with none it names the shown one, which is empty.
+- With ``readout_tready`` high the stage passes a beat every cycle: an entry freed at an edge is
+  refilled at the next, while the other entry is shown.
+- The ring shrinks by one entry to 5, so the unit still holds L + 1 = 7 beats, the credit count is
+  unchanged and an image still leaves in at most 2048 + L cycles.
+- A beat that arrives into an empty unit is at the port in the next cycle, as before, so the round
+  trip stays L = 6 cycles. The port's behaviour is unchanged.
+
+The stage adds 257 registers and 257 multiplexers and the ring loses 257 registers. Both beat
+registers are port registers, clocked with the readout unit's other registers.
+
 Floorplan
 ---------
 
