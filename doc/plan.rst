@@ -113,7 +113,7 @@ trees has the high phase of the clock (2.5 ns in shift) as hold. ``test_shift_cl
 a clock buffer fed from the core tree, so that it reaches the port with phase 0 at the top's
 registers.
 
-Setup is signed off at SS 0.63 V 100 C and hold at SS and FF, with extracted parasitics and 5% OCV.
+Setup is signed off at SS 0.63 V 100 C and hold at SS, TT and FF, with extracted parasitics and 5% OCV.
 Uncertainty is 30 ps for setup (300 ps in shift) and 8 ps for hold. The SRAM and FIFO macros have a
 typical view only and carry 10% derate. Port delays outside the block are 600 ps on ingest, 450 ps on
 readout and status, and 4 ns on the scan data ports. Inside the hierarchy each partition port path
@@ -169,10 +169,12 @@ Closing the grade
 
 At 0.909 ns the released layouts missed setup at both levels (run record *The 1.1 GHz grade: causes*).
 Every failing partition endpoint was in the lane, in CORDIC stages and transform multipliers, with
-about 900 ps of logic a stage in a netlist built for 1.0 ns and two thirds RVT. Synthesis and layout of
-both levels therefore target the grade. The partition's synthesis takes more effort, so that its
-netlist still fits the frozen outline at 54% utilization, and the layout's repair aims at 15 ps of
-setup and hold margin. SLVT stays within 28% of cells.
+about 900 ps of logic a stage in a netlist built for 1.0 ns and two thirds RVT. The layouts of both
+levels are therefore closed at the grade. The partition keeps its netlist synthesized for 1.0 ns, which
+fits the frozen outline: built for 909 ps it grew by 5.2% of cell area and no longer fitted. Its layout
+is repaired at 909 ps, where repair swaps thresholds (which costs no area) and sizes the lane's cells,
+and aims at 15 ps of setup and hold margin. SLVT stays within 28% of cells. The top is synthesized and
+laid out at the grade.
 
 At the top, every failing endpoint was ``readout_tready`` into the 256 data registers at the readout
 port: 138 ps of wire from the east-edge pin to the spine, a fan-out tree of 85 ps to 257 multiplexer
@@ -185,10 +187,12 @@ Readout port stage
 
 The port register becomes a two-entry port stage: two beat registers (``tdata`` and ``tlast``), a
 registered read pointer that selects the shown entry, a registered write pointer and a registered
-count of full entries (0 to 2). ``readout_tvalid`` is the count being non-zero, and ``readout_tdata``
-and ``readout_tlast`` come from the shown entry through a multiplexer whose select is the read
-pointer. ``readout_tready`` reaches only the read pointer, the count and the unit's credit and frame
-counters, each a register.
+count of full entries (0 to 2). ``readout_tvalid`` is a register that holds the count being non-zero,
+and ``readout_tdata`` and ``readout_tlast`` come from the shown entry through a multiplexer whose select
+is the read pointer. The read pointer is held in 16 equal registers, each selecting 16 or 17 bits, since
+one register's fan-out tree to 257 selects would cost the output path about 110 ps. ``readout_tready``
+reaches only the read pointer's copies, the count and the unit's credit and frame counters, each a
+register.
 
 - A transfer happens at an edge with the count non-zero and ``readout_tready`` high. It advances the
   read pointer and lowers the count.
@@ -204,8 +208,8 @@ counters, each a register.
 - A beat that arrives into an empty unit is at the port in the next cycle, as before, so the round
   trip stays L = 6 cycles. The port's behaviour is unchanged.
 
-The stage adds 257 registers and 257 multiplexers and the ring loses 257 registers. Both beat
-registers are port registers, clocked with the readout unit's other registers.
+The stage adds 257 registers, 257 multiplexers and the pointer's copies, and the ring loses 257
+registers. Both beat registers are port registers, clocked with the readout unit's other registers.
 
 Floorplan
 ---------
@@ -222,19 +226,19 @@ Partition outline
 =========================================  ================  ===================================
 item                                       value             source
 =========================================  ================  ===================================
-standard cells after synthesis             31,673 cells      synthesis report
-cell area with scan flops                  4,849.8 um2       scan twins of every flop
+standard cells after synthesis             30,943 cells      synthesis report, at 1.0 ns
+cell area with scan flops                  4,887.5 um2       scan twins of every flop
 growth to routing                          x 1.08            clock tree, repair and hold buffers
-taps                                       117.8 um2         every row, 25 um apart, and endcaps
+taps                                       118.1 um2         every row, 25 um apart, and endcaps
 banks                                      5,617.9 um2       8 x 16.72 x 42.0 um
-core area at 54%                           20,364 um2        (4,849.8 x 1.08 + 117.8 + 5,617.9)
-                                                             / 0.54, rounded up
-core                                       147.312 x         height in 8-row steps of 2.16 um,
+core area                                  20,424 um2        the outline fixed at RTL freeze
+core                                       147.744 x         height in 8-row steps of 2.16 um,
                                            138.240 um        width in 0.432 um steps, aspect
                                                              135 / 145
-die                                        151.632 x         a margin of 8 rows (2.16 um) each side,
+die                                        152.064 x         a margin of 8 rows (2.16 um) each side,
                                            142.584 um        24 nm more in height for the M4 tracks
-utilization                                53.9%             at the estimated growth
+utilization                                53.9%             (4,887.5 x 1.08 + 118.1 + 5,617.9)
+                                                             / 20,424, at the estimated growth
 =========================================  ================  ===================================
 
 Utilization counts standard cells and taps plus macros over the core area, without fill and decap,
@@ -248,7 +252,7 @@ face a 20 um channel that holds those two banks' pipelines. A pair is 2 x 16.72 
 and a row of two pairs 106.88 um. The 2 um macro halos leave 16 um of rows in each channel, long
 enough for taps. The middle band between the rows is 138.24 - 2 x 42.0 = 54.24 um high and holds the
 bank switch and queues. The lane (decode, transform, CORDICs, quantize) has a region on the spine
-side, 147.312 - 106.88 - 2 = 38.43 um wide over the full core height (5,313 um2).
+side, 147.744 - 106.88 - 2 = 38.86 um wide over the full core height (5,372 um2).
 
 The partition's 348 signal pins are on M4 only, because a mirrored copy can be on the top's tracks on
 one horizontal layer only. They lie on the spine-side edge in the 60 um nearest the corner at the
@@ -263,17 +267,17 @@ Top outline
 ================================  =====================================================================
 item                              value
 ================================  =====================================================================
-die width                         10 + 151.632 + 50 + 151.632 + 10 = 373.264 um
+die width                         10 + 152.064 + 50 + 152.064 + 10 = 374.128 um
 die height                        10 + 142.584 + 10 + 142.584 + 10 = 315.168 um
 edge margins                      10 um west, east, south and north, for pin escapes
-spine                             50 um, x 161.632 to 211.632
+spine                             50 um, x 162.064 to 212.064
 horizontal channels               10 um between the north and south partitions, y 152.584 to 162.584
-die centre                        (186.632, 157.584)
-keep-out                          25 x 25 um, x 174.132 to 199.132, y 177.584 to 202.584
+die centre                        (187.064, 157.584)
+keep-out                          25 x 25 um, x 174.564 to 199.564, y 177.584 to 202.584
 lanes beside the keep-out         12.5 um each side, across the spine
 partitions                        P0 north-west R0 at (10, 162.584), P1 south-west MX at (10, 10),
-                                  P2 north-east MY at (211.632, 162.584), P3 south-east R180 at
-                                  (211.632, 10)
+                                  P2 north-east MY at (212.064, 162.584), P3 south-east R180 at
+                                  (212.064, 10)
 FIFOs                             at the south end of the spine, lanes 0 and 1 against its west side
                                   (MY), lanes 2 and 3 against its east side (R0), lanes 0 and 2 above 1
                                   and 3, pins facing the axis
@@ -340,8 +344,9 @@ level               share         limit at workload       at 0.7 V          shif
 The functional workload keeps every bank busy. SRAM power is 2.0 mW per active bank (16 mW per
 partition), 1.2 mW per FIFO (4.8 mW at the top) and 0.1 mW idle. These figures replace the clock
 energy of the kit's placeholder SRAM views in every power and IR run, and the reports say so. Shift
-(half the flops toggling at 100 MHz, SRAMs idle at 3.6 mW in all) is analysed by the project's own
-script at 1.25 times its power against the undivided shares.
+(half the flops toggling at 100 MHz, SRAMs idle at 0.11 mW each, the grade's idle figure, 3.96 mW in
+all) is analysed by the project's own script at 1.25 times its power against the undivided shares, for
+both grades at once, since shift is the same at both.
 
 Sizes
 -----

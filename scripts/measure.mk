@@ -4,7 +4,7 @@ MEASURE_THREADS = 2
 MEASURE_STAGE ?= routed
 MEASURE_OUT = $(MEASURE)/$(MEASURE_STAGE)
 MEASURE_MODES = func func-1100mhz shift capture
-MEASURE_CORNERS = slow fast
+MEASURE_CORNERS = slow typical fast
 
 # limits of the targets
 MEASURE_SLVT_PCT = 28
@@ -16,7 +16,7 @@ MEASURE_IR_TOP_PCT = 2.4
 MEASURE_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 MEASURE_CELL_LEFS = $(MEASURE_KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(MEASURE_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MEASURE_MACRO_LIBS = $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
-measure_corner = $(if $(filter slow,$(1)),SS,FF)
+measure_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
 # Placed layouts are measured from their DEF with parasitics estimated from placement and ideal clocks.
 # Routed ones are measured from each level's final netlist and SPEF with propagated clocks. The kit has
@@ -106,7 +106,9 @@ measure-clocks:
 	$(call measure_judge,clocks $(MEASURE_OUT)/flat --modes $(MEASURE_MODES) --corners $(MEASURE_CORNERS),clocks)
 
 # Static drop in shift at 1.25 times its power, at the typical corner. The memories' views lose their
-# internal power and carry the idle figure instead, and each partition brings its own shift power to the top.
+# internal power and carry the idle figure instead, the 1.1 GHz grade's 0.11 mW, which covers 1.0 GHz too,
+# and each partition brings its own shift power to the top.
+MEASURE_IDLE_MW = 0.11
 MEASURE_POWER_VIEWS = $(MEASURE)/power_views
 # the 100 MHz shift clock, in ps
 MEASURE_SHIFT_PERIOD = 10000
@@ -126,7 +128,7 @@ $(MEASURE_OUT)/ir/rib_partition/ir.txt: $(MEASURE_POWER_VIEW_LIBS) FORCE
 	MEASURE_LEVEL=rib_partition MEASURE_LEFS="$(MEASURE_CELL_LEFS) $(MEASURE_KIT_LEF)/fakeram_256x64.lef" \
 	MEASURE_LIBS="$(MEASURE_TYPICAL_LIBS)" MEASURE_DEF=$(MEASURE_PARTITION_DEF) MEASURE_SPEF=$(MEASURE_IR_PARTITION_SPEF) \
 	MEASURE_SDC=constraints/rib_partition/shift.sdc MEASURE_SHIFT_PERIOD=$(MEASURE_SHIFT_PERIOD) MEASURE_SUPPLY=0.7 MEASURE_SCALE=$(MEASURE_POWER_SCALE) \
-	MEASURE_MACRO_MW="fakeram_256x64 0.1" MEASURE_OUT=$(@D) $(measure_ir)
+	MEASURE_MACRO_MW="fakeram_256x64 $(MEASURE_IDLE_MW)" MEASURE_OUT=$(@D) $(measure_ir)
 
 $(MEASURE_OUT)/ir/tarbert_rib/ir.txt: $(MEASURE_OUT)/ir/rib_partition/ir.txt $(MEASURE_POWER_VIEW_LIBS) FORCE
 	rm -rf $(@D)
@@ -135,7 +137,7 @@ $(MEASURE_OUT)/ir/tarbert_rib/ir.txt: $(MEASURE_OUT)/ir/rib_partition/ir.txt $(M
 	MEASURE_LEFS="$(MEASURE_CELL_LEFS) $(MEASURE_KIT_LEF)/fakeregfile_128x64.lef $(MEASURE_VIEWS)/rib_partition.lef" \
 	MEASURE_LIBS="$(MEASURE_TYPICAL_LIBS) $(MEASURE_VIEWS)/rib_partition_typical.lib" MEASURE_DEF=$(MEASURE_TOP_DEF) \
 	MEASURE_SPEF=$(MEASURE_IR_TOP_SPEF) MEASURE_SDC=constraints/tarbert_rib/shift.sdc MEASURE_SHIFT_PERIOD=$(MEASURE_SHIFT_PERIOD) \
-	MEASURE_SUPPLY=0.7 MEASURE_SCALE=$(MEASURE_POWER_SCALE) MEASURE_MACRO_MW="fakeregfile_128x64 0.1" \
+	MEASURE_SUPPLY=0.7 MEASURE_SCALE=$(MEASURE_POWER_SCALE) MEASURE_MACRO_MW="fakeregfile_128x64 $(MEASURE_IDLE_MW)" \
 	MEASURE_BLOCK_POWER=$(MEASURE_OUT)/ir/rib_partition/ir.txt MEASURE_BUMP_SCRIPT=flow/tarbert_rib/bumps.tcl \
 	MEASURE_OUT=$(@D) $(measure_ir)
 
