@@ -8,7 +8,7 @@ before the RTL. A second pass over the extended architecture found S1 to S5, the
 found P1 to P4, the first top placement found S6, and the equivalence check and the first sign-off
 run of the routed partition found I1 and I2. All four were fixed in the RTL. A reading of the first
 signed-off top found C1 to C4, which were fixed in the flow and, for C4, in the readout unit. A review of
-the 1.1 GHz grade's plan, before the readout port stage's RTL, found G1 to G7. The rules that the
+the 1.1 GHz grade's plan, before any RTL of its readout port stage, found G1 to G7. The rules that the
 fixes set are in *Tarbert-RIB interface specification* and *Tarbert-RIB design specification*.
 Covering runs name the testbench cases (workload, geometry, ties, config, readout, markers,
 ingest_reset, core_reset, status) and the scan shift simulation (shift).
@@ -153,9 +153,9 @@ C4    serious   ``readout_tready`` (450 ps outside and 170 um of    Every arrivi
                 gated trees clock about 250 ps early: +8.1 ps at    while its gate opens on any beat on offer.
                 sign-off, and -138 ps once the ring no longer
                 waited on the ready.
-G1    serious   The port stage's output multiplexer has one read    The read pointer is held in 16 equal          sign-off output setup at SS at the grade;
-                pointer driving 257 selects: the fan-out tree and   registers, each selecting 16 or 17 bits, so   assertion that the copies are equal
-                the multiplexer add about 110 ps to the output      the select net is short.
+G1    serious   The port stage's output multiplexer has one read    The planned stage holds the read pointer in   none: the stage was not adopted, since the top
+                pointer driving 257 selects: the fan-out tree and   16 equal registers, each selecting 16 or 17   closed at the grade met ``readout_tready``
+                the multiplexer add about 110 ps to the output      bits, so the select net is short.             by 22.3 ps with the flow alone
                 path, which had about 90 ps to spare at 909 ps.
 G2    serious   The bench ties ``clk_ingest`` and ``clk_test`` to   None in the bench, which is locked and not    ``make grade-bench`` (every run at 0.909,
                 ``clk_core``'s period, so the grade's bench check   edited for the grade. The two clock items     1.333 and 2.5 ns, periods measured);
@@ -167,13 +167,13 @@ G3    minor     The plan named hold at SS and FF, and the grade     Sign-off tim
                                                                     corner.
 G4    minor     The 70/30 split of partition port paths is not      The split stands and is shown by the runs:    sign-off of both levels at the grade, flat
                 shown: flat timing left 10.9 ps for the worst       each level's port paths at its budget, and    timing's boundary columns
-                boundary path, and a partition side of 250 ps would flat timing across the boundaries.
-                miss its 242 ps.
+                boundary path, and a partition side of 250 ps       flat timing across the boundaries.
+                would miss its 242 ps.
 G5    minor     The partition's outline is frozen at 54% and the    The netlist stays the 1.0 ns one; repair      floorplan check of the routed partition
                 plan gave no area figure for the grade.             swaps thresholds, which costs no area; the    (utilization), SLVT share (own check)
                                                                     routed utilization is measured.
-G6    minor     The plan's outline table gave the partition 151.632 The table gives the frozen outline, 152.064   none needed (text)
-                um wide, the sizes 152.064 um.                      by 142.584 um, which the top's floorplan
+G6    minor     The plan's outline table gave the partition         The table gives the frozen outline, 152.064   none needed (text)
+                151.632 um wide, the sizes 152.064 um.              by 142.584 um, which the top's floorplan
                                                                     reads from the partition's LEF.
 G7    minor     Shift IR used 0.1 mW a SRAM, the grade's idle       Shift IR runs at 0.11 mW a SRAM at both       shift IR (own check)
                 figure is 0.11 mW.                                  grades.

@@ -13,7 +13,7 @@ Clocks
 ===================  =========  ===========  ================================================================
 clock                period     duty         relation
 ===================  =========  ===========  ================================================================
-``clk_core``         1.000 ns   50%          free running
+``clk_core``         1.000 ns   50%          free running; 0.909 ns in the 1.1 GHz grade
 ``clk_ingest``       1.333 ns   50%          asynchronous to clk_core
 ``clk_test``         2.500 ns   50%          needed in shift and capture only, may be stopped in functional
                                              mode
@@ -164,7 +164,8 @@ file                               content
 ``tarbert_rib.v``                  routed netlist with the scan chains as stitched, instantiating
                                    ``rib_partition``
 ``tarbert_rib_<corner>.spef``      parasitics of the top's own nets
-``tarbert_rib_<mode>.sdc``         constraints of the func, shift and capture modes
+``tarbert_rib_<mode>.sdc``         constraints of the func, shift and capture modes, and of
+                                   func-1100mhz, the 1.1 GHz grade's functional mode
 ``rib_partition.*``                the same views of the partition
 =================================  ====================================================================
 
@@ -198,8 +199,10 @@ so a tester sequences it by time as described under Modes and test clocking.
 
 The SDC files are the mode's constraints as the routed layout resolves them: port delays count from
 a named register clock pin at the mean clock arrival, and the files need none of the sign-off
-command's procedures. Use ``func`` for the functional clocks and ``shift`` or ``capture`` with
-``test_mode`` at 1.
+command's procedures. Use ``func`` for the functional clocks at 1.0 GHz, ``func-1100mhz`` for the
+1.1 GHz grade (``clk_core`` at 0.909 ns, ``clk_ingest`` and ``clk_test`` as at 1.0 GHz, the partition's
+port budgets at 70% of the shorter period), and ``shift`` or ``capture`` with ``test_mode`` at 1 for
+either grade. Both grades are the same layout, closed at 1.1 GHz and signed off at both clocks.
 
 The SPEF is OpenROAD's extraction of the final DEF with the kit's one set of rules and the platform's
 via resistances, the extraction that sign-off times. No corner scales it, so the three files of a

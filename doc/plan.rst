@@ -178,38 +178,28 @@ laid out at the grade.
 
 At the top, every failing endpoint was ``readout_tready`` into the 256 data registers at the readout
 port: 138 ps of wire from the east-edge pin to the spine, a fan-out tree of 85 ps to 257 multiplexer
-selects, and 450 ps outside. A layout of the top closed at the grade still missed by 7.5 ps there. The
-readout port therefore gets a registered ready (below), which takes ``readout_tready`` off the data
-registers.
+selects, and 450 ps outside. A first layout of the top at the grade, on the 1.0 GHz partition views and
+three threads, still missed there by 7.5 ps, so a registered ready was planned (below). The layout of
+the top closed at the grade on the partition's grade views then met the path by 22.3 ps at sign-off,
+with the flow alone, and the readout unit is unchanged.
 
-Readout port stage
-~~~~~~~~~~~~~~~~~~
+Readout port stage (planned, not adopted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port register becomes a two-entry port stage: two beat registers (``tdata`` and ``tlast``), a
-registered read pointer that selects the shown entry, a registered write pointer and a registered
-count of full entries (0 to 2). ``readout_tvalid`` is a register that holds the count being non-zero,
-and ``readout_tdata`` and ``readout_tlast`` come from the shown entry through a multiplexer whose select
-is the read pointer. The read pointer is held in 16 equal registers, each selecting 16 or 17 bits, since
-one register's fan-out tree to 257 selects would cost the output path about 110 ps. ``readout_tready``
-reaches only the read pointer's copies, the count and the unit's credit and frame counters, each a
-register.
+Should a later layout lose the readout port's margin, the port register becomes a two-entry port stage
+that takes ``readout_tready`` off the data registers. This design was reviewed (G1 in the review
+table) and is not in the RTL:
 
-- A transfer happens at an edge with the count non-zero and ``readout_tready`` high. It advances the
-  read pointer and lowers the count.
-- A beat enters the stage at the write pointer, which advances. It comes from the ring while the ring
-  holds beats, else straight from the partitions' words in the cycle they arrive. Entry is decided on
-  the registered count: a beat enters when the count at the start of the cycle is under 2.
-- The shown entry is never written while it is full: with one full entry the write pointer names the
-  other, and with none it names the shown one, which is empty.
-- With ``readout_tready`` high the stage passes a beat every cycle: an entry freed at an edge is
-  refilled at the next, while the other entry is shown.
-- The ring shrinks by one entry to 5, so the unit still holds L + 1 = 7 beats, the credit count is
-  unchanged and an image still leaves in at most 2048 + L cycles.
-- A beat that arrives into an empty unit is at the port in the next cycle, as before, so the round
-  trip stays L = 6 cycles. The port's behaviour is unchanged.
-
-The stage adds 257 registers, 257 multiplexers and the pointer's copies, and the ring loses 257
-registers. Both beat registers are port registers, clocked with the readout unit's other registers.
+- two beat registers on clock gates whose enables never depend on ``readout_tready``, a registered
+  write pointer, a registered count of full entries (0 to 2) and a registered ``readout_tvalid``;
+- the read pointer in 16 equal registers, each selecting 16 or 17 bits of ``readout_tdata`` and
+  ``readout_tlast`` at the output multiplexer, since one register's fan-out tree to 257 selects would
+  cost the output path about 110 ps;
+- a beat enters the stage at the write pointer when the registered count is under 2, from the ring
+  while the ring holds beats, else straight from the arriving words; a transfer advances the read
+  pointer and lowers the count, so the stage passes a beat every cycle with the port ready;
+- the ring shrinks to 5 entries, so the unit still holds L + 1 = 7 beats, the credits, the round trip
+  L = 6 and the 2048 + L bound are unchanged, and the port's behaviour is the same.
 
 Floorplan
 ---------
