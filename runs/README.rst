@@ -163,3 +163,66 @@ that crosses a macro pin is an estimate.
      - 0 over the real capacity
      - 0
      - as the clean sign-off
+   * - both levels of release 1.0 timed at the 1.1 GHz grade (`The 1.1 GHz grade: causes <grade_causes.rst>`_)
+     - layouts of 2d4c8ea, configurations of faa5fef
+     - sign-off's timing group at 909 ps
+     - partition -68.0 ps, top -19.4 ps (sign-off, func SS); -68.0 ps flat
+     - partition -12.89 ns, top -0.483 ns; -51.8 ns flat
+     - met (flat +6.9 ps at FF)
+     - not read
+     - not run
+     - as released
+   * - partition synthesized for 909 ps
+     - before 7d04a00
+     - floorplan, stopped by the outline script (FLW-804, 0.552 of the core over 0.55)
+     -
+     -
+     -
+     -
+     -
+     - 4,692 um2 of cells at synthesis (+5.2%)
+   * - partition synthesized for 909 ps at high effort, laid out at 909 ps
+     - before 7d04a00
+     - GDS, sign-off's timing group at the grade
+     - +6.3 ps (sign-off, func SS)
+     - 0
+     - +4.6 ps (FF)
+     - not read
+     - not run
+     - 5,426 um2 of cells
+   * - partition's 1.0 ns netlist laid out at 909 ps
+     - before 7d04a00
+     - GDS, sign-off's timing group at the grade (port_buffers fails at 2 ports)
+     - +9.4 ps (sign-off, func SS)
+     - 0
+     - +4.2 ps (FF)
+     - not read
+     - not run
+     - 5,288 um2 of cells
+   * - both partitions above, repair margins of 15 ps
+     - before 7d04a00
+     - GDS, sign-off's timing group at the grade
+     - high effort +18.3 ps; 1.0 ns netlist +21.2 ps (port_buffers fails at 1 port)
+     - 0
+     - high effort +1.4 ps; 1.0 ns netlist +5.8 ps (FF)
+     - not read
+     - not run
+     - 5,506 and 5,430 um2 of cells
+   * - top laid out at 909 ps on the 1.0 GHz partition views, 3 threads (trial)
+     - before 7d04a00
+     - GDS and ECO, sign-off's timing group at the grade
+     - -7.5 ps, ``readout_tready`` (23 endpoints)
+     - -0.059 ns
+     - met
+     - not read
+     - not run
+     - not read
+   * - both levels closed at the grade (`The 1.1 GHz grade: causes <grade_causes.rst>`_)
+     - 7d04a00
+     - GDS and ECO, sign-off's timing group of the top at the grade
+     - top +22.3 ps (sign-off, func SS at 909 ps)
+     - 0
+     - top +7.4 ps (FF)
+     - not read
+     - not run
+     - partition 54.5% utilization (floorplan check)

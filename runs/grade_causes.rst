@@ -89,3 +89,11 @@ lost to repair at global route, which had removed the buffer that placement put 
 port: the port-buffer step now holds those buffers too. At the top the flow alone left the readout
 port 7.5 ps short, so the port gets a registered ready (*Tarbert-RIB design specification*, section The
 1.1 GHz grade).
+
+The top laid out at the grade on the partition's grade views then met ``readout_tready`` by 22.3 ps at
+sign-off (func SS; hold +7.4 ps at FF), with the flow alone. The registered-ready port stage was still
+written once, on a side branch that did not land, to know its cost: it passed the bench (ten runs),
+coverage (99.70% of lines, 98.92% of branches) and mutants (30 of 30, 20 of 20), and held its 16 pointer
+copies through synthesis (15,283 cells against 15,137), but synthesis's estimate put its new output path
+from the pointer copies to ``readout_tdata`` 22.7 ps short before repair. With the flow's result in hand,
+the readout unit stays as released, and the stage stays a reviewed plan.
