@@ -1,5 +1,6 @@
 # hand-off views of both levels, each in its own folder, from the signed-off databases
-HANDOFF_MODES = func shift capture
+# func-1100mhz is the functional mode of the 1.1 GHz grade, on the same layout
+HANDOFF_MODES = func func-1100mhz shift capture
 HANDOFF_CORNERS = slow typical fast
 handoff_kit_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
