@@ -46,6 +46,16 @@ def matches(nodes, millivolts, instance, x, y, where):
                   f"({nodes[0][0]:.3f}, {nodes[0][1]:.3f}) at {worst:.3f} mV first")
 
 
+def committed_toml(commit, name):
+    shown = subprocess.run(["git", "show", f"{commit}:{name}"], capture_output=True, text=True)
+    if shown.returncode != 0:
+        raise Failure(f"{name} is not in commit {commit}")
+    try:
+        return tomllib.loads(shown.stdout)
+    except tomllib.TOMLDecodeError as error:
+        raise Failure(f"{name} at {commit}: {error}")
+
+
 def functional(args, level, share):
     folder = args.signoff / level
     report = signoff_report(folder, args.signoff_commit)
@@ -72,22 +82,23 @@ def functional(args, level, share):
                            status=item.get("status"), nodes=nodes)
     if set(drops) != set(RAILS):
         raise Failure(f"{folder}/report.json: ir drops for {sorted(drops)}, not VDD and VSS")
-    shown = subprocess.run(["git", "show", f"{args.signoff_commit}:signoff/{level}.toml"], capture_output=True, text=True)
-    if shown.returncode != 0:
-        raise Failure(f"signoff/{level}.toml is not in commit {args.signoff_commit}")
-    try:
-        settings = tomllib.loads(shown.stdout).get("power")
-    except tomllib.TOMLDecodeError as error:
-        raise Failure(f"signoff/{level}.toml at {args.signoff_commit}: {error}")
-    if not settings or settings.get("mode") != "func" or not settings.get("macro_mw"):
-        raise Failure(f"signoff/{level}.toml at {args.signoff_commit}: no functional [power] with macro_mw")
+
+    # The power mode is set in the level's configuration, and each grade's memory power in its clock file.
+    settings = committed_toml(args.signoff_commit, f"signoff/{level}.toml").get("power")
+    if not settings or settings.get("mode") != "func":
+        raise Failure(f"signoff/{level}.toml at {args.signoff_commit}: no functional [power]")
+    clock_file = f"signoff/clock/{level}.toml"
+    memories = committed_toml(args.signoff_commit, clock_file).get("power", {}).get("macro_mw")
+    if not memories:
+        raise Failure(f"{clock_file} at {args.signoff_commit}: no [power] macro_mw, so the memory power of {level} "
+                      "is unknown")
     power = report["figures"].get("power_mw")
     if power is None:
         raise Failure(f"{folder}/report.json: no power_mw")
     notes = check.get("notes", []) + [note for note in report["checks"].get("power", {}).get("notes", [])
                                       if "estimate" in note or "counts with" in note]
     return dict(report=report, digest=digest, status=check["status"], drops=drops, power=power, notes=notes,
-                limit=limit_at_workload, macro_mw=settings["macro_mw"])
+                limit=limit_at_workload, macro_mw=memories, clock_file=clock_file)
 
 
 def shift(args, level):
@@ -263,7 +274,7 @@ def functional_page(args, level, share, run, totals, picture):
                      place(drop), drop["status"]])
     memories = ", ".join(f"{master} at {value:g} mW" for master, value in sorted(run["macro_mw"].items()))
     lines += [f"The run replays the full-rate workload with every bank busy, with the memories' power set in "
-              f"signoff/{level}.toml ({memories}). Workload power {run['power']:.2f} mW at the typical corner "
+              f"{run['clock_file']} ({memories}). Workload power {run['power']:.2f} mW at the typical corner "
               "(estimate).", "",
               table(["rail", "drop", "of 0.7 V", "limit", "share", "worst node (x, y in um)", "sign-off"], rows), ""]
     lines += ["Sign-off notes:", ""] + [f"- {note}" for note in run["notes"]] + [""]
