@@ -13,6 +13,13 @@ REPORTS_IR_TOTAL_PCT = 3
 REPORTS_SUPPLY = 0.7
 REPORTS_PICTURE_KB = 150
 
+# the 1.1 GHz grade's reports, from its own sign-off runs, in a folder of their own under each level's reports
+REPORTS_GRADE = $(GRADE)
+REPORTS_GRADE_FOLDER = reports/grade$(REPORTS_GRADE)
+
+# Only the functional SDC changes with the grade, so the flat sessions of shift and capture serve both grades.
+REPORTS_GRADE_FLAT_MODES = func$(REPORTS_GRADE) shift capture
+
 # memories whose views are typical only, so that slack that rests on them is an estimate
 REPORTS_ESTIMATE_MACROS = fakeram_256x64 fakeregfile_128x64
 
@@ -20,10 +27,10 @@ REPORTS_ESTIMATE_MACROS = fakeram_256x64 fakeregfile_128x64
 # so a report never quotes a run of other files. Like the own checks, no rule names another stage's results.
 reports_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k
 
-.PHONY: reports reports-hold reports-ir reports-scan
+.PHONY: reports reports-hold reports-ir reports-scan reports-hold-grade reports-ir-grade
 reports:
 	rm -rf $(PARTITION_HANDOFF)/reports $(TOP_HANDOFF)/reports
-	$(reports_make) reports-hold reports-ir reports-scan
+	$(reports_make) reports-hold reports-ir reports-scan reports-hold-grade reports-ir-grade
 
 # the chains as the scan check of the routed levels traced them: the partition's 8, and all 36 at the top
 reports-scan:
@@ -34,7 +41,7 @@ reports-scan:
 reports-hold:
 	status=0; \
 	for level in $(REPORTS_LEVELS); do \
-	  python3 scripts/reports/hold.py --level $$level --signoff $(REPORTS_SIGNOFF)/$$level \
+	  python3 scripts/reports/hold.py --level $$level --run $$level --signoff $(REPORTS_SIGNOFF)/$$level \
 	    --signoff-commit $(REPORTS_SIGNOFF_COMMIT) --flat $(REPORTS_MEASURE)/flat --flat-commit $(REPORTS_MEASURE_COMMIT) \
 	    --def build/$$level/6_final.def --top-def $(TOP)/6_final.def --partition-def $(PARTITION)/6_final.def \
 	    --estimate-masters $(REPORTS_ESTIMATE_MACROS) --modes $(REPORTS_MODES) --corners $(REPORTS_CORNERS) \
@@ -42,10 +49,28 @@ reports-hold:
 	done; \
 	exit $$status
 
+reports-hold-grade:
+	status=0; \
+	for level in $(REPORTS_LEVELS); do \
+	  python3 scripts/reports/hold.py --level $$level --run $$level$(REPORTS_GRADE) \
+	    --signoff $(REPORTS_SIGNOFF)/$$level$(REPORTS_GRADE) --signoff-commit $(REPORTS_SIGNOFF_COMMIT) \
+	    --flat $(REPORTS_MEASURE)/flat --flat-commit $(REPORTS_MEASURE_COMMIT) \
+	    --def build/$$level/6_final.def --top-def $(TOP)/6_final.def --partition-def $(PARTITION)/6_final.def \
+	    --estimate-masters $(REPORTS_ESTIMATE_MACROS) --modes $(REPORTS_MODES) --flat-modes $(REPORTS_GRADE_FLAT_MODES) \
+	    --corners $(REPORTS_CORNERS) --paths $(REPORTS_PATHS) --out build/$$level/handoff/$(REPORTS_GRADE_FOLDER) || status=1; \
+	done; \
+	exit $$status
+
+reports_ir = python3 scripts/reports/ir.py --levels $(REPORTS_LEVELS) \
+  --shares $(MEASURE_IR_PARTITION_PCT) $(MEASURE_IR_TOP_PCT) --total $(REPORTS_IR_TOTAL_PCT) \
+  --scale $(MEASURE_POWER_SCALE) --supply $(REPORTS_SUPPLY) --signoff $(REPORTS_SIGNOFF) \
+  --signoff-commit $(REPORTS_SIGNOFF_COMMIT) --shift $(REPORTS_MEASURE)/ir --shift-commit $(REPORTS_MEASURE_COMMIT) \
+  --lefs $(MEASURE_VIEWS)/rib_partition.lef $(MEASURE_KIT_LEF)/fakeregfile_128x64.lef \
+  --outline-masters rib_partition fakeregfile_128x64 --picture-limit-kb $(REPORTS_PICTURE_KB)
+
 reports-ir:
-	python3 scripts/reports/ir.py --levels $(REPORTS_LEVELS) --shares $(MEASURE_IR_PARTITION_PCT) $(MEASURE_IR_TOP_PCT) \
-	  --total $(REPORTS_IR_TOTAL_PCT) --scale $(MEASURE_POWER_SCALE) --supply $(REPORTS_SUPPLY) \
-	  --signoff $(REPORTS_SIGNOFF) --signoff-commit $(REPORTS_SIGNOFF_COMMIT) \
-	  --shift $(REPORTS_MEASURE)/ir --shift-commit $(REPORTS_MEASURE_COMMIT) \
-	  --lefs $(MEASURE_VIEWS)/rib_partition.lef $(MEASURE_KIT_LEF)/fakeregfile_128x64.lef \
-	  --outline-masters rib_partition fakeregfile_128x64 --picture-limit-kb $(REPORTS_PICTURE_KB)
+	$(reports_ir)
+
+# the shift drop is the same own check as for 1.0 GHz, since the grade leaves the shift clocks as they are
+reports-ir-grade:
+	$(reports_ir) --grade=$(REPORTS_GRADE) --reports $(REPORTS_GRADE_FOLDER)

@@ -48,6 +48,17 @@ def signoff_report(folder, commit):
     return report
 
 
+def run_name(report, folder, expected):
+    # a grade's run and the 1.0 run share one layout, so only the configuration name tells them apart
+    if report.get("name") != expected:
+        raise Failure(f"{Path(folder) / 'report.json'} is a run of {report.get('name')}, not of {expected}")
+    if not report.get("not_run"):
+        return f"whole sign-off run {expected} ({folder})", ""
+    return (f"sign-off run {expected} ({folder})",
+            f"The run checked only {', '.join(report['checks'])}, and left the other {len(report['not_run'])} "
+            "checks out. ")
+
+
 def layout_digest(report, def_path):
     def_path = Path(def_path)
     if not def_path.is_file():

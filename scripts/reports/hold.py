@@ -4,7 +4,7 @@ import sys
 import textwrap
 from pathlib import Path
 
-from common import Failure, def_instances, layout_digest, number, read_lines, signoff_report, table, title
+from common import Failure, def_instances, layout_digest, number, read_lines, run_name, signoff_report, table, title
 
 CORNERS = {"slow": "SS", "fast": "FF"}
 PARTITION_MASTER = "rib_partition"
@@ -36,17 +36,20 @@ def signoff_paths(path, count):
     return checks[:count]
 
 
-def flat_report(path, section):
+def flat_report(path, section, mode, corner):
     lines = read_lines(path)
     if not lines or not lines[0].startswith("mode "):
         raise Failure(f"{path} has no heading")
+    heading = lines[0].split()
+    if len(heading) < 4 or heading[1] != mode or heading[2:4] != ["corner", corner]:
+        raise Failure(f"{path}: heading '{lines[0]}' is not of mode {mode} at the {corner} corner")
     if lines[-1] != f"end {section}":
         raise Failure(f"{path} ends before 'end {section}'")
     return lines[0], lines[1:-1]
 
 
-def flat_cells(path):
-    heading, lines = flat_report(path, "cells")
+def flat_cells(path, mode, corner):
+    heading, lines = flat_report(path, "cells", mode, corner)
     levels = {}
     for line in lines:
         words = line.split()
@@ -59,8 +62,8 @@ def flat_cells(path):
     return heading, levels
 
 
-def flat_crossings(path):
-    heading, lines = flat_report(path, "timing")
+def flat_crossings(path, mode, corner):
+    heading, lines = flat_report(path, "timing", mode, corner)
     crossings = {}
     for line in lines:
         words = line.split()
@@ -101,6 +104,7 @@ class Macros:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--run", required=True, help="configuration name of the sign-off run")
     parser.add_argument("--signoff", type=Path, required=True)
     parser.add_argument("--signoff-commit", required=True)
     parser.add_argument("--flat", type=Path, required=True)
@@ -110,13 +114,19 @@ def main():
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--estimate-masters", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--flat-modes", nargs="+", help="the flat sessions' mode for each sign-off mode")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--paths", type=int, required=True)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
     try:
+        flat_modes = args.flat_modes or args.modes
+        if len(flat_modes) != len(args.modes):
+            raise Failure(f"{len(flat_modes)} flat modes for {len(args.modes)} sign-off modes")
+        args.flat_modes = dict(zip(args.modes, flat_modes))
         report = signoff_report(args.signoff, args.signoff_commit)
+        args.run_text = run_name(report, args.signoff, args.run)
         digest = layout_digest(report, args.def_path)
         macros = Macros(args.top_def, args.partition_def, args.estimate_masters)
         if args.paths < 1:
@@ -135,11 +145,13 @@ def main():
 
 def page(args, report, digest, macros, mode):
     level = args.level
-    lines = [title(f"Hold of {level} in {mode} mode"), ""]
-    lines.append(f"Written by scripts/reports/hold.py from the whole sign-off of commit {args.signoff_commit} "
+    flat_mode = args.flat_modes[mode]
+    lines = [title(f"Hold of {args.run} in {mode} mode"), ""]
+    run_text, partial = args.run_text
+    lines.append(f"Written by scripts/reports/hold.py from the {run_text} of commit {args.signoff_commit} "
                  f"(verdict {report['verdict']}, layout sha256 {digest[:12]}) and the flat timing of the own checks "
-                 f"of commit {args.flat_commit}. Slack is in ps. Paths that start or end at an SRAM or FIFO pin rest "
-                 "on the typical-only memory views, so their slack is an estimate.")
+                 f"of commit {args.flat_commit} in {flat_mode} mode. {partial}Slack is in ps. Paths that start or "
+                 "end at an SRAM or FIFO pin rest on the typical-only memory views, so their slack is an estimate.")
     lines.append("")
 
     # worst paths of the level alone
@@ -171,15 +183,18 @@ def page(args, report, digest, macros, mode):
     used = {}
     totals = {}
     for corner in args.corners:
-        path = args.flat / f"{mode}_{corner}" / "cells.txt"
-        _, levels = flat_cells(path)
+        path = args.flat / f"{flat_mode}_{corner}" / "cells.txt"
+        _, levels = flat_cells(path, flat_mode, corner)
         for name in wanted:
             if name not in levels:
                 raise Failure(f"{path}: no cells for {name}")
             figures = levels[name]
             if not figures["area"]:
                 raise Failure(f"{path}: no cell area for {name}")
-            if figures["count"] != report["figures"].get("placed_cells"):
+            if "placed_cells" not in report["figures"]:
+                raise Failure(f"{args.signoff}/report.json has no placed_cells, so the flat run's layout can't be "
+                              "confirmed")
+            if figures["count"] != report["figures"]["placed_cells"]:
                 raise Failure(f"{path}: {figures['count']:.0f} standard cells in {name}, but sign-off placed "
                               f"{report['figures'].get('placed_cells')}, so the flat run read another layout")
             totals.setdefault(name, figures)
@@ -205,8 +220,8 @@ def page(args, report, digest, macros, mode):
     rows = []
     worst = {}
     for corner in args.corners:
-        path = args.flat / f"{mode}_{corner}" / "timing.txt"
-        _, crossings = flat_crossings(path)
+        path = args.flat / f"{flat_mode}_{corner}" / "timing.txt"
+        _, crossings = flat_crossings(path, flat_mode, corner)
         for partition in macros.partitions:
             for side in ("input", "output"):
                 key = ("hold", partition, side)

@@ -7,7 +7,8 @@ import textwrap
 import tomllib
 from pathlib import Path
 
-from common import Failure, def_instances, layout_digest, lef_sizes, number, read_lines, signoff_report, table, title
+from common import (Failure, def_instances, layout_digest, lef_sizes, number, read_lines, run_name, signoff_report,
+                    table, title)
 from picture import drop_map
 
 RAILS = ("VDD", "VSS")
@@ -57,8 +58,10 @@ def committed_toml(commit, name):
 
 
 def functional(args, level, share):
-    folder = args.signoff / level
+    run = f"{level}{args.grade}"
+    folder = args.signoff / run
     report = signoff_report(folder, args.signoff_commit)
+    run_text = run_name(report, folder, run)
     digest = layout_digest(report, f"build/{level}/6_final.def")
     check = report["checks"].get("ir")
     if not check or "items" not in check or "status" not in check:
@@ -87,18 +90,18 @@ def functional(args, level, share):
     settings = committed_toml(args.signoff_commit, f"signoff/{level}.toml").get("power")
     if not settings or settings.get("mode") != "func":
         raise Failure(f"signoff/{level}.toml at {args.signoff_commit}: no functional [power]")
-    clock_file = f"signoff/clock/{level}.toml"
+    clock_file = f"signoff/clock/{run}.toml"
     memories = committed_toml(args.signoff_commit, clock_file).get("power", {}).get("macro_mw")
     if not memories:
-        raise Failure(f"{clock_file} at {args.signoff_commit}: no [power] macro_mw, so the memory power of {level} "
+        raise Failure(f"{clock_file} at {args.signoff_commit}: no [power] macro_mw, so the memory power of {run} "
                       "is unknown")
     power = report["figures"].get("power_mw")
     if power is None:
         raise Failure(f"{folder}/report.json: no power_mw")
     notes = check.get("notes", []) + [note for note in report["checks"].get("power", {}).get("notes", [])
                                       if "estimate" in note or "counts with" in note]
-    return dict(report=report, digest=digest, status=check["status"], drops=drops, power=power, notes=notes,
-                limit=limit_at_workload, macro_mw=memories, clock_file=clock_file)
+    return dict(report=report, run=run, run_text=run_text, digest=digest, status=check["status"], drops=drops,
+                power=power, notes=notes, limit=limit_at_workload, macro_mw=memories, clock_file=clock_file)
 
 
 def shift(args, level):
@@ -161,6 +164,8 @@ def main():
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--signoff", type=Path, required=True)
     parser.add_argument("--signoff-commit", required=True)
+    parser.add_argument("--grade", default="", help="suffix of the grade's configuration names, empty for 1.0 GHz")
+    parser.add_argument("--reports", default="reports", help="folder of the reports in each level's hand-off folder")
     parser.add_argument("--shift", type=Path, required=True)
     parser.add_argument("--shift-commit", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
@@ -208,7 +213,7 @@ def main():
 
         pictures = {}
         for mode, runs in (("func", func), ("shift", test)):
-            path = Path(f"build/{top}/handoff/reports/ir_{mode}.png")
+            path = Path(f"build/{top}/handoff/{args.reports}/ir_{mode}.png")
             path.parent.mkdir(parents=True, exist_ok=True)
             scale_mv = drop_map(path, die, boxes, {rail: runs[top]["drops"][rail]["nodes"] for rail in RAILS},
                                 {rail: (runs[top]["drops"][rail]["x"], runs[top]["drops"][rail]["y"]) for rail in RAILS})
@@ -221,7 +226,7 @@ def main():
         return 1
 
     for level, share in zip(args.levels, args.shares):
-        out = Path(f"build/{level}/handoff/reports")
+        out = Path(f"build/{level}/handoff/{args.reports}")
         out.mkdir(parents=True, exist_ok=True)
         (out / "ir_func.rst").write_text(functional_page(args, level, share, func[level], totals,
                                                          pictures["func"] if level == top else None))
@@ -260,10 +265,11 @@ def picture_lines(picture, mode):
 
 
 def functional_page(args, level, share, run, totals, picture):
-    lines = [title(f"Static IR drop of {level} in functional mode"), ""]
-    lines.append(f"Quoted by scripts/reports/ir.py from the whole sign-off of commit {args.signoff_commit} "
+    lines = [title(f"Static IR drop of {run['run']} in functional mode"), ""]
+    run_text, partial = run["run_text"]
+    lines.append(f"Quoted by scripts/reports/ir.py from the {run_text} of commit {args.signoff_commit} "
                  f"(verdict {run['report']['verdict']}, ir check {run['status']}, layout sha256 {run['digest'][:12]}), "
-                 "which solves the drop itself at the workload's power. Its limit is the level's share divided by "
+                 f"which solves the drop itself at the workload's power. {partial}Its limit is the level's share divided by "
                  f"{args.scale}, which is the share at {args.scale} times the power. The memories' power is the "
                  "plan's figure on views that are typical only, so every figure here is an estimate.")
     lines.append("")
@@ -287,11 +293,15 @@ def functional_page(args, level, share, run, totals, picture):
 
 
 def shift_page(args, level, share, run, totals, picture):
-    lines = [title(f"Static IR drop of {level} in shift mode"), ""]
+    lines = [title(f"Static IR drop of {level}{args.grade} in shift mode"), ""]
     lines.append(f"From the own checks' shift run (scripts/measure/shift_ir.tcl) on the layouts of commit "
                  f"{args.shift_commit}: half the flops toggling at 100 MHz, the functional inputs still, the SRAMs "
                  f"and FIFOs idle, at {args.scale} times the power and the typical corner. The memories' idle power "
                  "is the plan's figure on views that are typical only, so every figure here is an estimate.")
+    if args.grade:
+        lines.append("")
+        lines.append("The grade changes only the functional clock, so this is the same shift run as in the "
+                     "1.0 GHz reports.")
     lines.append("")
     rows = []
     for rail in RAILS:
