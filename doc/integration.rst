@@ -164,7 +164,8 @@ file                               content
 ``tarbert_rib.v``                  routed netlist with the scan chains as stitched, instantiating
                                    ``rib_partition``
 ``tarbert_rib_<corner>.spef``      parasitics of the top's own nets
-``tarbert_rib_<mode>.sdc``         constraints of the func, shift and capture modes
+``tarbert_rib_<mode>.sdc``         constraints of the func, shift and capture modes, and of
+                                   func-1100mhz, the functional mode of the 1.1 GHz grade
 ``rib_partition.*``                the same views of the partition
 =================================  ====================================================================
 
@@ -199,7 +200,9 @@ so a tester sequences it by time as described under Modes and test clocking.
 The SDC files are the mode's constraints as the routed layout resolves them: port delays count from
 a named register clock pin at the mean clock arrival, and the files need none of the sign-off
 command's procedures. Use ``func`` for the functional clocks and ``shift`` or ``capture`` with
-``test_mode`` at 1.
+``test_mode`` at 1. A part of the 1.1 GHz grade is timed with ``func-1100mhz`` (``clk_core`` at
+909 ps) in place of ``func``, and with the same test modes, since the grade leaves the test clocks
+unchanged.
 
 The SPEF is OpenROAD's extraction of the final DEF with the kit's one set of rules and the platform's
 via resistances, the extraction that sign-off times. No corner scales it, so the three files of a

@@ -23,8 +23,9 @@ with the top's drop maps drawn by ``scripts/reports/picture.py``.
    * - ``ir_func.rst``
      - the worst drop per rail, its place, the limit and the sum of both levels at the workload's
        power
-     - the sign-off report's ir check, checked against the worst node of its voltage files, and the
-       ``[power]`` settings of the level's sign-off configuration
+     - the sign-off report's ir check, checked against the worst node of its voltage files, the
+       ``[power]`` mode of the level's sign-off configuration and the memory power (``macro_mw``) of
+       its clock file (``signoff/clock/rib_partition.toml``, ``signoff/clock/tarbert_rib.toml``)
    * - ``ir_shift.rst``
      - the worst drop per rail at 1.25 times the shift power, its place and the sum of both levels
      - ``ir.txt`` and the voltage files of the own checks' shift run
@@ -44,6 +45,24 @@ shares divided by 1.25 (0.48% and 1.92%) and are taken as they stand. The report
 sign-off does not: the sum of both levels' drops per rail against 3% of the supply (2.4% at the
 workload's power), and the shift drop of each level against its share. Every drop and every slack at
 an SRAM or FIFO pin rests on the typical-only memory views and is marked as an estimate.
+
+Each report names the sign-off run it quotes, and the run's configuration name must be the expected
+one (``rib_partition``, ``tarbert_rib``), since the runs of both grades read the same layout. A run
+that left checks out is named as such, with the checks it ran. The clock files exist from commit
+faa5fef on, so ``REPORTS_SIGNOFF_COMMIT`` must name that commit or a later one, and an earlier one
+fails the IR report.
+
+The 1.1 GHz grade
+-----------------
+
+The same target writes the grade's reports into a folder ``grade-1100mhz`` inside each level's
+reports folder, under the same file names. They are read from the grade's sign-off runs
+(``build/signoff/rib_partition-1100mhz``, ``build/signoff/tarbert_rib-1100mhz``) and the memory
+power of the grade's clock files. Only the functional SDC differs between the grades, so the
+functional hold report reads the flat sessions of mode ``func-1100mhz`` and the shift and capture
+reports the same sessions as 1.0. The grade's ``ir_shift.rst`` quotes the same own-check run as the
+1.0 report, since the grade leaves the shift clocks unchanged. A missing grade run or session fails
+``make reports`` as a missing 1.0 input does.
 
 Signed-off layouts
 ------------------

@@ -98,10 +98,10 @@ check, and the early sign-off of both levels. Its last line is `N passed, M fail
 | `make place-partition` | partition synthesis, floorplan, scan insertion and placement |
 | `make finish-partition abstract-partition` | partition clock tree, routing, GDS, LEF and the three timing views |
 | `make gds-top` | top synthesis to GDS with the routed partition |
-| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and the SDC of each mode for both levels, with a manifest |
+| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and the SDC of each mode (the 1.1 GHz grade's func-1100mhz included) for both levels, with a manifest |
 | `make signoff` | both levels to GDS, the whole sign-off of each and the project's own checks (48 minutes on 15 cores from a clean checkout) |
 | `make measure`, `make measure-views`, `make scan-partition scan-top`, `make xcheck-rtl xcheck-netlist` | the project's own checks |
-| `make reports` | hold and static IR-drop reports of both levels in their hand-off folders, from the sign-off runs and the own checks (`runs/handoff_reports.rst`) |
+| `make reports` | hold and static IR-drop reports of both levels in their hand-off folders, from the sign-off runs and the own checks (`runs/handoff_reports.rst`), and the same reports of the 1.1 GHz grade in `reports/grade-1100mhz` |
 | `make scan-lockup scan-lockup-faults SCAN_STAGE=final` | the scan check on copies of the routed top with lockup latches, good and faulty |
 | `make model` | the Murphi models of the frame protocol and the bank pipeline (outside CI) |
 | `make ci` | the landing check |
