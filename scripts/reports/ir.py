@@ -66,6 +66,9 @@ def functional(args, level, share):
     check = report["checks"].get("ir")
     if not check or "items" not in check or "status" not in check:
         raise Failure(f"{folder}/report.json: no ir check")
+    if check["status"] == "error":
+        reasons = "; ".join(f"{item.get('name', '')}: {item.get('text', '')}" for item in check["items"])
+        raise Failure(f"{folder}/report.json: the ir check could not run ({reasons or 'no reason given'})")
     limit_at_workload = round(share / args.scale, 4)
     drops = {}
     for item in check["items"]:
