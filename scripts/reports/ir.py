@@ -13,6 +13,7 @@ from picture import drop_map
 
 RAILS = ("VDD", "VSS")
 SIGNOFF_DROP = re.compile(r"^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (\S+) \((-?[0-9.]+), (-?[0-9.]+)\)$")
+PARTITION_POWER = re.compile(r"^each (\S+) counts with the ([0-9.]+) mW of its own run$")
 SHIFT_DROP = re.compile(r"^drop (VDD|VSS) ([0-9.]+) mV ([0-9.]+) % at (\S+) (-?[0-9.]+) (-?[0-9.]+)$")
 
 
@@ -181,6 +182,17 @@ def main():
         func = {level: functional(args, level, share) for level, share in zip(args.levels, args.shares)}
         test = {level: shift(args, level) for level in args.levels}
 
+        # A top run whose partition run did not pass leaves the partitions' power out, and its drop with it.
+        partition, top = args.levels
+        counted = [PARTITION_POWER.match(note) for note in func[top]["report"]["checks"].get("power", {}).get("notes", [])]
+        counted = [match for match in counted if match and match.group(1) == partition]
+        if not counted:
+            raise Failure(f"the power check of {func[top]['run']} did not count {partition} with its own run's power, "
+                          "so the top's drop leaves the partitions out")
+        if abs(float(counted[0].group(2)) - func[partition]["power"]) > 0.006:
+            raise Failure(f"{func[top]['run']} counts {partition} with {counted[0].group(2)} mW, but "
+                          f"{func[partition]['run']} gives {func[partition]['power']:.2f} mW")
+
         # The shift run must have solved the signed-off layout, so its nodes must be sign-off's own.
         for level in args.levels:
             for rail in RAILS:
@@ -188,7 +200,6 @@ def main():
                 if places[0] != places[1]:
                     raise Failure(f"the shift run's {rail} nodes of {level} differ from sign-off's in "
                                   f"{len(places[0] ^ places[1])} places, so it did not solve the signed-off layout")
-        top = args.levels[1]
         die, outlines = def_instances(f"build/{top}/6_final.def", set(args.outline_masters))
         sizes = lef_sizes(args.lefs, args.outline_masters)
         boxes = []
