@@ -163,3 +163,12 @@ that crosses a macro pin is an estimate.
      - 0 over the real capacity
      - 0
      - as the clean sign-off
+   * - 1.1 GHz grade: timing, power, IR and placement of both levels, and the grade's hand-off reports (`Hand-off reports at the 1.1 GHz grade <handoff_reports_1100mhz.rst>`_)
+     - release 1.0 layouts, sources of db4d1c7
+     - grade runs with 23 checks left out (SIGNOFF FAIL on slack, and at the top on power and IR)
+     - partition -68.0 ps, top -19.4 ps (sign-off, func SS)
+     - partition -12.89 ns over 461 endpoints, top -0.48 ns over 39
+     - partition +9.4 ps, top +6.9 ps (sign-off, FF)
+     -
+     -
+     - as the clean sign-off

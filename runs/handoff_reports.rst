@@ -50,7 +50,8 @@ Each report names the sign-off run it quotes, and the run's configuration name m
 one (``rib_partition``, ``tarbert_rib``), since the runs of both grades read the same layout. A run
 that left checks out is named as such, with the checks it ran. The clock files exist from commit
 faa5fef on, so ``REPORTS_SIGNOFF_COMMIT`` must name that commit or a later one, and an earlier one
-fails the IR report.
+fails the IR report. The top's run must count each partition copy with the power of the partition
+run that the report quotes, which sign-off did not do with a partial partition run.
 
 The 1.1 GHz grade
 -----------------
