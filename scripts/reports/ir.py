@@ -7,11 +7,13 @@ import textwrap
 import tomllib
 from pathlib import Path
 
-from common import Failure, def_instances, layout_digest, lef_sizes, number, read_lines, signoff_report, table, title
+from common import (Failure, def_instances, layout_digest, lef_sizes, number, read_lines, run_name, signoff_report,
+                    table, title)
 from picture import drop_map
 
 RAILS = ("VDD", "VSS")
 SIGNOFF_DROP = re.compile(r"^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (\S+) \((-?[0-9.]+), (-?[0-9.]+)\)$")
+PARTITION_POWER = re.compile(r"^each (\S+) counts with the ([0-9.]+) mW of its own run$")
 SHIFT_DROP = re.compile(r"^drop (VDD|VSS) ([0-9.]+) mV ([0-9.]+) % at (\S+) (-?[0-9.]+) (-?[0-9.]+)$")
 
 
@@ -46,13 +48,28 @@ def matches(nodes, millivolts, instance, x, y, where):
                   f"({nodes[0][0]:.3f}, {nodes[0][1]:.3f}) at {worst:.3f} mV first")
 
 
+def committed_toml(commit, name):
+    shown = subprocess.run(["git", "show", f"{commit}:{name}"], capture_output=True, text=True)
+    if shown.returncode != 0:
+        raise Failure(f"{name} is not in commit {commit}")
+    try:
+        return tomllib.loads(shown.stdout)
+    except tomllib.TOMLDecodeError as error:
+        raise Failure(f"{name} at {commit}: {error}")
+
+
 def functional(args, level, share):
-    folder = args.signoff / level
+    run = f"{level}{args.grade}"
+    folder = args.signoff / run
     report = signoff_report(folder, args.signoff_commit)
+    run_text = run_name(report, folder, run)
     digest = layout_digest(report, f"build/{level}/6_final.def")
     check = report["checks"].get("ir")
     if not check or "items" not in check or "status" not in check:
         raise Failure(f"{folder}/report.json: no ir check")
+    if check["status"] == "error":
+        reasons = "; ".join(f"{item.get('name', '')}: {item.get('text', '')}" for item in check["items"])
+        raise Failure(f"{folder}/report.json: the ir check could not run ({reasons or 'no reason given'})")
     limit_at_workload = round(share / args.scale, 4)
     drops = {}
     for item in check["items"]:
@@ -72,22 +89,23 @@ def functional(args, level, share):
                            status=item.get("status"), nodes=nodes)
     if set(drops) != set(RAILS):
         raise Failure(f"{folder}/report.json: ir drops for {sorted(drops)}, not VDD and VSS")
-    shown = subprocess.run(["git", "show", f"{args.signoff_commit}:signoff/{level}.toml"], capture_output=True, text=True)
-    if shown.returncode != 0:
-        raise Failure(f"signoff/{level}.toml is not in commit {args.signoff_commit}")
-    try:
-        settings = tomllib.loads(shown.stdout).get("power")
-    except tomllib.TOMLDecodeError as error:
-        raise Failure(f"signoff/{level}.toml at {args.signoff_commit}: {error}")
-    if not settings or settings.get("mode") != "func" or not settings.get("macro_mw"):
-        raise Failure(f"signoff/{level}.toml at {args.signoff_commit}: no functional [power] with macro_mw")
+
+    # The power mode is set in the level's configuration, and each grade's memory power in its clock file.
+    settings = committed_toml(args.signoff_commit, f"signoff/{level}.toml").get("power")
+    if not settings or settings.get("mode") != "func":
+        raise Failure(f"signoff/{level}.toml at {args.signoff_commit}: no functional [power]")
+    clock_file = f"signoff/clock/{run}.toml"
+    memories = committed_toml(args.signoff_commit, clock_file).get("power", {}).get("macro_mw")
+    if not memories:
+        raise Failure(f"{clock_file} at {args.signoff_commit}: no [power] macro_mw, so the memory power of {run} "
+                      "is unknown")
     power = report["figures"].get("power_mw")
     if power is None:
         raise Failure(f"{folder}/report.json: no power_mw")
     notes = check.get("notes", []) + [note for note in report["checks"].get("power", {}).get("notes", [])
                                       if "estimate" in note or "counts with" in note]
-    return dict(report=report, digest=digest, status=check["status"], drops=drops, power=power, notes=notes,
-                limit=limit_at_workload, macro_mw=settings["macro_mw"])
+    return dict(report=report, run=run, run_text=run_text, digest=digest, status=check["status"], drops=drops,
+                power=power, notes=notes, limit=limit_at_workload, macro_mw=memories, clock_file=clock_file)
 
 
 def shift(args, level):
@@ -150,6 +168,8 @@ def main():
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--signoff", type=Path, required=True)
     parser.add_argument("--signoff-commit", required=True)
+    parser.add_argument("--grade", default="", help="suffix of the grade's configuration names, empty for 1.0 GHz")
+    parser.add_argument("--reports", default="reports", help="folder of the reports in each level's hand-off folder")
     parser.add_argument("--shift", type=Path, required=True)
     parser.add_argument("--shift-commit", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
@@ -162,6 +182,17 @@ def main():
         func = {level: functional(args, level, share) for level, share in zip(args.levels, args.shares)}
         test = {level: shift(args, level) for level in args.levels}
 
+        # A top run whose partition run did not pass leaves the partitions' power out, and its drop with it.
+        partition, top = args.levels
+        counted = [PARTITION_POWER.match(note) for note in func[top]["report"]["checks"].get("power", {}).get("notes", [])]
+        counted = [match for match in counted if match and match.group(1) == partition]
+        if not counted:
+            raise Failure(f"the power check of {func[top]['run']} did not count {partition} with its own run's power, "
+                          "so the top's drop leaves the partitions out")
+        if abs(float(counted[0].group(2)) - func[partition]["power"]) > 0.006:
+            raise Failure(f"{func[top]['run']} counts {partition} with {counted[0].group(2)} mW, but "
+                          f"{func[partition]['run']} gives {func[partition]['power']:.2f} mW")
+
         # The shift run must have solved the signed-off layout, so its nodes must be sign-off's own.
         for level in args.levels:
             for rail in RAILS:
@@ -169,7 +200,6 @@ def main():
                 if places[0] != places[1]:
                     raise Failure(f"the shift run's {rail} nodes of {level} differ from sign-off's in "
                                   f"{len(places[0] ^ places[1])} places, so it did not solve the signed-off layout")
-        top = args.levels[1]
         die, outlines = def_instances(f"build/{top}/6_final.def", set(args.outline_masters))
         sizes = lef_sizes(args.lefs, args.outline_masters)
         boxes = []
@@ -197,7 +227,7 @@ def main():
 
         pictures = {}
         for mode, runs in (("func", func), ("shift", test)):
-            path = Path(f"build/{top}/handoff/reports/ir_{mode}.png")
+            path = Path(f"build/{top}/handoff/{args.reports}/ir_{mode}.png")
             path.parent.mkdir(parents=True, exist_ok=True)
             scale_mv = drop_map(path, die, boxes, {rail: runs[top]["drops"][rail]["nodes"] for rail in RAILS},
                                 {rail: (runs[top]["drops"][rail]["x"], runs[top]["drops"][rail]["y"]) for rail in RAILS})
@@ -210,7 +240,7 @@ def main():
         return 1
 
     for level, share in zip(args.levels, args.shares):
-        out = Path(f"build/{level}/handoff/reports")
+        out = Path(f"build/{level}/handoff/{args.reports}")
         out.mkdir(parents=True, exist_ok=True)
         (out / "ir_func.rst").write_text(functional_page(args, level, share, func[level], totals,
                                                          pictures["func"] if level == top else None))
@@ -249,10 +279,11 @@ def picture_lines(picture, mode):
 
 
 def functional_page(args, level, share, run, totals, picture):
-    lines = [title(f"Static IR drop of {level} in functional mode"), ""]
-    lines.append(f"Quoted by scripts/reports/ir.py from the whole sign-off of commit {args.signoff_commit} "
+    lines = [title(f"Static IR drop of {run['run']} in functional mode"), ""]
+    run_text, partial = run["run_text"]
+    lines.append(f"Quoted by scripts/reports/ir.py from the {run_text} of commit {args.signoff_commit} "
                  f"(verdict {run['report']['verdict']}, ir check {run['status']}, layout sha256 {run['digest'][:12]}), "
-                 "which solves the drop itself at the workload's power. Its limit is the level's share divided by "
+                 f"which solves the drop itself at the workload's power. {partial}Its limit is the level's share divided by "
                  f"{args.scale}, which is the share at {args.scale} times the power. The memories' power is the "
                  "plan's figure on views that are typical only, so every figure here is an estimate.")
     lines.append("")
@@ -263,7 +294,7 @@ def functional_page(args, level, share, run, totals, picture):
                      place(drop), drop["status"]])
     memories = ", ".join(f"{master} at {value:g} mW" for master, value in sorted(run["macro_mw"].items()))
     lines += [f"The run replays the full-rate workload with every bank busy, with the memories' power set in "
-              f"signoff/{level}.toml ({memories}). Workload power {run['power']:.2f} mW at the typical corner "
+              f"{run['clock_file']} ({memories}). Workload power {run['power']:.2f} mW at the typical corner "
               "(estimate).", "",
               table(["rail", "drop", "of 0.7 V", "limit", "share", "worst node (x, y in um)", "sign-off"], rows), ""]
     lines += ["Sign-off notes:", ""] + [f"- {note}" for note in run["notes"]] + [""]
@@ -276,11 +307,15 @@ def functional_page(args, level, share, run, totals, picture):
 
 
 def shift_page(args, level, share, run, totals, picture):
-    lines = [title(f"Static IR drop of {level} in shift mode"), ""]
+    lines = [title(f"Static IR drop of {level}{args.grade} in shift mode"), ""]
     lines.append(f"From the own checks' shift run (scripts/measure/shift_ir.tcl) on the layouts of commit "
                  f"{args.shift_commit}: half the flops toggling at 100 MHz, the functional inputs still, the SRAMs "
                  f"and FIFOs idle, at {args.scale} times the power and the typical corner. The memories' idle power "
                  "is the plan's figure on views that are typical only, so every figure here is an estimate.")
+    if args.grade:
+        lines.append("")
+        lines.append("The grade changes only the functional clock, so this is the same shift run as in the "
+                     "1.0 GHz reports.")
     lines.append("")
     rows = []
     for rail in RAILS:
