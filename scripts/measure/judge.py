@@ -115,9 +115,14 @@ def shares(args):
         _, levels = cell_levels(path)
         if first is None:
             first = levels
+        # Every session reads the same netlists, so the counts must be equal. The areas come from each corner's
+        # Liberty, and the kit's typical libraries give a few cells areas that differ in the fourth decimal
+        # (0.013 um2 in 5,435 um2 of a partition), so areas agree to 0.01%.
         for level, figures in levels.items():
-            if (figures["area"], figures["slvt_area"], figures["hold_area"]) != \
-               (first[level]["area"], first[level]["slvt_area"], first[level]["hold_area"]):
+            if (figures["count"], figures["slvt_count"], figures["hold_count"]) != \
+               (first[level]["count"], first[level]["slvt_count"], first[level]["hold_count"]) or \
+               any(abs(figures[key] - first[level][key]) > 1e-4 * max(first[level]["area"], 1.0)
+                   for key in ("area", "slvt_area", "hold_area")):
                 raise Failure(f"{path}: cell figures of {level} differ from the first session's")
             used[(level, mode)] = max(used.get((level, mode), 0.0), figures["used_area"])
 
