@@ -116,7 +116,9 @@ def functional_standin(args, level, share, folder):
     run_text = run_name(report, signoff_folder, run)
     digest = layout_digest(report, f"build/{level}/6_final.def")
     check = report["checks"].get("ir")
-    if not check or check.get("status") != "error":
+    # an ir check that could not run has the one item "run", in error, or open where signoff/pending lists it
+    if not check or check.get("status") not in ("error", "open") or \
+       [item.get("name") for item in check.get("items", [])] != ["run"]:
         raise Failure(f"{signoff_folder}/report.json: the ir check ran, so the own check does not stand in for it")
     reasons = "; ".join(f"{item.get('name', '')}: {item.get('text', '')}" for item in check.get("items", []))
     own = shift(args, level, folder)
