@@ -345,8 +345,8 @@ Sizes
 level               cells, estimate  cells, planned   SLVT share      chains     macros
 ==================  ===============  ===============  ==============  =========  ======
 ``rib_partition``   27,000 each      30,935 each      at most 28%     8          8
-``tarbert_rib``     16,000           15,071           at most 28%     4          4
-total               124,000          138,811                          36         36
+``tarbert_rib``     16,000           15,119           at most 28%     4          4
+total               124,000          138,859                          36         36
 ==================  ===============  ===============  ==============  =========  ======
 
 The planned partition size is the one measured at synthesis at ``BANK_QUEUE_DEPTH`` 3, 15% over the
@@ -354,7 +354,8 @@ The planned partition size is the one measured at synthesis at ``BANK_QUEUE_DEPT
 azimuth CORDIC 6.0k, elevation CORDIC 5.6k), and no queue depth that reaches 2.4 points per cycle
 brings the partition nearer the estimate (run record *Bank queue depth study*). The design is neither padded nor cut towards the estimate. The partition's outline is fixed
 at 152.064 by 142.584 um (21,682 um2, 54% utilization of the routed partition), and the top's
-floorplan follows it. The top's planned size is its synthesized count, near its estimate.
+floorplan follows it. The top's planned size is its synthesized count at the 1.1 GHz grade, near its
+estimate.
 
 The synthesis counts are before scan insertion and placement. SLVT is at most 28% of cells and hold
 buffers under 8% of cell area at each level and in every mode. Each level's chains are balanced and
