@@ -235,3 +235,21 @@ that crosses a macro pin is an estimate.
      -
      -
      - as the clean sign-off
+   * - both levels, clean ``make signoff`` from a fresh clone at both clocks (`Release 1.1 <release_1_1.rst>`_)
+     - 6d76676
+     - GDS, whole sign-off of four configurations (PASS at rib_partition, rib_partition-1100mhz and tarbert_rib; OPEN at tarbert_rib-1100mhz on its pending items) and every own check
+     - 1.0 GHz: partition +50.7 ps, top +113.3 ps, flat +121.3 ps; 1.1 GHz: partition +22.7 ps, top +22.3 ps, flat +30.3 ps (func SS)
+     - 0
+     - partition +5.4 ps, top +7.4 ps (sign-off, FF); +7.4 ps flat
+     - global route: 2 tracks on 2 gcell edges (partition), 9 on 9 (top), of the adjusted capacity; detailed route clean
+     - 0
+     - partition 5,435 um2 of cells (54.5%), top 3,859 um2 of cells
+   * - release 1.1: ``signoff run --release`` of the four configurations on the clean build (`Release 1.1 <release_1_1.rst>`_)
+     - layout of 6d76676, run at bf1f676
+     - RELEASE_ROW
+     - as the clean sign-off
+     - 0
+     - as the clean sign-off
+     - as the clean sign-off
+     - 0
+     - as the clean sign-off

@@ -25,7 +25,8 @@ locked testbench sets `clk_ingest` and `clk_test` to 1.333 and 2.5 times `clk_co
 0.909 ns it runs them at 1.212 and 2.273 ns, not at the specification's 1.333 and 2.5 ns; the bench is
 not edited for the grade. The project's own checks stand in: `make grade-bench` runs every bench run
 at the grade's own clocks, and `make measure-grade-ir` solves the top's functional drop at the grade.
-Every own check passed at both clocks. The figures are in `runs/signoff.csv`.
+Every own check passed at both clocks; the shares check only after a fix to its area comparison (81e7d65),
+judged again on the same sessions (`runs/release_1_1.rst`). The figures are in `runs/signoff.csv`.
 
 Release 1.0 stays the layout of commit 2d4c8ea, reproducible from that commit (`runs/release_1_0.rst`).
 
