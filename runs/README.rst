@@ -246,7 +246,7 @@ that crosses a macro pin is an estimate.
      - partition 5,435 um2 of cells (54.5%), top 3,859 um2 of cells
    * - release 1.1: ``signoff run --release`` of the four configurations on the clean build (`Release 1.1 <release_1_1.rst>`_)
      - layout of 6d76676, run at bf1f676
-     - RELEASE_ROW
+     - release sign-off (SIGNOFF PASS at rib_partition, rib_partition-1100mhz and tarbert_rib, 29, 29 and 30 checks; SIGNOFF FAIL at tarbert_rib-1100mhz on its four pending items, 27 passed)
      - as the clean sign-off
      - 0
      - as the clean sign-off

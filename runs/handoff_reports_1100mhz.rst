@@ -117,3 +117,14 @@ Not checked
 
 The grade's runs left out the function, layout and release checks, and each report says so. The
 grade's functional drop of the top was not solved, and the sum of both levels was not formed.
+
+At release 1.1
+--------------
+
+The trial above ran on the release 1.0 layouts. On the release 1.1 layouts (the clean sign-off of
+6d76676, `Release 1.1 <release_1_1.rst>`_), ``make reports REPORTS_SIGNOFF_COMMIT=6d76676`` at e8939c8
+wrote every report of both grades and passed. The grade top's functional IR page quotes the own check
+``make measure-grade-ir`` in place of sign-off's ir check, which could not run there, and says so
+(VDD 1.6787% and VSS 1.4833% at the workload's power, against 1.92%; with the partition's drop
+1.8253% against 2.40%). Two fixes came before it: the IR report read the own check's longer heading
+(48af010), and took an ir check that is open on its pending row as one that could not run (e8939c8).

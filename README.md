@@ -101,7 +101,9 @@ Release 1.1 is the layout of commit 6d76676: one layout per level, closed at 1.1
 top's merged with the four partitions), the scan-inserted netlist, the LEF, Liberty at the slow,
 typical and fast corners, SPEF for each corner, the SDC of func, func-1100mhz, shift and capture, a
 manifest with each file's stage, commit and sha256, and the hold, IR and scan reports of `make
-reports`, those of the grade in `reports/grade-1100mhz`. The release runs and the checksums of the
+reports`, those of the grade in `reports/grade-1100mhz`. `signoff run --release` on that build passed at
+`rib_partition`, `rib_partition-1100mhz` and `tarbert_rib`, and failed at `tarbert_rib-1100mhz` on its
+four pending items alone, which a release may not leave open. The release runs and the checksums of the
 GDS and netlists are in `runs/release_1_1.rst`; which SDC serves which grade, and the known limits of
 the views, are in `doc/integration.rst`.
 
