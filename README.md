@@ -116,8 +116,8 @@ commit.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`; 17 minutes on 15 cores beside a whole sign-off run,
-about 10 on an idle machine). It runs the reference model's self-test and the check of the committed
+The test command is `make ci` (run by `.ci/run`; 7.5 minutes on an idle machine of 15 cores at c5f0ef4,
+17 to 27 minutes beside whole sign-off runs). It runs the reference model's self-test and the check of the committed
 cases against their generator, the lock, design, bench, mutant and coverage checks of the sign-off
 command at the top and the lock, design and bench checks at the partition, the same lock, design and
 bench checks at the 1.1 GHz grade (the top's open as `signoff/pending` says), `make grade-bench`, the
