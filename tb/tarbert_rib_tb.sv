@@ -707,9 +707,11 @@ module tarbert_rib_tb;
       period_ns = 1.0;
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
+    // +period_ns sets clk_core alone, so that each grade runs at its own core clock; clk_ingest and clk_test
+    // keep their own periods at every grade
     core_clock.set_period(period_ns);
-    ingest_clock.set_period(1.333 * period_ns);
-    test_clock.set_period(2.5 * period_ns);
+    ingest_clock.set_period(1.333);
+    test_clock.set_period(2.5);
     core_cycle_ns = core_clock.period();
     ingest_cycle_ns = ingest_clock.period();
     shift_monitor.set_period(test_clock.period());
