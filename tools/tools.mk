@@ -13,4 +13,3 @@ LAYOUT_EXE := /usr/local/bin/laypnr
 SIMULATOR := /usr/local/bin/poppy
 EQUIVALENCE := /usr/local/bin/eqcheck
 include tools/xcheck.mk
-include tools/grade_bench.mk
