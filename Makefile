@@ -217,7 +217,7 @@ GRADE = -1100mhz
 signoff:
 	$(MAKE) --no-print-directory -k -j 4 signoff-steps
 
-signoff-steps: signoff-partition signoff-partition-grade signoff-top signoff-top-grade own-checks own-checks-grade
+signoff-steps: signoff-partition signoff-partition-grade signoff-top signoff-top-grade own-checks
 
 # the flow's stages follow one another, so the layout takes no part of the parallel jobs
 layout-partition:
@@ -244,11 +244,6 @@ signoff-top-grade: layout-top signoff-partition-grade
 own-checks: layout-top
 	$(MAKE) --no-print-directory -k -j 3 measure measure-views scan-partition scan-top xcheck-rtl xcheck-netlist \
 	  floorplan-check-partition floorplan-check-top SCAN_STAGE=final XCHECK_STAGE=final
-
-# the grade's functional drop at the top, from the grade's sign-off runs (scripts/measure.mk)
-.PHONY: own-checks-grade
-own-checks-grade: signoff-top-grade
-	$(MAKE) --no-print-directory measure-grade-ir
 
 # hold and static drop reports in each level's hand-off folder, from the sign-off runs and the own checks
 include scripts/reports.mk

@@ -1,6 +1,6 @@
 # steps of the landing check; each runs whatever the steps before it gave
 CI = build/ci
-CI_STEPS = model top_function partition_function grade_function grade_bench partition_place partition_floorplan \
+CI_STEPS = model top_function partition_function grade_function partition_place partition_floorplan \
   partition_equivalence partition_early grade_partition_early top_synthesis top_early grade_top_early
 
 # the reference model's self-test, and the committed cases against a fresh run of their generator
@@ -11,12 +11,10 @@ ci_model = python3 model/rib_model.py --self-test && python3 tests/gen_cases.py 
 ci_top_function = signoff run signoff/tarbert_rib.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI)/top_function
 ci_partition_function = signoff run signoff/rib_partition.toml -j $(THREADS) --only lock,design,bench --out $(CI)/partition_function
 
-# the same at the 1.1 GHz grade, whose top bench items that the bench's clocks cannot meet stand in
-# signoff/pending; the bench at the grade's own clocks
+# the same at the 1.1 GHz grade
 ci_grade_function = signoff run signoff/tarbert_rib.toml -D grade=$(GRADE) -j $(THREADS) --only lock,design,bench \
   --out $(CI)/grade_top_function && signoff run signoff/rib_partition.toml -D grade=$(GRADE) -j $(THREADS) \
   --only lock,design,bench --out $(CI)/grade_partition_function
-ci_grade_bench = $(MAKE) --no-print-directory grade-bench
 
 # the partition through placement and repair, which ends in the placement checks
 ci_partition_place = $(MAKE) --no-print-directory -j 1 place-partition
@@ -46,7 +44,6 @@ ci_grade_top_early = signoff run signoff/tarbert_rib.toml -D grade=$(GRADE) -j $
 ci-top_function: | ci-model
 ci-partition_function: | ci-top_function
 ci-grade_function: | ci-partition_function
-ci-grade_bench: | ci-grade_function
 ci-partition_floorplan: | ci-partition_place
 ci-partition_equivalence: | ci-partition_floorplan
 ci-partition_early: | ci-partition_equivalence

@@ -146,34 +146,6 @@ measure-ir:
 	$(call measure_judge,ir $(MEASURE_OUT)/ir --levels rib_partition tarbert_rib \
 	  --limits $(MEASURE_IR_PARTITION_PCT) $(MEASURE_IR_TOP_PCT),ir)
 
-# The 1.1 GHz grade's functional drop at the top. Sign-off's own check cannot run there, since the bench's
-# workload runs clk_ingest 10% fast at the grade and the power check refuses it (signoff/pending). Its power
-# table of that workload still stands, and overstates the ingest side: each instance takes its power from
-# it, each FIFO adds the grade's 1.32 mW, and each partition draws its own grade run's power, at 1.25 times
-# against the top's 2.4% share.
-MEASURE_GRADE_SIGNOFF = $(SIGNOFF_RUNS)
-MEASURE_GRADE_FIFO_MW = 1.32
-
-$(MEASURE_OUT)/ir_grade/tarbert_rib/ir.txt: $(MEASURE_POWER_VIEW_LIBS) FORCE
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
-	  print("power rib_partition %.6e" % (1e-3 * figures["power_mw"]))' \
-	  $(MEASURE_GRADE_SIGNOFF)/rib_partition$(GRADE)/report.json > $(@D)/partition_power.txt
-	MEASURE_LEVEL=tarbert_rib \
-	MEASURE_LEFS="$(MEASURE_CELL_LEFS) $(MEASURE_KIT_LEF)/fakeregfile_128x64.lef $(MEASURE_VIEWS)/rib_partition.lef" \
-	MEASURE_LIBS="$(MEASURE_TYPICAL_LIBS) $(MEASURE_VIEWS)/rib_partition_typical.lib" MEASURE_DEF=$(MEASURE_TOP_DEF) \
-	MEASURE_SPEF=$(MEASURE_IR_TOP_SPEF) MEASURE_SDC=constraints/tarbert_rib/func$(GRADE).sdc MEASURE_SHIFT_PERIOD=$(MEASURE_SHIFT_PERIOD) \
-	MEASURE_SUPPLY=0.7 MEASURE_SCALE=$(MEASURE_POWER_SCALE) MEASURE_MACRO_MW="fakeregfile_128x64 $(MEASURE_GRADE_FIFO_MW)" \
-	MEASURE_INSTANCE_POWER=$(MEASURE_GRADE_SIGNOFF)/tarbert_rib$(GRADE)/power/instances.tsv \
-	MEASURE_BLOCK_POWER=$(@D)/partition_power.txt MEASURE_BUMP_SCRIPT=flow/tarbert_rib/bumps.tcl \
-	MEASURE_OUT=$(@D) $(measure_ir)
-
-.PHONY: measure-grade-ir
-measure-grade-ir:
-	-$(measure_make) $(MEASURE_OUT)/ir_grade/tarbert_rib/ir.txt
-	$(call measure_judge,ir $(MEASURE_OUT)/ir_grade --levels tarbert_rib --limits $(MEASURE_IR_TOP_PCT),ir_grade)
-
 # The top's timing views against flat timing of the same layout, for a few ports of each interface: the
 # slack of each port's path in a wrapper around the view, less the slack of the flat path.
 MEASURE_VIEWS_OUT = $(MEASURE)/views

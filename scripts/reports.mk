@@ -72,7 +72,5 @@ reports-ir:
 	$(reports_ir)
 
 # the shift drop is the same own check as for 1.0 GHz, since the grade leaves the shift clocks as they are
-# and sign-off's ir check of the grade's top cannot run (signoff/pending), so the own check stands in for it
 reports-ir-grade:
-	$(reports_ir) --grade=$(REPORTS_GRADE) --reports $(REPORTS_GRADE_FOLDER) \
-	  --func-standin tarbert_rib=$(REPORTS_MEASURE)/ir_grade/tarbert_rib
+	$(reports_ir) --grade=$(REPORTS_GRADE) --reports $(REPORTS_GRADE_FOLDER)

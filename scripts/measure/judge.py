@@ -224,7 +224,7 @@ def ir(args):
         for net, (millivolts, share, place) in drops.items():
             print(f"  {net}: {millivolts:.3f} mV, {share:.4f}% of the supply, limit {limit}%, at {place}")
             if share > limit:
-                misses.append(f"{level} {net}: static drop {share:.4f}% ({millivolts:.3f} mV), limit {limit}%")
+                misses.append(f"{level} {net}: static drop in shift {share:.4f}% ({millivolts:.3f} mV), limit {limit}%")
     return misses
 
 

@@ -5,7 +5,7 @@ foreach name {MEASURE_LEVEL MEASURE_LEFS MEASURE_LIBS MEASURE_DEF MEASURE_SDC ME
   }
 }
 set inputs [concat $::env(MEASURE_LEFS) $::env(MEASURE_LIBS) $::env(MEASURE_DEF) $::env(MEASURE_SDC)]
-foreach name {MEASURE_SPEF MEASURE_BLOCK_POWER MEASURE_BUMP_SCRIPT MEASURE_INSTANCE_POWER} {
+foreach name {MEASURE_SPEF MEASURE_BLOCK_POWER MEASURE_BUMP_SCRIPT} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     lappend inputs $::env($name)
   }
@@ -65,36 +65,11 @@ dict for {layer value} $ohms {
 
 # Shift: half the flops toggle each shift cycle, functional inputs hold still, scan data toggles like the flops.
 # The rate is given as a density per picosecond, since a phase clock has no period until timing is updated.
-# With MEASURE_INSTANCE_POWER, each instance's power is read from a table of a simulated workload instead
-# (sign-off's power/instances.tsv), which must name every leaf instance.
-set instance_power {}
-if {[info exists ::env(MEASURE_INSTANCE_POWER)] && $::env(MEASURE_INSTANCE_POWER) ne ""} {
-  set stream [open $::env(MEASURE_INSTANCE_POWER)]
-  gets $stream heading
-  if {[lrange [split $heading \t] 0 1] ne {instance cell} || [lindex [split $heading \t] end] ne "total_w"} {
-    error "unexpected heading in $::env(MEASURE_INSTANCE_POWER): $heading"
-  }
-  while {[gets $stream line] >= 0} {
-    set fields [split $line \t]
-    set watts [lindex $fields end]
-    if {[llength $fields] != 6 || ![string is double -strict $watts]} {
-      error "unparsed line in $::env(MEASURE_INSTANCE_POWER): $line"
-    }
-    dict set instance_power [lindex $fields 0] $watts
-  }
-  close $stream
-  if {[dict size $instance_power] == 0} {
-    error "no instances in $::env(MEASURE_INSTANCE_POWER)"
-  }
-  set power_source "workload table $::env(MEASURE_INSTANCE_POWER)"
-} else {
-  set toggles [expr {0.5 / $::env(MEASURE_SHIFT_PERIOD)}]
-  set_power_activity -input -density 0.0
-  set_power_activity -input_ports [get_ports test_scan_in*] -density $toggles -duty 0.5
-  set_power_activity -pins [all_registers -output_pins] -density $toggles -duty 0.5
-  report_power > $::env(MEASURE_OUT)/power.txt
-  set power_source "half the flops toggling at [expr {$::env(MEASURE_SHIFT_PERIOD) / 1000.0}] ns"
-}
+set toggles [expr {0.5 / $::env(MEASURE_SHIFT_PERIOD)}]
+set_power_activity -input -density 0.0
+set_power_activity -input_ports [get_ports test_scan_in*] -density $toggles -duty 0.5
+set_power_activity -pins [all_registers -output_pins] -density $toggles -duty 0.5
+report_power > $::env(MEASURE_OUT)/power.txt
 
 # each instance at the scaled power; an idle memory adds its figure to its view's, a partition draws its own run's power
 set macro_mw $::env(MEASURE_MACRO_MW)
@@ -114,22 +89,13 @@ set unscaled 0.0
 foreach inst [sta::network_leaf_instances] {
   set db_inst [sta::sta_to_db_inst $inst]
   set master [[$db_inst getMaster] getName]
-  if {[dict size $instance_power] > 0} {
-    # the table names instances without the database's escapes
-    set name [string map {\\ {}} [$db_inst getName]]
-    if {![dict exists $instance_power $name]} {
-      error "no power for instance $name in $::env(MEASURE_INSTANCE_POWER)"
-    }
-    set watts [dict get $instance_power $name]
-  } else {
-    set watts [lindex [sta::instance_power $inst $scene] 3]
-  }
+  set watts [lindex [sta::instance_power $inst $scene] 3]
   if {[dict exists $macro_mw $master]} {
     set watts [expr {$watts + 1e-3 * [dict get $macro_mw $master]}]
   }
   if {[[$db_inst getMaster] isBlock] && [get_property $inst ref_name] eq "rib_partition"} {
     if {![dict exists $block_power $master]} {
-      error "no power given for the hardened block $master"
+      error "no shift power given for the hardened block $master"
     }
     set watts [dict get $block_power $master]
   }
@@ -137,7 +103,7 @@ foreach inst [sta::network_leaf_instances] {
   set_pdnsim_inst_power -inst [$db_inst getName] -power [expr {$scale * $watts}]
   set total [expr {$total + $scale * $watts}]
 }
-puts $report "level $::env(MEASURE_LEVEL) parasitics $parasitics supply $supply scale $scale power from $power_source"
+puts $report "level $::env(MEASURE_LEVEL) parasitics $parasitics supply $supply scale $scale"
 puts $report [format "power %s %.6e" $::env(MEASURE_LEVEL) $unscaled]
 puts $report [format "scaled_power %.6e" $total]
 puts $report "resistances $ohms"

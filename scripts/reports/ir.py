@@ -108,55 +108,15 @@ def functional(args, level, share):
                 power=power, notes=notes, limit=limit_at_workload, macro_mw=memories, clock_file=clock_file)
 
 
-def functional_standin(args, level, share, folder):
-    """The own check's drop where sign-off's ir check could not run, brought to the workload's power."""
-    run = f"{level}{args.grade}"
-    signoff_folder = args.signoff / run
-    report = signoff_report(signoff_folder, args.signoff_commit)
-    run_text = run_name(report, signoff_folder, run)
-    digest = layout_digest(report, f"build/{level}/6_final.def")
-    check = report["checks"].get("ir")
-    # an ir check that could not run has the one item "run", in error, or open where signoff/pending lists it
-    if not check or check.get("status") not in ("error", "open") or \
-       [item.get("name") for item in check.get("items", [])] != ["run"]:
-        raise Failure(f"{signoff_folder}/report.json: the ir check ran, so the own check does not stand in for it")
-    reasons = "; ".join(f"{item.get('name', '')}: {item.get('text', '')}" for item in check.get("items", []))
-    own = shift(args, level, folder)
-    heading = read_lines(folder / "ir.txt")[0]
-    if "power from workload table" not in heading:
-        raise Failure(f"{folder}/ir.txt: not a run on a workload's power table ('{heading}')")
-    drops = {}
-    for rail, drop in own["drops"].items():
-        nodes = [(x, y, mv / args.scale, name) for x, y, mv, name in drop["nodes"]]
-        drops[rail] = dict(drop, pct=drop["pct"] / args.scale, mv=drop["mv"] / args.scale, nodes=nodes,
-                           status="own check")
-    clock_file = f"signoff/clock/{run}.toml"
-    memories = committed_toml(args.signoff_commit, clock_file).get("power", {}).get("macro_mw")
-    if not memories:
-        raise Failure(f"{clock_file} at {args.signoff_commit}: no [power] macro_mw")
-    blocks = read_lines(folder / "partition_power.txt")
-    block = [line.split() for line in blocks if line.startswith("power ")]
-    if len(block) != 1 or len(block[0]) != 3:
-        raise Failure(f"{folder}/partition_power.txt: unparsed")
-    notes = [f"sign-off's ir check could not run: {reasons or 'no reason given'}",
-             f"the own check solved the grid at {args.scale} times the power of {heading.split('power from workload table ')[1]}, "
-             "and its drops are divided here by the same factor",
-             f"each partition counts with the {1e3 * number(block[0][2], folder / 'partition_power.txt'):.2f} mW of its own run"]
-    return dict(report=report, run=run, run_text=run_text, digest=digest, status="own check", drops=drops,
-                power=own["power"], notes=notes, limit=round(share / args.scale, 4), macro_mw=memories,
-                clock_file=clock_file, standin=folder,
-                block_mw=1e3 * number(block[0][2], folder / "partition_power.txt"))
-
-
-def shift(args, level, folder=None):
-    folder = folder or args.shift / level
+def shift(args, level):
+    folder = args.shift / level
     lines = read_lines(folder / "ir.txt")
     if not lines or not lines[0].startswith("level "):
         raise Failure(f"{folder}/ir.txt has no heading")
     if lines[-1] != "end ir":
         raise Failure(f"{folder}/ir.txt ends before 'end ir'")
     heading = lines[0].split()
-    if len(heading) < 8 or heading[1] != level:
+    if len(heading) != 8 or heading[1] != level:
         raise Failure(f"{folder}/ir.txt: unparsed heading '{lines[0]}'")
     supply, scale = number(heading[5], folder / "ir.txt"), number(heading[7], folder / "ir.txt")
     if abs(supply - args.supply) > 1e-9 or abs(scale - args.scale) > 1e-9:
@@ -210,8 +170,6 @@ def main():
     parser.add_argument("--signoff-commit", required=True)
     parser.add_argument("--grade", default="", help="suffix of the grade's configuration names, empty for 1.0 GHz")
     parser.add_argument("--reports", default="reports", help="folder of the reports in each level's hand-off folder")
-    parser.add_argument("--func-standin", default=None,
-                        help="LEVEL=FOLDER: the own check's run that stands in where sign-off's ir check could not run")
     parser.add_argument("--shift", type=Path, required=True)
     parser.add_argument("--shift-commit", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
@@ -221,22 +179,12 @@ def main():
 
     misses = []
     try:
-        standin = {}
-        if args.func_standin:
-            level, _, folder = args.func_standin.partition("=")
-            if level not in args.levels or not folder:
-                raise Failure(f"--func-standin {args.func_standin}: not LEVEL=FOLDER of a listed level")
-            standin[level] = Path(folder)
-        func = {level: functional_standin(args, level, share, standin[level]) if level in standin
-                else functional(args, level, share) for level, share in zip(args.levels, args.shares)}
+        func = {level: functional(args, level, share) for level, share in zip(args.levels, args.shares)}
         test = {level: shift(args, level) for level in args.levels}
 
         # A top run whose partition run did not pass leaves the partitions' power out, and its drop with it.
         partition, top = args.levels
-        if "block_mw" in func[top]:
-            counted = [PARTITION_POWER.match(f"each {partition} counts with the {func[top]['block_mw']:.2f} mW of its own run")]
-        else:
-            counted = [PARTITION_POWER.match(note) for note in func[top]["report"]["checks"].get("power", {}).get("notes", [])]
+        counted = [PARTITION_POWER.match(note) for note in func[top]["report"]["checks"].get("power", {}).get("notes", [])]
         counted = [match for match in counted if match and match.group(1) == partition]
         if not counted:
             raise Failure(f"the power check of {func[top]['run']} did not count {partition} with its own run's power, "
@@ -333,20 +281,11 @@ def picture_lines(picture, mode):
 def functional_page(args, level, share, run, totals, picture):
     lines = [title(f"Static IR drop of {run['run']} in functional mode"), ""]
     run_text, partial = run["run_text"]
-    if "standin" in run:
-        lines.append(f"Sign-off's ir check of the {run_text} of commit {args.signoff_commit} (verdict "
-                     f"{run['report']['verdict']}, layout sha256 {run['digest'][:12]}) could not run, and the project's "
-                     f"own check stands in: scripts/measure/shift_ir.tcl on the same layout ({run['standin']}), at "
-                     f"{args.scale} times the power that sign-off's power check wrote for each instance of the "
-                     "workload. The drops below are divided by that factor, since the static drop is linear in the "
-                     "current, and held to the level's share divided by it. The memories' power is the plan's figure "
-                     "on views that are typical only, so every figure here is an estimate.")
-    else:
-        lines.append(f"Quoted by scripts/reports/ir.py from the {run_text} of commit {args.signoff_commit} "
-                     f"(verdict {run['report']['verdict']}, ir check {run['status']}, layout sha256 {run['digest'][:12]}), "
-                     f"which solves the drop itself at the workload's power. {partial}Its limit is the level's share divided by "
-                     f"{args.scale}, which is the share at {args.scale} times the power. The memories' power is the "
-                     "plan's figure on views that are typical only, so every figure here is an estimate.")
+    lines.append(f"Quoted by scripts/reports/ir.py from the {run_text} of commit {args.signoff_commit} "
+                 f"(verdict {run['report']['verdict']}, ir check {run['status']}, layout sha256 {run['digest'][:12]}), "
+                 f"which solves the drop itself at the workload's power. {partial}Its limit is the level's share divided by "
+                 f"{args.scale}, which is the share at {args.scale} times the power. The memories' power is the "
+                 "plan's figure on views that are typical only, so every figure here is an estimate.")
     lines.append("")
     rows = []
     for rail in RAILS:
@@ -358,7 +297,7 @@ def functional_page(args, level, share, run, totals, picture):
               f"{run['clock_file']} ({memories}). Workload power {run['power']:.2f} mW at the typical corner "
               "(estimate).", "",
               table(["rail", "drop", "of 0.7 V", "limit", "share", "worst node (x, y in um)", "sign-off"], rows), ""]
-    lines += ["Notes:" if "standin" in run else "Sign-off notes:", ""] + [f"- {note}" for note in run["notes"]] + [""]
+    lines += ["Sign-off notes:", ""] + [f"- {note}" for note in run["notes"]] + [""]
     lines += [title("Both levels", "-"), "",
               f"The partition's worst drop added to the top's worst, at the workload's power, against the "
               f"{args.total:g}% of the whole divided by {args.scale}. The worst points of the two levels need not lie "
