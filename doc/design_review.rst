@@ -157,11 +157,10 @@ G1    serious   The port stage's output multiplexer has one read    The planned 
                 pointer driving 257 selects: the fan-out tree and   16 equal registers, each selecting 16 or 17   closed at the grade met ``readout_tready``
                 the multiplexer add about 110 ps to the output      bits, so the select net is short.             by 22.3 ps with the flow alone
                 path, which had about 90 ps to spare at 909 ps.
-G2    serious   The bench ties ``clk_ingest`` and ``clk_test`` to   None in the bench, which is locked and not    ``make grade-bench`` (every run at 0.909,
-                ``clk_core``'s period, so the grade's bench check   edited for the grade. The two clock items     1.333 and 2.5 ns, periods measured);
-                fails on both clocks and the workload offers 3.0    stand in ``signoff/pending``, and the         pending rows in ``signoff/pending``
-                points per cycle instead of 2.727.                  workload runs again at the grade's own
-                                                                    clocks through a wrapper.
+G2    serious   The bench ties ``clk_ingest`` and ``clk_test`` to   ``+period_ns`` sets ``clk_core`` alone, and   sign-off's bench items clock/clk_ingest and
+                ``clk_core``'s period, so the grade's bench check   the bench runs ``clk_ingest`` at 1.333 ns     clock/clk_test and its power check's periods
+                fails on both clocks and the workload offers 3.0    and ``clk_test`` at 2.5 ns at every grade     at ``tarbert_rib-1100mhz``; at 1.0 GHz every
+                points per cycle instead of 2.727.                  (5bac4c4).                                    run's log unchanged (``runs/bench_clocks.rst``)
 G3    minor     The plan named hold at SS and FF, and the grade     Sign-off times hold at SS, TT and FF in       sign-off slack items hold/MODE/TT at both
                 asks for TT too.                                    every mode; flat timing adds the typical      grades; flat timing at TT
                                                                     corner.

@@ -158,11 +158,9 @@ the 1.0 GHz layout, had 40.9 ps to spare). The grade's functional SDCs are
 ``constraints/rib_partition/func-1100mhz.sdc`` and ``constraints/tarbert_rib/func-1100mhz.sdc``. Shift
 and capture are the same at both grades and have one SDC each.
 
-The testbench ties ``clk_ingest`` and ``clk_test`` to ``clk_core``'s period (1.333 and 2.5 times it), so
-at the grade it runs them at 1.212 and 2.273 ns. Sign-off's bench check of the grade fails on those two
-clocks and stays open. ``make grade-bench`` runs every run of the same bench with the grade's own clocks
-(0.909, 1.333 and 2.5 ns) through a wrapper that sets them before they start, and checks the periods,
-the verdicts and the workload's figure.
+The testbench's ``+period_ns`` sets ``clk_core`` alone, and ``clk_ingest`` and ``clk_test`` keep 1.333
+and 2.5 ns, so sign-off runs the bench, the workload's power and the IR drop of each grade at that
+grade's clocks.
 
 Closing the grade
 ~~~~~~~~~~~~~~~~~
