@@ -20,7 +20,7 @@ rib_partition-1100mhz,excepted_endpoints,0
 rib_partition-1100mhz,exceptions,6
 rib_partition-1100mhz,hold_slack_ns,0.005371
 rib_partition-1100mhz,period_ns,0.909
-rib_partition-1100mhz,power_mw,28.0228
+rib_partition-1100mhz,power_mw,28.0353
 rib_partition-1100mhz,setup_slack_ns,0.02274
 rib_partition-1100mhz,synth_cells,30935
 rib_partition-1100mhz,timed_endpoints,38501
@@ -50,6 +50,7 @@ tarbert_rib-1100mhz,hold_slack_ns,0.007383
 tarbert_rib-1100mhz,max_delays_ns,1.909
 tarbert_rib-1100mhz,multicycles,5
 tarbert_rib-1100mhz,period_ns,0.909
+tarbert_rib-1100mhz,power_mw,124.882
 tarbert_rib-1100mhz,setup_slack_ns,0.022322
 tarbert_rib-1100mhz,synth_cells,15119
 tarbert_rib-1100mhz,timed_endpoints,53323
