@@ -253,3 +253,30 @@ that crosses a macro pin is an estimate.
      - as the clean sign-off
      - 0
      - as the clean sign-off
+   * - testbench clocks at their own periods, ten runs at 1.0 ns and at the grade (`Testbench clocks before and after <bench_clocks.rst>`_)
+     - 5bac4c4 against its parent
+     - RTL simulation of the bench
+     -
+     -
+     -
+     -
+     -
+     - 1.0 ns: every log equal before and after; grade: every run passes with ``clk_ingest`` at 1.333 ns and ``clk_test`` at 2.5 ns
+   * - both levels, clean ``make signoff`` from a fresh clone at both clocks (`Release 1.1 <release_1_1.rst>`_)
+     - ba55ddf
+     - GDS, whole sign-off of four configurations (SIGNOFF PASS at all four, 28, 28, 29 and 29 checks) and every own check
+     - 1.0 GHz: partition +50.7 ps, top +113.3 ps, flat +121.3 ps; 1.1 GHz: partition +22.7 ps, top +22.3 ps, flat +30.3 ps (func SS)
+     - 0
+     - partition +5.4 ps, top +7.4 ps (sign-off, FF); +7.4 ps flat
+     - as at 6d76676 (same DEFs)
+     - 0
+     - partition 5,435 um2 of cells (54.5%), top 3,859 um2 of cells
+   * - release 1.1: ``signoff run --release`` of the four configurations on the clean build (`Release 1.1 <release_1_1.rst>`_)
+     - layout of ba55ddf, run at 08ef31e
+     - release sign-off (SIGNOFF PASS at all four configurations, 29, 29, 30 and 30 checks)
+     - as the clean sign-off
+     - 0
+     - as the clean sign-off
+     - as the clean sign-off
+     - 0
+     - as the clean sign-off

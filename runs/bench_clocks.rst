@@ -65,4 +65,6 @@ shift         clk_core 0.909 ns, clk_ingest 1.212 ns, clk_test 2.273 ns  clk_cor
 
 The power and ir checks of the grade's top then ran on the layouts of the clean sign-off of 6d76676
 (``--only bench,power,ir``): power passed its 4 items at 124.83 mW and ir its 2 items. The whole
-sign-off of the four configurations is recorded in *Release 1.1*.
+sign-off of the four configurations is recorded in *Release 1.1*: the clean sign-off of ba55ddf
+passed all four, with the bench's 15 items, the power check's 4 and the ir check's 2 at
+``tarbert_rib-1100mhz`` (124.88 mW, VDD drop 1.6854%).

@@ -128,3 +128,11 @@ wrote every report of both grades and passed. The grade top's functional IR page
 (VDD 1.6787% and VSS 1.4833% at the workload's power, against 1.92%; with the partition's drop
 1.8253% against 2.40%). Two fixes came before it: the IR report read the own check's longer heading
 (48af010), and took an ir check that is open on its pending row as one that could not run (e8939c8).
+
+At the clean sign-off of ba55ddf, where the bench runs ``clk_ingest`` at 1.333 ns at the grade,
+``make reports REPORTS_SIGNOFF_COMMIT=ba55ddf`` at 08ef31e wrote every report of both grades and
+passed. The grade top's functional IR page now quotes sign-off's own ir check of
+``tarbert_rib-1100mhz`` (VDD 1.6854% and VSS 1.4729% at 124.88 mW, against 1.92%; with the
+partition's drop 1.8320% and 1.6190% against 2.40%). ``scripts/reports/ir.py`` is again the version
+of 8f188d9, without the stand-in's input (7811bcf). The drop map ``tarbert_rib_ir_func_1100mhz.png``
+in this folder is now that report's.

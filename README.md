@@ -16,17 +16,16 @@ The routed top: partitions P0 to P3 in a 2x2 array around the 50 um spine, inges
 edge, readout on the east, test and clock pins on the south, the keep-out north of the centre. The
 routed partition is in `runs/partition_layout.png`.
 
-**Status: release 1.1 (the 1.1 GHz grade) signed off at three of its four configurations; release 1.0
-stands.** One `make signoff` from a clean checkout of commit 6d76676, with an empty build folder, built
+**Status: release 1.1 (the 1.1 GHz grade) signed off at all four configurations; release 1.0
+stands.** One `make signoff` from a clean checkout of commit ba55ddf, with an empty build folder, built
 one layout per level, closed at 1.1 GHz, and signed it off at both clocks (`runs/release_1_1.rst`):
-SIGNOFF PASS at `rib_partition`, `tarbert_rib` and `rib_partition-1100mhz`, and SIGNOFF OPEN at
-`tarbert_rib-1100mhz`, where only the items that `signoff/pending` lists fail. They fail because the
-locked testbench sets `clk_ingest` and `clk_test` to 1.333 and 2.5 times `clk_core`'s period, so at
-0.909 ns it runs them at 1.212 and 2.273 ns, not at the specification's 1.333 and 2.5 ns; the bench is
-not edited for the grade. The project's own checks stand in: `make grade-bench` runs every bench run
-at the grade's own clocks, and `make measure-grade-ir` solves the top's functional drop at the grade.
-Every own check passed at both clocks; the shares check only after a fix to its area comparison (81e7d65),
-judged again on the same sessions (`runs/release_1_1.rst`). The figures are in `runs/signoff.csv`.
+SIGNOFF PASS at `rib_partition`, `tarbert_rib`, `rib_partition-1100mhz` and `tarbert_rib-1100mhz`,
+and every own check passed. `signoff run --release` then passed at all four. The testbench runs
+`clk_ingest` at 1.333 ns and `clk_test` at 2.5 ns at every grade, `+period_ns` setting `clk_core`
+alone (5bac4c4, `runs/bench_clocks.rst`); the 1.0 GHz runs print the same logs as before. The layouts
+are those of the earlier attempt at 6d76676, which stayed open at `tarbert_rib-1100mhz` because the
+bench then ran `clk_ingest` and `clk_test` 10% fast at the grade. The figures are in
+`runs/signoff.csv`.
 
 Release 1.0 stays the layout of commit 2d4c8ea, reproducible from that commit (`runs/release_1_0.rst`).
 
@@ -38,7 +37,7 @@ no RTL change (`runs/grade_causes.rst`).
 
 Every path into or out of an SRAM or FIFO rests on the kit's typical-only macro views, so slack on
 those paths is an estimate, and so are the power and IR figures, which take the specification's memory
-power. Every figure below comes from the clean sign-off run at commit 6d76676 and the own checks of that
+power. Every figure below comes from the clean sign-off run at commit ba55ddf and the own checks of that
 run (`runs/release_1_1.rst`), unless the row names another run. The two clock columns are the same
 layout.
 
@@ -47,7 +46,7 @@ layout.
 | setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +50.7 ps; top +113.3 ps; flat across the levels +121.3 ps | partition +22.7 ps; top +22.3 ps; flat +30.3 ps | sign-off of each configuration; flat timing (own check) |
 | hold at SS, TT and FF, every mode | slack >= 0 | partition +5.4 ps; top +7.4 ps (FF); flat +7.4 ps (FF) | the same: +5.4, +7.4 and +7.4 ps | sign-off of each configuration; flat timing |
 | `clk_core` period | 1.0 ns; the grade 0.909 ns (goal) | 1.0 ns | 0.909 ns, goal met at both levels | sign-off's sdc and goals checks |
-| throughput, four-lidar replay | >= 2.4 points per cycle | 2.664 | 2.664 at the grade's own clocks (`make grade-bench`); sign-off's bench, with `clk_ingest` 10% fast, also 2.664 | bench workload |
+| throughput, four-lidar replay | >= 2.4 points per cycle | 2.664 | 2.664, with `clk_core` at 0.909 ns, `clk_ingest` at 1.333 ns and `clk_test` at 2.5 ns | sign-off's bench, workload run |
 | cells per partition | about 27,000 | 30,935 at synthesis (15% over), the planned size (`doc/plan.rst`) | the same netlist, synthesized for 1.0 ns and laid out at the grade | partition sign-off |
 | cells at the top | about 16,000 | 15,119 at synthesis | the same | top sign-off |
 | bank queue depth | 2 to 8, nearest 27,000 cells reaching 2.4 | 3 | 3 | `runs/bank_queue_depth.rst` |
@@ -58,9 +57,9 @@ layout.
 | scan chains | 8 balanced per partition, 4 at the top | 733 to 734 flops per partition chain, 1,515 to 1,516 at the top, 6 lockup latches | the same | scan shift of all 36 chains, floorplan check |
 | routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified; no router violation; DRC and LVS pass at both levels | the same | sign-off of each configuration |
 | hold buffers | < 8% of cell area per level and mode | partition 3.10%; top 2.77% (2.37% in func) | the same | shares (own check) |
-| static IR drop, functional | 0.48% partition, 1.92% top at the workload's power (0.6% and 2.4% at 1.25 times) | partition 0.133%, top 1.538% | partition 0.147%; top 2.098% at 1.25 times the workload's power (own check standing in; 1.68% at the workload's power) | sign-off; at the grade's top `make measure-grade-ir` |
+| static IR drop, functional | 0.48% partition, 1.92% top at the workload's power (0.6% and 2.4% at 1.25 times) | partition 0.133%, top 1.538% | partition 0.147%; top 1.685% (2.107% at 1.25 times) | sign-off's ir check |
 | static IR drop, shift at 1.25 times its power | 0.6% partition, 2.4% top | partition 0.106%, top 0.669% | the same run, since shift is unchanged | shift IR (own check) |
-| power, functional workload | | partition 25.6 mW, top 114.0 mW with the partitions (estimates) | partition 28.0 mW, top 124.9 mW (sign-off's power check of the top open: `clk_ingest` 10% fast) | sign-off's power check |
+| power, functional workload | | partition 25.6 mW, top 114.0 mW with the partitions (estimates) | partition 28.0 mW, top 124.9 mW with the partitions (estimates) | sign-off's power check |
 | port-register clock arrival | within 5% of the period or 30 ps of the mean | func at SS: 26.4 ps from the mean (limit 50 ps); shift and capture within 66.5 ps (limit 500 ps) | 26.4 ps (limit 45 ps) | port clocks (own check) |
 | port budgets | ingest 600 ps, readout 450 ps, scan 4 ns, partition ports 70% outside | in every mode's SDC; sign-off passes sdc, constrained and exceptions at both levels | the same budgets; partition ports 637 ps outside at 909 ps | sign-off of each configuration |
 | coverage | >= 90% of lines and branches | 99.7% of lines, 98.9% of branches | the same | top sign-off; runs in CI |
@@ -77,15 +76,11 @@ handoff`, with the grade's functional SDC) with the hold, IR and scan reports of
 reports`), the clean sign-off of both levels at both clocks, and the project's own checks on the
 signed-off layouts: flat timing in every mode (the grade's functional mode included) at SS, TT and FF,
 shares, shift-mode IR, port-register clocks, the top's timing views against flat timing, scan shift
-through all 36 chains, the four-state check, the floorplan checks, the bench at the grade's own clocks
-and the top's functional IR at the grade.
+through all 36 chains, the four-state check and the floorplan checks. The testbench runs each clock at
+its own period at both grades (5bac4c4), and sign-off's own bench, power and IR checks pass at the
+grade's top.
 
 Open:
-- `tarbert_rib-1100mhz`: sign-off's bench items `clock/clk_ingest` and `clock/clk_test`, its power item
-  `period/clk_ingest` and its ir check stand in `signoff/pending`, since the locked bench cannot run
-  `clk_ingest` at 1.333 ns and `clk_test` at 2.5 ns while `clk_core` is at 0.909 ns. Its release run
-  therefore cannot pass. `make grade-bench` (all ten runs pass at 0.909, 1.333 and 2.5 ns, workload
-  2.664 points per cycle) and `make measure-grade-ir` stand in.
 - control mutant 100 of the partition's sign-off draw survives at both grades, since no top-level
   source can make the item it changes (`tb/README.rst`); the mutant check passes at 95%.
 
@@ -95,17 +90,18 @@ size stands in the specification as the planned one (`doc/plan.rst`, Sizes).
 
 ## Release 1.1
 
-Release 1.1 is the layout of commit 6d76676: one layout per level, closed at 1.1 GHz, signed off at
-1.0 GHz and at the grade. Its hand-off set, built by `make signoff` and `make handoff` into
-`build/rib_partition/handoff` and `build/tarbert_rib/handoff`, holds for each level the GDS (the
-top's merged with the four partitions), the scan-inserted netlist, the LEF, Liberty at the slow,
-typical and fast corners, SPEF for each corner, the SDC of func, func-1100mhz, shift and capture, a
-manifest with each file's stage, commit and sha256, and the hold, IR and scan reports of `make
-reports`, those of the grade in `reports/grade-1100mhz`. `signoff run --release` on that build passed at
-`rib_partition`, `rib_partition-1100mhz` and `tarbert_rib`, and failed at `tarbert_rib-1100mhz` on its
-four pending items alone, which a release may not leave open. The release runs and the checksums of the
-GDS and netlists are in `runs/release_1_1.rst`; which SDC serves which grade, and the known limits of
-the views, are in `doc/integration.rst`.
+Release 1.1 is the layout built from commit ba55ddf: one layout per level, closed at 1.1 GHz, signed
+off at 1.0 GHz and at the grade by one clean `make signoff` with `--record` (figures committed in
+`runs/signoff.csv` at 08ef31e), and by `signoff run --release` at all four configurations on that
+build. Its hand-off set, built by `make signoff` and `make handoff` into `build/rib_partition/handoff`
+and `build/tarbert_rib/handoff`, holds for each level the GDS (the top's merged with the four
+partitions), the scan-inserted netlist, the LEF, Liberty at the slow, typical and fast corners, SPEF
+for each corner, the SDC of func, func-1100mhz, shift and capture, a manifest with each file's stage,
+commit and sha256, and the hold, IR and scan reports of `make reports`, those of the grade in
+`reports/grade-1100mhz`. The release runs and the checksums of the GDS and netlists are in
+`runs/release_1_1.rst`, with the earlier attempt at 6d76676 (the same layouts), which stayed open at
+`tarbert_rib-1100mhz` on the bench's clocks. Which SDC serves which grade, and the known limits of the
+views, are in `doc/integration.rst`.
 
 ## Release 1.0
 
@@ -117,10 +113,10 @@ commit.
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`; 7.5 minutes on an idle machine of 15 cores at c5f0ef4,
-17 to 27 minutes beside whole sign-off runs). It runs the reference model's self-test and the check of the committed
-cases against their generator, the lock, design, bench, mutant and coverage checks of the sign-off
-command at the top and the lock, design and bench checks at the partition, the same lock, design and
-bench checks at the 1.1 GHz grade (the top's open as `signoff/pending` says), `make grade-bench`, the
+8.1 at ba55ddf beside the start of a clean sign-off, 17 to 27 minutes beside whole sign-off runs). It
+runs the reference model's self-test and the check of the committed cases against their generator, the
+lock, design, bench, mutant and coverage checks of the sign-off command at the top and the lock, design
+and bench checks at the partition, the same lock, design and bench checks at the 1.1 GHz grade, the
 partition through synthesis, placement and repair with the placement checks, the equivalence of the
 placed partition with the RTL, the floorplan and scan check, and the early sign-off of both levels at
 both grades. Its last line is `N passed, M failed`.
@@ -131,10 +127,8 @@ both grades. Its last line is `N passed, M failed`.
 | `make finish-partition abstract-partition` | partition clock tree, routing, GDS, LEF and the three timing views |
 | `make gds-top` | top synthesis to GDS with the routed partition |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and the SDC of each mode (the 1.1 GHz grade's func-1100mhz included) for both levels, with a manifest |
-| `make signoff` | both levels to GDS, the whole sign-off of each at 1.0 GHz and at the 1.1 GHz grade, and the project's own checks (87 minutes on 15 cores from a clean checkout, beside a landing check) |
+| `make signoff` | both levels to GDS, the whole sign-off of each at 1.0 GHz and at the 1.1 GHz grade, and the project's own checks (73 minutes on 15 cores from a clean checkout of ba55ddf, beside a landing check) |
 | `make measure`, `make measure-views`, `make scan-partition scan-top`, `make xcheck-rtl xcheck-netlist` | the project's own checks |
-| `make grade-bench` | every testbench run at the grade's own clocks (0.909, 1.333 and 2.5 ns) through `tests/bench/grade_clocks_tb.sv` |
-| `make measure-grade-ir` | the top's functional static drop at the grade, from the grade's sign-off runs (the stand-in for its ir check) |
 | `make reports` | hold and static IR-drop reports of both levels in their hand-off folders, from the sign-off runs and the own checks (`runs/handoff_reports.rst`), and the same reports of the 1.1 GHz grade in `reports/grade-1100mhz` |
 | `make scan-lockup scan-lockup-faults SCAN_STAGE=final` | the scan check on copies of the routed top with lockup latches, good and faulty |
 | `make model` | the Murphi models of the frame protocol and the bank pipeline (outside CI) |
