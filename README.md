@@ -112,7 +112,7 @@ commit.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`; 7.5 minutes on an idle machine of 15 cores at c5f0ef4,
+The test command is `make ci` (run by `.ci/run`; 6.6 minutes on an idle machine of 15 cores at 33399c9,
 8.1 at ba55ddf beside the start of a clean sign-off, 17 to 27 minutes beside whole sign-off runs). It
 runs the reference model's self-test and the check of the committed cases against their generator, the
 lock, design, bench, mutant and coverage checks of the sign-off command at the top and the lock, design
