@@ -189,6 +189,9 @@ include scripts/checks.mk
 # hand-off views of both levels
 include flow/handoff.mk
 
+# ECO 1 on release 1.1's layouts
+include eco/eco.mk
+
 # Both levels from the sources to GDS, the whole sign-off of each and the project's own checks. The
 # top's layout and the own checks run beside the sign-off runs, but the two sign-off runs take turns,
 # the partition first, since each takes most of the memory.
