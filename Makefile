@@ -191,6 +191,8 @@ include flow/handoff.mk
 
 # ECO 1 on release 1.1's layouts
 include eco/eco.mk
+include flow/rib_partition/eco.mk
+include flow/tarbert_rib/eco1.mk
 
 # Both levels from the sources to GDS, the whole sign-off of each and the project's own checks. The
 # top's layout and the own checks run beside the sign-off runs, but the two sign-off runs take turns,

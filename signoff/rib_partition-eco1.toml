@@ -16,8 +16,9 @@ gds = "build/eco1/rib_partition/6_final.gds"
 [frozen]
 start = "build/rib_partition/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells are taken out where the new cells are placed, and the gaps are filled again"
+except = ["u_lane.u_transform._13008_", "u_lane.u_transform._13009_", "u_lane.u_transform._13010_", "u_lane.u_transform._13011_",
+  "u_lane.u_transform._13012_", "u_lane.u_transform._13013_", "u_lane.u_transform._13014_"]
+reason = "the old cone of the transform's drop flag, which the ECO stage removes with the gates that then drive nothing"
 
 # the ECO's own targets
 [[goal]]
