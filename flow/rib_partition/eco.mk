@@ -47,3 +47,16 @@ $(ECO1_PARTITION)/rib_partition.lef $(ECO1_PARTITION)/rib_partition_slow.lib $(E
 
 .PHONY: eco1-partition
 eco1-partition: $(ECO1_RESULTS)/6_final.odb $(ECO1_PARTITION)/rib_partition.lef
+
+# the worst setup and hold paths through the new gates, in the functional mode of each grade
+ECO1_REPORTS = $(ECO1_PARTITION)/reports
+eco1_report_corner = $(if $(filter SS,$(1)),SS,FF)
+
+.PHONY: eco1-partition-paths
+eco1-partition-paths: $(ECO1_RESULTS)/6_final.odb
+	@mkdir -p $(ECO1_REPORTS)
+	$(foreach sdc,func func-1100mhz,$(foreach corner,SS FF,\
+	  ECO_STEP=report ECO_DB=$(ECO1_RESULTS)/6_final.odb ECO_SPEF=$(ECO1_RESULTS)/6_final.spef \
+	  ECO_SDC=constraints/rib_partition/$(sdc).sdc ECO_LIBERTY="$(call corner_libraries,$(corner)) $(ASAP7_LIB)/fakeram_256x64.lib" \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(PARTITION_THREADS) $(ECO1_SCRIPT) > $(ECO1_REPORTS)/eco_paths_$(sdc)_$(corner).txt 2>&1 &&)) true
+	grep -H "slack" $(ECO1_REPORTS)/eco_paths_*.txt

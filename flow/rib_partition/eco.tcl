@@ -101,8 +101,30 @@ if {$step eq "cone"} {
   exit
 }
 
+if {$step eq "report"} {
+  # the worst paths through the new gates, in one mode at one corner
+  foreach file [need ECO_LIBERTY] {
+    read_liberty [must_exist $file]
+  }
+  read_db [must_exist [need ECO_DB]]
+  set spef [must_exist [need ECO_SPEF]]
+  read_spef $spef
+  set ::clock_tree_built 1
+  source [must_exist [need ECO_SDC]]
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+  set_cmd_units -time ps -capacitance fF
+  set gates [get_cells eco1_*]
+  if {[llength $gates] == 0} {
+    utl::error FLW 937 "no gate of the new cone in [need ECO_DB]"
+  }
+  report_checks -through $gates -path_delay max -format full_clock_expanded -fields {cap slew fanout} -digits 1
+  report_checks -through $gates -path_delay min -format full_clock_expanded -fields {cap slew fanout} -digits 1
+  exit
+}
+
 if {$step ne "edit"} {
-  utl::error FLW 924 "ECO_STEP is cone or edit, not $step"
+  utl::error FLW 924 "ECO_STEP is cone, edit or report, not $step"
 }
 
 # the released routed partition
