@@ -60,3 +60,12 @@ eco1-partition-paths: $(ECO1_RESULTS)/6_final.odb
 	  ECO_SDC=constraints/rib_partition/$(sdc).sdc ECO_LIBERTY="$(call corner_libraries,$(corner)) $(ASAP7_LIB)/fakeram_256x64.lib" \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(PARTITION_THREADS) $(ECO1_SCRIPT) > $(ECO1_REPORTS)/eco_paths_$(sdc)_$(corner).txt 2>&1 &&)) true
 	grep -H "slack" $(ECO1_REPORTS)/eco_paths_*.txt
+
+# a small picture of the new gates in the routed partition
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_PARTITION)/eco_cells.png
+
+$(ECO1_PARTITION)/eco_cells.png: $(ECO1_RESULTS)/6_final.odb $(PARTITION_FLOW)/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PARTITION_PICTURE_LEFS)" PICTURE_DEF=$(ECO1_PARTITION)/6_final.def PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=0.03 PICTURE_MARGIN=3 openroad -threads $(THREADS) -exit $(PARTITION_FLOW)/eco_picture.tcl \
+	  > $(ECO1_PARTITION)/eco_picture.log 2>&1
