@@ -231,6 +231,9 @@ drop at decode     no active transform, or x = y = z = 0
 transform          for row j: S = rj0 x + rj1 y + rj2 z (exact), V = ((S + 8192) >>> 14) + tj, with >>> the
                    arithmetic shift. V below -131072 or above 131071 drops the point, else X, Y, Z = V as
                    18-bit signed cm
+body cut           from release 1.2: -250 <= V0 <= 250 and -100 <= V1 <= 100 (the rounded rows of x and y, in
+                   cm of the vehicle frame, bounds included, whatever V2) drops the point, in the same stage as
+                   the saturation. Releases 1.0 and 1.1 have no body cut
 CORDIC             16 micro-rotations, two per cycle, x and y 24-bit signed, angle 20-bit modulo 2^20 per turn,
                    A_i = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5.
                    Step i: if y >= 0 then x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A_i, else
@@ -245,6 +248,12 @@ range code         code = (r2 * 386669) >> 24. A code of 8191 or more drops the 
 
 A sensor point (2000, 0, 300) cm under the identity transform lands in row 60 with range code 505, and
 (1000, 0, -300) cm in row 24.
+
+The body cut takes the vehicle's own body footprint out of the image: a point on the vehicle, such as a
+bumper edge at (240, 60, 40) cm (range 250.6 cm, row 61), is dropped by release 1.2, where releases 1.0
+and 1.1 bin it. The cut is by footprint, not by range, and (251, 0, z) or (0, 101, z) are kept. A point is
+dropped once and counted once, whatever the number of its reasons. A frame marker carries no coordinates
+and is never cut or counted.
 
 Image, cells and banks
 ----------------------
@@ -346,8 +355,10 @@ cycles after a select is applied.
 ============  ===========================================================================================
 select        counter
 ============  ===========================================================================================
-0 to 3        points dropped in lane p: no active transform, zero point, saturated coordinate, row outside
-              0 to 63, or range code 8191 or more
+0 to 3        points dropped in lane p: no active transform, zero point, saturated coordinate, from
+              release 1.2 a point in the vehicle's body footprint (body cut, in Point arithmetic), row
+              outside 0 to 63, or range code 8191 or more. A point with several of these reasons counts
+              once, and a marker is never counted. Releases 1.0 and 1.1 have no body cut
 4 to 7        configuration errors in lane p
 8 to 11       markers inserted by lane sync i
 12 to 15      beats discarded by lane sync i, markers included, in SEEK, SKIP, RESEEK and for behind
@@ -427,6 +438,12 @@ stray payload beats                                 one error per run, discarded
 points around a configuration packet                a point before the packet uses the old transform, a
                                                     point after its fourth payload beat the new one, and a
                                                     point inside it drops the packet with an error
+a point with several drop reasons                   dropped and counted once (in release 1.2 also a point
+                                                    in the body footprint that is saturated or outside the
+                                                    rows)
+a marker after a point in the body footprint        release 1.2: the marker closes its frame and is not
+                                                    counted; the body cut, like the saturation, is masked
+                                                    for markers
 markers equal, behind or ahead of E                 forwarded, discarded or preceded by inserted markers
                                                     (lane synchronization above)
 core reset and ingest reset alone, or both          as in Resets above
