@@ -8,10 +8,12 @@ before the RTL. A second pass over the extended architecture found S1 to S5, the
 found P1 to P4, the first top placement found S6, and the equivalence check and the first sign-off
 run of the routed partition found I1 and I2. All four were fixed in the RTL. A reading of the first
 signed-off top found C1 to C4, which were fixed in the flow and, for C4, in the readout unit. A review of
-the 1.1 GHz grade's plan, before any RTL of its readout port stage, found G1 to G7. The rules that the
-fixes set are in *Tarbert-RIB interface specification* and *Tarbert-RIB design specification*.
-Covering runs name the testbench cases (workload, geometry, ties, config, readout, markers,
-ingest_reset, core_reset, status) and the scan shift simulation (shift).
+the 1.1 GHz grade's plan, before any RTL of its readout port stage, found G1 to G7. A review of the plan
+of ECO 1 (release 1.2, the vehicle-body cut), before its patches, found E1 to E11: E1 to E6 and E11 on
+the function, E7 to E10 on the layout. The rules that the fixes set are in *Tarbert-RIB interface
+specification* and *Tarbert-RIB design specification*. Covering runs name the testbench cases (workload,
+geometry, ties, config, readout, markers, ingest_reset, core_reset, status, and for the ECO body and
+body_markers, whose cases are written in the patched copy) and the scan shift simulation (shift).
 
 ====  ========  ==================================================  ============================================  ============================================
 id    severity  failing case                                        fix                                           covered by
@@ -176,4 +178,60 @@ G6    minor     The plan's outline table gave the partition         The table gi
                                                                     reads from the partition's LEF.
 G7    minor     Shift IR used 0.1 mW a SRAM, the grade's idle       Shift IR runs at 0.11 mW a SRAM at both       shift IR (own check)
                 figure is 0.11 mW.                                  grades.
+E1    serious   A sphere around the origin misses body points       The cut is by footprint: -250 <= x <= 250     body (``+test=geometry +case=body``): every
+                inside the rows: a bumper edge at (240, 60, 40) cm  and -100 <= y <= 100 cm of the vehicle        side's bound and the next centimetre outside
+                has a range of 250.6 cm and lands in row 61, so a   frame, bounds included, whatever z, on the    at four places and the four corners under
+                near-range cut keeps it.                            rounded row sums in the transform's stage 4.  each lane's transform, the bumper edge,
+                                                                                                                  kerbs and steps just outside, each in a cell
+                                                                                                                  of its own, and body points in mid-traffic
+                                                                                                                  with tvalid high; the model's check_body_cut
+E2    serious   The workload gives the figure, the power and the    The workload case stays release 1.1's byte    the copy's generator (no workload point in
+                IR drop. A workload point in the footprint would    for byte, and no point of it lies in the      the footprint), the landing check's
+                change its images and activity, and release 1.2's   footprint under the patched model.            comparison of the copy's released cases with
+                figures would no longer compare with release                                                      ``tests/cases``; workload: 2.664 points per
+                1.1's.                                                                                            cycle at both grades
+E3    serious   A marker does not load the row sums, so the body    The body term is masked by the marker flag,   body_markers (``+test=markers
+                term reads the last point's coordinates. After a    as the saturation is, so a marker is never    +case=body_markers``): every frame of every
+                body point an unmasked term drops or counts the     cut or counted.                               lane ends on a body point, alone or before a
+                marker: two frames merge, or the counter is one                                                   zero, outside-the-rows, saturated or
+                high.                                                                                             saturated body point; body, frames 1 to 4;
+                                                                                                                  the comparisons that fail on a cut or
+                                                                                                                  counted marker in ``runs/eco1.rst``
+E4    minor     The specification lists the drop reasons of status  The interface specification (Point            none needed (text)
+                selects 0 to 3 without the cut, so release 1.2's    arithmetic, Status counters) and the design
+                counters would contradict it.                       specification (Release 1.2) state the rule
+                                                                    among the reasons, and that releases 1.0 and
+                                                                    1.1 lack it.
+E5    serious   The released geometry case's 100 cm point (lane 1,  Every released case was checked against the   geometry and shift on the copy; the copy's
+                aimed at column 7, row 20) lies in the footprint,   patched model. Geometry alone changes, and    generator (every other case's points in the
+                so release 1.2 fails geometry and the shift run     the copy replaces it: its shortest range is   footprint are dropped for another reason
+                that replays it.                                    110 cm side-on, its counters are release      too); body sends the 100 cm point, dropped;
+                                                                    1.1's.                                        ``runs/eco1.rst``
+E6    minor     A point both in the body and outside the rows, or   The body term ORs into the drop flag that     body, frame 1: per lane five points with a
+                saturated, could be counted twice.                  the saturation sets, and later reasons into   second or third reason (above and below the
+                                                                    the same flag, so a point counts once.        rows, a saturated height, a zero point
+                                                                                                                  mounted in the footprint, beyond the longest
+                                                                                                                  range), counters exact; status, lane 2; the
+                                                                                                                  model's check_body_cut
+E7    serious   A flow run from the patched RTL would place and     A scripted ECO stage on release 1.1's routed  ``rib_partition-eco1`` at both grades: the
+                route the partition anew, moving its cells, pins    partition adds the new gates where fill       frozen check (ports, pins, pin order,
+                and clock tree under the top's frozen layout.       cells were and keeps every other cell where   outline, clock tree, placement against
+                                                                    it was.                                       release 1.1's DEF) and the goals cells_moved
+                                                                                                                  0 and cells_added at most 80
+E8    minor     The stage could leave gates of the old drop flag    The stage takes the flag's new cone from the  the ECO stage's log (gates added and
+                that drive nothing, or touch more nets than the     netlist synthesized from the patched copy,    removed, nets rerouted);
+                new cone needs.                                     removes the gates that then drive nothing     ``rib_partition-eco1`` sign-off at both
+                                                                    and reroutes only the nets it touched.        grades
+E9    minor     A change of the partition's port timing would need  The new gates lie inside the lane, between    the port-arc comparison in ``runs/eco1.rst``
+                the top re-timed or laid out again.                 the row-sum registers and the drop flag,      (Layout), arc by arc at three corners, and
+                                                                    away from the ports; the partition's views    the LEF equal to release 1.1's
+                                                                    are compared with release 1.1's.
+E10   serious   The top must keep its signed-off layout: an added,  The top keeps release 1.1's database and      ``tarbert_rib-eco1`` sign-off at both
+                removed or moved cell, or a rerouted net, would     merges the ECO partition's GDS.               grades, its frozen check and the goals of no
+                need the top laid out again.                                                                      cell added, removed or moved and no net
+                                                                                                                  rerouted
+E11   minor     Patching the locked bench or release 1.1's cases    Only the RTL, the model and the case          the lock check of every ``-eco1`` sign-off
+                would leave release 1.1 without the bench and       generator are patched, in a copy; the locked  (0 of 68 locked files changed), release
+                cases it was signed off with.                       bench reads the copy's cases through          1.1's ``make ci`` steps on ``tests/cases``
+                                                                    ``+cases`` and ``+case``.
 ====  ========  ==================================================  ============================================  ============================================
