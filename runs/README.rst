@@ -280,3 +280,12 @@ that crosses a macro pin is an estimate.
      - as the clean sign-off
      - 0
      - as the clean sign-off
+   * - ECO 1, function: the patched copy and its cases, lock, design and bench of both levels at both grades, mutants and coverage of the top, and the ECO's cases on release 1.1's RTL (`ECO 1: the vehicle-body cut <eco1.rst>`_)
+     - 0b472e5
+     - RTL simulation of the bench
+     -
+     -
+     -
+     -
+     -
+     - all 12 runs pass at the four -eco1 configurations; mutants 30 of 30 and 20 of 20, lines 99.7%, branches 98.9%; body and body_markers fail on release 1.1's RTL
