@@ -29,3 +29,10 @@ $(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/stamps/gds
 
 .PHONY: eco1-top
 eco1-top: $(ECO1_TOP)/1_synth.v $(ECO1_TOP)/6_final.gds
+
+# Sign-off's frozen check refuses a start that equals the final layout, and the ECO leaves the top's
+# database as released, so this comparison stands in for it: the ECO's top DEF must equal the release's.
+.PHONY: eco1-compare-top-def
+eco1-compare-top-def:
+	cmp $(TOP)/6_final.def $(ECO1_TOP)/6_final.def
+	sha256sum $(TOP)/6_final.def $(ECO1_TOP)/6_final.def
