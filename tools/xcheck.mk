@@ -1,5 +1,6 @@
 # four-state check with Poppy: no control output of the top is unknown once reset has ended
-XCHECK = build/scan_sim/xcheck
+XCHECK_SIM = build/scan_sim
+XCHECK = $(XCHECK_SIM)/xcheck
 XCHECK_SEED = 1
 XCHECK_BENCH = scripts/xcheck/xcheck_tb.sv
 XCHECK_RTL = $(RTL_FILES)
@@ -15,8 +16,8 @@ xcheck-rtl:
 
 # the netlists of the scan shift simulation (make scan-top), from X, with the kit's cells and no timing
 XCHECK_STAGE = place
-XCHECK_NETLISTS = build/scan_sim/$(XCHECK_STAGE)/rib_partition.v build/scan_sim/$(XCHECK_STAGE)/tarbert_rib.v
+XCHECK_NETLISTS = $(XCHECK_SIM)/$(XCHECK_STAGE)/rib_partition.v $(XCHECK_SIM)/$(XCHECK_STAGE)/tarbert_rib.v
 
-xcheck-netlist: $(XCHECK_NETLISTS) build/scan_sim/kit_cells.v
-	$(call xcheck_run,-nospecify build/scan_sim/kit_cells.v models/fakeram_256x64.sv models/fakeregfile_128x64.sv \
+xcheck-netlist: $(XCHECK_NETLISTS) $(XCHECK_SIM)/kit_cells.v
+	$(call xcheck_run,-nospecify $(XCHECK_SIM)/kit_cells.v models/fakeram_256x64.sv models/fakeregfile_128x64.sv \
 	  $(XCHECK_NETLISTS) $(XCHECK_BENCH),$(XCHECK)/$(XCHECK_STAGE))
