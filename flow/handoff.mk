@@ -31,20 +31,29 @@ handoff_extraction = $(HANDOFF_TIMER) -o $(1).time openroad -exit -no_init -no_s
   flow/common/handoff_parasitics.tcl > $(1).log 2>&1
 
 HANDOFF_MANIFEST = flow/common/handoff_manifest.py
+# a line at the head of each manifest that names the release or ECO of the set
+HANDOFF_RELEASE =
+handoff_manifest = python3 $(HANDOFF_MANIFEST) $(if $(HANDOFF_RELEASE),--release '$(HANDOFF_RELEASE)')
 HANDOFF_SCRIPTS = flow/handoff.mk flow/common/handoff_sdc.tcl flow/common/handoff_parasitics.tcl $(HANDOFF_MANIFEST)
 
 .PHONY: handoff handoff-partition handoff-top
 handoff: handoff-partition handoff-top
 
-# partition
+# partition: the routed layout and the views of the partition flow, unless a later stage replaced them
+PARTITION_HANDOFF_RESULTS = $(PARTITION_RESULTS)
+PARTITION_HANDOFF_VIEWS = $(PARTITION)
 PARTITION_HANDOFF = $(PARTITION)/handoff
 PARTITION_HANDOFF_LOGS = $(PARTITION)/logs/handoff
 PARTITION_HANDOFF_STAMP = $(PARTITION)/stamps/handoff
 PARTITION_HANDOFF_LIBERTY = $(call corner_libraries,SS) $(ASAP7_LIB)/fakeram_256x64.lib
 PARTITION_HANDOFF_LEFS = $(HANDOFF_CELL_LEFS) $(HANDOFF_KIT_LEF)/fakeram_256x64.lef
-PARTITION_HANDOFF_INPUTS = $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds \
-  $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.spef $(PARTITION_HANDOFF_LEFS) $(PARTITION)/rib_partition.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION)/rib_partition_$(corner).lib)
+PARTITION_HANDOFF_INPUTS = $(PARTITION_HANDOFF_RESULTS)/6_final.odb $(PARTITION_HANDOFF_RESULTS)/6_final.def $(PARTITION_HANDOFF_RESULTS)/6_final.gds \
+  $(PARTITION_HANDOFF_RESULTS)/6_final.v $(PARTITION_HANDOFF_RESULTS)/6_final.spef $(PARTITION_HANDOFF_LEFS) $(PARTITION_HANDOFF_VIEWS)/rib_partition.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(PARTITION_HANDOFF_VIEWS)/rib_partition_$(corner).lib)
+
+# the make targets that wrote the layout and its views, as the manifest names them
+PARTITION_LAYOUT_STAGE = finish
+PARTITION_VIEWS_STAGE = abstract-partition
 
 PARTITION_HANDOFF_FILES = $(addprefix $(PARTITION_HANDOFF)/rib_partition,.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
@@ -56,39 +65,39 @@ $(PARTITION_HANDOFF_STAMP): $(HANDOFF_SCRIPTS) FORCE
 
 $(PARTITION_HANDOFF)/rib_partition.gds: $(PARTITION_HANDOFF_STAMP)
 	@mkdir -p $(@D)
-	cp $(PARTITION_RESULTS)/6_final.gds $@
+	cp $(PARTITION_HANDOFF_RESULTS)/6_final.gds $@
 
 $(PARTITION_HANDOFF)/rib_partition.v: $(PARTITION_HANDOFF_STAMP)
 	@mkdir -p $(@D)
-	cp $(PARTITION_RESULTS)/6_final.v $@
+	cp $(PARTITION_HANDOFF_RESULTS)/6_final.v $@
 
 $(PARTITION_HANDOFF)/rib_partition.lef: $(PARTITION_HANDOFF_STAMP)
 	@mkdir -p $(@D)
-	cp $(PARTITION)/rib_partition.lef $@
+	cp $(PARTITION_HANDOFF_VIEWS)/rib_partition.lef $@
 
 $(PARTITION_HANDOFF)/rib_partition_%.lib: $(PARTITION_HANDOFF_STAMP)
 	@mkdir -p $(@D)
-	cp $(PARTITION)/rib_partition_$*.lib $@
+	cp $(PARTITION_HANDOFF_VIEWS)/rib_partition_$*.lib $@
 
 $(addprefix $(PARTITION_HANDOFF)/rib_partition_,$(addsuffix .spef,$(HANDOFF_CORNERS))) &: $(PARTITION_HANDOFF_STAMP)
 	@mkdir -p $(@D) $(PARTITION_HANDOFF_LOGS)
-	HANDOFF_LEFS="$(PARTITION_HANDOFF_LEFS)" HANDOFF_DEF=$(PARTITION_RESULTS)/6_final.def \
+	HANDOFF_LEFS="$(PARTITION_HANDOFF_LEFS)" HANDOFF_DEF=$(PARTITION_HANDOFF_RESULTS)/6_final.def \
 	  HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) HANDOFF_VIA_OHMS="$(HANDOFF_VIA_OHMS)" \
 	  HANDOFF_SPEF_FILES="$(addprefix $(PARTITION_HANDOFF)/rib_partition_,$(addsuffix .spef,$(HANDOFF_CORNERS)))" \
 	  $(call handoff_extraction,$(PARTITION_HANDOFF_LOGS)/parasitics)
 
 $(PARTITION_HANDOFF)/rib_partition_%.sdc: constraints/rib_partition/%.sdc $(PARTITION_HANDOFF_STAMP)
 	@mkdir -p $(@D) $(PARTITION_HANDOFF_LOGS)
-	HANDOFF_LIBERTY="$(PARTITION_HANDOFF_LIBERTY)" HANDOFF_DB=$(PARTITION_RESULTS)/6_final.odb \
-	  HANDOFF_SPEF=$(PARTITION_RESULTS)/6_final.spef HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ \
+	HANDOFF_LIBERTY="$(PARTITION_HANDOFF_LIBERTY)" HANDOFF_DB=$(PARTITION_HANDOFF_RESULTS)/6_final.odb \
+	  HANDOFF_SPEF=$(PARTITION_HANDOFF_RESULTS)/6_final.spef HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ \
 	  $(call handoff_session,$(PARTITION_HANDOFF_LOGS)/sdc_$*,flow/common/handoff_sdc.tcl)
 
 $(PARTITION_HANDOFF)/manifest.tsv: $(PARTITION_HANDOFF_FILES)
-	python3 $(HANDOFF_MANIFEST) --level rib_partition --out $@ \
-	  rib_partition.gds='finish ($(PARTITION_RESULTS)/6_final.gds)' \
-	  rib_partition.v='finish ($(PARTITION_RESULTS)/6_final.v)' \
-	  rib_partition.lef='abstract-partition ($(PARTITION)/rib_partition.lef)' \
-	  $(foreach corner,$(HANDOFF_CORNERS),rib_partition_$(corner).lib='abstract-partition ($(PARTITION)/rib_partition_$(corner).lib)') \
+	$(handoff_manifest) --level rib_partition --out $@ \
+	  rib_partition.gds='$(PARTITION_LAYOUT_STAGE) ($(PARTITION_HANDOFF_RESULTS)/6_final.gds)' \
+	  rib_partition.v='$(PARTITION_LAYOUT_STAGE) ($(PARTITION_HANDOFF_RESULTS)/6_final.v)' \
+	  rib_partition.lef='$(PARTITION_VIEWS_STAGE) ($(PARTITION_HANDOFF_VIEWS)/rib_partition.lef)' \
+	  $(foreach corner,$(HANDOFF_CORNERS),rib_partition_$(corner).lib='$(PARTITION_VIEWS_STAGE) ($(PARTITION_HANDOFF_VIEWS)/rib_partition_$(corner).lib)') \
 	  $(foreach corner,$(HANDOFF_CORNERS),rib_partition_$(corner).spef='handoff-partition, extraction of 6_final.def') \
 	  $(foreach mode,$(HANDOFF_MODES),rib_partition_$(mode).sdc='handoff-partition, constraints/rib_partition/$(mode).sdc on 6_final.odb')
 
@@ -99,7 +108,10 @@ TOP_HANDOFF_STAMP = $(TOP)/stamps/handoff
 top_handoff_liberty = $(call corner_libraries,$(call handoff_kit_corner,$(1))) $(ASAP7_LIB)/fakeregfile_128x64.lib \
   $(TOP_VIEWS)/rib_partition_$(1).lib
 TOP_HANDOFF_LEFS = $(HANDOFF_CELL_LEFS) $(HANDOFF_KIT_LEF)/fakeregfile_128x64.lef $(TOP_VIEWS)/rib_partition.lef
-TOP_HANDOFF_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+# the routed top's GDS, or one that holds other partition layouts merged into the same top
+TOP_HANDOFF_GDS = $(TOP_RESULTS)/6_final.gds
+TOP_GDS_STAGE = finish
+TOP_HANDOFF_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_HANDOFF_GDS) $(TOP_RESULTS)/6_final.v \
   $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc $(TOP_HANDOFF_LEFS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/rib_partition_$(corner).lib)
 
@@ -114,7 +126,7 @@ $(TOP_HANDOFF_STAMP): $(HANDOFF_SCRIPTS) flow/common/handoff_liberty.tcl $(TOP_F
 
 $(TOP_HANDOFF)/tarbert_rib.gds: $(TOP_HANDOFF_STAMP)
 	@mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.gds $@
+	cp $(TOP_HANDOFF_GDS) $@
 
 $(TOP_HANDOFF)/tarbert_rib.v: $(TOP_HANDOFF_STAMP)
 	@mkdir -p $(@D)
@@ -147,8 +159,8 @@ $(TOP_HANDOFF)/tarbert_rib_%.sdc: constraints/tarbert_rib/%.sdc $(TOP_HANDOFF_ST
 
 # the top's final files are the timing ECO's where it ran
 $(TOP_HANDOFF)/manifest.tsv: $(TOP_HANDOFF_FILES)
-	python3 $(HANDOFF_MANIFEST) --level tarbert_rib --out $@ --stage-of $(ECO_RESULTS) eco-top \
-	  tarbert_rib.gds='finish ($(TOP_RESULTS)/6_final.gds)' \
+	$(handoff_manifest) --level tarbert_rib --out $@ --stage-of $(ECO_RESULTS) eco-top \
+	  tarbert_rib.gds='$(TOP_GDS_STAGE) ($(TOP_HANDOFF_GDS))' \
 	  tarbert_rib.v='finish ($(TOP_RESULTS)/6_final.v)' \
 	  tarbert_rib.lef='handoff-top, abstract of 6_final.odb' \
 	  $(foreach corner,$(HANDOFF_CORNERS),tarbert_rib_$(corner).lib='handoff-top, timing model of 6_final.odb') \

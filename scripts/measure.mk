@@ -156,6 +156,7 @@ MEASURE_VIEW_PORTS = ingest0_tdata[0]:clk_ingest ingest2_tvalid:clk_ingest inges
 MEASURE_VIEW_LOAD = 5
 MEASURE_VIEW_LIMIT = 10
 MEASURE_VIEW_HANDOFF = build/tarbert_rib/handoff
+MEASURE_VIEW_PARTITION_HANDOFF = build/rib_partition/handoff
 MEASURE_VIEW_SDC = build/tarbert_rib/results/asap7/tarbert_rib/base/6_final.sdc
 measure_view_session = MEASURE_VIEW_PORTS="$(MEASURE_VIEW_PORTS)" MEASURE_VIEW_LOAD=$(MEASURE_VIEW_LOAD) \
   MEASURE_VIEW_LIMIT=$(MEASURE_VIEW_LIMIT) MEASURE_VIEW_TABLE=$@ \
@@ -169,8 +170,8 @@ measure-views: $(foreach corner,$(MEASURE_VIEW_CORNERS),$(MEASURE_VIEWS_OUT)/arc
 $(MEASURE_VIEWS_OUT)/flat_%.txt: FORCE
 	@mkdir -p $(@D)
 	MEASURE_VIEW_STEP=flat MEASURE_LIBS="$(call corner_libraries,$(call handoff_kit_corner,$*)) $(MEASURE_MACRO_LIBS)" \
-	  MEASURE_PARTITION_NETLIST=build/rib_partition/handoff/rib_partition.v \
-	  MEASURE_PARTITION_SPEF=build/rib_partition/handoff/rib_partition_$*.spef \
+	  MEASURE_PARTITION_NETLIST=$(MEASURE_VIEW_PARTITION_HANDOFF)/rib_partition.v \
+	  MEASURE_PARTITION_SPEF=$(MEASURE_VIEW_PARTITION_HANDOFF)/rib_partition_$*.spef \
 	  MEASURE_TOP_NETLIST=$(MEASURE_VIEW_HANDOFF)/tarbert_rib.v MEASURE_TOP_SPEF=$(MEASURE_VIEW_HANDOFF)/tarbert_rib_$*.spef \
 	  MEASURE_SDC=$(MEASURE_VIEW_SDC) $(measure_view_session)
 

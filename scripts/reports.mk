@@ -4,6 +4,14 @@ REPORTS_SIGNOFF_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
 REPORTS_MEASURE = $(MEASURE)/routed
 REPORTS_MEASURE_COMMIT ?= $(REPORTS_SIGNOFF_COMMIT)
 
+# Sign-off configurations are named level, variant and grade, such as rib_partition-eco1-1100mhz, and each
+# run lies in the folder of its name. The layouts are the DEFs that the runs list as their inputs.
+REPORTS_VARIANT =
+REPORTS_PARTITION_DEF = $(PARTITION)/6_final.def
+REPORTS_TOP_DEF = $(TOP)/6_final.def
+reports_def = $(if $(filter rib_partition,$(1)),$(REPORTS_PARTITION_DEF),$(REPORTS_TOP_DEF))
+reports_handoff = $(if $(filter rib_partition,$(1)),$(PARTITION_HANDOFF),$(TOP_HANDOFF))
+
 # contents
 REPORTS_LEVELS = rib_partition tarbert_rib
 REPORTS_MODES = func shift capture
@@ -40,31 +48,30 @@ reports-scan:
 
 reports-hold:
 	status=0; \
-	for level in $(REPORTS_LEVELS); do \
-	  python3 scripts/reports/hold.py --level $$level --run $$level --signoff $(REPORTS_SIGNOFF)/$$level \
-	    --signoff-commit $(REPORTS_SIGNOFF_COMMIT) --flat $(REPORTS_MEASURE)/flat --flat-commit $(REPORTS_MEASURE_COMMIT) \
-	    --def build/$$level/6_final.def --top-def $(TOP)/6_final.def --partition-def $(PARTITION)/6_final.def \
+	$(foreach level,$(REPORTS_LEVELS),python3 scripts/reports/hold.py --level $(level) --run $(level)$(REPORTS_VARIANT) \
+	    --signoff $(REPORTS_SIGNOFF)/$(level)$(REPORTS_VARIANT) --signoff-commit $(REPORTS_SIGNOFF_COMMIT) \
+	    --flat $(REPORTS_MEASURE)/flat --flat-commit $(REPORTS_MEASURE_COMMIT) \
+	    --def $(call reports_def,$(level)) --top-def $(REPORTS_TOP_DEF) --partition-def $(REPORTS_PARTITION_DEF) \
 	    --estimate-masters $(REPORTS_ESTIMATE_MACROS) --modes $(REPORTS_MODES) --corners $(REPORTS_CORNERS) \
-	    --paths $(REPORTS_PATHS) --out build/$$level/handoff/reports || status=1; \
-	done; \
+	    --paths $(REPORTS_PATHS) --out $(call reports_handoff,$(level))/reports || status=1;) \
 	exit $$status
 
 reports-hold-grade:
 	status=0; \
-	for level in $(REPORTS_LEVELS); do \
-	  python3 scripts/reports/hold.py --level $$level --run $$level$(REPORTS_GRADE) \
-	    --signoff $(REPORTS_SIGNOFF)/$$level$(REPORTS_GRADE) --signoff-commit $(REPORTS_SIGNOFF_COMMIT) \
+	$(foreach level,$(REPORTS_LEVELS),python3 scripts/reports/hold.py --level $(level) --run $(level)$(REPORTS_VARIANT)$(REPORTS_GRADE) \
+	    --signoff $(REPORTS_SIGNOFF)/$(level)$(REPORTS_VARIANT)$(REPORTS_GRADE) --signoff-commit $(REPORTS_SIGNOFF_COMMIT) \
 	    --flat $(REPORTS_MEASURE)/flat --flat-commit $(REPORTS_MEASURE_COMMIT) \
-	    --def build/$$level/6_final.def --top-def $(TOP)/6_final.def --partition-def $(PARTITION)/6_final.def \
+	    --def $(call reports_def,$(level)) --top-def $(REPORTS_TOP_DEF) --partition-def $(REPORTS_PARTITION_DEF) \
 	    --estimate-masters $(REPORTS_ESTIMATE_MACROS) --modes $(REPORTS_MODES) --flat-modes $(REPORTS_GRADE_FLAT_MODES) \
-	    --corners $(REPORTS_CORNERS) --paths $(REPORTS_PATHS) --out build/$$level/handoff/$(REPORTS_GRADE_FOLDER) || status=1; \
-	done; \
+	    --corners $(REPORTS_CORNERS) --paths $(REPORTS_PATHS) --out $(call reports_handoff,$(level))/$(REPORTS_GRADE_FOLDER) || status=1;) \
 	exit $$status
 
 reports_ir = python3 scripts/reports/ir.py --levels $(REPORTS_LEVELS) \
   --shares $(MEASURE_IR_PARTITION_PCT) $(MEASURE_IR_TOP_PCT) --total $(REPORTS_IR_TOTAL_PCT) \
   --scale $(MEASURE_POWER_SCALE) --supply $(REPORTS_SUPPLY) --signoff $(REPORTS_SIGNOFF) \
   --signoff-commit $(REPORTS_SIGNOFF_COMMIT) --shift $(REPORTS_MEASURE)/ir --shift-commit $(REPORTS_MEASURE_COMMIT) \
+  $(if $(REPORTS_VARIANT),--variant=$(REPORTS_VARIANT)) --defs $(REPORTS_PARTITION_DEF) $(REPORTS_TOP_DEF) \
+  --handoff $(PARTITION_HANDOFF) $(TOP_HANDOFF) \
   --lefs $(MEASURE_VIEWS)/rib_partition.lef $(MEASURE_KIT_LEF)/fakeregfile_128x64.lef \
   --outline-masters rib_partition fakeregfile_128x64 --picture-limit-kb $(REPORTS_PICTURE_KB)
 

@@ -55,6 +55,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", help="the release or ECO that the set belongs to")
     parser.add_argument("--stage-of", nargs=2, metavar=("FOLDER", "STAGE"),
                         help="a copied file equal to the same name in FOLDER is credited to STAGE")
     parser.add_argument("files", nargs="+", help="NAME=STAGE, with the copied source in parentheses")
@@ -89,6 +90,8 @@ def main():
 
     with open(arguments.out, "w") as stream:
         stream.write(f"# hand-off views of {arguments.level}, written by flow/common/handoff_manifest.py\n")
+        if arguments.release:
+            stream.write(f"# {arguments.release}\n")
         stream.writelines(note + "\n" for note in notes)
         stream.write("file\tbytes\tsha256\tstage\tcommit\n")
         stream.writelines("\t".join(row) + "\n" for row in rows)

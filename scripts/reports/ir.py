@@ -58,12 +58,24 @@ def committed_toml(commit, name):
         raise Failure(f"{name} at {commit}: {error}")
 
 
+def power_settings(commit, name, grade):
+    # a configuration may take its [power] from one of the files it includes
+    settings = committed_toml(commit, name)
+    if "power" in settings:
+        return settings["power"]
+    for included in settings.get("include", []):
+        found = committed_toml(commit, included.replace("$grade", grade)).get("power")
+        if found:
+            return found
+    return None
+
+
 def functional(args, level, share):
-    run = f"{level}{args.grade}"
+    run = f"{level}{args.variant}{args.grade}"
     folder = args.signoff / run
     report = signoff_report(folder, args.signoff_commit)
     run_text = run_name(report, folder, run)
-    digest = layout_digest(report, f"build/{level}/6_final.def")
+    digest = layout_digest(report, args.defs[level])
     check = report["checks"].get("ir")
     if not check or "items" not in check or "status" not in check:
         raise Failure(f"{folder}/report.json: no ir check")
@@ -91,10 +103,11 @@ def functional(args, level, share):
         raise Failure(f"{folder}/report.json: ir drops for {sorted(drops)}, not VDD and VSS")
 
     # The power mode is set in the level's configuration, and each grade's memory power in its clock file.
-    settings = committed_toml(args.signoff_commit, f"signoff/{level}.toml").get("power")
+    configuration = f"signoff/{level}{args.variant}.toml"
+    settings = power_settings(args.signoff_commit, configuration, args.grade)
     if not settings or settings.get("mode") != "func":
-        raise Failure(f"signoff/{level}.toml at {args.signoff_commit}: no functional [power]")
-    clock_file = f"signoff/clock/{run}.toml"
+        raise Failure(f"{configuration} at {args.signoff_commit}: no functional [power]")
+    clock_file = f"signoff/clock/{level}{args.grade}.toml"
     memories = committed_toml(args.signoff_commit, clock_file).get("power", {}).get("macro_mw")
     if not memories:
         raise Failure(f"{clock_file} at {args.signoff_commit}: no [power] macro_mw, so the memory power of {run} "
@@ -169,6 +182,9 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True)
     parser.add_argument("--signoff-commit", required=True)
     parser.add_argument("--grade", default="", help="suffix of the grade's configuration names, empty for 1.0 GHz")
+    parser.add_argument("--variant", default="", help="suffix of an ECO's configuration names, after the level")
+    parser.add_argument("--defs", nargs=2, help="the signed-off DEFs of the partition and the top")
+    parser.add_argument("--handoff", nargs=2, help="the hand-off folders of the partition and the top")
     parser.add_argument("--reports", default="reports", help="folder of the reports in each level's hand-off folder")
     parser.add_argument("--shift", type=Path, required=True)
     parser.add_argument("--shift-commit", required=True)
@@ -176,6 +192,8 @@ def main():
     parser.add_argument("--outline-masters", nargs="+", required=True)
     parser.add_argument("--picture-limit-kb", type=float, required=True)
     args = parser.parse_args()
+    args.defs = dict(zip(args.levels, args.defs or [f"build/{level}/6_final.def" for level in args.levels]))
+    args.handoff = dict(zip(args.levels, args.handoff or [f"build/{level}/handoff" for level in args.levels]))
 
     misses = []
     try:
@@ -200,7 +218,7 @@ def main():
                 if places[0] != places[1]:
                     raise Failure(f"the shift run's {rail} nodes of {level} differ from sign-off's in "
                                   f"{len(places[0] ^ places[1])} places, so it did not solve the signed-off layout")
-        die, outlines = def_instances(f"build/{top}/6_final.def", set(args.outline_masters))
+        die, outlines = def_instances(args.defs[top], set(args.outline_masters))
         sizes = lef_sizes(args.lefs, args.outline_masters)
         boxes = []
         for name, (master, x, y, orient) in sorted(outlines.items()):
@@ -209,7 +227,7 @@ def main():
                 width, height = height, width
             boxes.append((x, y, x + width, y + height))
         if not boxes:
-            raise Failure(f"build/{top}/6_final.def: no instance of {' '.join(args.outline_masters)}")
+            raise Failure(f"{args.defs[top]}: no instance of {' '.join(args.outline_masters)}")
 
         # both levels' drops add
         totals = {}
@@ -227,7 +245,7 @@ def main():
 
         pictures = {}
         for mode, runs in (("func", func), ("shift", test)):
-            path = Path(f"build/{top}/handoff/{args.reports}/ir_{mode}.png")
+            path = Path(args.handoff[top]) / args.reports / f"ir_{mode}.png"
             path.parent.mkdir(parents=True, exist_ok=True)
             scale_mv = drop_map(path, die, boxes, {rail: runs[top]["drops"][rail]["nodes"] for rail in RAILS},
                                 {rail: (runs[top]["drops"][rail]["x"], runs[top]["drops"][rail]["y"]) for rail in RAILS})
@@ -240,7 +258,7 @@ def main():
         return 1
 
     for level, share in zip(args.levels, args.shares):
-        out = Path(f"build/{level}/handoff/{args.reports}")
+        out = Path(args.handoff[level]) / args.reports
         out.mkdir(parents=True, exist_ok=True)
         (out / "ir_func.rst").write_text(functional_page(args, level, share, func[level], totals,
                                                          pictures["func"] if level == top else None))
@@ -307,7 +325,7 @@ def functional_page(args, level, share, run, totals, picture):
 
 
 def shift_page(args, level, share, run, totals, picture):
-    lines = [title(f"Static IR drop of {level}{args.grade} in shift mode"), ""]
+    lines = [title(f"Static IR drop of {level}{args.variant}{args.grade} in shift mode"), ""]
     lines.append(f"From the own checks' shift run (scripts/measure/shift_ir.tcl) on the layouts of commit "
                  f"{args.shift_commit}: half the flops toggling at 100 MHz, the functional inputs still, the SRAMs "
                  f"and FIFOs idle, at {args.scale} times the power and the typical corner. The memories' idle power "
