@@ -250,3 +250,6 @@ own-checks: layout-top
 
 # hold and static drop reports in each level's hand-off folder, from the sign-off runs and the own checks
 include scripts/reports.mk
+
+# own checks, hand-off set and reports of ECO 1
+include scripts/eco1.mk
