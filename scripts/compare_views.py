@@ -211,7 +211,7 @@ def arcs(path):
 def difference(first, second):
     (values_a, indices_a), (values_b, indices_b) = first, second
     if len(values_a) != len(values_b) or len(values_a[0]) != len(values_b[0]):
-        return None, "shape"
+        return None, f"{len(values_a)}x{len(values_a[0])} in the reference, {len(values_b)}x{len(values_b[0])} in the view"
     largest = max(abs(a - b) for row_a, row_b in zip(values_a, values_b) for a, b in zip(row_a, row_b))
     note = "index" if indices_a != indices_b else ""
     return largest, note
@@ -221,7 +221,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="the view to compare against")
     parser.add_argument("view", help="the view that is compared")
-    parser.add_argument("--listing", type=Path, help="every pin, arc and table, with its largest difference")
+    parser.add_argument("--listing", type=Path, help="every pin, arc and table, with its largest difference; "
+                        "where the indices differ, values are compared at the same places in the tables")
     parser.add_argument("--rows", type=int, default=12, help="arcs shown in the table, largest difference first")
     args = parser.parse_args()
 
@@ -292,9 +293,9 @@ def main():
         print()
         print(f"{'pin':<28} {'related':<10} {'type':<20} {'sense':<15} {'table':<16} {'largest':>9}")
         for key, kind, largest, note in moved[:args.rows]:
-            shown = "shape" if largest is None else f"{largest:.2f}"
+            shown = "-" if largest is None else f"{largest:.2f}"
             print(f"{key[0]:<28} {key[1]:<10} {key[2] + (' (' + key[4] + ')' if key[4] != '-' else ''):<20} "
-                  f"{key[3]:<15} {kind:<16} {shown:>9}{'  index differs' if note == 'index' else ''}")
+                  f"{key[3]:<15} {kind:<16} {shown:>9}  {'index differs' if note == 'index' else note}".rstrip())
         if len(moved) > args.rows:
             print(f"... and {len(moved) - args.rows} more tables that differ")
 
