@@ -59,15 +59,13 @@ def committed_toml(commit, name):
 
 
 def power_settings(commit, name, grade):
-    # a configuration may take its [power] from one of the files it includes
+    # a configuration's [power] is merged from the files it includes, then its own
     settings = committed_toml(commit, name)
-    if "power" in settings:
-        return settings["power"]
+    merged = {}
     for included in settings.get("include", []):
-        found = committed_toml(commit, included.replace("$grade", grade)).get("power")
-        if found:
-            return found
-    return None
+        merged.update(committed_toml(commit, included.replace("$grade", grade)).get("power", {}))
+    merged.update(settings.get("power", {}))
+    return merged
 
 
 def functional(args, level, share):
