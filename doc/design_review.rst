@@ -223,13 +223,16 @@ E8    minor     The stage could leave gates of the old drop flag    The stage ta
                 new cone needs.                                     removes the gates that then drive nothing     ``rib_partition-eco1`` sign-off at both
                                                                     and reroutes only the nets it touched.        grades
 E9    minor     A change of the partition's port timing would need  The new gates lie inside the lane, between    the port-arc comparison in ``runs/eco1.rst``
-                the top re-timed or laid out again.                 the row-sum registers and the drop flag,      (Layout), arc by arc at three corners, and
-                                                                    away from the ports; the partition's views    the LEF equal to release 1.1's
-                                                                    are compared with release 1.1's.
+                the top re-timed or laid out again.                 the row-sum registers and the drop flag,      (Layout): ``make eco1-compare-views`` arc by
+                                                                    away from the ports; the partition's views    arc at three corners, and ``make
+                                                                    are compared with release 1.1's.              eco1-compare-lef`` (the LEF equal to release
+                                                                                                                  1.1's)
 E10   serious   The top must keep its signed-off layout: an added,  The top keeps release 1.1's database and      ``tarbert_rib-eco1`` sign-off at both
-                removed or moved cell, or a rerouted net, would     merges the ECO partition's GDS.               grades, its frozen check and the goals of no
-                need the top laid out again.                                                                      cell added, removed or moved and no net
-                                                                                                                  rerouted
+                removed or moved cell, or a rerouted net, would     merges the ECO partition's GDS.               grades; its frozen check and goals (no cell
+                need the top laid out again.                                                                      added, removed or moved, no net rerouted)
+                                                                                                                  stand pending on a tool limit, with ``make
+                                                                                                                  eco1-compare-top-def`` (the DEF equal to
+                                                                                                                  release 1.1's) in their place
 E11   minor     Patching the locked bench or release 1.1's cases    Only the RTL, the model and the case          the lock check of every ``-eco1`` sign-off
                 would leave release 1.1 without the bench and       generator are patched, in a copy; the locked  (0 of 68 locked files changed), release
                 cases it was signed off with.                       bench reads the copy's cases through          1.1's ``make ci`` steps on ``tests/cases``
