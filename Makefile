@@ -222,7 +222,8 @@ GRADE = -1100mhz
 signoff:
 	$(MAKE) --no-print-directory -k -j 4 signoff-steps
 
-signoff-steps: signoff-partition signoff-partition-grade signoff-top signoff-top-grade own-checks
+signoff-steps: signoff-partition signoff-partition-grade signoff-eco1-partition signoff-eco1-partition-grade \
+  signoff-top signoff-top-grade signoff-eco1-top signoff-eco1-top-grade own-checks own-checks-eco1
 
 # the flow's stages follow one another, so the layout takes no part of the parallel jobs
 layout-partition:
@@ -249,6 +250,57 @@ signoff-top-grade: layout-top signoff-partition-grade
 own-checks: layout-top
 	$(MAKE) --no-print-directory -k -j 3 measure measure-views scan-partition scan-top xcheck-rtl xcheck-netlist \
 	  floorplan-check-partition floorplan-check-top SCAN_STAGE=final XCHECK_STAGE=final
+
+# ECO 1 on release 1.1's layouts, signed off as release 1.2. The four partition runs go side by side, and
+# each of the ECO's top runs waits for the release's top run of its grade, since two top runs take most of
+# the memory.
+.PHONY: layout-eco1 signoff-eco1-partition signoff-eco1-partition-grade signoff-eco1-top signoff-eco1-top-grade
+layout-eco1: layout-top
+	$(MAKE) --no-print-directory -j 1 eco1-source eco1-partition eco1-top
+
+signoff-eco1-partition: layout-eco1
+	signoff run signoff/rib_partition-eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/rib_partition-eco1
+
+signoff-eco1-partition-grade: layout-eco1
+	signoff run signoff/rib_partition-eco1.toml -D grade=$(GRADE) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_RUNS)/rib_partition-eco1$(GRADE)
+
+signoff-eco1-top: layout-eco1 signoff-eco1-partition | signoff-top
+	signoff run signoff/tarbert_rib-eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/tarbert_rib-eco1
+
+signoff-eco1-top-grade: layout-eco1 signoff-eco1-partition-grade | signoff-top-grade
+	signoff run signoff/tarbert_rib-eco1.toml -D grade=$(GRADE) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_RUNS)/tarbert_rib-eco1$(GRADE)
+
+own-checks-eco1: layout-eco1
+	$(MAKE) --no-print-directory eco1-own-checks
+
+# the release bars at release 1.2's four configurations, the partitions first
+RELEASE_RUNS = build/release
+
+release_eco1_run = signoff run signoff/$(1)-eco1.toml -D grade=$(2) -j $(SIGNOFF_THREADS) --release \
+  --out $(RELEASE_RUNS)/$(1)-eco1$(2)
+
+.PHONY: release-eco1 release-eco1-partitions release-eco1-tops
+release-eco1:
+	$(MAKE) --no-print-directory -k -j 2 release-eco1-partitions
+	$(MAKE) --no-print-directory -k -j 2 release-eco1-tops
+
+release-eco1-partitions: release-eco1-partition release-eco1-partition-grade
+release-eco1-tops: release-eco1-top release-eco1-top-grade
+
+.PHONY: release-eco1-partition release-eco1-partition-grade release-eco1-top release-eco1-top-grade
+release-eco1-partition:
+	$(call release_eco1_run,rib_partition,)
+
+release-eco1-partition-grade:
+	$(call release_eco1_run,rib_partition,$(GRADE))
+
+release-eco1-top:
+	$(call release_eco1_run,tarbert_rib,)
+
+release-eco1-top-grade:
+	$(call release_eco1_run,tarbert_rib,$(GRADE))
 
 # hold and static drop reports in each level's hand-off folder, from the sign-off runs and the own checks
 include scripts/reports.mk

@@ -1,7 +1,8 @@
 # steps of the landing check; each runs whatever the steps before it gave
 CI = build/ci
-CI_STEPS = model top_function partition_function grade_function eco1_function eco1_grade_function partition_place \
-  partition_floorplan partition_equivalence partition_early grade_partition_early top_synthesis top_early grade_top_early
+CI_STEPS = model top_function partition_function grade_function eco1_function partition_place \
+  partition_floorplan partition_equivalence partition_early grade_partition_early top_synthesis top_early grade_top_early \
+  eco1_grade_function
 
 # the reference model's self-test, and the committed cases against a fresh run of their generator
 ci_model = python3 model/rib_model.py --self-test && python3 tests/gen_cases.py --check
@@ -56,7 +57,7 @@ ci-top_function: | ci-model
 ci-partition_function: | ci-top_function
 ci-grade_function: | ci-partition_function
 ci-eco1_function: | ci-grade_function
-ci-eco1_grade_function: | ci-eco1_function
+ci-eco1_grade_function: | ci-eco1_function ci-grade_top_early
 ci-partition_floorplan: | ci-partition_place
 ci-partition_equivalence: | ci-partition_floorplan
 ci-partition_early: | ci-partition_equivalence
