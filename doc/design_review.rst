@@ -9,8 +9,9 @@ found P1 to P4, the first top placement found S6, and the equivalence check and 
 run of the routed partition found I1 and I2. All four were fixed in the RTL. A reading of the first
 signed-off top found C1 to C4, which were fixed in the flow and, for C4, in the readout unit. A review of
 the 1.1 GHz grade's plan, before any RTL of its readout port stage, found G1 to G7. A review of the plan
-of ECO 1 (release 1.2, the vehicle-body cut), before its patches, found E1 to E11: E1 to E6 and E11 on
-the function, E7 to E10 on the layout. The rules that the fixes set are in *Tarbert-RIB interface
+of ECO 1 (release 1.2), which was first a near-range cut of points under 160 cm from the vehicle origin,
+found E1 to E11, E1 to E4 serious, and the plan became the vehicle-body cut. E1 to E6 and E11 concern the
+function, E7 to E10 the layout. The rules that the fixes set are in *Tarbert-RIB interface
 specification* and *Tarbert-RIB design specification*. Covering runs name the testbench cases (workload,
 geometry, ties, config, readout, markers, ingest_reset, core_reset, status, and for the ECO body and
 body_markers, whose cases are written in the patched copy) and the scan shift simulation (shift).
@@ -197,12 +198,12 @@ E3    serious   A marker does not load the row sums, so the body    The body ter
                 high.                                                                                             saturated body point; body, frames 1 to 4;
                                                                                                                   the comparisons that fail on a cut or
                                                                                                                   counted marker in ``runs/eco1.rst``
-E4    minor     The specification lists the drop reasons of status  The interface specification (Point            none needed (text)
+E4    serious   The specification lists the drop reasons of status  The interface specification (Point            the ECO's bench runs, body and body_markers
                 selects 0 to 3 without the cut, so release 1.2's    arithmetic, Status counters) and the design
                 counters would contradict it.                       specification (Release 1.2) state the rule
                                                                     among the reasons, and that releases 1.0 and
                                                                     1.1 lack it.
-E5    serious   The released geometry case's 100 cm point (lane 1,  Every released case was checked against the   geometry and shift on the copy; the copy's
+E5    minor     The released geometry case's 100 cm point (lane 1,  Every released case was checked against the   geometry and shift on the copy; the copy's
                 aimed at column 7, row 20) lies in the footprint,   patched model. Geometry alone changes, and    generator (every other case's points in the
                 so release 1.2 fails geometry and the shift run     the copy replaces it: its shortest range is   footprint are dropped for another reason
                 that replays it.                                    110 cm side-on, its counters are release      too); body sends the 100 cm point, dropped;
@@ -213,26 +214,24 @@ E6    minor     A point both in the body and outside the rows, or   The body ter
                                                                                                                   mounted in the footprint, beyond the longest
                                                                                                                   range), counters exact; status, lane 2; the
                                                                                                                   model's check_body_cut
-E7    serious   A flow run from the patched RTL would place and     A scripted ECO stage on release 1.1's routed  ``rib_partition-eco1`` at both grades: the
-                route the partition anew, moving its cells, pins    partition adds the new gates where fill       frozen check (ports, pins, pin order,
-                and clock tree under the top's frozen layout.       cells were and keeps every other cell where   outline, clock tree, placement against
-                                                                    it was.                                       release 1.1's DEF) and the goals cells_moved
-                                                                                                                  0 and cells_added at most 80
-E8    minor     The stage could leave gates of the old drop flag    The stage takes the flag's new cone from the  the ECO stage's log (gates added and
-                that drive nothing, or touch more nets than the     netlist synthesized from the patched copy,    removed, nets rerouted);
-                new cone needs.                                     removes the gates that then drive nothing     ``rib_partition-eco1`` sign-off at both
-                                                                    and reroutes only the nets it touched.        grades
-E9    minor     A change of the partition's port timing would need  The new gates lie inside the lane, between    the port-arc comparison in ``runs/eco1.rst``
-                the top re-timed or laid out again.                 the row-sum registers and the drop flag,      (Layout): ``make eco1-compare-views`` arc by
-                                                                    away from the ports; the partition's views    arc at three corners, and ``make
-                                                                    are compared with release 1.1's.              eco1-compare-lef`` (the LEF equal to release
-                                                                                                                  1.1's)
-E10   serious   The top must keep its signed-off layout: an added,  The top keeps release 1.1's database and      ``tarbert_rib-eco1`` sign-off at both
-                removed or moved cell, or a rerouted net, would     merges the ECO partition's GDS.               grades; its frozen check and goals (no cell
-                need the top laid out again.                                                                      added, removed or moved, no net rerouted)
-                                                                                                                  stand pending on a tool limit, with ``make
-                                                                                                                  eco1-compare-top-def`` (the DEF equal to
-                                                                                                                  release 1.1's) in their place
+E7    minor     A cut at the quantizer would change the cones of    The cut sets the transform's existing drop    rib_partition-eco1's frozen check and its
+                46 registers (item valid, the item registers        flag, so the cone of one register (the        goal cells_added at most 80: 35 gates added,
+                behind their gate, the 16-bit counter), about 80    flag's stage 4 bit) changes.                  7 removed, none moved or resized
+                cells on paths closed at 909 ps.
+E8    minor     The top's frozen table compares the released top    The patched partition's LEF equals the        make eco1-compare-lef and make eco1-compare-
+                with itself, and what can change there is the       released one, and its views' port arcs are    views (runs/eco1.rst, Layout); tarbert_rib-
+                partition's LEF and timing arcs.                    compared with the released views.             eco1 sign-off on the new views at both
+                                                                                                                  grades; its frozen check is refused on an
+                                                                                                                  unchanged top and stands pending, with make
+                                                                                                                  eco1-compare-top-def in its place
+E9    minor     The routed partition is filled, so placing new      Fill cells are taken out only where the new   rib_partition-eco1's frozen check at both
+                cells removes fill cells, which the frozen          gates go, and the gaps are filled again       grades; placement and routing checks after
+                placement entry would count as removed start        after the edit. The frozen check counts no    the refill
+                cells.                                              fill cell, so only the seven removed gates
+                                                                    are listed under except.
+E10   minor     Placing the new cells before sweeping the dead      The stage removes the old cone and sweeps     the ECO stage's log
+                gates leaves the freed sites unused.                its dead gates first, then places the new     (build/eco1/rib_partition/edit.log): 7 gates
+                                                                    gates.                                        removed, then 35 placed
 E11   minor     Patching the locked bench or release 1.1's cases    Only the RTL, the model and the case          the lock check of every ``-eco1`` sign-off
                 would leave release 1.1 without the bench and       generator are patched, in a copy; the locked  (0 of 68 locked files changed), release
                 cases it was signed off with.                       bench reads the copy's cases through          1.1's ``make ci`` steps on ``tests/cases``

@@ -88,7 +88,7 @@ failed``).
 Runs on the patched RTL
 -----------------------
 
-From ``/work/wt_func`` after ``make eco1-source``, ``signoff run signoff/NAME.toml [-D grade=-1100mhz]
+From a checkout after ``make eco1-source``, ``signoff run signoff/NAME.toml [-D grade=-1100mhz]
 -j 4 --only ... --out build/signoff_func/...`` with main's configurations (55bf74e):
 
 ==========================  ================  ==================  ==========  ============================================
