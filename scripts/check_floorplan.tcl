@@ -470,7 +470,7 @@ if {$level eq "tarbert_rib"} {
     [expr {[llength $order_faults] ? [join $order_faults {, }] : "ingest0 northmost, each bus in bit order"}]
 
   # bumps: sign-off's sources are the current die's bump sites, each on M9 straps of its own rail
-  set handle [open signoff/tarbert_rib.toml]
+  set handle [open signoff/common/tarbert_rib.toml]
   set text [read $handle]
   close $handle
   set listed [dict create VDD {} VSS {}]
