@@ -289,3 +289,21 @@ that crosses a macro pin is an estimate.
      -
      -
      - all 12 runs pass at the four -eco1 configurations; mutants 30 of 30 and 20 of 20, lines 99.7%, branches 98.9%; body and body_markers fail on release 1.1's RTL
+   * - ECO 1, layout: the stage on release 1.1's routed partition, the first whole run of rib_partition-eco1 on release 1.1's cases, and a run of tarbert_rib-eco1 without the function checks (`ECO 1: the vehicle-body cut <eco1.rst>`_)
+     - ad1c891
+     - routed partition, merged top GDS
+     - partition +50.0 ps (sign-off)
+     - 0
+     - +5.6 ps (sign-off)
+     - 0
+     - 0 (router and sign-off's drc at both levels)
+     - 35 cells added, 7 removed, none moved; 5,437.9 um2 of cells in the partition
+   * - release 1.2, clean make signoff of the eight configurations and the own checks of both releases (`ECO 1: the vehicle-body cut <eco1.rst>`_)
+     - a0f8efa
+     - sign-off
+     - partition +50.0 ps, top +113.3 ps (sign-off, 1.0 GHz); +22.0 and +22.3 ps at 1.1 GHz
+     - 0
+     - +5.6 ps partition, +7.4 ps top
+     - 0
+     - 0
+     - as the ECO's layout

@@ -214,3 +214,182 @@ mutants run faster; that time was not measured here.
 
 Layout
 ------
+
+The patched partition was synthesized with the release's script, settings and thread count
+(``make eco1-synth-partition``): 31,276 cells against release 1.1's 30,943. Its netlist is only
+sign-off's reference for equivalence (``files.synth``). The layout is release 1.1's routed database,
+changed by one scripted stage, ``make eco1-partition`` (``flow/rib_partition/eco.tcl``):
+
+#. The new cone of the changed register is read from the resynthesized netlist: the data input of the
+   transform's stage 4 drop flag (``u_lane.u_transform.drop_q[3]``, found by its RTL name) traced back
+   to register outputs, 35 gates reading 44 register outputs (``build/eco1/rib_partition/cone.txt``).
+#. In the routed database the flag's data input is taken off its net, and every gate that then drives
+   nothing is removed, back to the registers: 7 gates (two AO33, one OA332, one XOR2 and three
+   inverters). The other gates of the old cone also feed other logic and stay.
+#. The 35 gates are created under new names (``eco1_0`` to ``eco1_34``) on 35 new nets and on the
+   registers' output nets. They start at the mean place of the registers they join, (129.25, 98.94) um,
+   between the transform's row-sum registers. The 280 fill and decap cells within 4 um of it are taken
+   out, every other cell is locked, and the new gates alone are legalized.
+#. The 93 nets whose pins changed lose their wires and are routed again, incrementally in global
+   routing and then in detailed routing (no violation, no antenna violation). 253 fill cells close the
+   gaps, and the flow's final report, GDS and the three views (one corner a session) follow.
+
+``runs/rib_partition_eco1_cells.png`` shows the new gates in a window of the routed partition.
+
+Sign-off's frozen check of ``rib_partition-eco1`` against release 1.1's routed DEF:
+
+=====================  =======  ===============================================================
+figure                 value    note
+=====================  =======  ===============================================================
+cells_added            35       goal at most 80
+cells_removed          7        the swept gates, listed under ``except`` with their reason
+cells_resized          0
+cells_moved            0        goal 0
+nets_rerouted          93
+ports, pins, pin       kept
+order, outline, clock
+tree, placement
+=====================  =======  ===============================================================
+
+Review row E9 expected the removed fill cells to count as removed start cells. The frozen check does not
+count fill cells: a first configuration that listed ``FILLER_*`` under ``except`` failed its ``listed``
+item (``1 frozen.except names that match no change: FILLER_*``), so only the seven gates are listed.
+
+The worst paths through the new gates (``make eco1-partition-paths``, the ECO's routed partition with its
+extracted parasitics, one corner a session) have 229 ps of setup slack at 1.0 GHz and 138 ps at
+1.1 GHz (SS), from ``value_q[0][3]`` through ten gates to the flag, and 95 ps of hold (FF).
+
+Views and the top
+~~~~~~~~~~~~~~~~~
+
+The patched partition's LEF equals release 1.1's byte for byte (``make eco1-compare-lef``). Its timing
+views keep every pin and arc of release 1.1's (``make eco1-compare-views``, ``scripts/compare_views.py``):
+
+=======  ==================  ============================  ===========================================
+corner   pins and arcs       tables that differ            largest difference
+=======  ==================  ============================  ===========================================
+slow     348 and 668, same   1,659 of 1,904                1.06 ps, ``test_scan_en`` setup to ``clk``
+typical  the same            1,651 of 1,904                0.83 ps
+fast     the same            1,640 of 1,904                0.80 ps
+=======  ==================  ============================  ===========================================
+
+The final report extracts the whole partition again, and the differences stay within about a
+picosecond at every port. No top timing needed a change.
+
+The top keeps release 1.1's database: ``build/eco1/tarbert_rib/6_final.def`` is the release's DEF (sha256
+b9dd75d61bd9), and its GDS is merged again with the patched partition's GDS (``make eco1-top``). The
+top's netlist for sign-off's equivalence was synthesized from the patched copy against the new views:
+15,635 cells against 15,127 from the release's views, since the top's synthesis answers views that
+differ by about a picosecond with other choices. The layout keeps the release's netlist, which sign-off's
+equivalence and rtl checks prove equal to the patched sources.
+
+``tarbert_rib-eco1`` has its [frozen] table, but sign-off refuses it: ``frozen.start is the final layout
+itself``, since the ECO leaves the top's DEF as released. The frozen check and the four goals that read
+its figures (cells added, removed and moved, nets rerouted, each at most 0) stand in ``signoff/pending``
+with a reason that starts with ``tool:``, and ``make eco1-compare-top-def`` stands in: it compares the
+two DEFs and fails on a changed or missing one (seen once on a copy with one row shortened).
+
+Release 1.2 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of a0f8efa, with an empty build folder
+and an empty home folder, built release 1.1 and then the ECO, and ran the eight sign-off runs and the own
+checks of both releases, in 175 minutes on 15 cores (``make signoff`` starts the ECO's partition runs beside the release's and
+holds each ECO top run until the release's top run of its grade has ended). Both releases' figures below come from that run
+(``runs/signoff.csv``). Power and IR rest on the typical-only memory views and the specification's
+memory power, so they are estimates.
+
+================================================  ============  ============  ============  ============
+figure                                            1.1, 1.0 GHz  1.2, 1.0 GHz  1.1, 1.1 GHz  1.2, 1.1 GHz
+================================================  ============  ============  ============  ============
+``rib_partition`` setup slack (SS)                +50.7 ps      +50.0 ps      +22.7 ps      +22.0 ps
+``rib_partition`` hold slack                      +5.4 ps       +5.6 ps       +5.4 ps       +5.6 ps
+``rib_partition`` power, workload (mW, estimate)  25.58         25.58         28.04         28.04
+``rib_partition`` IR drop, functional (%)         0.133         0.133         0.147         0.147
+``rib_partition`` points per cycle                2.664         2.664         2.664         2.664
+``rib_partition`` placed cells                    35,997        36,025        35,997        36,025
+``rib_partition`` cell area (um2)                 5,435.2       5,437.9       5,435.2       5,437.9
+``rib_partition`` verdict                         PASS          PASS          PASS          PASS
+``tarbert_rib`` setup slack (SS)                  +113.3 ps     +113.3 ps     +22.3 ps      +22.3 ps
+``tarbert_rib`` hold slack                        +7.4 ps       +7.4 ps       +7.4 ps       +7.4 ps
+``tarbert_rib`` power, workload (mW, estimate)    114.00        114.01        124.88        124.90
+``tarbert_rib`` IR drop, functional (%)           1.538         1.538         1.685         1.686
+``tarbert_rib`` points per cycle                  2.664         2.664         2.664         2.664
+``tarbert_rib`` placed cells                      22,687        22,687        22,687        22,687
+``tarbert_rib`` cell area (um2)                   3,858.9       3,858.9       3,858.9       3,858.9
+``tarbert_rib`` verdict                           PASS          OPEN          PASS          OPEN
+================================================  ============  ============  ============  ============
+
+The SLVT and hold-buffer shares are those of the own checks below, equal to release 1.1's at both
+levels. Release 1.1's rows of ``runs/signoff.csv`` came out of this run unchanged.
+
+The verdict lines of the clean run, in the order they ended::
+
+  SIGNOFF PASS rib_partition-1100mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rib_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rib_partition-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rib_partition-eco1-1100mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tarbert_rib-1100mhz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS tarbert_rib: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF OPEN tarbert_rib-eco1-1100mhz (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF OPEN tarbert_rib-eco1 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults, record
+
+The make itself ended with status 2, from the top's floorplan check in both releases' own checks
+(below). ``make eco1-reports`` then wrote release 1.2's hold and IR reports in the same build, from these
+runs and the own checks, with the reports naming 0eeb2dd, the checkout's commit after the fix below
+(a0f8efa and 0eeb2dd differ in that check alone). Partition and top together drop 1.671% (VDD) and
+1.477% (VSS) at 1.0 GHz and 1.832% and 1.619% at 1.1 GHz in the functional mode, against 2.4%, and
+0.770% and 0.695% in shift, against 3%, each at 1.25 times the power.
+
+
+The partition's setup slack moves by under a picosecond at both grades and its hold by +0.3 ps. The
+workload case is release 1.1's, so the figure, the power (within 0.01 mW) and the IR drop stay as
+released (E2). The top's timing reads the new views, which differ from the release's by about a
+picosecond.
+
+Own checks on the ECO's layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-own-checks`` (``scripts/eco1.mk``) runs the release's own checks with every input pointed at
+the ECO's layouts: the partition's final database, netlist and SPEF in all four copies inside the
+released top. In the clean run all nine passed after one fix, with these figures:
+
+==========================================  ==========================================================
+check                                       ECO 1's layouts (release 1.1's in parentheses)
+==========================================  ==========================================================
+flat timing, func at SS                     setup +120.5 ps (+121.3) at 1.0 GHz, +29.5 ps (+30.3) at
+                                            1.1 GHz; hold +7.4 ps at FF in every mode (+7.4)
+SLVT share                                  partition 17.46%, top 10.27% (the same)
+hold-buffer share                           partition 3.10%, top 2.77%, 2.37% in func (the same)
+shift IR at 1.25 times                      partition 0.100% VDD and 0.106% VSS, top 0.669% and
+                                            0.589% (limits 0.6% and 2.4%)
+port-register clocks, func at SS            26.4 ps from the mean (limit 50 ps)
+top's views against flat timing             within 0.4 ps at every port
+scan shift                                  all 36 chains, 1,515 to 1,516 flops at the top and 735 to
+                                            736 in the partitions
+four-state check                            the patched RTL and the ECO's netlists, XCHECK PASS
+floorplan checks                            partition 11 of 11 items, top 23 of 23
+==========================================  ==========================================================
+
+The top's floorplan check failed in the clean run at both releases, on its bump item (``42 faults, such
+as {no VDD point under the bump at 25.0 25.0}``): it read the bump sites from
+``signoff/tarbert_rib.toml``, which lost them when the configurations' shared settings moved to
+``signoff/common/`` (55bf74e). 0eeb2dd reads the shared file, and the check, run again in the same build
+for both releases, passed. The failure shows that the item fails when no site is listed.
+
+
+What failed or went unchecked
+-----------------------------
+
+* The first whole run of ``rib_partition-eco1`` (ad1c891, before the ECO's cases existed) ran release
+  1.1's cases on the patched RTL and failed bench, gatesim, coverage and mutants on geometry and shift
+  (``readout frame 0 matches its expected image``, 3 errors), as E5 foresaw; every layout check passed.
+* ``tarbert_rib-eco1`` stays open at both grades on its frozen check and the four goals that read its
+  figures, which sign-off does not run on an unchanged top (``signoff/pending``). Its release runs
+  fail on that alone, since a release run allows nothing open.
+* The top's floorplan check failed in the clean run at both releases until 0eeb2dd (above).
+* Control mutant 100 of the partition's draw still survives at ``rib_partition-eco1`` (95% against 70%),
+  as at release 1.1.
+* The stage-4 marker mask of the patch has no test of its own: the quantizer masks markers again, so no
+  output shows it alone (E3, variant A).
+

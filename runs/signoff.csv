@@ -25,6 +25,32 @@ rib_partition-1100mhz,setup_slack_ns,0.02274
 rib_partition-1100mhz,synth_cells,30935
 rib_partition-1100mhz,timed_endpoints,38501
 rib_partition-1100mhz,wire_length_um,223035
+rib_partition-eco1,bench_points_per_cycle,2.664
+rib_partition-eco1,cell_area_um2,5437.95
+rib_partition-eco1,core_area_um2,20424.1
+rib_partition-eco1,die_area_um2,21681.9
+rib_partition-eco1,excepted_endpoints,0
+rib_partition-eco1,exceptions,6
+rib_partition-eco1,hold_slack_ns,0.005647
+rib_partition-eco1,period_ns,1
+rib_partition-eco1,power_mw,25.5805
+rib_partition-eco1,setup_slack_ns,0.050016
+rib_partition-eco1,synth_cells,31268
+rib_partition-eco1,timed_endpoints,38501
+rib_partition-eco1,wire_length_um,223647
+rib_partition-eco1-1100mhz,bench_points_per_cycle,2.664
+rib_partition-eco1-1100mhz,cell_area_um2,5437.95
+rib_partition-eco1-1100mhz,core_area_um2,20424.1
+rib_partition-eco1-1100mhz,die_area_um2,21681.9
+rib_partition-eco1-1100mhz,excepted_endpoints,0
+rib_partition-eco1-1100mhz,exceptions,6
+rib_partition-eco1-1100mhz,hold_slack_ns,0.005647
+rib_partition-eco1-1100mhz,period_ns,0.909
+rib_partition-eco1-1100mhz,power_mw,28.04
+rib_partition-eco1-1100mhz,setup_slack_ns,0.022016
+rib_partition-eco1-1100mhz,synth_cells,31268
+rib_partition-eco1-1100mhz,timed_endpoints,38501
+rib_partition-eco1-1100mhz,wire_length_um,223647
 tarbert_rib,bench_points_per_cycle,2.664
 tarbert_rib,cell_area_um2,3858.89
 tarbert_rib,core_area_um2,104619
@@ -55,3 +81,33 @@ tarbert_rib-1100mhz,setup_slack_ns,0.022322
 tarbert_rib-1100mhz,synth_cells,15119
 tarbert_rib-1100mhz,timed_endpoints,53323
 tarbert_rib-1100mhz,wire_length_um,356163
+tarbert_rib-eco1,bench_points_per_cycle,2.664
+tarbert_rib-eco1,cell_area_um2,3858.89
+tarbert_rib-eco1,core_area_um2,104619
+tarbert_rib-eco1,die_area_um2,117913
+tarbert_rib-eco1,excepted_endpoints,25066
+tarbert_rib-eco1,exceptions,27
+tarbert_rib-eco1,hold_slack_ns,0.007383
+tarbert_rib-eco1,max_delays_ns,1
+tarbert_rib-eco1,multicycles,5
+tarbert_rib-eco1,period_ns,1
+tarbert_rib-eco1,power_mw,114.013
+tarbert_rib-eco1,setup_slack_ns,0.113322
+tarbert_rib-eco1,synth_cells,15627
+tarbert_rib-eco1,timed_endpoints,53323
+tarbert_rib-eco1,wire_length_um,356163
+tarbert_rib-eco1-1100mhz,bench_points_per_cycle,2.664
+tarbert_rib-eco1-1100mhz,cell_area_um2,3858.89
+tarbert_rib-eco1-1100mhz,core_area_um2,104619
+tarbert_rib-eco1-1100mhz,die_area_um2,117913
+tarbert_rib-eco1-1100mhz,excepted_endpoints,25066
+tarbert_rib-eco1-1100mhz,exceptions,27
+tarbert_rib-eco1-1100mhz,hold_slack_ns,0.007383
+tarbert_rib-eco1-1100mhz,max_delays_ns,1.909
+tarbert_rib-eco1-1100mhz,multicycles,5
+tarbert_rib-eco1-1100mhz,period_ns,0.909
+tarbert_rib-eco1-1100mhz,power_mw,124.901
+tarbert_rib-eco1-1100mhz,setup_slack_ns,0.022322
+tarbert_rib-eco1-1100mhz,synth_cells,15627
+tarbert_rib-eco1-1100mhz,timed_endpoints,53323
+tarbert_rib-eco1-1100mhz,wire_length_um,356163

@@ -16,16 +16,23 @@ The routed top: partitions P0 to P3 in a 2x2 array around the 50 um spine, inges
 edge, readout on the east, test and clock pins on the south, the keep-out north of the centre. The
 routed partition is in `runs/partition_layout.png`.
 
-**Status: release 1.1 (the 1.1 GHz grade) signed off at all four configurations; release 1.0
-stands.** One `make signoff` from a clean checkout of commit ba55ddf, with an empty build folder, built
-one layout per level, closed at 1.1 GHz, and signed it off at both clocks (`runs/release_1_1.rst`):
-SIGNOFF PASS at `rib_partition`, `tarbert_rib`, `rib_partition-1100mhz` and `tarbert_rib-1100mhz`,
-and every own check passed. `signoff run --release` then passed at all four. The testbench runs
-`clk_ingest` at 1.333 ns and `clk_test` at 2.5 ns at every grade, `+period_ns` setting `clk_core`
-alone (5bac4c4, `runs/bench_clocks.rst`); the 1.0 GHz runs print the same logs as before. The layouts
-are those of the earlier attempt at 6d76676, which stayed open at `tarbert_rib-1100mhz` because the
-bench then ran `clk_ingest` and `clk_test` 10% fast at the grade. The figures are in
-`runs/signoff.csv`.
+**Status: release 1.2 (ECO 1, the vehicle-body cut) signed off at the partition; its top is open on
+one tool limit. Releases 1.1 and 1.0 stand.** From release 1.2 a point that lies in the vehicle's body
+footprint (-250 to 250 cm in x, -100 to 100 cm in y of the vehicle frame) is dropped and counted. The
+change is an ECO on release 1.1's routed layouts (`runs/eco1.rst`, `eco/README.rst`): patches in `eco/`
+applied to a copy of the sources, and one scripted stage on the routed partition that replaces the cone
+of the transform's drop flag (35 gates added, 7 removed, none moved). One `make signoff` from a clean
+checkout of commit a0f8efa, with an empty build folder, built release 1.1 and then the ECO and ran the
+sign-off of all eight configurations: SIGNOFF PASS at `rib_partition`, `rib_partition-1100mhz`,
+`tarbert_rib`, `tarbert_rib-1100mhz`, `rib_partition-eco1` and `rib_partition-eco1-1100mhz`, and
+SIGNOFF OPEN at `tarbert_rib-eco1` and `tarbert_rib-eco1-1100mhz`. At the ECO's top every check passed
+but the [frozen] table and the four goals that read its figures: sign-off refuses a start that equals
+the final layout, and the ECO leaves the top's database as released. They stand in `signoff/pending`,
+and `make eco1-compare-top-def` stands in for them. Every own check passed on both releases' layouts,
+the top's floorplan check after a fix of its input (0eeb2dd, `runs/eco1.rst`). The figures are in `runs/signoff.csv`.
+
+Release 1.1 is the layout built from commit ba55ddf, signed off at both clocks (`runs/release_1_1.rst`),
+and `make signoff` rebuilds it with the same figures.
 
 Release 1.0 stays the layout of commit 2d4c8ea, reproducible from that commit (`runs/release_1_0.rst`).
 
@@ -78,15 +85,56 @@ signed-off layouts: flat timing in every mode (the grade's functional mode inclu
 shares, shift-mode IR, port-register clocks, the top's timing views against flat timing, scan shift
 through all 36 chains, the four-state check and the floorplan checks. The testbench runs each clock at
 its own period at both grades (5bac4c4), and sign-off's own bench, power and IR checks pass at the
-grade's top.
+grade's top. ECO 1 (release 1.2): its specification and review rows, the patches and the copy they make, the
+reference model and cases of the body cut, the scripted stage on the routed partition, the top's merge,
+the partition's sign-off at both grades, and every own check on the ECO's layouts.
 
 Open:
+- `tarbert_rib-eco1` (both grades): sign-off refuses the top's [frozen] table, whose start is the
+  released DEF and equals the ECO's top layout, so the frozen check and the goals of no cell added,
+  removed or moved and no net rerouted stand in `signoff/pending`; `make eco1-compare-top-def` shows the
+  two DEFs equal. The top's release runs of release 1.2 fail on that pending item alone ("nothing may be
+  open").
 - control mutant 100 of the partition's sign-off draw survives at both grades, since no top-level
   source can make the item it changes (`tb/README.rst`); the mutant check passes at 95%.
 
 The specification's size check takes twice each level's cell estimate as its base (54,000 and 32,000),
 so the synthesized counts stay compared with the estimates in the table above; the partition's measured
 size stands in the specification as the planned one (`doc/plan.rst`, Sizes).
+
+## Release 1.2
+
+Release 1.2 is ECO 1 on release 1.1's layouts, built and signed off by `make signoff` from commit
+a0f8efa (`runs/eco1.rst`). The partition is release 1.1's routed database with the drop flag's cone
+replaced, and the top is release 1.1's database with the new partition GDS merged in. Every figure
+below is from that clean run. The partition's figures are those of one copy, and the top's power takes
+the four copies at the partition run's power.
+
+| figure | release 1.1, 1.0 GHz | release 1.2, 1.0 GHz | release 1.1, 1.1 GHz | release 1.2, 1.1 GHz |
+|---|---|---|---|---|
+| `rib_partition` setup slack (SS) | +50.7 ps | +50.0 ps | +22.7 ps | +22.0 ps |
+| `rib_partition` hold slack | +5.4 ps | +5.6 ps | +5.4 ps | +5.6 ps |
+| `rib_partition` power, workload (mW, estimate) | 25.58 | 25.58 | 28.04 | 28.04 |
+| `rib_partition` IR drop, functional (%) | 0.133 | 0.133 | 0.147 | 0.147 |
+| `rib_partition` points per cycle | 2.664 | 2.664 | 2.664 | 2.664 |
+| `rib_partition` placed cells | 35,997 | 36,025 | 35,997 | 36,025 |
+| `rib_partition` cell area (um2) | 5,435.2 | 5,437.9 | 5,435.2 | 5,437.9 |
+| `rib_partition` verdict | PASS | PASS | PASS | PASS |
+| `tarbert_rib` setup slack (SS) | +113.3 ps | +113.3 ps | +22.3 ps | +22.3 ps |
+| `tarbert_rib` hold slack | +7.4 ps | +7.4 ps | +7.4 ps | +7.4 ps |
+| `tarbert_rib` power, workload (mW, estimate) | 114.00 | 114.01 | 124.88 | 124.90 |
+| `tarbert_rib` IR drop, functional (%) | 1.538 | 1.538 | 1.685 | 1.686 |
+| `tarbert_rib` points per cycle | 2.664 | 2.664 | 2.664 | 2.664 |
+| `tarbert_rib` placed cells | 22,687 | 22,687 | 22,687 | 22,687 |
+| `tarbert_rib` cell area (um2) | 3,858.9 | 3,858.9 | 3,858.9 | 3,858.9 |
+| `tarbert_rib` verdict | PASS | OPEN | PASS | OPEN |
+
+Its hand-off set (`make eco1-handoff`, in `build/eco1/handoff`) holds for each level the GDS, the
+scan-inserted netlist, the LEF, Liberty at the three corners, SPEF, the SDC of each mode and a manifest
+that names ECO 1 and its commit; `make eco1-reports` adds the hold and IR reports of both grades.
+`signoff run --release` (`make release-eco1`, in the same build) passed at `rib_partition-eco1` and
+`rib_partition-eco1-1100mhz`, 30 checks each with the record check. At the two tops a release run allows
+nothing open, so the pending frozen check fails it (`runs/eco1.rst`).
 
 ## Release 1.1
 
@@ -112,14 +160,14 @@ commit.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`; 6.6 minutes on an idle machine of 15 cores at 33399c9,
-8.1 at ba55ddf beside the start of a clean sign-off, 17 to 27 minutes beside whole sign-off runs). It
+The test command is `make ci` (run by `.ci/run`; 11.3 minutes at 6fc0d05 beside whole sign-off runs, 14 of 14; 6.6 minutes on an idle machine at 33399c9 before ECO 1). It
 runs the reference model's self-test and the check of the committed cases against their generator, the
 lock, design, bench, mutant and coverage checks of the sign-off command at the top and the lock, design
 and bench checks at the partition, the same lock, design and bench checks at the 1.1 GHz grade, the
-partition through synthesis, placement and repair with the placement checks, the equivalence of the
-placed partition with the RTL, the floorplan and scan check, and the early sign-off of both levels at
-both grades. Its last line is `N passed, M failed`.
+patched copy of ECO 1 with its model's self-test, its cases and their comparison with the released ones,
+and the lock, design and bench checks of both ECO configurations at both grades, the partition through
+synthesis, placement and repair with the placement checks, the equivalence of the placed partition
+with the RTL, the floorplan and scan check, and the early sign-off of both levels at both grades. Its last line is `N passed, M failed`.
 
 | command | result |
 |---|---|
@@ -127,7 +175,13 @@ both grades. Its last line is `N passed, M failed`.
 | `make finish-partition abstract-partition` | partition clock tree, routing, GDS, LEF and the three timing views |
 | `make gds-top` | top synthesis to GDS with the routed partition |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlist and the SDC of each mode (the 1.1 GHz grade's func-1100mhz included) for both levels, with a manifest |
-| `make signoff` | both levels to GDS, the whole sign-off of each at 1.0 GHz and at the 1.1 GHz grade, and the project's own checks (73 minutes on 15 cores from a clean checkout of ba55ddf, beside a landing check) |
+| `make signoff` | release 1.1's levels to GDS and ECO 1 on them, the whole sign-off of the eight configurations and the project's own checks on both releases' layouts (175 minutes on 15 cores from a clean checkout of a0f8efa, beside release runs) |
+| `make eco1-source` | the patched copy of the RTL, model and case generator in `build/eco1/source`, with release 1.2's cases |
+| `make eco1-partition eco1-top` | ECO 1's stage on the routed partition, its GDS and views, and the top's GDS merged with it |
+| `make eco1-partition-paths eco1-picture` | the worst paths through the new gates, and their picture |
+| `make eco1-own-checks eco1-compare-lef eco1-compare-views eco1-compare-top-def` | the own checks on ECO 1's layouts, and the comparisons of its partition LEF, views and top DEF with release 1.1's |
+| `make eco1-handoff eco1-reports` | release 1.2's hand-off set and its hold and IR reports |
+| `make release-eco1` | `signoff run --release` at the four ECO configurations |
 | `make measure`, `make measure-views`, `make scan-partition scan-top`, `make xcheck-rtl xcheck-netlist` | the project's own checks |
 | `make reports` | hold and static IR-drop reports of both levels in their hand-off folders, from the sign-off runs and the own checks (`runs/handoff_reports.rst`), and the same reports of the 1.1 GHz grade in `reports/grade-1100mhz` |
 | `make scan-lockup scan-lockup-faults SCAN_STAGE=final` | the scan check on copies of the routed top with lockup latches, good and faulty |
