@@ -386,7 +386,10 @@ What failed or went unchecked
   (``readout frame 0 matches its expected image``, 3 errors), as E5 foresaw; every layout check passed.
 * ``tarbert_rib-eco1`` stays open at both grades on its frozen check and the four goals that read its
   figures, which sign-off does not run on an unchanged top (``signoff/pending``). Its release runs
-  fail on that alone, since a release run allows nothing open.
+  (``make release-eco1-top`` and ``release-eco1-top-grade`` with three threads each, in the clean
+  build) had reported the frozen check as an error and 27 other checks as passing, and were still in DRC
+  when this record was written, so their verdicts are not recorded here. The partition's release runs
+  passed at both grades, 30 checks each.
 * The top's floorplan check failed in the clean run at both releases until 0eeb2dd (above).
 * Control mutant 100 of the partition's draw still survives at ``rib_partition-eco1`` (95% against 70%),
   as at release 1.1.

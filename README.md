@@ -134,7 +134,8 @@ scan-inserted netlist, the LEF, Liberty at the three corners, SPEF, the SDC of e
 that names ECO 1 and its commit; `make eco1-reports` adds the hold and IR reports of both grades.
 `signoff run --release` (`make release-eco1`, in the same build) passed at `rib_partition-eco1` and
 `rib_partition-eco1-1100mhz`, 30 checks each with the record check. At the two tops a release run allows
-nothing open, so the pending frozen check fails it (`runs/eco1.rst`).
+nothing open, and both top runs had reported the pending frozen check as an error, with 27 other checks
+passing, and were still in DRC when this was written (`runs/eco1.rst`).
 
 ## Release 1.1
 
@@ -160,7 +161,7 @@ commit.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`; 11.3 minutes at 6fc0d05 beside whole sign-off runs, 14 of 14; 6.6 minutes on an idle machine at 33399c9 before ECO 1). It
+The test command is `make ci` (run by `.ci/run`; 9.8 minutes at 5628ce5 beside two release runs, 14 of 14; 6.6 minutes on an idle machine at 33399c9 before ECO 1). It
 runs the reference model's self-test and the check of the committed cases against their generator, the
 lock, design, bench, mutant and coverage checks of the sign-off command at the top and the lock, design
 and bench checks at the partition, the same lock, design and bench checks at the 1.1 GHz grade, the
