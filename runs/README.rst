@@ -307,3 +307,12 @@ that crosses a macro pin is an estimate.
      - 0
      - 0
      - as the ECO's layout
+   * - release 1.2, the same clean make signoff repeated on a new machine at sign-off 1.6d, with the release runs of the four ECO configurations (`ECO 1: the vehicle-body cut <eco1.rst>`_)
+     - a76107b (comparisons at 22b6444)
+     - sign-off and release sign-off (partitions SIGNOFF PASS, 30 checks; tops SIGNOFF FAIL on the pending frozen check and its goals alone, 29 checks passing)
+     - as the run of a0f8efa (``runs/signoff.csv`` unchanged)
+     - 0
+     - as the run of a0f8efa
+     - 0
+     - 0
+     - as the ECO's layout

@@ -286,8 +286,25 @@ equivalence and rtl checks prove equal to the patched sources.
 ``tarbert_rib-eco1`` has its [frozen] table, but sign-off refuses it: ``frozen.start is the final layout
 itself``, since the ECO leaves the top's DEF as released. The frozen check and the four goals that read
 its figures (cells added, removed and moved, nets rerouted, each at most 0) stand in ``signoff/pending``
-with a reason that starts with ``tool:``, and ``make eco1-compare-top-def`` stands in: it compares the
-two DEFs and fails on a changed or missing one (seen once on a copy with one row shortened).
+with a reason that starts with ``tool:``. Three attempts were made, each with its cause:
+
+1. The table as the plan gives it: the released DEF as start against the ECO's top DEF, a copy of it
+   (the clean run of a0f8efa). Refused, since the two files are the same bytes (sha256 b9dd75d61bd9).
+2. The released database opened with the patched partition's LEF and written again
+   (``make eco1-resave-top-def``, 22b6444): its 711,998 lines, the writer's comment line aside, equal
+   the release's, since the ECO changes nothing that the top's DEF holds and the partition's LEF is
+   unchanged. A DEF that differs from the start by a comment line alone would still be the final layout
+   itself, so it was not given to sign-off as the final layout.
+3. The table of attempt 1 again at sign-off 1.6d, on a new machine (``--only frozen``, in a
+   clean build of a76107b). Refused with the same message.
+
+The cause is the plan's own: review row E8 says that the top's frozen table compares the released top
+with itself, and sign-off refuses a table that compares a layout with itself. The best figures are those
+of the stand-ins: ``make eco1-compare-top-def`` finds the two DEFs equal (no cell added, removed or moved,
+no net rerouted), and fails on a changed or missing one (seen once on a copy with one row shortened);
+``make eco1-resave-top-def`` fails on a partition LEF with a renamed pin (seen once: the DEF reader
+stops on the missing pin); ``make eco1-compare-lef`` and ``eco1-compare-views`` cover the partition's
+abstract and arcs. ``make signoff`` runs all four after the ECO's own checks.
 
 Release 1.2 against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,6 +364,20 @@ workload case is release 1.1's, so the figure, the power (within 0.01 mW) and th
 released (E2). The top's timing reads the new views, which differ from the release's by about a
 picosecond.
 
+Repeat on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of a76107b (documents only after
+5628ce5), with an empty build folder and an empty home folder, on a new machine at sign-off 1.6d, ran
+in 280 minutes (21:22 to 02:02, beside the partitions' and the tops' release runs and a landing
+check) and exited with status 0. It gave the eight verdicts above again, and ``--record`` left
+``runs/signoff.csv`` unchanged, so every figure of the table above came out equal; both top DEFs again
+have sha256 b9dd75d61bd9. All nine own checks of each release passed, the top's floorplan check with
+them. In the same build, at 22b6444, ``make eco1-compare-lef eco1-compare-views eco1-compare-top-def
+eco1-resave-top-def`` passed (views: every pin and arc kept, the largest table difference 1.06 ps) and
+``make eco1-reports`` gave the same drops of partition and top together: 1.671% and 1.477% at 1.0 GHz and
+1.832% and 1.619% at 1.1 GHz in func, 0.770% and 0.695% in shift.
+
 Own checks on the ECO's layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -385,11 +416,12 @@ What failed or went unchecked
   1.1's cases on the patched RTL and failed bench, gatesim, coverage and mutants on geometry and shift
   (``readout frame 0 matches its expected image``, 3 errors), as E5 foresaw; every layout check passed.
 * ``tarbert_rib-eco1`` stays open at both grades on its frozen check and the four goals that read its
-  figures, which sign-off does not run on an unchanged top (``signoff/pending``). Its release runs
-  (``make release-eco1-top`` and ``release-eco1-top-grade`` with three threads each, in the clean
-  build) had reported the frozen check as an error and 27 other checks as passing, and were still in DRC
-  when this record was written, so their verdicts are not recorded here. The partition's release runs
-  passed at both grades, 30 checks each.
+  figures, which sign-off does not run on an unchanged top (``signoff/pending``, three attempts above).
+  Its release runs (``make release-eco1-tops`` with three threads each, in the clean build of a76107b)
+  ended ``SIGNOFF FAIL tarbert_rib-eco1 (not signed off): 29 passed; failed: frozen, goals`` at both
+  grades, since a release run allows nothing open; every other check passed. In the clean build of
+  a0f8efa the same runs were still in DRC at landing. The partition's release runs passed at both grades,
+  30 checks each, in both clean builds.
 * The top's floorplan check failed in the clean run at both releases until 0eeb2dd (above).
 * Control mutant 100 of the partition's draw still survives at ``rib_partition-eco1`` (95% against 70%),
   as at release 1.1.

@@ -30,6 +30,9 @@ but the [frozen] table and the four goals that read its figures: sign-off refuse
 the final layout, and the ECO leaves the top's database as released. They stand in `signoff/pending`,
 and `make eco1-compare-top-def` stands in for them. Every own check passed on both releases' layouts,
 the top's floorplan check after a fix of its input (0eeb2dd, `runs/eco1.rst`). The figures are in `runs/signoff.csv`.
+A second clean `make signoff` of a76107b on a new machine (sign-off 1.6d) gave the same eight verdicts
+and left `runs/signoff.csv` unchanged, with every own check passing, and sign-off 1.6d refuses the top's
+frozen table as before (`runs/eco1.rst`, Repeat on a new machine).
 
 Release 1.1 is the layout built from commit ba55ddf, signed off at both clocks (`runs/release_1_1.rst`),
 and `make signoff` rebuilds it with the same figures.
@@ -92,9 +95,11 @@ the partition's sign-off at both grades, and every own check on the ECO's layout
 Open:
 - `tarbert_rib-eco1` (both grades): sign-off refuses the top's [frozen] table, whose start is the
   released DEF and equals the ECO's top layout, so the frozen check and the goals of no cell added,
-  removed or moved and no net rerouted stand in `signoff/pending`; `make eco1-compare-top-def` shows the
-  two DEFs equal. The top's release runs of release 1.2 fail on that pending item alone ("nothing may be
-  open").
+  removed or moved and no net rerouted stand in `signoff/pending`. Three attempts, the last at sign-off
+  1.6d, are in `runs/eco1.rst`; the cause is that the plan's table compares the released top with itself
+  (review row E8). `make eco1-compare-top-def` shows the two DEFs equal and `make eco1-resave-top-def`
+  shows the released DEF, written again with the patched partition's LEF, unchanged. The top's release
+  runs of release 1.2 fail on that pending item alone ("nothing may be open").
 - control mutant 100 of the partition's sign-off draw survives at both grades, since no top-level
   source can make the item it changes (`tb/README.rst`); the mutant check passes at 95%.
 
@@ -133,9 +138,10 @@ Its hand-off set (`make eco1-handoff`, in `build/eco1/handoff`) holds for each l
 scan-inserted netlist, the LEF, Liberty at the three corners, SPEF, the SDC of each mode and a manifest
 that names ECO 1 and its commit; `make eco1-reports` adds the hold and IR reports of both grades.
 `signoff run --release` (`make release-eco1`, in the same build) passed at `rib_partition-eco1` and
-`rib_partition-eco1-1100mhz`, 30 checks each with the record check. At the two tops a release run allows
-nothing open, and both top runs had reported the pending frozen check as an error, with 27 other checks
-passing, and were still in DRC when this was written (`runs/eco1.rst`).
+`rib_partition-eco1-1100mhz`, 30 checks each with the record check, in the clean builds of a0f8efa and
+a76107b. At the two tops a release run allows nothing open: in the clean build of a76107b both ended
+SIGNOFF FAIL with 29 checks passing and only the frozen check and the goals that read its figures failing
+(`runs/eco1.rst`).
 
 ## Release 1.1
 
@@ -161,7 +167,7 @@ commit.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`; 9.8 minutes at 5628ce5 beside two release runs, 14 of 14; 6.6 minutes on an idle machine at 33399c9 before ECO 1). It
+The test command is `make ci` (run by `.ci/run`; 41 minutes at 22b6444 beside four top sign-off runs and 9.8 minutes at 5628ce5 beside two release runs, 14 of 14 each; 6.6 minutes on an idle machine at 33399c9 before ECO 1). It
 runs the reference model's self-test and the check of the committed cases against their generator, the
 lock, design, bench, mutant and coverage checks of the sign-off command at the top and the lock, design
 and bench checks at the partition, the same lock, design and bench checks at the 1.1 GHz grade, the
@@ -180,7 +186,7 @@ with the RTL, the floorplan and scan check, and the early sign-off of both level
 | `make eco1-source` | the patched copy of the RTL, model and case generator in `build/eco1/source`, with release 1.2's cases |
 | `make eco1-partition eco1-top` | ECO 1's stage on the routed partition, its GDS and views, and the top's GDS merged with it |
 | `make eco1-partition-paths eco1-picture` | the worst paths through the new gates, and their picture |
-| `make eco1-own-checks eco1-compare-lef eco1-compare-views eco1-compare-top-def` | the own checks on ECO 1's layouts, and the comparisons of its partition LEF, views and top DEF with release 1.1's |
+| `make eco1-own-checks eco1-compare-lef eco1-compare-views eco1-compare-top-def eco1-resave-top-def` | the own checks on ECO 1's layouts, the comparisons of its partition LEF, views and top DEF with release 1.1's, and the released top DEF written again with the patched partition's LEF |
 | `make eco1-handoff eco1-reports` | release 1.2's hand-off set and its hold and IR reports |
 | `make release-eco1` | `signoff run --release` at the four ECO configurations |
 | `make measure`, `make measure-views`, `make scan-partition scan-top`, `make xcheck-rtl xcheck-netlist` | the project's own checks |
