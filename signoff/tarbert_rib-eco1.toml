@@ -1,4 +1,6 @@
-# ECO 1, the vehicle-body cut: the released top with the patched partition's GDS and timing views.
+# ECO 1, the vehicle-body cut: the released top with the patched partition's GDS and timing views. The top
+# has no ECO of its own, since its database is release 1.1's byte for byte, so it carries no [frozen] table
+# (a start equal to the final layout compares the layout with itself) and no goals read from one.
 # -D grade=-1100mhz gives tarbert_rib-eco1-1100mhz on the same layout.
 include = ["signoff/tarbert_rib.limits.toml", "signoff/clock/tarbert_rib$grade.toml", "signoff/common/tarbert_rib.toml"]
 name = "tarbert_rib-eco1$grade"
@@ -16,25 +18,3 @@ partition_run = "rib_partition-eco1$grade"
 synth = "build/eco1/tarbert_rib/1_synth.v"
 def = "build/eco1/tarbert_rib/6_final.def"
 gds = "build/eco1/tarbert_rib/6_final.gds"
-
-[frozen]
-start = "build/tarbert_rib/6_final.def"
-keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-
-# the ECO's own targets
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
