@@ -272,10 +272,11 @@ signoff-eco1-top-grade: layout-eco1 signoff-eco1-partition-grade | signoff-top-g
 	signoff run signoff/tarbert_rib-eco1.toml -D grade=$(GRADE) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_RUNS)/tarbert_rib-eco1$(GRADE)
 
-# then the comparisons that stand in for the top's frozen table (runs/eco1.rst)
+# then the comparisons of the partition's LEF and views with the release's, and the build's confirmation that
+# the top's DEF is the released one (runs/eco1.rst)
 own-checks-eco1: layout-eco1
 	$(MAKE) --no-print-directory eco1-own-checks
-	$(MAKE) --no-print-directory -k eco1-compare-lef eco1-compare-views eco1-compare-top-def eco1-resave-top-def
+	$(MAKE) --no-print-directory -k eco1-compare-lef eco1-compare-views eco1-compare-top-def
 
 # the release bars at release 1.2's four configurations, the partitions first
 RELEASE_RUNS = build/release

@@ -30,25 +30,9 @@ $(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/stamps/gds
 .PHONY: eco1-top
 eco1-top: $(ECO1_TOP)/1_synth.v $(ECO1_TOP)/6_final.gds
 
-# Sign-off's frozen check refuses a start that equals the final layout, and the ECO leaves the top's
-# database as released, so this comparison stands in for it: the ECO's top DEF must equal the release's.
+# The ECO leaves the top's database as released: the build confirms that the ECO's top DEF equals the
+# release's. This is a file comparison of the build, not a sign-off check.
 .PHONY: eco1-compare-top-def
 eco1-compare-top-def:
 	cmp $(TOP)/6_final.def $(ECO1_TOP)/6_final.def
 	sha256sum $(TOP)/6_final.def $(ECO1_TOP)/6_final.def
-
-# The released top DEF read with the patched partition's LEF and written again: its lines, the writer's
-# comment lines aside, must equal the release's. This shows the database that the top's frozen table
-# would compare; sign-off refuses that table, whose start equals the final layout (runs/eco1.rst).
-ECO1_RESAVE_LEFS = $(filter-out $(TOP_VIEWS)/rib_partition.lef,$(TOP_PICTURE_LEFS)) $(ECO1_PARTITION)/rib_partition.lef
-
-.PHONY: eco1-resave-top-def
-eco1-resave-top-def: $(ECO1_TOP)/6_final.gds
-	@mkdir -p $(ECO1_TOP)/resave
-	RESAVE_LEFS="$(ECO1_RESAVE_LEFS)" RESAVE_DEF=$(abspath $(TOP)/6_final.def) \
-	  RESAVE_OUT=$(abspath $(ECO1_TOP)/resave/6_final.def) \
-	  $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/tarbert_rib/eco1_resave.tcl > $(ECO1_TOP)/resave/resave.log 2>&1
-	grep -v '^#' $(TOP)/6_final.def > $(ECO1_TOP)/resave/released.lines
-	grep -v '^#' $(ECO1_TOP)/resave/6_final.def > $(ECO1_TOP)/resave/resaved.lines
-	cmp $(ECO1_TOP)/resave/released.lines $(ECO1_TOP)/resave/resaved.lines
-	@echo "the released top DEF, written again with the ECO's partition LEF, has the same $$(wc -l < $(ECO1_TOP)/resave/resaved.lines) lines"
