@@ -218,17 +218,21 @@ E7    minor     A cut at the quantizer would change the cones of    The cut sets
                 46 registers (item valid, the item registers        flag, so the cone of one register (the        goal cells_added at most 80: 35 gates added,
                 behind their gate, the 16-bit counter), about 80    flag's stage 4 bit) changes.                  7 removed, none moved or resized
                 cells on paths closed at 909 ps.
-E8    minor     The top's frozen table compares the released top    The patched partition's LEF equals the        make eco1-compare-lef and make eco1-compare-
-                with itself, and what can change there is the       released one, and its views' port arcs are    views (runs/eco1.rst, Layout); tarbert_rib-
-                partition's LEF and timing arcs.                    compared with the released views.             eco1 sign-off on the new views at both
-                                                                                                                  grades; its frozen check is refused on an
-                                                                                                                  unchanged top and stands pending, with make
-                                                                                                                  eco1-compare-top-def in its place
+E8    minor     The plan gave the top's configurations a [frozen]   The top has no ECO of its own, so its         make eco1-compare-lef and make eco1-compare-
+                table against release 1.1's database, which the     configurations carry no [frozen] table and    views (runs/eco1.rst, Views and the top);
+                ECO leaves as released byte for byte, so the table  no goals read from one. What changes at the   tarbert_rib-eco1 sign-off on the new views
+                compares the layout with itself; sign-off refuses   top is the partition's GDS and views: the     at both grades; make eco1-compare-top-def,
+                it ("frozen.start is the final layout itself").     patched partition's LEF equals the released   the build's confirmation that the top's DEF
+                                                                    one, and its views' port arcs are compared    is the released one
+                                                                    with the released views.
 E9    minor     The routed partition is filled, so placing new      Fill cells are taken out only where the new   rib_partition-eco1's frozen check at both
                 cells removes fill cells, which the frozen          gates go, and the gaps are filled again       grades; placement and routing checks after
-                placement entry would count as removed start        after the edit. The frozen check counts no    the refill
-                cells.                                              fill cell, so only the seven removed gates
-                                                                    are listed under except.
+                placement entry would count as removed start        after the edit. The runs showed that the      the refill
+                cells.                                              frozen check counts no fill cell (a
+                                                                    configuration listing FILLER_* under except
+                                                                    failed on an entry that matched no change),
+                                                                    so only the seven swept gates are listed
+                                                                    under except.
 E10   minor     Placing the new cells before sweeping the dead      The stage removes the old cone and sweeps     the ECO stage's log
                 gates leaves the freed sites unused.                its dead gates first, then places the new     (build/eco1/rib_partition/edit.log): 7 gates
                                                                     gates.                                        removed, then 35 placed
@@ -237,3 +241,9 @@ E11   minor     Patching the locked bench or release 1.1's cases    Only the RTL
                 cases it was signed off with.                       bench reads the copy's cases through          1.1's ``make ci`` steps on ``tests/cases``
                                                                     ``+cases`` and ``+case``.
 ====  ========  ==================================================  ============================================  ============================================
+
+E8 and E9 were corrected after the ECO's runs. The plan had still given the top a [frozen] table against
+release 1.1's database, which is E8's own case: the ECO leaves that database as released, and sign-off
+refuses the table. The refusal is right, so the top's configurations carry no [frozen] table and no
+goals read from one. The frozen check of the partition counts no fill cell, so E9's fix lists only the
+swept gates.
