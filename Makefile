@@ -12,7 +12,10 @@ THREADS = 6
 # layout keep the count that built its signed-off layout, whatever THREADS is.
 PARTITION_THREADS = 6
 TOP_THREADS = 8
+# the own checks' scripts read the platform from the environment, so a build from an empty environment
+# needs it exported
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 .PHONY: all
 all: place-partition abstract-partition
