@@ -283,38 +283,27 @@ top's netlist for sign-off's equivalence was synthesized from the patched copy a
 differ by about a picosecond with other choices. The layout keeps the release's netlist, which sign-off's
 equivalence and rtl checks prove equal to the patched sources.
 
-``tarbert_rib-eco1`` has its [frozen] table, but sign-off refuses it: ``frozen.start is the final layout
-itself``, since the ECO leaves the top's DEF as released. The frozen check and the four goals that read
-its figures (cells added, removed and moved, nets rerouted, each at most 0) stand in ``signoff/pending``
-with a reason that starts with ``tool:``. Three attempts were made, each with its cause:
+The plan first gave ``tarbert_rib-eco1`` a [frozen] table against release 1.1's top DEF. The ECO leaves
+that DEF as released, byte for byte, so the table compared the layout with itself, and sign-off refused
+it in the clean builds of a0f8efa and a76107b (``frozen.start is the final layout itself``); the top's
+release runs then failed on that check and its four goals alone. The refusal is right (review row E8):
+the top has no ECO of its own, and its configurations carry no [frozen] table and no goals read from one
+from 63846a2. What changes at the top is the partition's GDS and views, which the LEF and view
+comparisons above and the top's sign-off on the new views cover. ``make eco1-compare-top-def`` confirms
+in the build that the top's DEF is the released one, and fails on a changed or missing one (seen once
+on a copy with one row shortened).
 
-1. The table as the plan gives it: the released DEF as start against the ECO's top DEF, a copy of it
-   (the clean run of a0f8efa). Refused, since the two files are the same bytes (sha256 b9dd75d61bd9).
-2. The released database opened with the patched partition's LEF and written again
-   (``make eco1-resave-top-def``, 22b6444): its 711,998 lines, the writer's comment line aside, equal
-   the release's, since the ECO changes nothing that the top's DEF holds and the partition's LEF is
-   unchanged. A DEF that differs from the start by a comment line alone would still be the final layout
-   itself, so it was not given to sign-off as the final layout.
-3. The table of attempt 1 again at sign-off 1.6d, on a new machine (``--only frozen``, in a
-   clean build of a76107b). Refused with the same message.
+Release run at 137e09f
+~~~~~~~~~~~~~~~~~~~~~~
 
-The cause is the plan's own: review row E8 says that the top's frozen table compares the released top
-with itself, and sign-off refuses a table that compares a layout with itself. The best figures are those
-of the stand-ins: ``make eco1-compare-top-def`` finds the two DEFs equal (no cell added, removed or moved,
-no net rerouted), and fails on a changed or missing one (seen once on a copy with one row shortened);
-``make eco1-resave-top-def`` fails on a partition LEF with a renamed pin (seen once: the DEF reader
-stops on the missing pin); ``make eco1-compare-lef`` and ``eco1-compare-views`` cover the partition's
-abstract and arcs. ``make signoff`` runs all four after the ECO's own checks.
-
-Release 1.2 against release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of a0f8efa, with an empty build folder
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 137e09f, with an empty build folder
 and an empty home folder, built release 1.1 and then the ECO, and ran the eight sign-off runs and the own
-checks of both releases, in 175 minutes on 15 cores (``make signoff`` starts the ECO's partition runs beside the release's and
-holds each ECO top run until the release's top run of its grade has ended). Both releases' figures below come from that run
-(``runs/signoff.csv``). Power and IR rest on the typical-only memory views and the specification's
-memory power, so they are estimates.
+checks of both releases, in 306 minutes on 15 cores (03:01 to 08:07, beside the release runs below and a
+landing check). ``make signoff`` starts the ECO's partition runs beside the release's and holds each ECO
+top run until the release's top run of its grade has ended. It exited with status 2, on one own check
+(below). Both releases'
+figures below come from that run (``runs/signoff.csv``, which ``--record`` left unchanged). Power and IR
+rest on the typical-only memory views and the specification's memory power, so they are estimates.
 
 ================================================  ============  ============  ============  ============
 figure                                            1.1, 1.0 GHz  1.2, 1.0 GHz  1.1, 1.1 GHz  1.2, 1.1 GHz
@@ -334,13 +323,16 @@ figure                                            1.1, 1.0 GHz  1.2, 1.0 GHz  1.
 ``tarbert_rib`` points per cycle                  2.664         2.664         2.664         2.664
 ``tarbert_rib`` placed cells                      22,687        22,687        22,687        22,687
 ``tarbert_rib`` cell area (um2)                   3,858.9       3,858.9       3,858.9       3,858.9
-``tarbert_rib`` verdict                           PASS          OPEN          PASS          OPEN
+``tarbert_rib`` verdict                           PASS          PASS          PASS          PASS
 ================================================  ============  ============  ============  ============
 
 The SLVT and hold-buffer shares are those of the own checks below, equal to release 1.1's at both
-levels. Release 1.1's rows of ``runs/signoff.csv`` came out of this run unchanged.
+levels. The partition's setup slack moves by under a picosecond at both grades and its hold by +0.3 ps.
+The workload case is release 1.1's, so the figure, the power (within 0.01 mW) and the IR drop stay as
+released (E2). The top's timing reads the new views, which differ from the release's by about a
+picosecond.
 
-The verdict lines of the clean run, in the order they ended::
+The verdict lines, in the order the runs ended::
 
   SIGNOFF PASS rib_partition-1100mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS rib_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -348,35 +340,38 @@ The verdict lines of the clean run, in the order they ended::
   SIGNOFF PASS rib_partition-eco1-1100mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   SIGNOFF PASS tarbert_rib-1100mhz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
   SIGNOFF PASS tarbert_rib: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-  SIGNOFF OPEN tarbert_rib-eco1-1100mhz (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults, record
-  SIGNOFF OPEN tarbert_rib-eco1 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS tarbert_rib-eco1-1100mhz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS tarbert_rib-eco1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The make itself ended with status 2, from the top's floorplan check in both releases' own checks
-(below). ``make eco1-reports`` then wrote release 1.2's hold and IR reports in the same build, from these
-runs and the own checks, with the reports naming 0eeb2dd, the checkout's commit after the fix below
-(a0f8efa and 0eeb2dd differ in that check alone). Partition and top together drop 1.671% (VDD) and
-1.477% (VSS) at 1.0 GHz and 1.832% and 1.619% at 1.1 GHz in the functional mode, against 2.4%, and
-0.770% and 0.695% in shift, against 3%, each at 1.25 times the power.
+``make release-eco1`` (``signoff run --release`` at the four ECO configurations) ran in the same build,
+the partitions once their ``make signoff`` runs had ended and the tops after them::
 
+  SIGNOFF PASS rib_partition-eco1-1100mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS rib_partition-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS tarbert_rib-eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS tarbert_rib-eco1-1100mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The partition's setup slack moves by under a picosecond at both grades and its hold by +0.3 ps. The
-workload case is release 1.1's, so the figure, the power (within 0.01 mW) and the IR drop stay as
-released (E2). The top's timing reads the new views, which differ from the release's by about a
-picosecond.
+Eight of the nine own checks of each release passed. ``make measure`` failed at both releases in its
+shift IR step: the run was started with ``env -i``, and ``scripts/measure/shift_ir.tcl`` reads the
+platform through ``FLOW_HOME``, which the Makefile set but did not export (``can't read
+"::env(FLOW_HOME)": no such variable``, so ``ir.txt`` stayed empty and the judge failed on it); flat
+timing, shares and port clocks of the same check passed. Earlier clean runs had FLOW_HOME in their
+environment. c1621f9 exports it, and ``make measure-ir`` then passed in the same build under ``env -i``,
+at both releases: partition 0.100% (VDD) and 0.106% (VSS), top 0.669% and 0.589%, the same figures as
+before. Because the own checks' recipe stopped there, ``make eco1-compare-lef eco1-compare-views
+eco1-compare-top-def`` ran after it in the same build: the LEF equal, every pin and arc of the views kept (the largest table
+difference 1.06 ps, slow), and the two top DEFs equal (sha256 b9dd75d61bd9). Release 1.2's hand-off set was
+built in the run by the own checks' hand-off step, its manifests naming 137e09f, and ``make
+eco1-reports`` (sign-off commit 137e09f, own-check commit c1621f9) then wrote its hold and IR reports:
+partition and top together drop
+1.671% (VDD) and 1.477% (VSS) at 1.0 GHz and 1.832% and 1.619% at 1.1 GHz in func, against 2.4%, and
+0.770% and 0.695% in shift, against 3%, each at 1.25 times the power, as in the earlier runs. A clean ``make signoff`` at c1621f9 or later, in which every own check passes, has not
+been run.
 
-Repeat on a new machine
-~~~~~~~~~~~~~~~~~~~~~~~
-
-One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of a76107b (documents only after
-5628ce5), with an empty build folder and an empty home folder, on a new machine at sign-off 1.6d, ran
-in 280 minutes (21:22 to 02:02, beside the partitions' and the tops' release runs and a landing
-check) and exited with status 0. It gave the eight verdicts above again, and ``--record`` left
-``runs/signoff.csv`` unchanged, so every figure of the table above came out equal; both top DEFs again
-have sha256 b9dd75d61bd9. All nine own checks of each release passed, the top's floorplan check with
-them. In the same build, at 22b6444, ``make eco1-compare-lef eco1-compare-views eco1-compare-top-def
-eco1-resave-top-def`` passed (views: every pin and arc kept, the largest table difference 1.06 ps) and
-``make eco1-reports`` gave the same drops of partition and top together: 1.671% and 1.477% at 1.0 GHz and
-1.832% and 1.619% at 1.1 GHz in func, 0.770% and 0.695% in shift.
+Earlier runs of the release: the clean run of a0f8efa gave the same figures, with the top's ECO
+configurations open on their [frozen] table and the make ending with status 2 on the top's floorplan
+check (below); the clean run of a76107b, on a new machine at sign-off 1.6d, repeated it with
+``runs/signoff.csv`` unchanged, in 280 minutes beside its release runs.
 
 Own checks on the ECO's layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,7 +397,7 @@ four-state check                            the patched RTL and the ECO's netlis
 floorplan checks                            partition 11 of 11 items, top 23 of 23
 ==========================================  ==========================================================
 
-The top's floorplan check failed in the clean run at both releases, on its bump item (``42 faults, such
+The top's floorplan check failed in the clean run of a0f8efa at both releases, on its bump item (``42 faults, such
 as {no VDD point under the bump at 25.0 25.0}``): it read the bump sites from
 ``signoff/tarbert_rib.toml``, which lost them when the configurations' shared settings moved to
 ``signoff/common/`` (55bf74e). 0eeb2dd reads the shared file, and the check, run again in the same build
@@ -415,14 +410,12 @@ What failed or went unchecked
 * The first whole run of ``rib_partition-eco1`` (ad1c891, before the ECO's cases existed) ran release
   1.1's cases on the patched RTL and failed bench, gatesim, coverage and mutants on geometry and shift
   (``readout frame 0 matches its expected image``, 3 errors), as E5 foresaw; every layout check passed.
-* ``tarbert_rib-eco1`` stays open at both grades on its frozen check and the four goals that read its
-  figures, which sign-off does not run on an unchanged top (``signoff/pending``, three attempts above).
-  Its release runs (``make release-eco1-tops`` with three threads each, in the clean build of a76107b)
-  ended ``SIGNOFF FAIL tarbert_rib-eco1 (not signed off): 29 passed; failed: frozen, goals`` at both
-  grades, since a release run allows nothing open; every other check passed. In the clean build of
-  a0f8efa the same runs were still in DRC at landing. The partition's release runs passed at both grades,
-  30 checks each, in both clean builds.
-* The top's floorplan check failed in the clean run at both releases until 0eeb2dd (above).
+* Until 63846a2, ``tarbert_rib-eco1`` stayed open at both grades on the [frozen] table that the plan gave
+  it and the four goals that read its figures, which sign-off refused on an unchanged top (above). Its
+  release runs in the clean build of a76107b (three threads each) ended ``SIGNOFF FAIL tarbert_rib-eco1
+  (not signed off): 29 passed; failed: frozen, goals`` at both grades; in the clean build of a0f8efa the
+  same runs were still in DRC at landing.
+* The top's floorplan check failed in the clean run of a0f8efa at both releases until 0eeb2dd (above).
 * Control mutant 100 of the partition's draw still survives at ``rib_partition-eco1`` (95% against 70%),
   as at release 1.1.
 * The stage-4 marker mask of the patch has no test of its own: the quantizer masks markers again, so no
