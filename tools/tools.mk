@@ -13,3 +13,4 @@ LAYOUT_EXE := /usr/local/bin/laypnr
 SIMULATOR := /usr/local/bin/poppy
 EQUIVALENCE := /usr/local/bin/eqcheck
 include tools/xcheck.mk
+include tools/unit.mk
