@@ -2,7 +2,7 @@
 CI = build/ci
 CI_STEPS = model top_function partition_function grade_function eco1_function partition_place \
   partition_floorplan partition_equivalence partition_early grade_partition_early top_synthesis top_early grade_top_early \
-  eco1_grade_function
+  eco1_grade_function eco1_unit
 
 # the reference model's self-test, and the committed cases against a fresh run of their generator
 ci_model = python3 model/rib_model.py --self-test && python3 tests/gen_cases.py --check
@@ -27,6 +27,9 @@ ci_eco1_function = $(MAKE) --no-print-directory eco1-source && \
 ci_eco1_grade_function = signoff run signoff/tarbert_rib-eco1.toml -D grade=$(GRADE) -j $(THREADS) --only lock,design,bench \
   --out $(CI)/eco1_grade_top_function && signoff run signoff/rib_partition-eco1.toml -D grade=$(GRADE) -j $(THREADS) \
   --only lock,design,bench --out $(CI)/eco1_grade_partition_function
+
+# the unit bench of ECO 1's body cut and marker mask at the ports of rib_transform
+ci_eco1_unit = $(MAKE) --no-print-directory eco1-unit-transform
 
 # the partition through placement and repair, which ends in the placement checks
 ci_partition_place = $(MAKE) --no-print-directory -j 1 place-partition
@@ -58,6 +61,7 @@ ci-partition_function: | ci-top_function
 ci-grade_function: | ci-partition_function
 ci-eco1_function: | ci-grade_function
 ci-eco1_grade_function: | ci-eco1_function ci-grade_top_early
+ci-eco1_unit: | ci-eco1_function
 ci-partition_floorplan: | ci-partition_place
 ci-partition_equivalence: | ci-partition_floorplan
 ci-partition_early: | ci-partition_equivalence
