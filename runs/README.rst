@@ -325,3 +325,12 @@ that crosses a macro pin is an estimate.
      - 0
      - 0
      - as the ECO's layout
+   * - release 1.2 at 9a250d2: clean make signoff of the eight configurations with the own checks of both releases, and the release runs of the four ECO configurations in its build (`ECO 1: the vehicle-body cut <eco1.rst>`_)
+     - 9a250d2
+     - sign-off (SIGNOFF PASS at all eight, make exit status 0, every own check passing) and release sign-off (SIGNOFF PASS at the four ECO configurations, 30 checks each)
+     - as the run of a0f8efa (``runs/signoff.csv`` unchanged)
+     - 0
+     - as the run of a0f8efa
+     - 0
+     - 0
+     - as the ECO's layout

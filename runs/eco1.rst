@@ -200,6 +200,13 @@ shows it alone, and a mutant of it would change no output. It stays, as the RTL 
 the rule; without it a marker after a body point would carry a set drop flag through both CORDICs to the
 quantizer, whose mask would then be the only guard.
 
+The unit bench ``rib_transform_tb`` (``make eco1-unit-transform``, ``tb/README.rst``) checks the mask
+at the transform's own ports. It passes on the patched copy (3,645 items, 548 points dropped in the
+footprint, 112 markers after body points) and fails on a scratch copy of variant A (``item 45 (marker
+after body): marker left with out_drop 1, expected 0``), on a copy with both terms unmasked, and on
+release 1.1's transform, which keeps points on the footprint's edges (``point (250, 0, 40) gives
+out_drop 0, expected 1``).
+
 Landing check
 -------------
 
@@ -293,6 +300,34 @@ comparisons above and the top's sign-off on the new views cover. ``make eco1-com
 in the build that the top's DEF is the released one, and fails on a changed or missing one (seen once
 on a copy with one row shortened).
 
+Release run at 9a250d2
+~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 9a250d2 (the code of c1621f9, with
+``FLOW_HOME`` exported), with an empty build folder and an empty home folder under ``env -i``, ran in
+246 minutes on 15 cores (09:12 to 13:18, beside the release runs below and a unit bench) and exited with
+status 0. It gave SIGNOFF PASS at all eight configurations, with the verdict lines and every figure of
+the run of 137e09f below, and left ``runs/signoff.csv`` unchanged. Both releases' own checks passed,
+nine of nine each (``9 passed, 0 failed`` for release 1.2). Shift IR at 1.25 times the power: partition
+0.100% (VDD) and 0.106% (VSS), top 0.669% and 0.589%. Flat timing: setup +120.53 ps at 1.0 GHz and
++29.53 ps at 1.1 GHz, hold +7.38 ps (fast). The comparisons in the same recipe: the LEF equal, every pin
+and arc of the views kept (largest table difference 1.06 ps, slow), the two top DEFs equal (sha256
+b9dd75d61bd9).
+
+``make release-eco1`` in the same build, the partitions from 10:53 and the tops after them, ended at
+13:59::
+
+  SIGNOFF PASS rib_partition-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS rib_partition-eco1-1100mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS tarbert_rib-eco1-1100mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS tarbert_rib-eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.2's hand-off set was built in the run, its manifests naming 9a250d2, and ``make eco1-reports``
+then wrote its hold and IR reports with sign-off and own-check commit 9a250d2: partition and top
+together drop 1.671% (VDD) and 1.477% (VSS) at 1.0 GHz and 1.832% and 1.619% at 1.1 GHz in func, against
+2.4%, and 0.770% and 0.695% in shift, against 3%, each at 1.25 times the power. Power and IR rest on the
+typical-only memory views and the specification's memory power, so they are estimates.
+
 Release run at 137e09f
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -365,8 +400,8 @@ built in the run by the own checks' hand-off step, its manifests naming 137e09f,
 eco1-reports`` (sign-off commit 137e09f, own-check commit c1621f9) then wrote its hold and IR reports:
 partition and top together drop
 1.671% (VDD) and 1.477% (VSS) at 1.0 GHz and 1.832% and 1.619% at 1.1 GHz in func, against 2.4%, and
-0.770% and 0.695% in shift, against 3%, each at 1.25 times the power, as in the earlier runs. A clean ``make signoff`` at c1621f9 or later, in which every own check passes, has not
-been run.
+0.770% and 0.695% in shift, against 3%, each at 1.25 times the power, as in the earlier runs. The
+clean run of 9a250d2 below repeats the release with every own check passing.
 
 Earlier runs of the release: the clean run of a0f8efa gave the same figures, with the top's ECO
 configurations open on their [frozen] table and the make ending with status 2 on the top's floorplan
@@ -418,6 +453,6 @@ What failed or went unchecked
 * The top's floorplan check failed in the clean run of a0f8efa at both releases until 0eeb2dd (above).
 * Control mutant 100 of the partition's draw still survives at ``rib_partition-eco1`` (95% against 70%),
   as at release 1.1.
-* The stage-4 marker mask of the patch has no test of its own: the quantizer masks markers again, so no
-  output shows it alone (E3, variant A).
+* The stage-4 marker mask of the patch is shown by no output of either level, since the quantizer masks
+  markers again (E3, variant A). Only the unit bench of the transform tests it.
 

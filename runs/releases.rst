@@ -33,6 +33,10 @@ Its runs, in order:
   passed in its build. The own check ``make measure`` failed there at both releases in its shift IR step,
   since the run had an empty environment and the Makefile did not export ``FLOW_HOME``; c1621f9 exports
   it, and the step passed in the same build (``runs/eco1.rst``, Release run at 137e09f).
+* 9a250d2: the release. Its clean run, in 246 minutes, gave SIGNOFF PASS at all eight configurations
+  with ``runs/signoff.csv`` unchanged, passed every own check of both releases and exited with status 0.
+  The release runs of the four ECO configurations passed in its build, and ``make eco1-reports`` rebuilt
+  the reports there (``runs/eco1.rst``, Release run at 9a250d2).
 
 Its hand-off set (``make eco1-handoff``, in ``build/eco1/handoff``) holds for each level the GDS, the
 scan-inserted netlist, the LEF, Liberty at the three corners, SPEF, the SDC of each mode and a manifest
@@ -53,7 +57,7 @@ commit and sha256, and the hold, IR and scan reports of ``make reports``, those 
 ``runs/release_1_1.rst``, with the earlier attempt at 6d76676 (the same layouts), which stayed open at
 ``tarbert_rib-1100mhz`` on the bench's clocks. Which SDC serves which grade, and the known limits of the
 views, are in ``doc/integration.rst``. Every ``make signoff`` since rebuilds it, and the clean runs of
-a0f8efa, a76107b and 137e09f left its rows of ``runs/signoff.csv`` unchanged.
+a0f8efa, a76107b, 137e09f and 9a250d2 left its rows of ``runs/signoff.csv`` unchanged.
 
 Release 1.0
 -----------

@@ -21,19 +21,19 @@ routed partition is in `runs/partition_layout.png`, and the ECO's new gates in
 ## Current release
 
 The current release is 1.2, ECO 1 (the vehicle-body cut) on release 1.1's routed layouts, signed off at
-commit 137e09f. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit, with an
+commit 9a250d2. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit, with an
 empty build folder and an empty environment, gave SIGNOFF PASS at all eight configurations (release
-1.1's four and release 1.2's four) and left `runs/signoff.csv` unchanged, and `signoff run --release`
-passed at release 1.2's four configurations in the same build. One own check failed there at both
-releases, the shift IR step of `make measure`, which could not find the platform in an empty
-environment; c1621f9 fixes that, and the step then passed in the same build (`runs/eco1.rst`, Release
-run at 137e09f).
+1.1's four and release 1.2's four), passed all nine own checks of each release and the comparisons of
+the ECO's LEF, views and top DEF with the release's, ended with status 0 and left `runs/signoff.csv`
+unchanged. `signoff run --release` passed at release 1.2's four configurations in the same build, and
+`make eco1-reports` rebuilt the hand-off reports there, with the manifests naming 9a250d2
+(`runs/eco1.rst`, Release run at 9a250d2).
 
 ## Targets at release 1.2
 
-Every figure comes from the clean run of 137e09f (shift IR: the same build at c1621f9): the sign-off of `rib_partition-eco1` and
+Every figure comes from the clean run of 9a250d2: the sign-off of `rib_partition-eco1` and
 `tarbert_rib-eco1` (with `-D grade=-1100mhz` for the grade) and the own checks on the ECO's layouts
-(`make eco1-own-checks`), unless the row names another run (`runs/eco1.rst`, Release run at 137e09f).
+(`make eco1-own-checks`), unless the row names another run (`runs/eco1.rst`, Release run at 9a250d2).
 Every path into or out of an SRAM or FIFO rests on the kit's typical-only macro views, so slack on
 those paths is an estimate, and so are the power and IR figures, which take the specification's memory
 power. Both clock columns are the same layout.
@@ -68,7 +68,7 @@ power. Both clock columns are the same layout.
 |---|---|---|---|
 | 1.0 | 2d4c8ea | first layout of both levels, signed off at 1.0 GHz | `runs/clean_signoff.rst`, `runs/release_1_0.rst` |
 | 1.1 | ba55ddf | both levels closed at 1.1 GHz, signed off at 1.0 GHz and at the 1.1 GHz grade | `runs/release_1_1.rst` |
-| 1.2 | 137e09f | ECO 1: points in the vehicle's body footprint dropped; 35 gates added and 7 removed in the routed partition, the top's database kept | `runs/eco1.rst` |
+| 1.2 | 9a250d2 | ECO 1: points in the vehicle's body footprint dropped; 35 gates added and 7 removed in the routed partition, the top's database kept | `runs/eco1.rst` |
 
 `make signoff` rebuilds releases 1.1 and 1.2 and signs off their eight configurations; release 1.0 is
 rebuilt in a checkout of its commit. How each release was built, and the landing check's times, are in
@@ -79,18 +79,14 @@ rebuilt in a checkout of its commit. How each release was built, and the landing
 Closed: the specification with its review table (`doc/`), the two protocol models, the bit-exact
 reference model and its cases, the RTL, the self-checking testbench, the constraints of every level and
 mode at both grades, both layouts, the scan, clock, power and timing closure, the hand-off views and
-reports, ECO 1 at both levels, the sign-off of all eight configurations in one clean run and the release
+reports, ECO 1 at both levels with a unit bench of its transform (`tb/README.rst`), the sign-off of all
+eight configurations in one clean run with every own check of both releases passing, and the release
 runs of release 1.2's four.
 
 Open:
-- A clean `make signoff` at c1621f9 or later, in which every own check passes, has not been run: in the
-  clean run of 137e09f the shift IR step failed on the unexported `FLOW_HOME` and passed only when run
-  again in the same build after the fix.
 - Control mutant 100 of the partition's sign-off draw survives at both grades (the mutant check passes
   at 95% against 70%): it needs a marker item with other bits set, which the interface rules out
   (`doc/interface.rst`, item bit 26), so no top-level source makes it (`tb/README.rst`).
-- The stage-4 marker mask of ECO 1 has no test of its own, since the quantizer masks markers again
-  (`runs/eco1.rst`, review row E3).
 - Slack on macro paths, power and IR rest on typical-only SRAM and FIFO views, so they are estimates.
 - The specification's size check takes twice each level's estimate as its base (54,000 and 32,000
   cells), so the synthesized counts are compared with the estimates in the table above by hand.
@@ -100,7 +96,7 @@ Open:
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test and the
 check of the committed cases, the lock, design, bench, mutant and coverage checks of the sign-off
 command at both levels and grades and at ECO 1's configurations, the patched copy of ECO 1 with its
-cases, the partition through placement with its checks and equivalence, and the early sign-off of both
+cases and the unit bench of its transform, the partition through placement with its checks and equivalence, and the early sign-off of both
 levels at both grades. Its last line is `N passed, M failed`.
 
 | command | result |
@@ -110,6 +106,7 @@ levels at both grades. Its last line is `N passed, M failed`.
 | `make eco1-handoff eco1-reports` | release 1.2's hand-off set in `build/eco1/handoff`, with its hold and IR reports |
 | `make handoff reports` | release 1.1's hand-off set and reports in each level's `handoff` folder |
 | `make place-partition`, `make finish-partition abstract-partition`, `make gds-top` | the layout stages of release 1.1 |
+| `make eco1-unit-transform` | the unit bench of ECO 1's transform on the patched copy (`tb/README.rst`) |
 | `make eco1-source`, `make eco1-partition eco1-top` | ECO 1's patched copy and cases, its stage on the routed partition and the top's GDS merged with it |
 | `make eco1-own-checks eco1-compare-lef eco1-compare-views eco1-compare-top-def` | the own checks on ECO 1's layouts, the comparison of its partition LEF and views with release 1.1's, and the build's confirmation that the top's DEF is the released one |
 | `make measure measure-views scan-partition scan-top xcheck-rtl xcheck-netlist` | release 1.1's own checks |
