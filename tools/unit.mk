@@ -1,4 +1,4 @@
-# unit benches with Poppy: ECO 1's transform, and the same bench on any other copy of rib_transform.sv
+# the unit bench of ECO 1's transform with Poppy, on the patched copy or on any other copy of rib_transform.sv
 UNIT = build/unit
 UNIT_SEED = 1
 UNIT_TRANSFORM_BENCH = tb/rib_transform_tb.sv
@@ -12,7 +12,7 @@ unit_run = mkdir -p $(2) && $(SIMULATOR) sim $(1) $(UNIT_OPTIONS) > $(2)/unit.lo
 # eco/eco.mk is included after this file, so the copy is made by a recursive make
 .PHONY: eco1-unit-transform unit-transform-variant
 eco1-unit-transform:
-	$(if $(ECO1_SOURCE),,$(error ECO1_SOURCE is not defined; eco/eco.mk must be included))
+	$(if $(ECO1_SOURCE),,$(error ECO1_SOURCE is not defined, so eco/eco.mk is not included))
 	$(MAKE) --no-print-directory eco1-source
 	$(call unit_run,$(ECO1_SOURCE)/rtl/rib_transform.sv $(ECO1_SOURCE)/rtl/rib_clock_gate.sv \
 	  $(UNIT_TRANSFORM_SUPPORT) $(UNIT_TRANSFORM_BENCH),$(UNIT)/eco1_transform)
