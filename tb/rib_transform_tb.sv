@@ -150,7 +150,7 @@ module rib_transform_tb;
     if (errors >= ERROR_LIMIT) begin
       $display("stopped after %0d errors", errors);
       $display("UNIT FAIL");
-      $finish;
+      $fatal(1);
     end
   endfunction
 
@@ -347,7 +347,8 @@ module rib_transform_tb;
     item.label = label;
     arithmetic(item);
     if (!input_drop)
-      last_loaded = item.place == PLACE_BODY ? AFTER_BODY : item.place == PLACE_SATURATED ? AFTER_SATURATED : AFTER_OTHER;
+      last_loaded = item.place == PLACE_BODY ? AFTER_BODY
+                  : item.place == PLACE_SATURATED ? AFTER_SATURATED : AFTER_OTHER;
     send(item);
   endfunction
 
@@ -477,12 +478,12 @@ module rib_transform_tb;
   // watchdog
   initial begin
     #(WATCHDOG_NS * 1ns);
-    $error("watchdog: no end by %0d ns, %0d items sent and %0d checked", WATCHDOG_NS, sent, checked);
+    $display("watchdog: no end by %0d ns, %0d items sent and %0d checked", WATCHDOG_NS, sent, checked);
     $display("UNIT FAIL");
-    $finish;
+    $fatal(1);
   end
 
-  // directed steps; x holds the count of a bubble or stall
+  // directed steps, where x holds the count of a bubble or stall
   localparam int STEP_POINT = 0;
   localparam int STEP_INPUT_DROP = 1;
   localparam int STEP_MARKER = 2;
@@ -599,7 +600,7 @@ module rib_transform_tb;
     '{STEP_POINT, LOWEST, -32768, -32768, 0, 1'b0, "x = -131072"},
     '{STEP_POINT, BELOW_LOWEST, -32768, -32768, 0, 1'b1, "x = -131073"},
 
-    // markers after body points: back to back, behind bubbles, in pairs, behind an unloaded point, stalled
+    // markers after body points, back to back, behind bubbles, in pairs, behind an unloaded point and stalled
     '{STEP_POINT, IDENTITY, 10, 20, 30, 1'b1, "body"},
     '{STEP_MARKER, IDENTITY, 0, 0, 0, 1'b0, "marker after body"},
     '{STEP_POINT, IDENTITY, 400, 0, 30, 1'b0, "kept after marker"},
@@ -727,13 +728,15 @@ module rib_transform_tb;
     if (stated_drops == 0 || stated_kept == 0 || held_cycles == 0)
       fail("no bound or stall was checked");
 
+    // a failed run ends with a nonzero exit in every simulator, whatever its error limit
     if (errors == 0) begin
       $display("UNIT PASS");
+      $finish;
     end else begin
       $display("%0d errors", errors);
       $display("UNIT FAIL");
+      $fatal(1);
     end
-    $finish;
   end
 
 endmodule
