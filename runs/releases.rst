@@ -88,4 +88,5 @@ commit             steps      minutes       beside
 22b6444            14 of 14   41            four top sign-off runs
 137e09f            14 of 14   71            two top sign-off runs, two release runs and the own checks
 3e4cce8            15 of 15   17            make eco1-reports (with the transform's unit bench)
+c30d90a            15 of 15   22            nothing
 =================  =========  ============  =================================================
