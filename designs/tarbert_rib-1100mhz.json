@@ -65,7 +65,9 @@
       "+test=ingest_reset",
       "+test=core_reset",
       "+test=status",
-      "+test=shift"
+      "+test=shift",
+      "+test=geometry +case=body",
+      "+test=markers +case=body_markers"
     ]
   },
   "spec": "doc/interface.rst",
