@@ -978,8 +978,89 @@ def body_markers():
     return case
 
 
+# four lidars stacked on one mast and phase-locked, all turning from the same azimuth
+PHASE_LOCKED_POSES = tuple((0.0, 0.0, 0.0, (0, 0, 150 + 15 * lane)) for lane in range(LANES))
+PHASE_LOCKED_FRAMES = 3
+PHASE_LOCKED_FIRINGS = 32
+PHASE_LOCKED_STEP = 0.35
+
+# the first firing's azimuth in columns. 0.35 degrees is 0.4978 of a column, so even firings fall 0.3555 of a
+# column into theirs and odd ones 0.8533, and both drift down by 0.0022 of a column a firing: over 96 firings
+# every firing stays more than 0.14 of a column (0.1 degrees) inside its column
+PHASE_LOCKED_START = 20.3555
+
+
+def block_beams():
+    """four laser blocks of 16 fired together: rows 0, 16, 32, 48, 1, 17, 33, 49, ... 15, 31, 47, 63"""
+    return [beam + 16 * block for beam in range(16) for block in range(4)]
+
+
+def phase_locked():
+    """every firing of all four lidars in one vehicle column, each lane one beat a cycle"""
+    case = Case("phase_locked")
+    generator = random.Random(29)
+    case.marker_all(0)
+    for lane, pose in enumerate(PHASE_LOCKED_POSES):
+        case.add(lane, model.config_packet(pose_transform(pose)))
+    firing = 0
+    for frame in range(1, PHASE_LOCKED_FRAMES + 1):
+        for _ in range(PHASE_LOCKED_FIRINGS):
+            column = PHASE_LOCKED_START + firing * PHASE_LOCKED_STEP / COLUMN_DEGREES
+            for lane, pose in enumerate(PHASE_LOCKED_POSES):
+                case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column, row + 0.5,
+                                                                                   generator.uniform(1000, 8000))))
+                                for row in block_beams()])
+            firing += 1
+        case.marker_all(frame)
+    return case
+
+
+def status_pulse():
+    """counts in the dropped, configuration error and discarded counters of every lane, and no frame closed, so
+    that the status run can replay it before each short core reset"""
+    case = Case("status_pulse")
+    for lane in range(LANES):
+        case.add(lane, [model.point_beat(0, 0, 0)] * (lane + 2))
+        case.add(lane, [model.marker_beat(0)])
+        case.add(lane, probe_points(7 + lane, 40 + lane, [model.IDENTITY]))
+        case.add(lane, [model.header_beat(tlast=1)] * (lane + 1))
+    return case
+
+
+# frame 2 of readout_reset on every lane, longer than a held lane can have accepted at the reset
+READOUT_RESET_LONG = 4
+
+
+def readout_reset():
+    """a short frame 1, whose readout start the core reset meets, a frame 2 that every lane is inside at the
+    reset, and frame 3, the first after it"""
+    case = Case("readout_reset")
+    generator = random.Random(31)
+    case.marker_all(0)
+    for lane, pose in enumerate(RESET_POSES):
+        case.add(lane, model.config_packet(pose_transform(pose)))
+        case.add(lane, lidar_firing(pose, 16 + 128 * lane, range(lane, 64, 4), scene_distance(generator)))
+    case.marker_all(1)
+    markers = [case.position(lane) - 1 for lane in range(LANES)]
+    for lane, pose in enumerate(RESET_POSES):
+        for firing in range(READOUT_RESET_LONG):
+            case.add(lane, lidar_firing(pose, 40 + 128 * lane + firing, range(64), scene_distance(generator)))
+    case.marker_all(2)
+    for lane, pose in enumerate(RESET_POSES):
+        case.add(lane, probe_points(lane + 1, 50 + lane, [model.IDENTITY]))
+        case.add(lane, model.config_packet(pose_transform(pose)))
+        case.add(lane, lidar_firing(pose, 80 + 128 * lane, range(0, 64, 2), scene_distance(generator)))
+        case.add(lane, [model.header_beat(tlast=1)] * (lane + 1))
+    case.marker_all(3)
+    for lane in range(LANES):
+        assert case.lanes[lane].index(model.marker_beat(2)) > markers[lane] + HELD_REACH, lane
+    # the testbench places this reset from the port timing, so the case names no lane and entry
+    case.reset = Reset(RESET_CORE, None, None, [(marker + 1, marker + HELD_REACH) for marker in markers])
+    return case
+
+
 CASE_BUILDERS = (workload, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
-                 body, body_markers)
+                 body, body_markers, phase_locked, status_pulse, readout_reset)
 
 # the cases of release 1.2 that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
@@ -1111,7 +1192,7 @@ def write_case(directory, case, expected):
             for beat in readout.image:
                 output.write(f"{beat:064X}\n")
     meta = [len(expected.readouts), expected.first_index] + expected.counters
-    if case.reset is not None:
+    if case.reset is not None and case.reset.lane is not None:
         meta += [1, case.reset.lane, case.reset.entry]
     if case.holds is not None:
         meta += case.holds
@@ -1209,8 +1290,51 @@ def check_body_cut(case):
         assert all(reason is not None for _, _, reason in found), [point for point in found if point[2] is None]
 
 
+def check_phase_locked(case, engine):
+    """every firing of every lidar lands, kept, in one column, the same for all four lidars, and every four
+    consecutive points of a lidar fall on one bank"""
+    beats = len(block_beams())
+    firings = PHASE_LOCKED_FRAMES * PHASE_LOCKED_FIRINGS
+    columns = []
+    for firing in range(firings):
+        found = set()
+        for lane, pose in enumerate(PHASE_LOCKED_POSES):
+            transform = pose_transform(pose)
+            start = 1 + len(model.config_packet(transform)) + firing * beats + firing // PHASE_LOCKED_FIRINGS
+            points = case.lanes[lane][start:start + beats]
+            results = [model.locate(transform, *(model.field(beat[1], low) for low in (0, 16, 32))) for beat in points]
+            assert all(result.drop is None for result in results), (lane, firing)
+            assert [result.row for result in results] == block_beams(), (lane, firing)
+            found |= {result.column for result in results}
+            banks = [model.cell_item(result.column, result.row, result.code).bank for result in results]
+            assert all(len(set(banks[index:index + 4])) == 1 for index in range(0, beats, 4)), (lane, firing)
+        assert len(found) == 1, (firing, found)
+        columns.append(found.pop())
+    assert columns == sorted(columns) and columns[-1] - columns[0] == 47, columns
+    for source in range(LANES):
+        for frame in range(PHASE_LOCKED_FRAMES):
+            assert len(engine.frame_items(source, frame)) == PHASE_LOCKED_FIRINGS * beats, (source, frame)
+
+
+def check_status_pulse(case, engine):
+    """no frame is read out, and every counter but the inserted markers is above zero"""
+    counts = engine.status()
+    assert not engine.readouts
+    assert counts[0] == 7 and all(counts[index] > 0 for index in range(16) if index not in range(8, 12)), counts
+    assert counts[8:12] == [0, 0, 0, 0], counts
+
+
+def check_readout_reset(case, engine):
+    """after the reset frame 3 is the only frame, and the lanes count in it"""
+    readouts = [readout for readout in engine.readouts if readout.epoch == engine.epoch]
+    assert [readout.frame for readout in readouts] == [3], readouts
+    assert engine.status()[0:8] == [1, 2, 3, 4, 1, 2, 3, 4], engine.status()
+
+
 CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry": check_geometry,
-               "status": check_status, "body": check_body}
+               "status": check_status, "body": check_body,
+               "phase_locked": check_phase_locked, "status_pulse": check_status_pulse,
+               "readout_reset": check_readout_reset}
 
 
 def check_sweep(summaries):
@@ -1292,6 +1416,13 @@ def write_readme(directory, summaries):
         held_reach=HELD_REACH,
         seek_holds=", ".join(str(hold) for hold in details["ingest_reset_seek"][0].holds),
         workload_readouts=len(details["workload"][2].readouts),
+        phase_heights=", ".join(str(pose[3][2]) for pose in PHASE_LOCKED_POSES),
+        phase_firings=PHASE_LOCKED_FIRINGS,
+        phase_start=PHASE_LOCKED_START,
+        phase_first_column=int(PHASE_LOCKED_START),
+        phase_last_column=int(PHASE_LOCKED_START + (PHASE_LOCKED_FRAMES * PHASE_LOCKED_FIRINGS - 1) * PHASE_LOCKED_STEP
+                              / COLUMN_DEGREES),
+        readout_reset_long=READOUT_RESET_LONG,
     )
     with open(os.path.join(directory, "README.rst"), "w") as output:
         output.write(text)
@@ -1326,7 +1457,8 @@ meta.memh          32-bit lines: [0] number of frames in frames.memh, [1] readou
                    [2..17] status_count for status_select 0 to 15 after the last frame (FFFFFFFF where
                    not exact); reset cases add [18] the number of resets (1), [19] the lane and [20] the
                    entry that place the reset, and ingest_reset_seek adds [21..24] the entry at which
-                   each lane is held
+                   each lane is held. readout_reset, whose reset the testbench places from the port
+                   timing, has no reset words
 =================  ======================================================================================
 
 Running a case
@@ -1612,6 +1744,48 @@ ends frame 8 on a body point and a zero point. Frame 3 has markers only, right a
 raise its lane's dropped counter.
 
 {facts[body_markers]}
+
+phase_locked
+~~~~~~~~~~~~
+
+Four phase-locked lidars aimed at one partition at the full rate, run as ``+test=phase_locked``: no ingest
+gaps, tvalid high whenever a lane has a beat, readout_tready high. The four lidars are stacked on one mast
+(identity rotation, mounted {phase_heights} cm high), so a sensor azimuth is the vehicle azimuth. Each lidar
+fires {phase_firings} times a frame for three frames, the column stepping 0.35 degrees per firing from
+column {phase_start}, and every firing of all four lidars lands in the same vehicle column (columns
+{phase_first_column} to {phase_last_column}), so in one partition and one local column group. Each firing is
+64 points in the row order 0, 16, 32, 48, 1, 17, 33, 49, ... 15, 31, 47, 63 (four laser blocks fired
+together), so every four consecutive points of a lidar fall on one bank, and ranges are random between 10
+and 80 m. The generator checks the column of every firing of every lidar, the row order and the banks. The
+testbench measures the point rate as for the workload figure and requires at least 2.4 points per core
+cycle. All frames are exact.
+
+{facts[phase_locked]}
+
+status_pulse
+~~~~~~~~~~~~
+
+Counts for the status counters around short core resets (S2), replayed by the status run before each of
+its short core resets. Lane s sends s + 2 zero points, marker 0, 7 + s points before any configuration
+packet (dropped, no active transform) and s + 1 headers with tlast (configuration errors), and no further
+marker, so no frame is read out. Every counter but the inserted markers is above zero.
+
+{facts[status_pulse]}
+
+readout_reset
+~~~~~~~~~~~~~
+
+A core reset at the start of a readout, or in mid-readout (R8, S2, S5), placed by the testbench from the
+port timing of the readout of frame 1, so meta.memh has no reset words. Frame 1 is one firing of 16 beams
+a lane. Frame 2 is {readout_reset_long} full firings a lane, longer than a lane held after marker 1 can have
+accepted ({held_reach} entries), so every lane is inside frame 2 at the reset. After the reset every lane
+discards up to and including marker 2, and frame 3 is the first frame: lane s sends s + 1 points before its
+configuration packet (dropped, no packet has been taken since the reset), one firing of 32 beams and s + 1
+headers with tlast. Frame 3 is exact as readout frame 0 after the reset, and the counters, which the reset
+clears, are exact except the discarded beats, which depend on where each lane stands. The generator checks
+them for every position of every lane within {held_reach} entries after its marker 1.
+
+{facts[readout_reset]}
 """
 
 
