@@ -63,7 +63,7 @@
       "+test=status",
       "+test=shift",
       "+test=geometry +case=body",
-      "+test=markers +case=body_markers"
+      "+test=phase_locked"
     ]
   },
   "spec": "doc/interface.rst",

@@ -67,7 +67,7 @@
       "+test=status",
       "+test=shift",
       "+test=geometry +case=body",
-      "+test=markers +case=body_markers"
+      "+test=phase_locked"
     ]
   },
   "spec": "doc/interface.rst",

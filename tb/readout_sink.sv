@@ -146,6 +146,18 @@ module readout_sink #(
   always @(negedge core_reset_n)
     reset_noted = 1'b1;
 
+  // readout_tvalid is low from the assertion of the core reset (1 ps after it, before any edge) and stays low
+  // while the reset is asserted
+  always @(negedge core_reset_n) begin
+    #0.001;
+    if (judging && core_reset_n === 1'b0 && tvalid !== 1'b0)
+      fail($sformatf("readout_tvalid is %b 1 ps after rst_core_n fell", tvalid));
+  end
+
+  always @(tvalid)
+    if (judging && core_reset_n === 1'b0 && tvalid !== 1'b0)
+      fail($sformatf("readout_tvalid went to %b while rst_core_n is asserted", tvalid));
+
   always @(negedge clock) begin
     if (!core_reset_n || reset_noted) begin
       reset_noted = 1'b0;
@@ -159,8 +171,8 @@ module readout_sink #(
       valid_seen = 1'b0;
       hold_low = 0;
       reset_cycles++;
-      if (judging && reset_cycles > 2 && tvalid !== 1'b0)
-        fail($sformatf("readout_tvalid is %b while rst_core_n is asserted", tvalid));
+      if (judging && tvalid !== 1'b0)
+        fail($sformatf("readout_tvalid is %b at the falling edge %0d of a core reset", tvalid, reset_cycles));
       tready = 1'b1;
     end else begin
       reset_cycles = 0;

@@ -319,6 +319,95 @@ module tarbert_rib_tb;
       #(0.05 * period_ns);
   endtask
 
+  // rising edges of the clocks, for placing a reset ahead of time
+  real core_rise = 0.0;
+  real ingest_rise = 0.0;
+  real test_rise = 0.0;
+
+  always @(posedge clk_core)
+    core_rise = $realtime;
+
+  always @(posedge clk_ingest)
+    ingest_rise = $realtime;
+
+  always @(posedge clk_test)
+    test_rise = $realtime;
+
+  function automatic real edge_distance(real at, real rise, real period, real high);
+    real phase;
+    real distance;
+    phase = at - rise;
+    phase = phase - period * $floor(phase / period);
+    distance = phase;
+    if (high - phase >= 0.0 && high - phase < distance)
+      distance = high - phase;
+    if (phase - high >= 0.0 && phase - high < distance)
+      distance = phase - high;
+    if (period - phase < distance)
+      distance = period - phase;
+    return distance;
+  endfunction
+
+  // true when a time at or after now is at least 0.1 ns from every edge of the running clocks
+  function automatic logic quiet_at(real at);
+    if (core_running && edge_distance(at, core_rise, core_clock.period(), core_clock.high_time) < 0.0999)
+      return 1'b0;
+    if (ingest_running && edge_distance(at, ingest_rise, ingest_clock.period(), ingest_clock.high_time) < 0.0999)
+      return 1'b0;
+    if (test_running && edge_distance(at, test_rise, test_clock.period(), test_clock.high_time) < 0.0999)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A core reset asserted about fall ns after the rising clk_core edge at rise and held about width ns, with
+  // the same number of rising clk_core edges inside it as the preferred times give. Each end may move by up to
+  // its slack, in 10 ps steps, to keep 0.1 ns from every clock edge. Called at or after rise and before the
+  // assertion; returns at the release, or at once with placed low if no such pulse exists.
+  real pulse_start = 0.0;
+  real pulse_end = 0.0;
+
+  task automatic place_core_reset(real rise, real fall, real fall_slack, real width, real width_slack,
+                                  output logic placed);
+    real period;
+    real start;
+    real length;
+    int edges;
+    period = core_clock.period();
+    edges = int'($floor((fall + width) / period));
+    placed = 1'b0;
+    for (int step = 0; step <= 2 * int'(fall_slack / 0.01 + 0.5) && !placed; step++) begin
+      start = fall + 0.01 * real'((step + 1) / 2) * (step % 2 == 1 ? 1.0 : -1.0);
+      if (start < 0.1 || start > period - 0.1 || rise + start < $realtime + 0.001)
+        continue;
+      for (int size = 0; size <= 2 * int'(width_slack / 0.01 + 0.5) && !placed; size++) begin
+        length = width + 0.01 * real'((size + 1) / 2) * (size % 2 == 1 ? 1.0 : -1.0);
+        if (length < 0.0199 || int'($floor((start + length) / period)) != edges)
+          continue;
+        if (quiet_at(rise + start) && quiet_at(rise + start + length)) begin
+          placed = 1'b1;
+          #(rise + start - $realtime);
+          pulse_start = $realtime;
+          rst_core_n = 1'b0;
+          #(length);
+          rst_core_n = 1'b1;
+          pulse_end = $realtime;
+        end
+      end
+    end
+  endtask
+
+  // the same in the first clk_core cycle from now in which it fits
+  task automatic next_core_reset(real fall, real fall_slack, real width, real width_slack);
+    logic placed;
+    placed = 1'b0;
+    for (int cycle = 0; cycle < 16 && !placed; cycle++) begin
+      @(posedge clk_core);
+      place_core_reset($realtime, fall, fall_slack, width, width_slack, placed);
+    end
+    if (!placed)
+      fail($sformatf("no place for a core reset of %0.3f ns at %0.3f ns into a cycle", width, fall));
+  endtask
+
   task automatic wait_core_cycles(int count);
     repeat (count)
       @(negedge core_side_clock);
@@ -354,8 +443,11 @@ module tarbert_rib_tb;
     expected_readouts = int'(meta[1]) + int'(meta[0]);
     case_beats = lane_source[0].source.length() + lane_source[1].source.length() + lane_source[2].source.length()
                + lane_source[3].source.length();
-    note($sformatf("case %s: %0d beats, %0d readouts, frames %0d to %0d compared", name, case_beats, expected_readouts,
-                   meta[1], expected_readouts - 1));
+    if (meta[0] == 32'd0)
+      note($sformatf("case %s: %0d beats, no readout", name, case_beats));
+    else
+      note($sformatf("case %s: %0d beats, %0d readouts, frames %0d to %0d compared", name, case_beats, expected_readouts,
+                     meta[1], expected_readouts - 1));
   endtask
 
   // clocks on, both resets asserted and released
@@ -515,10 +607,10 @@ module tarbert_rib_tb;
   endtask
 
   // all beats in, every expected readout done, then a quiet spell with no further readout
-  task automatic wait_case_end();
+  task automatic wait_case_end(int quiet = 3000);
     while (!(exhausted[0] && exhausted[1] && exhausted[2] && exhausted[3] && readouts_finished >= expected_readouts && !readout_busy))
       @(negedge core_side_clock);
-    wait_core_cycles(3000);
+    wait_core_cycles(quiet);
     if (readouts_started != expected_readouts)
       fail($sformatf("%0d readouts since the core reset, expected %0d", readouts_started, expected_readouts));
     if (frames_checked != checked_frames)
@@ -541,9 +633,10 @@ module tarbert_rib_tb;
     check_counters();
   endtask
 
-  task automatic print_rate();
+  // point beats accepted per core cycle from the first to the last accepted point beat, readout cycles excluded
+  task automatic measure_rate(output real rate);
     longint cycles;
-    real rate;
+    rate = 0.0;
     cycles = (last_point_cycle - first_point_cycle + 1) - (last_point_readout - first_point_readout);
     if (first_point_cycle < 0 || cycles <= 0) begin
       fail("no point beats were accepted");
@@ -552,7 +645,26 @@ module tarbert_rib_tb;
     rate = real'(points_total) / real'(cycles);
     note($sformatf("%0d point beats in %0d core cycles outside readout (%0d cycles of readout excluded)", points_total,
                    cycles, last_point_readout - first_point_readout));
-    $display("FIGURE points_per_cycle %0.3f", rate);
+  endtask
+
+  task automatic print_rate();
+    real rate;
+    measure_rate(rate);
+    if (rate > 0.0)
+      $display("FIGURE points_per_cycle %0.3f", rate);
+  endtask
+
+  // four phase-locked lidars in one column at a time: at least 2.4 points per core cycle, measured as the
+  // workload's figure but not printed as it
+  localparam real PHASE_LOCKED_RATE = 2.4;
+
+  task automatic phase_locked_run();
+    real rate;
+    replay("phase_locked", 0, READY_HIGH);
+    measure_rate(rate);
+    note($sformatf("phase_locked rate %0.3f points per core cycle (at least %0.1f)", rate, PHASE_LOCKED_RATE));
+    if (rate < PHASE_LOCKED_RATE)
+      fail($sformatf("phase_locked rate %0.3f points per core cycle is below %0.1f", rate, PHASE_LOCKED_RATE));
   endtask
 
   // readout_tready high, low at row boundaries, then random, each on a fresh replay
@@ -587,6 +699,164 @@ module tarbert_rib_tb;
     check_counters();
   endtask
 
+  // status_count is 0 from the second rising clk_core edge after the release of a core reset of any length.
+  // The counter at select has counted; the reset is asserted about 0.3 ns after a rising edge and held width ns.
+  // The lanes have sent their last entries and are rewound before the reset, so nothing counts again until the
+  // case is replayed.
+  task automatic pulse_clears_status(int select, string kind, real width, real width_slack);
+    logic [15:0] value;
+    read_status(select, value);
+    if (value === 16'h0 || $isunknown(value))
+      fail($sformatf("status counter %0d reads %h before the %s core reset; the check needs a count", select, value, kind));
+    rewind_sources();
+    next_core_reset(0.3, 0.15, width, width_slack);
+    note($sformatf("%s core reset from %0.3f to %0.3f ns with status_select %0d at count %0d", kind, pulse_start,
+                   pulse_end, select, value));
+    repeat (2)
+      @(posedge core_side_clock);
+    for (int edge_number = 2; edge_number < 14; edge_number++) begin
+      @(negedge core_side_clock);
+      if (status_count !== 16'h0)
+        fail($sformatf("status_count (select %0d) is %h after rising clk_core edge %0d from the release of a %s core reset, not 0",
+                       select, status_count, edge_number, kind));
+      @(posedge core_side_clock);
+    end
+  endtask
+
+  // the status_pulse case after a core reset: every lane's entries in, the counters settled and exact
+  task automatic count_status_pulse();
+    start_sources(0, READY_HIGH);
+    while (!(exhausted[0] && exhausted[1] && exhausted[2] && exhausted[3]))
+      @(negedge core_side_clock);
+    wait_core_cycles(400);
+    if (readouts_started != 0)
+      fail($sformatf("%0d readouts in the status_pulse case, expected none", readouts_started));
+    check_counters();
+  endtask
+
+  // Replays from a time at which clk_core and clk_ingest rise together, so that every replay of a case with no
+  // ingest gaps and readout_tready high meets the clocks in the same phase and takes the same cycles. Cycle n
+  // of the replay starts at the rising clk_core edge aligned_start + n periods.
+  real aligned_start = 0.0;
+
+  function automatic longint common_divisor(longint a, longint b);
+    longint rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  task automatic aligned_replay();
+    longint core_ps;
+    longint ingest_ps;
+    longint common_ps;
+    longint now_ps;
+    real now;
+    rewind_sources();
+    core_ps = longint'($rtoi(core_clock.period() * 1000.0 + 0.5));
+    ingest_ps = longint'($rtoi(ingest_clock.period() * 1000.0 + 0.5));
+    common_ps = core_ps / common_divisor(core_ps, ingest_ps) * ingest_ps;
+    now = $realtime;
+    now_ps = longint'($rtoi(now * 1000.0 + 0.5));
+    #(real'((now_ps / common_ps + 1) * common_ps - now_ps) / 1000.0);
+    aligned_start = $realtime;
+    if (edge_distance(aligned_start, core_rise, core_clock.period(), core_clock.high_time) > 0.0005
+        || edge_distance(aligned_start, ingest_rise, ingest_clock.period(), ingest_clock.high_time) > 0.0005)
+      fail($sformatf("the replay at %0.3f ns is not at a rising edge of both clk_core and clk_ingest", aligned_start));
+    power_up();
+    start_sources(0, READY_HIGH);
+  endtask
+
+  function automatic real cycle_start(int cycle);
+    return aligned_start + real'(cycle) * core_clock.period();
+  endfunction
+
+  // the cycle of the replay in which the first beat of readout frame 0 is at the port
+  task automatic first_beat_cycle(output int cycle);
+    real now;
+    cycle = -1;
+    while (readout_tvalid !== 1'b1 && $realtime < time_limit)
+      @(negedge core_side_clock);
+    if (readout_tvalid === 1'b1) begin
+      now = $realtime;
+      cycle = int'($floor((now - aligned_start) / core_clock.period()));
+    end
+    else
+      fail("no readout in readout_reset");
+  endtask
+
+  // Readout frame 0 of readout_reset (frame 1) has its first beat at the port in cycle first_beat and its first
+  // index in cycle first_beat - READOUT_LATENCY (the specification, Frame end and readout). A core reset in
+  // mid-readout, with readout_tready high, once the readout has run for 20 cycles: readout_tvalid low from the
+  // assertion (readout_sink), then frame 3 and the counters exact.
+  localparam int READOUT_LATENCY = 6;
+
+  task automatic reset_in_readout(int expected, string kind, real width, real width_slack, output int first_beat);
+    comparing = 1'b0;
+    aligned_replay();
+    first_beat_cycle(first_beat);
+    if (expected >= 0 && first_beat != expected)
+      fail($sformatf("the first readout beat came in cycle %0d of the replay, not %0d as before: replays do not repeat",
+                     first_beat, expected));
+    note($sformatf("readout frame 0: first beat in cycle %0d of the replay, first index in cycle %0d", first_beat,
+                   first_beat - READOUT_LATENCY));
+    #(cycle_start(first_beat + 20) - $realtime);
+    if (readout_tvalid !== 1'b1 || readout_tready !== 1'b1 || readouts_started != 1)
+      fail($sformatf("no readout in progress for the %s core reset in mid-readout", kind));
+    comparing = 1'b1;
+    next_core_reset(0.3, 0.1, width, width_slack);
+    note($sformatf("%s core reset in mid-readout from %0.3f to %0.3f ns, %0d cycles after the first beat", kind,
+                   pulse_start, pulse_end, int'($floor((pulse_start - cycle_start(first_beat)) / core_clock.period()))));
+  endtask
+
+  // a core reset asserted in cycle first_beat - READOUT_LATENCY + offset, between the first index and the
+  // first beat, then frame 3 and the counters exact
+  task automatic reset_at_readout_start(int first_beat, int offset, real width);
+    logic placed;
+    int cycle;
+    comparing = 1'b1;
+    aligned_replay();
+    cycle = first_beat - READOUT_LATENCY + offset;
+    #(cycle_start(cycle) - $realtime);
+    if (readouts_started != 0)
+      fail("the readout began before the core reset meant for its start");
+    place_core_reset(cycle_start(cycle), 0.3, 0.6, width, width < 0.1 ? 0.0 : 0.3, placed);
+    if (!placed)
+      fail($sformatf("no place for a core reset of %0.3f ns in cycle %0d", width, cycle));
+    else
+      note($sformatf("core reset from %0.3f to %0.3f ns, %0.3f ns into cycle %0d of readout frame 0's first %0d",
+                     pulse_start, pulse_end, pulse_start - cycle_start(cycle), offset, READOUT_LATENCY));
+    wait_case_end(300);
+    check_counters();
+  endtask
+
+  task automatic readout_reset_run();
+    int first_beat;
+    int again;
+    load_case("readout_reset");
+
+    // the cycle of the first beat of readout frame 0, then a core reset of three edges in mid-readout
+    reset_in_readout(-1, "three-edge", 3.0, 0.3, first_beat);
+    wait_case_end(300);
+    check_counters();
+
+    // 20 ps in every cycle from the first index to the first beat, 5 ns from the index's cycle, and one that
+    // holds one rising edge
+    for (int offset = 0; offset < READOUT_LATENCY; offset++)
+      reset_at_readout_start(first_beat, offset, 0.02);
+    reset_at_readout_start(first_beat, 0, 5.0);
+    reset_at_readout_start(first_beat, 2, 1.0);
+
+    // the replay repeats its cycles: the first beat in the same cycle again, then a short core reset in
+    // mid-readout
+    reset_in_readout(first_beat, "short", 0.4, 0.25, again);
+    wait_case_end();
+    check_counters();
+  endtask
+
   task automatic status_run();
     load_case("status");
     power_up();
@@ -595,6 +865,22 @@ module tarbert_rib_tb;
     start_sources(15, READY_RANDOM);
     wait_case_end();
     check_counters();
+
+    // short core resets: with no rising clk_core edge inside at every select that status_pulse counts, the
+    // first after the status case, then with one edge and with four edges inside
+    pulse_clears_status(0, "short", 0.4, 0.25);
+    load_case("status_pulse");
+    for (int select = 1; select < 16; select++) begin
+      if (meta[2 + select] == 32'h0)
+        continue;
+      count_status_pulse();
+      pulse_clears_status(select, "short", 0.4, 0.25);
+    end
+    count_status_pulse();
+    pulse_clears_status(0, "one-edge", 1.0, 0.3);
+    count_status_pulse();
+    pulse_clears_status(0, "four-edge", 4.0, 0.3);
+    count_status_pulse();
   endtask
 
   // one scan enable change in the middle of ring state offset. The change reaches the generator at the
@@ -724,14 +1010,22 @@ module tarbert_rib_tb;
       "ties": replay("ties", 20, READY_RANDOM);
       "config": replay("config", 10, READY_HIGH);
       "readout": readout_run();
-      "markers": replay("markers", 20, READY_RANDOM);
+      "markers": begin
+        replay("markers", 20, READY_RANDOM);
+        rewind_sources();
+        replay("body_markers", 20, READY_RANDOM);
+      end
       "ingest_reset": begin
         reset_run("ingest_reset", 1'b0);
         reset_run("ingest_reset_seek", 1'b0);
       end
-      "core_reset": reset_run("core_reset", 1'b1);
+      "core_reset": begin
+        reset_run("core_reset", 1'b1);
+        readout_reset_run();
+      end
       "status": status_run();
       "shift": shift_run();
+      "phase_locked": phase_locked_run();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
