@@ -1,4 +1,4 @@
-# the unit bench of ECO 1's transform with Poppy, on the patched copy or on any other copy of rib_transform.sv
+# the unit bench of the transform with Poppy, on rtl/ or on any other copy of rib_transform.sv
 UNIT = build/unit
 UNIT_SEED = 1
 UNIT_TRANSFORM_BENCH = tb/rib_transform_tb.sv
@@ -9,13 +9,9 @@ UNIT_OPTIONS = --top rib_transform_tb --seed $(UNIT_SEED) --timescale 1ns/1ps --
 unit_run = mkdir -p $(2) && $(SIMULATOR) sim $(1) $(UNIT_OPTIONS) > $(2)/unit.log 2>&1; status=$$?; \
   tail -n 8 $(2)/unit.log; [ $$status -eq 0 ] && grep -qx 'UNIT PASS' $(2)/unit.log
 
-# eco/eco.mk is included after this file, so the copy is made by a recursive make
-.PHONY: eco1-unit-transform unit-transform-variant
-eco1-unit-transform:
-	$(if $(ECO1_SOURCE),,$(error ECO1_SOURCE is not defined, so eco/eco.mk is not included))
-	$(MAKE) --no-print-directory eco1-source
-	$(call unit_run,$(ECO1_SOURCE)/rtl/rib_transform.sv $(ECO1_SOURCE)/rtl/rib_clock_gate.sv \
-	  $(UNIT_TRANSFORM_SUPPORT) $(UNIT_TRANSFORM_BENCH),$(UNIT)/eco1_transform)
+.PHONY: unit-transform unit-transform-variant
+unit-transform:
+	$(call unit_run,rtl/rib_transform.sv rtl/rib_clock_gate.sv $(UNIT_TRANSFORM_SUPPORT) $(UNIT_TRANSFORM_BENCH),$(UNIT)/transform)
 
 # make unit-transform-variant UNIT_TRANSFORM_RTL=path, with the log in UNIT_VARIANT_OUT
 UNIT_TRANSFORM_RTL =
