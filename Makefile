@@ -192,10 +192,6 @@ include scripts/checks.mk
 # hand-off views of both levels
 include flow/handoff.mk
 
-# ECO 1 on release 1.1's layouts
-include eco/eco.mk
-include flow/rib_partition/eco.mk
-include flow/tarbert_rib/eco1.mk
 
 # Both levels from the sources to GDS, the whole sign-off of each and the project's own checks. The
 # top's layout and the own checks run beside the sign-off runs, but the two sign-off runs take turns,
@@ -225,8 +221,7 @@ GRADE = -1100mhz
 signoff:
 	$(MAKE) --no-print-directory -k -j 4 signoff-steps
 
-signoff-steps: signoff-partition signoff-partition-grade signoff-eco1-partition signoff-eco1-partition-grade \
-  signoff-top signoff-top-grade signoff-eco1-top signoff-eco1-top-grade own-checks own-checks-eco1
+signoff-steps: signoff-partition signoff-partition-grade signoff-top signoff-top-grade own-checks
 
 # the flow's stages follow one another, so the layout takes no part of the parallel jobs
 layout-partition:
@@ -254,62 +249,30 @@ own-checks: layout-top
 	$(MAKE) --no-print-directory -k -j 3 measure measure-views scan-partition scan-top xcheck-rtl xcheck-netlist \
 	  floorplan-check-partition floorplan-check-top SCAN_STAGE=final XCHECK_STAGE=final
 
-# ECO 1 on release 1.1's layouts, signed off as release 1.2. The four partition runs go side by side, and
-# each of the ECO's top runs waits for the release's top run of its grade, since two top runs take most of
-# the memory.
-.PHONY: layout-eco1 signoff-eco1-partition signoff-eco1-partition-grade signoff-eco1-top signoff-eco1-top-grade
-layout-eco1: layout-top
-	$(MAKE) --no-print-directory -j 1 eco1-source eco1-partition eco1-top
-
-signoff-eco1-partition: layout-eco1
-	signoff run signoff/rib_partition-eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/rib_partition-eco1
-
-signoff-eco1-partition-grade: layout-eco1
-	signoff run signoff/rib_partition-eco1.toml -D grade=$(GRADE) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-	  --out $(SIGNOFF_RUNS)/rib_partition-eco1$(GRADE)
-
-signoff-eco1-top: layout-eco1 signoff-eco1-partition | signoff-top
-	signoff run signoff/tarbert_rib-eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/tarbert_rib-eco1
-
-signoff-eco1-top-grade: layout-eco1 signoff-eco1-partition-grade | signoff-top-grade
-	signoff run signoff/tarbert_rib-eco1.toml -D grade=$(GRADE) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-	  --out $(SIGNOFF_RUNS)/tarbert_rib-eco1$(GRADE)
-
-# then the comparisons of the partition's LEF and views with the release's, and the build's confirmation that
-# the top's DEF is the released one (runs/eco1.rst)
-own-checks-eco1: layout-eco1
-	$(MAKE) --no-print-directory eco1-own-checks
-	$(MAKE) --no-print-directory -k eco1-compare-lef eco1-compare-views eco1-compare-top-def
-
-# the release bars at release 1.2's four configurations, the partitions first
+# the release bars at the four configurations, the partitions first
 RELEASE_RUNS = build/release
 
-release_eco1_run = signoff run signoff/$(1)-eco1.toml -D grade=$(2) -j $(SIGNOFF_THREADS) --release \
-  --out $(RELEASE_RUNS)/$(1)-eco1$(2)
+release_run = signoff run signoff/$(1).toml -D grade=$(2) -j $(SIGNOFF_THREADS) --release --out $(RELEASE_RUNS)/$(1)$(2)
 
-.PHONY: release-eco1 release-eco1-partitions release-eco1-tops
-release-eco1:
-	$(MAKE) --no-print-directory -k -j 2 release-eco1-partitions
-	$(MAKE) --no-print-directory -k -j 2 release-eco1-tops
+.PHONY: release release-partitions release-tops release-partition release-partition-grade release-top release-top-grade
+release:
+	$(MAKE) --no-print-directory -k -j 2 release-partitions
+	$(MAKE) --no-print-directory -k -j 2 release-tops
 
-release-eco1-partitions: release-eco1-partition release-eco1-partition-grade
-release-eco1-tops: release-eco1-top release-eco1-top-grade
+release-partitions: release-partition release-partition-grade
+release-tops: release-top release-top-grade
 
-.PHONY: release-eco1-partition release-eco1-partition-grade release-eco1-top release-eco1-top-grade
-release-eco1-partition:
-	$(call release_eco1_run,rib_partition,)
+release-partition:
+	$(call release_run,rib_partition,)
 
-release-eco1-partition-grade:
-	$(call release_eco1_run,rib_partition,$(GRADE))
+release-partition-grade:
+	$(call release_run,rib_partition,$(GRADE))
 
-release-eco1-top:
-	$(call release_eco1_run,tarbert_rib,)
+release-top:
+	$(call release_run,tarbert_rib,)
 
-release-eco1-top-grade:
-	$(call release_eco1_run,tarbert_rib,$(GRADE))
+release-top-grade:
+	$(call release_run,tarbert_rib,$(GRADE))
 
 # hold and static drop reports in each level's hand-off folder, from the sign-off runs and the own checks
 include scripts/reports.mk
-
-# own checks, hand-off set and reports of ECO 1
-include scripts/eco1.mk

@@ -1,8 +1,7 @@
 # steps of the landing check; each runs whatever the steps before it gave
 CI = build/ci
-CI_STEPS = model top_function partition_function grade_function eco1_function partition_place \
-  partition_floorplan partition_equivalence partition_early grade_partition_early top_synthesis top_early grade_top_early \
-  eco1_grade_function eco1_unit
+CI_STEPS = model top_function partition_function grade_function transform_unit partition_place \
+  partition_floorplan partition_equivalence partition_early grade_partition_early top_synthesis top_early grade_top_early
 
 # the reference model's self-test, and the committed cases against a fresh run of their generator
 ci_model = python3 model/rib_model.py --self-test && python3 tests/gen_cases.py --check
@@ -17,19 +16,8 @@ ci_grade_function = signoff run signoff/tarbert_rib.toml -D grade=$(GRADE) -j $(
   --out $(CI)/grade_top_function && signoff run signoff/rib_partition.toml -D grade=$(GRADE) -j $(THREADS) \
   --only lock,design,bench --out $(CI)/grade_partition_function
 
-# ECO 1 (release 1.2): the patched copy of the sources with its model's self-test and its cases, whose released
-# cases but the replaced geometry equal tests/cases byte for byte, then the lock, design and bench checks of
-# both levels on the copy, and the same at the 1.1 GHz grade
-ci_eco1_function = $(MAKE) --no-print-directory eco1-source && \
-  diff -r -q -x geometry -x 'body*' -x README.rst tests/cases $(ECO1_SOURCE)/tests/cases && \
-  signoff run signoff/tarbert_rib-eco1.toml -j $(THREADS) --only lock,design,bench --out $(CI)/eco1_top_function && \
-  signoff run signoff/rib_partition-eco1.toml -j $(THREADS) --only lock,design,bench --out $(CI)/eco1_partition_function
-ci_eco1_grade_function = signoff run signoff/tarbert_rib-eco1.toml -D grade=$(GRADE) -j $(THREADS) --only lock,design,bench \
-  --out $(CI)/eco1_grade_top_function && signoff run signoff/rib_partition-eco1.toml -D grade=$(GRADE) -j $(THREADS) \
-  --only lock,design,bench --out $(CI)/eco1_grade_partition_function
-
-# the unit bench of ECO 1's body cut and marker mask at the ports of rib_transform
-ci_eco1_unit = $(MAKE) --no-print-directory eco1-unit-transform
+# the unit bench of the transform's body cut and marker mask at the ports of rib_transform
+ci_transform_unit = $(MAKE) --no-print-directory unit-transform
 
 # the partition through placement and repair, which ends in the placement checks
 ci_partition_place = $(MAKE) --no-print-directory -j 1 place-partition
@@ -59,9 +47,7 @@ ci_grade_top_early = signoff run signoff/tarbert_rib.toml -D grade=$(GRADE) -j $
 ci-top_function: | ci-model
 ci-partition_function: | ci-top_function
 ci-grade_function: | ci-partition_function
-ci-eco1_function: | ci-grade_function
-ci-eco1_grade_function: | ci-eco1_function ci-grade_top_early
-ci-eco1_unit: | ci-eco1_function
+ci-transform_unit: | ci-grade_function
 ci-partition_floorplan: | ci-partition_place
 ci-partition_equivalence: | ci-partition_floorplan
 ci-partition_early: | ci-partition_equivalence

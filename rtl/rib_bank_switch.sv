@@ -26,6 +26,7 @@ module rib_bank_switch
   logic [BANKS-1:0][3:0]    request;
   logic [BANKS-1:0][3:0]    grant;
   logic [BANKS-1:0][1:0]    first_source_q;
+  logic [BANKS-1:0][1:0]    kept_grants_q;
   logic [BANKS-1:0]         bank_take;
   logic [3:0]               take_point;
   logic                     drained_q;
@@ -54,6 +55,8 @@ module rib_bank_switch
   end
 
   // round robin per bank, starting at first_source_q
+  // The last winner keeps first place for up to BANK_KEEP_GRANTS grants in a row, so that phase-locked
+  // inputs waiting on one bank finish their runs there one after another and do not stay in step.
   function automatic logic [3:0] ahead_of(logic [1:0] first, logic [1:0] source);
     logic [3:0] ahead;
     for (int other = 0; other < 4; other++) begin
@@ -97,12 +100,21 @@ module rib_bank_switch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_source_q <= '0;
+      kept_grants_q <= '0;
       held_q <= 4'b0000;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int source = 0; source < 4; source++) begin
           if (bank_take[bank] && grant[bank][source]) begin
-            first_source_q[bank] <= 2'(source + 1);
+            if (first_source_q[bank] != 2'(source)) begin
+              first_source_q[bank] <= 2'(source);
+              kept_grants_q[bank] <= 2'd1;
+            end else if (kept_grants_q[bank] == 2'(BANK_KEEP_GRANTS - 1)) begin
+              first_source_q[bank] <= 2'(source + 1);
+              kept_grants_q[bank] <= 2'd0;
+            end else begin
+              kept_grants_q[bank] <= kept_grants_q[bank] + 2'd1;
+            end
           end
         end
       end

@@ -2,6 +2,7 @@ module rib_ingest (
   input  logic        clk,
   input  logic        rst_core_n,
   input  logic        rst_ingest_n,
+  input  logic        rst_ingest_port_n,
   input  logic        scan_enable,
   // reserved bits 61:48 are not read, and tlast takes bit 61 in the fifo word
   // verilator lint_off UNUSEDSIGNAL
@@ -70,9 +71,11 @@ module rib_ingest (
   end
 
   // either reset closes the port at once
+  // The ingest reset does so through its asynchronous copy, which reaches tready alone. Until the
+  // clocked copy arrives a beat may still be taken inside, and the flush that follows removes it.
   assign in_reset_n = rst_core_n & rst_ingest_n;
-  assign tready = tready_q & in_reset_n;
-  assign accept = tvalid & tready;
+  assign tready = tready_q & rst_core_n & rst_ingest_port_n;
+  assign accept = tvalid & tready_q & rst_core_n;
 
   // input register
   always_ff @(posedge clk) begin

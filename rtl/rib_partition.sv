@@ -247,8 +247,13 @@ module rib_partition
 
   // counter output registers
   always_ff @(posedge clk) begin
-    count_dropped_q <= lane_dropped;
-    count_config_error_q <= lane_config_error;
+    if (!reset_n_q) begin
+      count_dropped_q <= 16'd0;
+      count_config_error_q <= 16'd0;
+    end else begin
+      count_dropped_q <= lane_dropped;
+      count_config_error_q <= lane_config_error;
+    end
   end
 
   assign word_valid = word_valid_q;

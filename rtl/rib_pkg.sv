@@ -3,6 +3,9 @@ package rib_pkg;
   // bank queue depth, 2 to 8 accepted
   parameter int BANK_QUEUE_DEPTH = 3;
 
+  // grants in a row for a bank's last winner, 1 to 4
+  parameter int BANK_KEEP_GRANTS = 4;
+
   parameter int VOQ_DEPTH = 4;
   parameter int FRAME_NUMBER_WIDTH = 8;
 

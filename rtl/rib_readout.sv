@@ -3,6 +3,7 @@ module rib_readout
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_port_n,
   input  logic             scan_enable,
   input  logic             issue,
   output logic             index_room,
@@ -155,15 +156,17 @@ module rib_readout
   end
 
   assign readout_tdata = out_data_q;
-  assign readout_tvalid = out_valid_q;
-  assign readout_tlast = out_last_q & out_valid_q;
+  // the registers reset on the next edge, and the port's own copy of the core reset drops tvalid before it
+  assign readout_tvalid = out_valid_q & rst_port_n;
+  assign readout_tlast = out_last_q & readout_tvalid;
   assign frame_done = accept & out_last_q;
 
 `ifndef SYNTHESIS
   // checks hold from a reset on, and no longer once the scan chains have
   // shifted, which leaves every register of every partition on its own phase
-  logic state_from_reset;
-  logic first_issue;
+  logic                       state_from_reset;
+  logic                       first_issue;
+  logic [READOUT_LATENCY-1:0] first_issue_history;
 
   initial begin
     state_from_reset = 1'b0;
@@ -186,7 +189,17 @@ module rib_readout
   // no beat of a frame is followed by a gap while the port is ready
   assign first_issue = issue & (credit_q == CREDIT_WIDTH'(BUFFER_BEATS));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !state_from_reset) $past(first_issue, READOUT_LATENCY) |-> readout_tvalid)
+  // A reset shorter than the look-back abandons a readout whose index is still in $past, so the
+  // history of first indices is kept in a register that the reset clears.
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      first_issue_history <= '0;
+    end else begin
+      first_issue_history <= {first_issue_history[READOUT_LATENCY-2:0], first_issue};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !state_from_reset) first_issue_history[READOUT_LATENCY-1] |-> readout_tvalid)
     else $error("first readout beat later than %0d cycles", READOUT_LATENCY);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !state_from_reset) $past(accept && !out_last_q) |-> readout_tvalid)

@@ -69,10 +69,23 @@ module rib_shift_clock (
   assign clk_shift = phase_q;
   assign scan_enable = scan_enable_q & test_mode;
 
+`ifndef SYNTHESIS
+  // the look-back starts after a reset, which a short one would leave in $past
+  logic [1:0] edges_after_reset;
+
+  always @(posedge clk_test) begin
+    if (rst_n !== 1'b1) begin
+      edges_after_reset <= 2'd0;
+    end else if (edges_after_reset != 2'd3) begin
+      edges_after_reset <= edges_after_reset + 2'd1;
+    end
+  end
+
   // the scan enable stays two test clock periods (5 ns) clear of every phase edge
-  assert property (@(posedge clk_test) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk_test) disable iff (rst_n !== 1'b1 || edges_after_reset != 2'd3)
       ($past(scan_enable, 1) != $past(scan_enable, 2)) |->
       (phase_q == $past(phase_q, 1)) && ($past(phase_q, 1) == $past(phase_q, 2)) && ($past(phase_q, 2) == $past(phase_q, 3)))
     else $error("scan enable changed within 5 ns of a phase edge");
+`endif
 
 endmodule

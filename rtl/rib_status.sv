@@ -1,5 +1,6 @@
 module rib_status (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic [3:0]       select,
   input  logic [15:0][15:0] counters,
   output logic [15:0]      count
@@ -10,7 +11,14 @@ module rib_status (
 
   always_ff @(posedge clk) begin
     select_q <= select;
-    count_q <= counters[select_q];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q <= 16'd0;
+    end else begin
+      count_q <= counters[select_q];
+    end
   end
 
   assign count = count_q;

@@ -47,6 +47,9 @@ module tarbert_rib
   logic                              core_rst_ingest_n;
   logic                              ingest_rst_core_n;
   logic                              ingest_rst_ingest_n;
+  logic                              core_rst_ingest_clocked_n;
+  logic                              ingest_rst_ingest_clocked_n;
+  logic                              readout_rst_core_n;
   logic [3:0][63:0]                  tdata;
   logic [3:0]                        tvalid;
   logic [3:0]                        tlast;
@@ -176,6 +179,28 @@ module tarbert_rib
     .rst_out_n (ingest_rst_ingest_n)
   );
 
+  // The ingest reset does not clear the FIFO pointers, lane sync's frame numbers and links or the
+  // counters, so the logic that loads them takes a copy asserted on a clock edge, which reaches every
+  // such register in the same cycle. The asynchronous copies close the tready ports alone.
+  rib_sync u_core_rst_ingest_clocked (
+    .clk      (core_clk),
+    .data_in  (core_rst_ingest_n),
+    .data_out (core_rst_ingest_clocked_n)
+  );
+
+  rib_sync u_ingest_rst_ingest_clocked (
+    .clk      (ingest_clk),
+    .data_in  (ingest_rst_ingest_n),
+    .data_out (ingest_rst_ingest_clocked_n)
+  );
+
+  // core reset at the readout port, which drops readout_tvalid at once
+  rib_reset_sync u_readout_rst_core_sync (
+    .clk       (core_clk),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (readout_rst_core_n)
+  );
+
   // ingest ports
   assign tdata[0] = ingest0_tdata;
   assign tvalid[0] = ingest0_tvalid;
@@ -198,7 +223,8 @@ module tarbert_rib
   rib_ingest u_ingest0 (
     .clk                (ingest_clk),
     .rst_core_n         (ingest_rst_core_n),
-    .rst_ingest_n       (ingest_rst_ingest_n),
+    .rst_ingest_n       (ingest_rst_ingest_clocked_n),
+    .rst_ingest_port_n  (ingest_rst_ingest_n),
     .scan_enable        (scan_enable),
     .tdata              (tdata[0]),
     .tvalid             (tvalid[0]),
@@ -215,7 +241,7 @@ module tarbert_rib
   rib_ingest_fifo u_ingest_fifo0 (
     .clk                (core_clk),
     .rst_core_n         (core_rst_core_n),
-    .rst_ingest_n       (core_rst_ingest_n),
+    .rst_ingest_n       (core_rst_ingest_clocked_n),
     .scan_enable        (scan_enable),
     .write_clk          (ingest_clk),
     .write_enable       (fifo_write_enable[0]),
@@ -232,7 +258,8 @@ module tarbert_rib
   rib_ingest u_ingest1 (
     .clk                (ingest_clk),
     .rst_core_n         (ingest_rst_core_n),
-    .rst_ingest_n       (ingest_rst_ingest_n),
+    .rst_ingest_n       (ingest_rst_ingest_clocked_n),
+    .rst_ingest_port_n  (ingest_rst_ingest_n),
     .scan_enable        (scan_enable),
     .tdata              (tdata[1]),
     .tvalid             (tvalid[1]),
@@ -249,7 +276,7 @@ module tarbert_rib
   rib_ingest_fifo u_ingest_fifo1 (
     .clk                (core_clk),
     .rst_core_n         (core_rst_core_n),
-    .rst_ingest_n       (core_rst_ingest_n),
+    .rst_ingest_n       (core_rst_ingest_clocked_n),
     .scan_enable        (scan_enable),
     .write_clk          (ingest_clk),
     .write_enable       (fifo_write_enable[1]),
@@ -266,7 +293,8 @@ module tarbert_rib
   rib_ingest u_ingest2 (
     .clk                (ingest_clk),
     .rst_core_n         (ingest_rst_core_n),
-    .rst_ingest_n       (ingest_rst_ingest_n),
+    .rst_ingest_n       (ingest_rst_ingest_clocked_n),
+    .rst_ingest_port_n  (ingest_rst_ingest_n),
     .scan_enable        (scan_enable),
     .tdata              (tdata[2]),
     .tvalid             (tvalid[2]),
@@ -283,7 +311,7 @@ module tarbert_rib
   rib_ingest_fifo u_ingest_fifo2 (
     .clk                (core_clk),
     .rst_core_n         (core_rst_core_n),
-    .rst_ingest_n       (core_rst_ingest_n),
+    .rst_ingest_n       (core_rst_ingest_clocked_n),
     .scan_enable        (scan_enable),
     .write_clk          (ingest_clk),
     .write_enable       (fifo_write_enable[2]),
@@ -300,7 +328,8 @@ module tarbert_rib
   rib_ingest u_ingest3 (
     .clk                (ingest_clk),
     .rst_core_n         (ingest_rst_core_n),
-    .rst_ingest_n       (ingest_rst_ingest_n),
+    .rst_ingest_n       (ingest_rst_ingest_clocked_n),
+    .rst_ingest_port_n  (ingest_rst_ingest_n),
     .scan_enable        (scan_enable),
     .tdata              (tdata[3]),
     .tvalid             (tvalid[3]),
@@ -317,7 +346,7 @@ module tarbert_rib
   rib_ingest_fifo u_ingest_fifo3 (
     .clk                (core_clk),
     .rst_core_n         (core_rst_core_n),
-    .rst_ingest_n       (core_rst_ingest_n),
+    .rst_ingest_n       (core_rst_ingest_clocked_n),
     .scan_enable        (scan_enable),
     .write_clk          (ingest_clk),
     .write_enable       (fifo_write_enable[3]),
@@ -335,7 +364,7 @@ module tarbert_rib
   rib_lane_sync u_lane_sync (
     .clk             (core_clk),
     .rst_n           (core_rst_core_n),
-    .rst_ingest_n    (core_rst_ingest_n),
+    .rst_ingest_n    (core_rst_ingest_clocked_n),
     .scan_enable     (scan_enable),
     .head_valid      (head_valid),
     .head_ready      (head_ready),
@@ -381,6 +410,7 @@ module tarbert_rib
   rib_readout u_readout (
     .clk            (core_clk),
     .rst_n          (core_rst_core_n),
+    .rst_port_n     (readout_rst_core_n),
     .scan_enable    (scan_enable),
     .issue          (issue),
     .index_room     (index_room),
@@ -396,6 +426,7 @@ module tarbert_rib
   // status counters
   rib_status u_status (
     .clk      (core_clk),
+    .rst_n    (core_rst_core_n),
     .select   (status_select),
     .counters ({count_discarded, count_inserted, count_config_error, count_dropped}),
     .count    (status_count)

@@ -47,7 +47,9 @@ set_false_path -hold -from [get_ports test_scan_in*]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports test_scan_out*]
 set_false_path -hold -to [get_ports test_scan_out*]
 
-# the resets are asynchronous and reach only their synchronizers, so their paths are bounded, not timed
+# The resets are asynchronous, so their paths are bounded, not timed. Through the clear pins of their synchronizers
+# the ingest reset reaches the tready ports and the first flops of its clocked copies, and the core reset reaches
+# readout_tvalid and the synchronous resets of its domains, which hold for two edges.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ingest_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ingest_n}]
 

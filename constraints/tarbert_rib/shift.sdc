@@ -41,7 +41,9 @@ set_input_delay -clock test_shift_clock -min 0 $tester_inputs
 set_output_delay -clock test_shift_clock -max 4000 $tester_outputs
 set_output_delay -clock test_shift_clock -min 0 $tester_outputs
 
-# the resets are asynchronous and reach only their synchronizers, so their paths are bounded, not timed
+# The resets are asynchronous, so their paths are bounded, not timed. Through the clear pins of their synchronizers
+# the ingest reset reaches the tready ports and the first flops of its clocked copies, and the core reset reaches
+# readout_tvalid and the synchronous resets of its domains, which hold for two edges.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ingest_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ingest_n}]
 

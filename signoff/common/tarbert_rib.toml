@@ -86,8 +86,14 @@ reason = "lockup latches where a scan chain passes between the clk_ingest and cl
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_ingest_n"]
-reason = "asynchronous resets, each synchronized into clk_core, clk_ingest and clk_test with asynchronous assertion"
+from = ["rst_ingest_n"]
+to = ["u_core_rst_ingest_sync.*", "u_ingest_rst_ingest_sync.*", "u_core_rst_ingest_clocked.*", "u_ingest_rst_ingest_clocked.*"]
+reason = "asynchronous ingest reset, synchronized into clk_core and clk_ingest with asynchronous assertion; beyond these synchronizers it reaches only the tready ports and the two-flop synchronizers that make its clocked copies, from which the logic that it does not clear resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "asynchronous core reset, synchronized into clk_core, clk_ingest and clk_test with asynchronous assertion; every copy stays low for two edges at least, so a state register that it reaches is reset again on the edge after one at which it may take a partial value"
 
 [[crossing]]
 scheme = "static"
