@@ -32,8 +32,9 @@ Resets and sequencing
 ``rst_core_n`` and ``rst_ingest_n`` are asynchronous and active low. Either may be asserted at any
 time and for any length, alone or with the other. Each is synchronized into ``clk_core`` and
 ``clk_ingest`` with asynchronous assertion and synchronous release, so every ``ingest<i>_tready``
-falls at the assertion and no port accepts a transfer while the logic behind it is in reset. The
-shift clock generator has its own synchronized copy of ``rst_core_n`` on ``clk_test``.
+falls at the assertion, ``readout_tvalid`` falls at the assertion of ``rst_core_n``, and no port
+accepts or offers a transfer while the logic behind it is in reset. The shift clock generator has its
+own synchronized copy of ``rst_core_n`` on ``clk_test``.
 
 A start from power-up:
 

@@ -213,8 +213,13 @@ d, each VOQ_DEPTH (4) deep. A point enters VOQ(s, dest). A marker waits until ev
 has room and then enters all four in the same cycle, behind that source's earlier points.
 
 Inside partition d, each bank queue takes at most one point a cycle, chosen round robin over the four
-inputs starting after the input that won last. An input whose bank queue is full, or that loses
-arbitration, holds its point, and the inputs behind it wait. A bank queue is BANK_QUEUE_DEPTH deep
+inputs from the input that has first place at that bank. The input that wins keeps first place for up
+to BANK_KEEP_GRANTS (4) grants in a row and then passes it to the input after it. An input that wins
+while another has first place, because that one does not request the bank, takes first place with one
+grant counted. Input 0 has first place after a reset. Every input that requests a bank is therefore
+granted within 12 grants of that bank, and inputs that wait on one bank finish runs of up to four
+points there one after another. An input whose bank queue is full, or that loses arbitration, holds its
+point, and the inputs behind it wait. A bank queue is BANK_QUEUE_DEPTH deep
 and takes a point only when its count at the start of the cycle is below the depth. An input that
 has taken a marker is held until ``frame_advance``. No input is taken during the initialization
 sweep.
@@ -231,9 +236,8 @@ drop at decode     no active transform, or x = y = z = 0
 transform          for row j: S = rj0 x + rj1 y + rj2 z (exact), V = ((S + 8192) >>> 14) + tj, with >>> the
                    arithmetic shift. V below -131072 or above 131071 drops the point, else X, Y, Z = V as
                    18-bit signed cm
-body cut           from release 1.2: -250 <= V0 <= 250 and -100 <= V1 <= 100 (the rounded rows of x and y, in
-                   cm of the vehicle frame, bounds included, whatever V2) drops the point, in the same stage as
-                   the saturation. Releases 1.0 and 1.1 have no body cut
+body cut           -250 <= V0 <= 250 and -100 <= V1 <= 100 (the rounded rows of x and y, in cm of the vehicle
+                   frame, bounds included, whatever V2) drops the point, in the same stage as the saturation
 CORDIC             16 micro-rotations, two per cycle, x and y 24-bit signed, angle 20-bit modulo 2^20 per turn,
                    A_i = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5.
                    Step i: if y >= 0 then x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A_i, else
@@ -250,8 +254,7 @@ A sensor point (2000, 0, 300) cm under the identity transform lands in row 60 wi
 (1000, 0, -300) cm in row 24.
 
 The body cut takes the vehicle's own body footprint out of the image: a point on the vehicle, such as a
-bumper edge at (240, 60, 40) cm (range 250.6 cm, row 61), is dropped by release 1.2, where releases 1.0
-and 1.1 bin it. The cut is by footprint, not by range, and (251, 0, z) or (0, 101, z) are kept. A point is
+bumper edge at (240, 60, 40) cm (range 250.6 cm, row 61), is dropped. The cut is by footprint, not by range, and (251, 0, z) or (0, 101, z) are kept. A point is
 dropped once and counted once, whatever the number of its reasons. A frame marker carries no coordinates
 and is never cut or counted.
 
@@ -348,17 +351,18 @@ and ``readout_tlast`` unchanged, and index issue stops when the unit is full.
 Status counters
 ---------------
 
-All counters are 16 bits, saturate at ``16'hFFFF`` and are cleared by the core reset only.
+All counters are 16 bits, saturate at ``16'hFFFF`` and are cleared by the core reset only, as are the
+registers between them and ``status_count``.
 ``status_select`` is registered, and ``status_count`` shows the selected counter two ``clk_core``
 cycles after a select is applied.
 
 ============  ===========================================================================================
 select        counter
 ============  ===========================================================================================
-0 to 3        points dropped in lane p: no active transform, zero point, saturated coordinate, from
-              release 1.2 a point in the vehicle's body footprint (body cut, in Point arithmetic), row
-              outside 0 to 63, or range code 8191 or more. A point with several of these reasons counts
-              once, and a marker is never counted. Releases 1.0 and 1.1 have no body cut
+0 to 3        points dropped in lane p: no active transform, zero point, saturated coordinate, a point
+              in the vehicle's body footprint (body cut, in Point arithmetic), row outside 0 to 63, or
+              range code 8191 or more. A point with several of these reasons counts once, and a marker is
+              never counted
 4 to 7        configuration errors in lane p
 8 to 11       markers inserted by lane sync i
 12 to 15      beats discarded by lane sync i, markers included, in SEEK, SKIP, RESEEK and for behind
@@ -370,22 +374,30 @@ Resets
 
 Both resets are asynchronous and active low. Each is synchronized into ``clk_core`` and
 ``clk_ingest`` with asynchronous assertion and synchronous release, and the logic resets synchronously
-from the synchronized copies.
+from the synchronized copies. The ingest reset's asynchronous copies close the ``ingest<i>_tready``
+ports and nothing else. The logic that it resets in each domain (the write and read sides of each FIFO
+and lane sync) takes a clocked copy, made from the asynchronous one by a two-flop synchronizer. The
+clocked copy falls at the second or third edge of its clock after the assertion, so every register
+behind it sees the reset from the same cycle. The readout port has its own copy of the core reset, which drops
+``readout_tvalid`` at the assertion.
 
 Core reset alone
-    Every ``ingest<i>_tready`` falls at the assertion. Both pointers of every FIFO are cleared, and
-    each side leaves reset only once the other side's pointer is cleared. Every core register is
-    reset: lanes enter SEEK, the frame parity is 0, a readout under way is abandoned with
-    ``readout_tvalid`` low, and the status counters are cleared. A beat held in an ingest input
+    Every ``ingest<i>_tready`` and ``readout_tvalid`` falls at the assertion. Both pointers of every
+    FIFO are cleared, and each side leaves reset only once the other side's pointer is cleared. Every
+    core register is reset: lanes enter SEEK, the frame parity is 0, a readout under way is abandoned,
+    and the status counters are cleared, so ``status_count`` is 0 from the first ``clk_core`` edge after
+    the assertion, whatever the reset's length. A beat held in an ingest input
     register is lost. After release each partition runs its 256-cycle initialization sweep.
 
 Ingest reset alone
-    Every ``ingest<i>_tready`` falls at the assertion and each write pointer is frozen, never cleared.
-    A beat held in an ingest input register is lost. The core side empties each FIFO up to its frozen
-    write pointer for as long as its copy of the ingest reset is low and for 7 core cycles after, so
-    every beat written before the assertion is gone. Every lane then enters RESEEK, or SEEK if the
-    lanes had not yet agreed since the last core reset. The partitions, the frame control, a readout
-    under way and the status counters are not affected, and beats already past the FIFOs go on.
+    Every ``ingest<i>_tready`` falls at the assertion. Each write pointer stops at the clocked copy and
+    is never cleared by this reset. A beat held in an ingest input register is lost. The core side
+    empties each FIFO up to its stopped write pointer for as long as its clocked copy of the ingest reset
+    is low and for 7 core cycles after, so every beat written before the write pointer stopped is gone.
+    Every lane then enters RESEEK, or SEEK if the lanes had not yet agreed since the last core reset. A
+    beat that lane sync forwards in the cycle of its clocked copy goes on whole, with the frame number
+    counted for it. The partitions, the frame control, a readout under way and the status counters are
+    not affected, and beats already past the FIFOs go on.
 
 Both
     The core reset's outcome, with ``tready`` low until both are released.
@@ -412,8 +424,9 @@ Where requests meet
 case                                                outcome
 ==================================================  =====================================================
 points of one source to one bank                    merged in stream order, through one VOQ and one input
-points of several sources to one bank queue         round robin, one a cycle. The order is free, since
-                                                    the key rule makes the stored cell independent of it
+points of several sources to one bank queue         one a cycle, in the order of Crossbar items. The
+                                                    order is free, since the key rule makes the stored
+                                                    cell independent of it
 points to one word in flight in the bank pipeline   merged in read order through forwarding (bank pipeline
                                                     above), so the word equals merging them in that order
 equal range codes in one cell                       the lower sensor wins in either order, and an equal
@@ -438,12 +451,10 @@ stray payload beats                                 one error per run, discarded
 points around a configuration packet                a point before the packet uses the old transform, a
                                                     point after its fourth payload beat the new one, and a
                                                     point inside it drops the packet with an error
-a point with several drop reasons                   dropped and counted once (in release 1.2 also a point
-                                                    in the body footprint that is saturated or outside the
-                                                    rows)
-a marker after a point in the body footprint        release 1.2: the marker closes its frame and is not
-                                                    counted; the body cut, like the saturation, is masked
-                                                    for markers
+a point with several drop reasons                   dropped and counted once, also a point in the body
+                                                    footprint that is saturated or outside the rows
+a marker after a point in the body footprint        the marker closes its frame and is not counted. The
+                                                    body cut, like the saturation, is masked for markers
 markers equal, behind or ahead of E                 forwarded, discarded or preceded by inserted markers
                                                     (lane synchronization above)
 core reset and ingest reset alone, or both          as in Resets above

@@ -122,7 +122,7 @@ gives 300 ps to the partition and 700 ps to the top.
 The 1.1 GHz grade
 -----------------
 
-Release 1.1 is a faster grade of the same block: ``clk_core`` at 1.1 GHz (0.909 ns), so that four-lidar
+The 1.1 GHz grade is a faster grade of the same block: ``clk_core`` at 1.1 GHz (0.909 ns), so that four-lidar
 replay at 2.4 points per core cycle gives 2.64 G points per second. One layout per level is closed at the
 grade and signed off twice, as ``rib_partition`` and ``tarbert_rib`` at 1.0 GHz and as
 ``rib_partition-1100mhz`` and ``tarbert_rib-1100mhz`` at 1.1 GHz. Everything else stays: ``clk_ingest``
@@ -199,44 +199,34 @@ table) and is not in the RTL:
 - the ring shrinks to 5 entries, so the unit still holds L + 1 = 7 beats, the credits, the round trip
   L = 6 and the 2048 + L bound are unchanged, and the port's behaviour is the same.
 
-Release 1.2: the vehicle-body cut (ECO 1)
------------------------------------------
+Vehicle-body cut
+----------------
 
-From release 1.2 a point whose transformed coordinates lie in the vehicle's body footprint,
--250 <= x <= 250 cm and -100 <= y <= 100 cm in the vehicle frame, whatever z, is dropped: the lidars see
-the vehicle's own bumpers, hood and mirrors, and those returns must not reach the image. The cut is by
-footprint and not by a sphere around the origin, since a sphere misses body points inside the rows: a
-bumper edge at (240, 60, 40) cm has a range of 250.6 cm and lands in row 61. Releases 1.0 and 1.1 have no
-body cut.
+A point whose transformed coordinates lie in the vehicle's body footprint, -250 <= x <= 250 cm and
+-100 <= y <= 100 cm in the vehicle frame, whatever z, is dropped: the lidars see the vehicle's own
+bumpers, hood and mirrors, and those returns must not reach the image. The cut is by footprint and not
+by a sphere around the origin, since a sphere misses body points inside the rows: a bumper edge at
+(240, 60, 40) cm has a range of 250.6 cm and lands in row 61.
 
 A point is dropped in its lane, and counted in that lane's dropped-point counter (status select 0 to 3),
 for any of these reasons, once whatever the number of reasons:
 
-=================================  ==========================  ==========================================
-reason                             where                       releases
-=================================  ==========================  ==========================================
-no active transform                beat decode                 1.0, 1.1, 1.2
-zero point (x = y = z = 0)         beat decode                 1.0, 1.1, 1.2
-saturated coordinate               transform, stage 4          1.0, 1.1, 1.2
-in the body footprint              transform, stage 4          1.2 only
-row outside 0 to 63                quantize                    1.0, 1.1, 1.2
-range code 8191 or more            quantize                    1.0, 1.1, 1.2
-=================================  ==========================  ==========================================
+=================================  ==========================
+reason                             where
+=================================  ==========================
+no active transform                beat decode
+zero point (x = y = z = 0)         beat decode
+saturated coordinate               transform, stage 4
+in the body footprint              transform, stage 4
+row outside 0 to 63                quantize
+range code 8191 or more            quantize
+=================================  ==========================
 
 The transform's stage 4 compares the rounded 19-bit row sums of x and y with the bounds, inclusive, and
 ORs the result into the same drop flag as the saturation check, masked by the marker flag like it. A
-marker loads no row sums and so reads the last point's, and it is never cut or counted. No port,
-register, pipeline stage, clock, mode or budget changes, and neither does the interface apart from the
-drop rule (*Tarbert-RIB interface specification*, Point arithmetic and Status counters).
-
-Release 1.1's sources stay as they are. The ECO is a set of patches in ``eco/`` (the RTL, the reference
-model and the case generator), which ``make eco1-source`` applies to a copy in ``build/eco1/source``,
-where it runs the model's self-test and writes the cases of release 1.2. The locked testbench runs
-unchanged on the copy's RTL and cases through the design files ``designs/*-eco1*.json``, with two more
-runs (twelve). The routed partition takes the new gates in a scripted stage with every other cell where it
-was, and the top keeps its layout; the sign-off configurations are ``rib_partition-eco1`` and
-``tarbert_rib-eco1`` at both grades. The review of the ECO is rows E1 to E11 of the design review, and
-its run record is *ECO 1: the vehicle-body cut* (``runs/eco1.rst``).
+marker loads no row sums and so reads the last point's, and it is never cut or counted
+(*Tarbert-RIB interface specification*, Point arithmetic and Status counters). The review of the cut is
+rows E1 to E11 of the design review.
 
 Floorplan
 ---------
