@@ -104,8 +104,9 @@ reserved and ignored.
 kind                 code   payload
 ===================  =====  ===========================================================================
 point                00     x = tdata[15:0], y = tdata[31:16], z = tdata[47:32], signed cm, sensor frame
-frame marker         01     frame number = tdata[7:0], the number of the frame that the marker closes
-config header        10     none
+frame marker         01     frame number = tdata[7:0], the number of the frame that the marker closes.
+                            Bits 47:8 are ignored
+config header        10     none. Bits 47:0 are ignored
 config payload       11     v0 = tdata[15:0], v1 = tdata[31:16], v2 = tdata[47:32], signed 16-bit
 ===================  =====  ===========================================================================
 
@@ -115,7 +116,8 @@ config payload       11     v0 = tdata[15:0], v1 = tdata[31:16], v2 = tdata[47:3
 Each lane's FIFO holds 128 words of ``{tdata[63:62], tlast, 13'd0, tdata[47:0]}``, written by the
 ingest side from its input register and read by the core side. The reserved bits are not registered. ``tready`` is registered. It is high in a cycle
 when the FIFO still has an entry for a beat accepted in that cycle, so a lane takes a beat every
-``clk_ingest`` cycle until its FIFO is full.
+``clk_ingest`` cycle until its FIFO is full. A lane whose beats are not read takes 131 beats, 128 in
+the FIFO and 3 in the output registers of its read side, and then holds ``tready`` low.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -345,6 +347,21 @@ with ``readout_tready`` high an image leaves in at most 2048 + L cycles from its
 ``readout_tready`` may be low in any cycle. The beat at the port is then held with ``readout_tdata``
 and ``readout_tlast`` unchanged, and index issue stops when the unit is full.
 
+With no point contending and the image before fully read out, the first beat of an image is at the
+port at most 48 ``clk_core`` cycles after the last closing marker is taken at the ingest ports. Every
+point of the image was taken at least one ``clk_ingest`` cycle before that marker, so it is written to
+its FIFO by the edge at which the marker is taken. A write pointer passes two synchronizer flops and a
+register, so the core side reads a beat at most 4 cycles after its write, and lane sync takes it from
+the FIFO's output register 2 cycles later. A point reads its bank 30 cycles after it leaves the FIFO
+output (*Tarbert-RIB design specification*, Architecture) and writes it 3 cycles later, which ends
+the bank pipeline, so every point of the image has left the banks within 39 cycles of the marker
+being taken. The marker itself is written one ``clk_ingest`` cycle after it is taken, and the bank
+switch holds its input 29 cycles after the marker leaves the FIFO output, at most one ``clk_ingest``
+cycle plus 35 cycles after the marker was taken. That is also within 39 cycles, because a
+``clk_ingest`` cycle is shorter than 4 ``clk_core`` cycles. The drained report is registered at the
+next edge, frame control latches it one cycle later and issues index 0 from the cycle after that, and
+the first beat is at the port L = 6 cycles after the index, which gives 39 + 1 + 2 + 6 = 48 cycles.
+
 Status counters
 ---------------
 
@@ -393,14 +410,22 @@ Both
 First transfer after a reset
     ``tready`` rises once the ingest side has seen the core side's flush-done indication fall and
     rise again through its synchronizer, the resets are released, and the FIFO has room. After
-    either reset, flush-done rises once the core side's copies of both resets are high and 7 flush
-    cycles have followed. Every synchronizer has two flops, so ``tready`` stays low for more than 8
-    ``clk_core`` cycles plus 2 ``clk_ingest`` cycles after the later release (10.7 ns at the nominal
-    clocks). The core side's copy of the reset rises at the second ``clk_core`` edge after the
-    release, more than one cycle later. Flush-done follows 7 cycles after that, reaches ``clk_ingest``
-    at the second edge of its synchronizer, more than one ``clk_ingest`` cycle later, and the
-    registered ``tready`` rises at a later ``clk_ingest`` edge. A beat accepted in the first cycle of
-    ``tready`` is written to the FIFO and taken by lane sync in SEEK or RESEEK like any later beat.
+    either reset, flush-done rises 8 ``clk_core`` cycles after the core side's copies of both resets
+    are high, 7 flush cycles and one for its register. Every synchronizer has two flops, so
+    ``tready`` stays low for more than 9 ``clk_core`` cycles plus 3 ``clk_ingest`` cycles after the
+    later release (13.0 ns at the nominal clocks), and rises at most 12 ``clk_core`` plus 4
+    ``clk_ingest`` cycles after the later release when the FIFO has room (17.3 ns). The core side's
+    copy of the core reset rises at the second ``clk_core`` edge after the release, more than one and
+    at most two cycles later. Its clocked copy of the ingest reset passes two more flops and rises
+    more than three and at most four cycles after the release. Flush-done follows 8 cycles after the
+    later of the two and reaches ``clk_ingest`` at the second edge of its synchronizer, more than one
+    and at most two ``clk_ingest`` cycles later. The flush handshake enters its ready state at the
+    next ``clk_ingest`` edge, and the registered ``tready`` rises at the edge after it. The lower
+    bound is thus that of a core reset released last, and the upper bound that of an ingest reset
+    released last. The ingest side's own copies of the resets are high at most four ``clk_ingest``
+    cycles after the release, well before flush-done arrives, so they do not lengthen the wait. A
+    beat accepted in the first cycle of ``tready`` is written to the FIFO and taken by lane sync in
+    SEEK or RESEEK like any later beat.
     ``readout_tready`` and ``status_select`` may be driven in the first cycle after the core reset.
     ``readout_tvalid`` stays low until the next frame is read out, and ``status_count`` is 0 two cycles
     after the release.
