@@ -247,7 +247,7 @@ signoff-top-grade: layout-top signoff-partition-grade
 
 own-checks: layout-top
 	$(MAKE) --no-print-directory -k -j 3 measure measure-views scan-partition scan-top xcheck-rtl xcheck-netlist \
-	  floorplan-check-partition floorplan-check-top SCAN_STAGE=final XCHECK_STAGE=final
+	  floorplan-check-partition floorplan-check-top reset-paths SCAN_STAGE=final XCHECK_STAGE=final RESET_PATHS_STAGE=final
 
 # the release bars at the four configurations, the partitions first
 RELEASE_RUNS = build/release

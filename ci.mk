@@ -1,7 +1,8 @@
 # steps of the landing check; each runs whatever the steps before it gave
 CI = build/ci
 CI_STEPS = model top_function partition_function grade_function transform_unit partition_place \
-  partition_floorplan partition_equivalence partition_early grade_partition_early top_synthesis top_early grade_top_early
+  partition_floorplan partition_equivalence partition_early grade_partition_early top_synthesis top_reset_paths top_early \
+  grade_top_early
 
 # the reference model's self-test, and the committed cases against a fresh run of their generator
 ci_model = python3 model/rib_model.py --self-test && python3 tests/gen_cases.py --check
@@ -36,6 +37,7 @@ ci_grade_partition_early = signoff run signoff/rib_partition.toml -D grade=$(GRA
 # the top against the placed partition's views, since the routed ones take the whole partition flow
 ci_top_synthesis = $(MAKE) --no-print-directory -j 1 views-partition-placed && \
   $(MAKE) --no-print-directory -j 1 synth-top TOP_VIEWS=$(PARTITION_PLACED_VIEWS)
+ci_top_reset_paths = $(MAKE) --no-print-directory reset-paths RESET_PATHS_STAGE=synth TOP_VIEWS=$(PARTITION_PLACED_VIEWS)
 ci_top_early = $(MAKE) --no-print-directory -j 1 power-views && \
   signoff run signoff/tarbert_rib.toml -j $(THREADS) -D partition_views=$(PARTITION_PLACED_VIEWS) \
   --early $(TOP)/1_synth.v --out $(CI)/top_early
@@ -53,7 +55,8 @@ ci-partition_equivalence: | ci-partition_floorplan
 ci-partition_early: | ci-partition_equivalence
 ci-grade_partition_early: | ci-partition_early
 ci-top_synthesis: | ci-grade_partition_early
-ci-top_early: | ci-top_synthesis
+ci-top_reset_paths: | ci-top_synthesis
+ci-top_early: | ci-top_reset_paths
 ci-grade_top_early: | ci-top_early
 
 # a step that fails is counted and the others still run; its log and time stay in build/ci

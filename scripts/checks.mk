@@ -146,3 +146,17 @@ $(SCAN_LOCKUP)/good/obj/scan_tb: $(SCAN_LOCKUP)/good/stages.memh $(SCAN_SIM)/cel
 .PHONY: scan-lockup
 scan-lockup: $(SCAN_LOCKUP)/good/obj/scan_tb
 	$(call scan_run,$(SCAN_LOCKUP)/good)
+
+# The ingest reset's asynchronous copies may reach only the tready ports and the first flops of its
+# clocked copies, which the crossing check cannot show because its search stops at the synchronizers.
+# The check reads the final top netlist, or the synthesized one with RESET_PATHS_STAGE=synth.
+RESET_PATHS_STAGE = final
+RESET_PATHS_NETLIST = $(if $(filter final,$(RESET_PATHS_STAGE)),$(TOP_RESULTS)/6_final.v,$(TOP)/1_synth.v)
+RESET_PATHS_LEFS = $(filter-out %tech_1x_201209.lef,$(SCAN_CELL_LEFS)) $(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef \
+  $(TOP_VIEWS)/rib_partition.lef
+
+.PHONY: reset-paths
+reset-paths:
+	python3 scripts/reset_paths/reset_paths.py --netlist $(RESET_PATHS_NETLIST) --top tarbert_rib --lef $(RESET_PATHS_LEFS) \
+	  --from 'u_core_rst_ingest_sync.second_q*' 'u_ingest_rst_ingest_sync.second_q*' \
+	  --allow 'u_core_rst_ingest_clocked.first_q*/D' 'u_ingest_rst_ingest_clocked.first_q*/D' 'ingest*_tready'

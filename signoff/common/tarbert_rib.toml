@@ -87,8 +87,8 @@ reason = "lockup latches where a scan chain passes between the clk_ingest and cl
 [[crossing]]
 scheme = "reset"
 from = ["rst_ingest_n"]
-to = ["u_core_rst_ingest_sync.*", "u_ingest_rst_ingest_sync.*", "u_core_rst_ingest_clocked.*", "u_ingest_rst_ingest_clocked.*"]
-reason = "asynchronous ingest reset, synchronized into clk_core and clk_ingest with asynchronous assertion; beyond these synchronizers it reaches only the tready ports and the two-flop synchronizers that make its clocked copies, from which the logic that it does not clear resets"
+to = ["u_core_rst_ingest_sync.*", "u_ingest_rst_ingest_sync.*"]
+reason = "asynchronous ingest reset, synchronized into clk_core and clk_ingest with asynchronous assertion; its asynchronous copies reach only the tready ports and the two-flop synchronizers of its clocked copies, from which the logic that it does not clear resets (make reset-paths holds this, since the crossing search stops at the synchronizers)"
 
 [[crossing]]
 scheme = "reset"
