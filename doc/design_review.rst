@@ -11,10 +11,11 @@ signed-off top found C1 to C4, which were fixed in the flow and, for C4, in the 
 the 1.1 GHz grade's plan, before any RTL of its readout port stage, found G1 to G7. A review of the plan
 of ECO 1 (release 1.2), which was first a near-range cut of points under 160 cm from the vehicle origin,
 found E1 to E11, E1 to E4 serious, and the plan became the vehicle-body cut. E1 to E6 and E11 concern the
-function, E7 to E10 the layout. The rules that the fixes set are in *Tarbert-RIB interface
+function, E7 to E10 the layout. Cases worked through the ports of release 1.2 found F1 to F5, which were
+fixed in the RTL and laid out anew at both levels. The rules that the fixes set are in *Tarbert-RIB interface
 specification* and *Tarbert-RIB design specification*. Covering runs name the testbench cases (workload,
-geometry, ties, config, readout, markers, ingest_reset, core_reset, status, and for the ECO body and
-body_markers, whose cases are written in the patched copy) and the scan shift simulation (shift).
+geometry, ties, config, readout, markers, ingest_reset, core_reset, status, phase_locked, and body and
+body_markers for the cut), the scan shift simulation (shift) and the project's own checks.
 
 ====  ========  ==================================================  ============================================  ============================================
 id    severity  failing case                                        fix                                           covered by
@@ -240,6 +241,31 @@ E11   minor     Patching the locked bench or release 1.1's cases    Only the RTL
                 would leave release 1.1 without the bench and       generator are patched, in a copy; the locked  (0 of 68 locked files changed), release
                 cases it was signed off with.                       bench reads the copy's cases through          1.1's ``make ci`` steps on ``tests/cases``
                                                                     ``+cases`` and ``+case``.
+F1    serious   An ingest reset falling in the clk_core cycle in    Each domain makes a clocked copy of the       make reset-paths on the top's netlist (1,018
+                which lane sync forwards a marker reached lane      ingest reset, a two-flop synchronizer behind  registers and gates reached on release
+                sync's frame number, link registers and counters    the asynchronous one, and the logic that the  1.2's, none beyond the allowed six now); the
+                through the FIFO's flush term at different times,   reset does not clear resets from it. The      crossing check does not follow asynchronous
+                and none of them is cleared by that reset: E could  asynchronous copies close the tready ports    clears
+                move on while the link did not take the marker, so  alone.
+                the lane stayed one frame late until the next core
+                reset. The write side's pointer had the same path.
+F2    serious   Four phase-locked lidars at full rate aimed at one  A bank's last winner keeps first place for    phase_locked: at least 2.4 points per cycle;
+                partition, with four points of a firing in a row    up to four grants in a row (Crossbar items).  the queue study at depths 2 to 8
+                on one bank, gave 1.62 points per cycle at depth 3
+                and 1.26 at depth 8: round robin from the input
+                after the last winner kept the waiting inputs in
+                step from bank to bank.
+F3    minor     After a core reset shorter than a cycle             Both are reset.                               status: status_count 0 after short core
+                status_count showed a count from before it for                                                    resets at every partition select
+                three edges: the partition's counter output
+                registers and the status register were not reset.
+F4    minor     readout_tvalid stayed high from the core reset's    The readout port has its own copy of the      every run: the readout sink requires tvalid
+                assertion to the next edge, at which a beat of the  core reset, which drops tvalid at the         low from the assertion
+                abandoned image was transferred.                    assertion.
+F5    minor     A core reset of 20 ps to 5 ns between a readout's   The look-back is a history register that the  core_reset: core resets between the first
+                first index and its first beat fired the design     reset clears; the shift clock generator's     index and the first beat
+                assertion on the first beat after the release,      check waits three edges after a reset.
+                since its look-back reached across the reset.
 ====  ========  ==================================================  ============================================  ============================================
 
 E8 and E9 were corrected after the ECO's runs. The plan had still given the top a [frozen] table against

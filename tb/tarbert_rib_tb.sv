@@ -979,7 +979,7 @@ module tarbert_rib_tb;
       fail($sformatf("test_shift_clock is %b after test_mode fell", test_shift_clock));
     wait_core_cycles(4);
     rewind_sources();
-    load_case("geometry");
+    load_case("geometry_cut");
     power_up();
     start_sources(0, READY_HIGH);
     wait_case_end();
@@ -1006,7 +1006,7 @@ module tarbert_rib_tb;
 
     case (test_name)
       "workload": workload_run();
-      "geometry": replay("geometry", 0, READY_HIGH);
+      "geometry": replay("geometry_cut", 0, READY_HIGH);
       "ties": replay("ties", 20, READY_RANDOM);
       "config": replay("config", 10, READY_HIGH);
       "readout": readout_run();

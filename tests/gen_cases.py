@@ -206,8 +206,8 @@ GEOMETRY_POSES = (
 )
 
 
-def geometry():
-    case = Case("geometry")
+def geometry(cut=True):
+    case = Case("geometry_cut" if cut else "geometry")
     case.marker_all(0)
 
     # both edges of every row, under each lane's transform
@@ -229,13 +229,14 @@ def geometry():
         elevation = math.radians((20 + 2 * index - model.ROW_OFFSET + 0.5) * COLUMN_DEGREES)
         case.add(0, [model.point_beat(x, y, round(3000 * math.tan(elevation)))])
 
-    # known ranges. every point within 100 cm lies in the body footprint, which release 1.2 cuts, so the
-    # shortest range is 110 cm side-on, aimed at column 135, row 44 (release 1.1 had 100 cm aimed at column 7,
-    # row 20, which the body case now sends as a dropped point)
+    # known ranges. every point within 100 cm lies in the body footprint, so the shortest range is 110 cm
+    # side-on, aimed at column 135, row 44. the uncut case keeps 100 cm aimed at column 7, row 20, which the
+    # body case sends as a dropped point
     pose = GEOMETRY_POSES[1]
-    for index, distance in enumerate((110, 250, 1000, 4000, 12000, 25000, 32000)):
-        column = 40 * index + 7 if index else 135
-        row = 20 + 3 * index if index else 44
+    shortest = 110 if cut else 100
+    for index, distance in enumerate((shortest, 250, 1000, 4000, 12000, 25000, 32000)):
+        column = 40 * index + 7 if index or not cut else 135
+        row = 20 + 3 * index if index or not cut else 44
         case.add(1, [model.point_beat(*sensor_point(pose, vehicle_point(column + 0.5, row + 0.5, distance)))])
 
     # the longest ranges kept and dropped
@@ -257,6 +258,10 @@ def geometry():
                  model.point_beat(20000, 20000, 20000), model.point_beat(3000, 100, 100)])
     case.marker_all(2)
     return case
+
+
+def geometry_uncut():
+    return geometry(cut=False)
 
 
 TIE_POSES = (
@@ -677,7 +682,7 @@ def status():
     return case
 
 
-# release 1.2 (ECO 1): the vehicle-body cut
+# the vehicle-body cut
 
 # the footprint's sides: a name, the axis whose bound the side is (0 for x, 1 for y), and the bound's sign
 BODY_SIDES = (("front", 0, 1), ("rear", 0, -1), ("left", 1, 1), ("right", 1, -1))
@@ -690,7 +695,7 @@ HIGHEST_ELEVATION = (model.ROWS - 1 - model.ROW_OFFSET) * COLUMN_DEGREES
 
 
 def uncut(transform, point):
-    """where a sensor point lands under release 1.1's rules, which lack the body cut"""
+    """where a sensor point lands under the rules without the body cut"""
     model.BODY_CUT = False
     try:
         return model.locate(transform, *point)
@@ -898,7 +903,7 @@ def body_then_dropped(case, lane, pose, generator, kind):
 
 BODY_POSES = GEOMETRY_POSES
 
-# release 1.1's geometry point at 100 cm on lane 1 (aimed at column 7, row 20), in the footprint from release 1.2
+# the uncut geometry case's point at 100 cm on lane 1 (aimed at column 7, row 20), in the footprint
 RELEASED_SHORT_POINT = (40, 92, -219)
 
 
@@ -1059,10 +1064,10 @@ def readout_reset():
     return case
 
 
-CASE_BUILDERS = (workload, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
+CASE_BUILDERS = (workload, geometry_uncut, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
                  body, body_markers, phase_locked, status_pulse, readout_reset)
 
-# the cases of release 1.2 that hold body points; the cut changes no other case
+# the cases that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
 
 
@@ -1259,7 +1264,7 @@ def check_body(case, engine):
 
 def body_points(case):
     """points in the body footprint under the transform last taken in their lane, with the reason for which
-    release 1.1's rules drop them (None for kept). a lane's transform is kept across restarts, so after a reset
+    the rules without the cut drop them (None for kept). a lane's transform is kept across restarts, so after a reset
     this lists more points, never fewer"""
     found = []
     for lane, beats in enumerate(case.lanes):
@@ -1277,8 +1282,12 @@ def body_points(case):
     return found
 
 
+# cases written under the rules without the body cut
+UNCUT_CASES = ("geometry",)
+
+
 def check_body_cut(case):
-    """E2 and E5: no workload point lies in the footprint, and in every case of release 1.1 every point in the
+    """E2 and E5: no workload point lies in the footprint, and in every case but the body cases every point in the
     footprint is dropped for another reason too, so the cut leaves its images and counters as they were. the
     body cases hold points that only the cut drops"""
     found = body_points(case)
@@ -1332,6 +1341,7 @@ def check_readout_reset(case, engine):
 
 
 CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry": check_geometry,
+               "geometry_cut": check_geometry,
                "status": check_status, "body": check_body,
                "phase_locked": check_phase_locked, "status_pulse": check_status_pulse,
                "readout_reset": check_readout_reset}
@@ -1356,11 +1366,19 @@ def generate(directory):
     summaries = []
     for builder in CASE_BUILDERS:
         case = builder()
-        expected, engine = expect(case)
-        check = CASE_CHECKS.get(case.name)
-        if check:
-            check(case, engine)
-        check_body_cut(case)
+        if case.name in UNCUT_CASES:
+            model.BODY_CUT = False
+            try:
+                expected, engine = expect(case)
+                CASE_CHECKS[case.name](case, engine)
+            finally:
+                model.BODY_CUT = True
+        else:
+            expected, engine = expect(case)
+            check = CASE_CHECKS.get(case.name)
+            if check:
+                check(case, engine)
+            check_body_cut(case)
         write_case(directory, case, expected)
         summaries.append((case, expected, engine))
     check_sweep(summaries)
@@ -1436,12 +1454,13 @@ counters that the design must return. The files are written by ``python3 tests/g
 reference model (model/rib_model.py), and ``python3 tests/gen_cases.py --check`` fails when the committed
 files differ from what the generator and the model now produce.
 
-These are the cases of release 1.2, which drops every point in the vehicle's body footprint (ECO 1, the
-vehicle-body cut). ``make eco1-source`` writes them in the patched copy of the sources, build/eco1/source.
-Release 1.1's cases are kept byte for byte, but for geometry, whose 100 cm point lies in the footprint
-and is replaced; body and body_markers are new. The generator checks that every point of the other cases
-that lies in the footprint is dropped for another reason as well, so the cut leaves their images and
-counters as they were, and that no workload point lies in the footprint.
+The model drops every point in the vehicle's body footprint (the body cut), and every case is written
+under that rule but geometry. geometry is written under the rules without the cut, which releases 1.0
+and 1.1 were signed off with, and no run replays it; geometry_cut is the same case with its 100 cm
+point, which lies in the footprint, moved out of it. body and body_markers test the cut. The generator
+checks that every point of the other cases that lies in the footprint is dropped for another reason as
+well, so the cut leaves their images and counters as they would be without it, and that no workload
+point lies in the footprint.
 
 Files
 -----
@@ -1508,13 +1527,12 @@ every lidar fires four times per column in the columns that partition 0 owns, wi
 starting at local groups 0, 8, 16 and 24, which is the aimed pattern of the bank queue study and the
 one that decides BANK_QUEUE_DEPTH. Both frames ({workload_readouts} readout frames) are exact. The figure
 counts point beats read from the FIFOs (M3), so a point dropped after the transform would still count;
-in this replay none is dropped, and no point lies in the body footprint, which the generator checks, so
-the case is release 1.1's byte for byte.
+in this replay none is dropped, and no point lies in the body footprint, which the generator checks.
 
 {facts[workload]}
 
-geometry
-~~~~~~~~
+geometry_cut and geometry
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Quantization and the range path (R2, M1, M2, M4). In frame 1 every lane sends, under its own
 transform (lane 0 identity, the others rotated in yaw, pitch and roll and translated), the point
@@ -1530,12 +1548,14 @@ of (300, 0, 20) cm (dropped, the cell of the mount position stays empty), the M4
 256 and 0), and points that saturate a coordinate under coefficients near 2.0 (dropped). All
 frames are exact.
 
-Release 1.1's case had its shortest range at 100 cm, aimed at column 7, row 20. Every point within 100
-cm lies in the body footprint, so release 1.2 drops it; the case's shortest range is now 110 cm
-side-on, aimed at column 135, row 44, outside the footprint, and the counters are those of release
-1.1. The 100 cm point itself is sent in the body case, where it is dropped.
+Every point within 100 cm lies in the body footprint, so geometry_cut, which the geometry and shift runs
+replay, has its shortest range at 110 cm side-on, aimed at column 135, row 44, outside the footprint.
+geometry has it at 100 cm, aimed at column 7, row 20, and is written under the rules without the cut.
+The 100 cm point itself is sent in the body case, where it is dropped.
 
-{facts[geometry]}
+{facts[geometry_cut]}
+
+geometry: {facts[geometry]}
 
 ties
 ~~~~
@@ -1697,14 +1717,14 @@ zero points before its first marker and sends more zero points and headers with 
 that its dropped, configuration error and discarded counts are 63 + 64 times the lane number, which
 sets bits 0 to 5 of each counter. Frames 4 to 9 are exact. Under lane 2's transform its two points
 above and below the vehicle, (100, 0, 3000) and (100, 0, -3000), also lie in the body footprint; each is
-counted once, so the counters are those of release 1.1.
+counted once, so the counters are those that the rules without the cut give.
 
 {facts[status]}
 
 body
 ~~~~
 
-The vehicle-body cut of release 1.2 (E1 and E6 of the ECO's review), run as ``+test=geometry
+The vehicle-body cut (E1 and E6 of the design review), run as ``+test=geometry
 +case=body``: no ingest gaps, tvalid high whenever a lane has a beat, readout_tready high. Every lane
 uses the geometry case's transform (lane 0 the identity, the others rotated in yaw, pitch and roll and
 translated), and every position below is in the vehicle frame. In frame 1 every lane sends each side of
@@ -1716,8 +1736,8 @@ dropped by the footprint); low obstacles just outside the footprint (a kerb 0 to
 beside each long side, and a low step 1 and 3 cm ahead of and behind it; kept); five points with a
 second reason, each counted once (in the footprint and outside the rows above and below, a saturated
 height, a zero point mounted in the footprint, and a height beyond the longest range outside the rows);
-and a body point last. Lane 1 also sends release 1.1's geometry point at 100 cm (dropped). Under release
-1.1's rules every point of the frame but those with two reasons would have a cell of its own, so a body
+and a body point last. Lane 1 also sends geometry's point at 100 cm (dropped). Under the rules without
+the cut every point of the frame but those with two reasons would have a cell of its own, so a body
 point that is kept, or a point outside that is dropped, changes the image. In frame 2 every lane sends
 four firings of 64 beams in which beams strike the body, among the scene's points at full rate:
 alternate beams on lane 0, pairs on lane 1, runs of eight and twelve on lane 2 and every third beam on
@@ -1730,8 +1750,8 @@ in the footprint with a saturated height (lane 3). Frame 4 has markers only. All
 body_markers
 ~~~~~~~~~~~~
 
-Markers after body points (E3 of the ECO's review), run as ``+test=markers +case=body_markers``: 20%
-ingest gaps, readout_tready random. A marker loads no row sums, so the transform's last stage reads, for
+Markers after body points (E3 of the design review), replayed by the markers run after the markers case
+and a core reset: 20% ingest gaps, readout_tready random. A marker loads no row sums, so the transform's last stage reads, for
 a marker, the sums of the last point that loaded them, and the body term is masked by the marker flag.
 Each lane has one transform (yaws 25, 115, 205 and 295 degrees, translated). In frames 1 to 8 but 3 each
 lane sends 16 beams of the scene (in frame 6 lane 1 sends six body points instead), in frames 1 and 2 a
