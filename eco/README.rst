@@ -8,7 +8,13 @@ rule is in *Tarbert-RIB interface specification* (Point arithmetic, Status count
 design specification* (Release 1.2), the review in rows E1 to E11 of the design review, and the runs in
 ``runs/eco1.rst``.
 
-Release 1.1's RTL, testbench, cases, model and generator stay as they are. ``make eco1-source``
+The sources now hold the body cut, and the layouts are built from them, so nothing in the build or the
+landing check reads this folder or the ECO's make files (``eco/eco.mk``, ``flow/rib_partition/eco.mk``,
+``flow/tarbert_rib/eco1.mk``, ``scripts/eco1.mk``) and sign-off configurations (``signoff/*-eco1.toml``,
+``designs/*-eco1*.json``). They run at commit 9a250d2, where the Makefile includes them, and the
+description below is of that commit.
+
+At that commit release 1.1's RTL, testbench, cases, model and generator stay as they are. ``make eco1-source``
 (``eco/eco.mk``) copies ``rtl/``, ``model/`` and ``tests/gen_cases.py`` to ``build/eco1/source``, applies
 every ``eco/*.patch`` there with ``patch -p1``, runs the model's self-test and writes the cases of release
 1.2 in ``build/eco1/source/tests/cases``. The design files ``designs/*-eco1*.json`` point the locked
