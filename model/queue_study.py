@@ -14,6 +14,7 @@ import rib_model
 SOURCES = 4
 FIFO_DEPTH = 128
 VOQ_DEPTH = 4
+BANK_KEEP_GRANTS = 4
 INPUT_BUFFER_DEPTH = 2
 WRITE_DELAY = 3
 FIRINGS_PER_COLUMN = 4
@@ -39,6 +40,18 @@ def interleaved_beams():
     for beam in range(half):
         order += [beam, beam + half]
     return order
+
+
+def four_block_beams():
+    """four laser blocks fired together: rows 0, 16, 32, 48, 1, 17 and so on, four points on one bank"""
+    quarter = rib_model.ROWS // 4
+    order = []
+    for beam in range(quarter):
+        order += [beam + block * quarter for block in range(4)]
+    return order
+
+
+BEAM_ORDERS = (ascending_beams, interleaved_beams, four_block_beams)
 
 
 def sweep_columns(start_column, firings):
@@ -77,33 +90,54 @@ def yaw_column(yaw):
     return round(yaw * rib_model.COLUMNS / 360)
 
 
-def random_phase_trials():
-    """mixed beam orders, each lidar starting at a random point of its pattern"""
+def sweep_trials(yaws):
+    """one trial per beam order, all four lidars firing that order"""
+    return [[sweep(yaw_column(yaw), order()) for yaw in yaws] for order in BEAM_ORDERS]
+
+
+def locked_trials(order):
+    """phase-locked lidars, all four firing the same column at once"""
+    return [[aimed(0, order()) for _ in range(SOURCES)]]
+
+
+def random_phase_trials(orders):
+    """each lidar starting at a random point of its pattern"""
     generator = random.Random(RANDOM_SEED)
-    orders = (ascending_beams(), interleaved_beams(), ascending_beams(), interleaved_beams())
     trials = []
     for _ in range(RANDOM_PHASE_TRIALS):
         traffic = []
-        for lidar, beams in enumerate(orders):
-            points = aimed(8 * lidar, beams)
+        for lidar, order in enumerate(orders):
+            points = aimed(8 * lidar, order())
             start = generator.randrange(len(points))
             traffic.append(points[start:] + points[:start])
         trials.append(traffic)
     return trials
 
 
+def one_order_random_phase_trials():
+    """the random phases with all four lidars firing one order, for each order"""
+    return [traffic for order in BEAM_ORDERS for traffic in random_phase_trials((order,) * SOURCES)]
+
+
 SCENARIOS = (
     ("sweep, yaws 0/90/180/270",
-     lambda: [[sweep(yaw_column(yaw), ascending_beams()) for yaw in (0, 90, 180, 270)]]),
+     lambda: sweep_trials((0, 90, 180, 270)), False),
     ("sweep, yaws 0/45/180/225",
-     lambda: [[sweep(yaw_column(yaw), ascending_beams()) for yaw in (0, 45, 180, 225)]]),
+     lambda: sweep_trials((0, 45, 180, 225)), False),
     ("aimed, ascending",
-     lambda: [[aimed(8 * lidar, ascending_beams()) for lidar in range(SOURCES)]]),
-    ("aimed, interleaved",
-     lambda: [[aimed(8 * lidar, interleaved_beams()) for lidar in range(SOURCES)]]),
+     lambda: locked_trials(ascending_beams), False),
+    ("aimed, pairs",
+     lambda: locked_trials(interleaved_beams), False),
+    ("aimed, four-block",
+     lambda: locked_trials(four_block_beams), False),
+    ("aimed, one order, random phases",
+     one_order_random_phase_trials, False),
     ("aimed, mixed, random phases",
-     random_phase_trials),
+     lambda: random_phase_trials((ascending_beams, interleaved_beams, ascending_beams, interleaved_beams)), True),
+    ("aimed, three orders, random phases",
+     lambda: random_phase_trials((ascending_beams, interleaved_beams, four_block_beams, four_block_beams)), True),
 )
+MIXED_ORDERS = {name for name, _, mixed in SCENARIOS if mixed}
 
 
 # cycle model
@@ -116,7 +150,8 @@ class Partition:
         self.inputs = [collections.deque() for _ in range(SOURCES)]
         self.queues = [collections.deque() for _ in range(rib_model.BANKS)]
         self.writes = [set() for _ in range(rib_model.BANKS)]
-        self.pointers = [0] * rib_model.BANKS
+        self.first = [0] * rib_model.BANKS
+        self.kept = [0] * rib_model.BANKS
 
     def issue(self, cycle):
         """a read in any cycle without the write of an earlier read"""
@@ -128,6 +163,8 @@ class Partition:
                 self.writes[bank].add(cycle + WRITE_DELAY)
 
     def arbitrate(self, queue_counts):
+        """each bank grants round robin from its first input, which keeps first place for up to
+        BANK_KEEP_GRANTS grants in a row; an input that wins out of turn takes first place with one"""
         if self.free_on_issue:
             queue_counts = [len(queue) for queue in self.queues]
         requests = collections.defaultdict(list)
@@ -137,10 +174,17 @@ class Partition:
         for bank, sources in requests.items():
             if queue_counts[bank] >= self.queue_depth:
                 continue
-            pointer = self.pointers[bank]
-            winner = min(sources, key=lambda source: (source - pointer) % SOURCES)
+            first = self.first[bank]
+            winner = min(sources, key=lambda source: (source - first) % SOURCES)
             self.queues[bank].append(self.inputs[winner].popleft())
-            self.pointers[bank] = (winner + 1) % SOURCES
+            if winner != first:
+                self.first[bank] = winner
+                self.kept[bank] = 1
+            elif self.kept[bank] + 1 < BANK_KEEP_GRANTS:
+                self.kept[bank] += 1
+            else:
+                self.first[bank] = (winner + 1) % SOURCES
+                self.kept[bank] = 0
 
 
 def simulate(traffic, queue_depth, free_on_issue=False):
@@ -264,7 +308,7 @@ def case_rate(frames, queue_depth, free_on_issue=False):
 def study(free_on_issue):
     """lowest rate over the trials of each scenario, for every depth"""
     results = []
-    for name, make_trials in SCENARIOS:
+    for name, make_trials, _ in SCENARIOS:
         trials = make_trials()
         rates = [min(rate(traffic, depth, free_on_issue) for traffic in trials) for depth in DEPTHS]
         results.append((name, rates))
@@ -274,6 +318,36 @@ def study(free_on_issue):
 def reaching_depths(results):
     return [depth for index, depth in enumerate(DEPTHS)
             if min(rates[index] for _, rates in results) >= TARGET_RATE]
+
+
+def depth_list(depths):
+    """depths as a phrase: 2 to 8, 3, 5 and 6, or 4"""
+    if not depths:
+        return "no depth"
+    if len(depths) > 2 and depths == list(range(depths[0], depths[-1] + 1)):
+        return "{} to {}".format(depths[0], depths[-1])
+    if len(depths) == 1:
+        return str(depths[0])
+    return ", ".join(map(str, depths[:-1])) + " and " + str(depths[-1])
+
+
+def order_findings(results):
+    """what the patterns of one order and those that mix orders show"""
+    one_order = [(name, rates) for name, rates in results if name not in MIXED_ORDERS]
+    lowest = min(min(rates) for _, rates in one_order)
+    text = ("The patterns in which all four lidars fire one order reach 2.4 at depths {}, with {:.3f} "
+            "as their lowest figure.".format(depth_list(reaching_depths(one_order)), lowest))
+    for name, rates in results:
+        missing = [depth for depth, rate in zip(DEPTHS, rates) if rate < TARGET_RATE]
+        if name in MIXED_ORDERS and missing:
+            worst = min(rates)
+            text += " The pattern \"{}\" misses it at {}{}: {:.3f} at depth {}".format(
+                name, "depths " if len(missing) > 1 else "depth ", depth_list(missing), worst,
+                DEPTHS[rates.index(worst)])
+            if rates.index(worst) != len(rates) - 1:
+                text += " and {:.3f} at depth {}".format(rates[-1], DEPTHS[-1])
+            text += "."
+    return text
 
 
 def table(results):
@@ -325,26 +399,35 @@ def report(registered, free, workload, command):
         "A cycle model of the point path from the four ingest FIFOs to the banks estimates the sustained "
         "rate for BANK_QUEUE_DEPTH 2 to 8. It holds each source's FIFO ({} entries), written three core "
         "cycles in four and read at most once a cycle into that source's four virtual output queues ({} "
-        "entries each), every partition's four two-entry input buffers, per-bank round-robin arbitration "
-        "over the four inputs with at most one point per bank queue per cycle and head-of-line blocking, "
-        "the bank queues, and eight banks per partition. A bank's single port issues the read of the point "
+        "entries each), every partition's four two-entry input buffers, per-bank arbitration over the four "
+        "inputs with at most one point per bank queue per cycle and head-of-line blocking, the bank queues, "
+        "and eight banks per partition. Each bank grants round robin from a first input. The input that "
+        "wins keeps first place for up to {} grants in a row and then passes it to the input after it; an "
+        "input that wins because the first did not request takes first place with a count of one. "
+        "A bank's single port issues the read of the point "
         "at the head of its queue, no earlier than the cycle after the point entered the queue, in any "
         "cycle in which it does not write, and writes the merged word three cycles after the read, so a "
         "bank completes one point every two cycles on average. All four partitions are modelled. "
         "The lane pipeline's own registers are left out, and the traffic patterns below hold points only."
-        .format(FIFO_DEPTH, VOQ_DEPTH),
+        .format(FIFO_DEPTH, VOQ_DEPTH, BANK_KEEP_GRANTS),
         "",
-        "Each lidar sends {} firings of 64 rows, {} firings per column. In the sweep patterns the four "
-        "lidars turn together from the given yaws, so each partition gets the points of whichever lidars "
-        "are in the column groups it owns. In the aimed patterns every point of all four lidars goes to "
-        "partition 0: each lidar fires only in that partition's columns, starting at local groups 0, 8, "
-        "16 and 24 (yaws 0, 90, 180 and 270 degrees), so the lidars walk the same bank sequence. "
-        "Ascending beams fire rows 0 to 63 in order, which spreads a firing over the eight banks in turn. "
-        "Interleaved beams fire rows 0, 32, 1, 33 and so on, which sends two points in a row to one bank. "
-        "The mixed pattern gives lidars 0 and 2 ascending and lidars 1 and 3 interleaved beams, each "
-        "starting at a random point of its pattern, and reports the lowest of {} draws. The figure is "
-        "points_per_cycle: points read from the four FIFOs divided by the cycles from the first to the "
-        "last read, at most 3.0.".format(FIRINGS_PER_LIDAR, FIRINGS_PER_COLUMN, RANDOM_PHASE_TRIALS),
+        "Each lidar sends {} firings of 64 rows, {} firings per column, in one of three orders. Ascending "
+        "fires rows 0 to 63 in order, which spreads a firing over the eight banks in turn. Pairs fires rows "
+        "0, 32, 1, 33 and so on, two laser blocks together, which sends two points in a row to one bank. "
+        "Four-block fires rows 0, 16, 32, 48, 1, 17 and so on, four laser blocks together, which sends four "
+        "points in a row to one bank. In the sweep patterns the four lidars turn together from the given "
+        "yaws, so each partition gets the points of whichever lidars are in the column groups it owns; the "
+        "four fire one order, and the figure is the lowest of the three orders. In the aimed patterns every "
+        "point of all four lidars goes to partition 0, each lidar firing only in that partition's columns. "
+        "The aimed patterns named by one order are phase-locked: all four lidars fire that order in the same "
+        "column at the same time. In the random-phase patterns lidar i starts at local group 8i (yaw 90i "
+        "degrees, the same bank sequence as local group 0) and at a random point of its pattern, and the "
+        "figure is the lowest of the draws. One order takes {} draws for each of the three orders, with all "
+        "four lidars firing it. Mixed gives lidars 0 and 2 ascending and lidars 1 and 3 pairs, and three "
+        "orders gives lidars 0 to 3 ascending, pairs, four-block and four-block, in {} draws each. The "
+        "figure is points_per_cycle: "
+        "points read from the four FIFOs divided by the cycles from the first to the last read, at most "
+        "3.0.".format(FIRINGS_PER_LIDAR, FIRINGS_PER_COLUMN, RANDOM_PHASE_TRIALS, RANDOM_PHASE_TRIALS),
         "",
         "With a registered full flag (a bank queue takes a point only when its count at the start of the "
         "cycle is below the depth):",
@@ -357,14 +440,13 @@ def report(registered, free, workload, command):
         "",
         verdict(registered)[:-1] + " with the registered full flag, which is how the bank queue's ready "
         "is built. " + verdict(free)[:-1] + " when the issue frees the entry in the same cycle. "
-        "At the planned depth of 4 the lowest figure is {:.3f} with the registered full flag. "
-        .format(min(rates[DEPTHS.index(4)] for _, rates in registered))
-        + "The aimed interleaved pattern decides it. Lidars are often phase-locked to one another, so "
-        "the four can fire the same bank sequence in step for a whole frame. They then queue up behind "
-        "one bank, and a deep queue lets the group pass that bank together, one point a cycle through "
-        "its arbiter, so the group stays together and keeps only two or three banks busy. A shallow "
-        "queue holds the group back, and the lidars that get through run ahead and spread over the "
-        "banks. Random phases break the group up in some draws but not in all of them.",
+        "At the planned depth of 4 the lowest figure is {:.3f} with the registered full flag. ".format(min(rates[DEPTHS.index(4)] for _, rates in registered))
+        + order_findings(registered) + " A bank's first input keeps first place for up to {} grants in a "
+        "row, so a lidar passes a run of up to {} points on one bank in one turn, and phase-locked lidars "
+        "that fire one order leave each bank one after another and spread over the banks. Lidars that fire "
+        "different orders into one partition can instead fall into one group whose heads stay within one "
+        "or two banks of each other, so that only three or four of the eight banks are busy. Whether they "
+        "fall into it depends on their phases.".format(BANK_KEEP_GRANTS, BANK_KEEP_GRANTS),
     ]
     if workload:
         text += [
