@@ -48,14 +48,20 @@ Rates
 Each lidar delivers at most one beat per ``clk_ingest`` cycle, 0.75 point per core cycle, so four
 lidars offer at most 3.0 points per core cycle. The target is 2.4. A bank completes one point every
 two cycles, because its write takes the port ahead of a read, so one partition completes 4 points
-per cycle and the target holds even when all four lidars aim at one partition, at 60% of its banks'
-capacity, as long as the bank queues absorb bursts on one bank. Every valid/ready link with a
-registered ready ends in a two-entry input buffer, so it moves one transfer every cycle.
+per cycle, and the target with all four lidars aimed at one partition is 60% of its banks'
+capacity. Every valid/ready link with a registered ready ends in a two-entry input buffer, so it
+moves one transfer every cycle.
 
-BANK_QUEUE_DEPTH, set in the package and accepted from 2 to 8, is the depth nearest 27,000 cells per
-partition among those at which the queue study shows at least 2.4 points per cycle. The study and its
-figures are the run record *Bank queue depth study*. The testbench's workload run measures the rate at
-the chosen depth.
+The target holds at every accepted BANK_QUEUE_DEPTH, 2 to 8, for four lidars that fire one channel
+order, with runs of one, two or four points on one bank, with free or phase-locked phases, sweeping
+or all four aimed at one partition: at least 2.99 points per cycle. It holds at no depth for lidars
+of different channel orders aimed at one partition with free phases: 2.03 to 2.04 points per cycle
+with runs of one and two, 1.72 to 1.97 with runs of one, two and four. The figures are those of the
+run record *Bank queue depth study*.
+
+BANK_QUEUE_DEPTH, set in the package, is the depth nearest 27,000 cells per partition among those at
+which the queue study shows at least 2.4 points per cycle for lidars of one channel order. The
+testbench's workload run measures the rate at the chosen depth.
 
 Image and memory
 ~~~~~~~~~~~~~~~~
