@@ -214,17 +214,15 @@ bits       point item
 d, each VOQ_DEPTH (4) deep. A point enters VOQ(s, dest). A marker waits until every VOQ of its source
 has room and then enters all four in the same cycle, behind that source's earlier points.
 
-Inside partition d, each bank queue takes at most one point a cycle, chosen round robin over the four
-inputs from the input that has first place at that bank. The input that wins keeps first place for up
-to BANK_KEEP_GRANTS (4) grants in a row and then passes it to the input after it. An input that wins
-while another has first place, because that one does not request the bank, takes first place with one
-grant counted. Input 0 has first place after a reset. Every input that requests a bank is therefore
-granted within 12 grants of that bank, and inputs that wait on one bank finish runs of up to four
-points there one after another. An input whose bank queue is full, or that loses arbitration, holds its
-point, and the inputs behind it wait. A bank queue is BANK_QUEUE_DEPTH deep
-and takes a point only when its count at the start of the cycle is below the depth. An input that
-has taken a marker is held until ``frame_advance``. No input is taken during the initialization
-sweep.
+Inside partition d, each bank queue takes at most one point a cycle, that of the lowest-numbered input
+that requests it. An input counts the points that its bank takes from other inputs while it waits, and
+once the count reaches BANK_WAIT_LIMIT (15) it comes before every input whose count has not, the lowest
+number first among such inputs. The count returns to 0 when the input's point is taken. At most 18
+points of other inputs therefore enter a bank queue while an input waits on it, and inputs that wait on
+one bank in step leave it one after another. An input whose bank queue is full, or that loses
+arbitration, holds its point, and the inputs behind it wait. A bank queue is BANK_QUEUE_DEPTH deep and
+takes a point only when its count at the start of the cycle is below the depth. An input that has taken
+a marker is held until ``frame_advance``. No input is taken during the initialization sweep.
 
 Point arithmetic
 ----------------

@@ -25,8 +25,9 @@ module rib_bank_switch
   logic [3:0]               take_marker;
   logic [BANKS-1:0][3:0]    request;
   logic [BANKS-1:0][3:0]    grant;
-  logic [BANKS-1:0][1:0]    first_source_q;
-  logic [BANKS-1:0][1:0]    kept_grants_q;
+  logic [3:0][3:0]          waited_q;
+  logic [3:0]               urgent;
+  logic [3:0]               passed;
   logic [BANKS-1:0]         bank_take;
   logic [3:0]               take_point;
   logic                     drained_q;
@@ -54,21 +55,29 @@ module rib_bank_switch
     end
   end
 
-  // round robin per bank, starting at first_source_q
-  // The last winner keeps first place for up to BANK_KEEP_GRANTS grants in a row, so that phase-locked
-  // inputs waiting on one bank finish their runs there one after another and do not stay in step.
-  function automatic logic [3:0] ahead_of(logic [1:0] first, logic [1:0] source);
-    logic [3:0] ahead;
-    for (int other = 0; other < 4; other++) begin
-      ahead[other] = 2'(other - first) < 2'(source - first);
-    end
-    return ahead;
-  endfunction
+  // Each bank takes the point of the lowest-numbered input that requests it, so that inputs waiting in
+  // step on one bank leave it one after another, each with its whole run. An input that has seen its bank
+  // take BANK_WAIT_LIMIT points of others while it waited comes first, lowest number first among such
+  // inputs, which bounds every wait.
+  for (genvar source = 0; source < 4; source++) begin : g_urgent
+    assign urgent[source] = waited_q[source] == 4'(BANK_WAIT_LIMIT);
+  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_arbiter
     for (genvar source = 0; source < 4; source++) begin : g_source
-      assign grant[bank][source] = request[bank][source]
-                                 & ~(|(request[bank] & ahead_of(first_source_q[bank], 2'(source))));
+      logic [3:0] ahead;
+
+      for (genvar other = 0; other < 4; other++) begin : g_other
+        if (other < source) begin : g_lower
+          assign ahead[other] = urgent[other] | ~urgent[source];
+        end else if (other > source) begin : g_higher
+          assign ahead[other] = urgent[other] & ~urgent[source];
+        end else begin : g_self
+          assign ahead[other] = 1'b0;
+        end
+      end
+
+      assign grant[bank][source] = request[bank][source] & ~(|(request[bank] & ahead));
     end
   end
 
@@ -96,26 +105,23 @@ module rib_bank_switch
 
   assign in_ready = take_point | take_marker;
 
-  // arbitration state and held inputs
+  // an input waits while its bank takes another input's point
+  for (genvar source = 0; source < 4; source++) begin : g_passed
+    assign passed[source] = open_input[source] & ~in_data[source].marker & ~take_point[source]
+                          & bank_take[in_data[source].bank];
+  end
+
+  // wait counts and held inputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_source_q <= '0;
-      kept_grants_q <= '0;
+      waited_q <= '0;
       held_q <= 4'b0000;
     end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        for (int source = 0; source < 4; source++) begin
-          if (bank_take[bank] && grant[bank][source]) begin
-            if (first_source_q[bank] != 2'(source)) begin
-              first_source_q[bank] <= 2'(source);
-              kept_grants_q[bank] <= 2'd1;
-            end else if (kept_grants_q[bank] == 2'(BANK_KEEP_GRANTS - 1)) begin
-              first_source_q[bank] <= 2'(source + 1);
-              kept_grants_q[bank] <= 2'd0;
-            end else begin
-              kept_grants_q[bank] <= kept_grants_q[bank] + 2'd1;
-            end
-          end
+      for (int source = 0; source < 4; source++) begin
+        if (take_point[source]) begin
+          waited_q[source] <= 4'd0;
+        end else if (passed[source] && !urgent[source]) begin
+          waited_q[source] <= waited_q[source] + 4'd1;
         end
       end
       held_q <= (held_q & ~{4{frame_advance}}) | take_marker;

@@ -3,8 +3,8 @@ package rib_pkg;
   // bank queue depth, 2 to 8 accepted
   parameter int BANK_QUEUE_DEPTH = 3;
 
-  // grants in a row for a bank's last winner, 1 to 4
-  parameter int BANK_KEEP_GRANTS = 4;
+  // points of other inputs that a bank takes while an input waits, before that input comes first
+  parameter int BANK_WAIT_LIMIT = 15;
 
   parameter int VOQ_DEPTH = 4;
   parameter int FRAME_NUMBER_WIDTH = 8;
