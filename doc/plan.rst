@@ -52,16 +52,18 @@ per cycle, and the target with all four lidars aimed at one partition is 60% of 
 capacity. Every valid/ready link with a registered ready ends in a two-entry input buffer, so it
 moves one transfer every cycle.
 
-The target holds at every accepted BANK_QUEUE_DEPTH, 2 to 8, for four lidars that fire one channel
-order, with runs of one, two or four points on one bank, with free or phase-locked phases, sweeping
-or all four aimed at one partition: at least 2.99 points per cycle. It holds at no depth for lidars
-of different channel orders aimed at one partition with free phases: 2.03 to 2.04 points per cycle
-with runs of one and two, 1.72 to 1.97 with runs of one, two and four. The figures are those of the
-run record *Bank queue depth study*.
+The target holds at BANK_QUEUE_DEPTH 3 to 8 for four lidars sweeping or all four aimed at one
+partition, with runs of one, two or four points on one bank: lidars of one channel order, phase-locked
+or at free phases, and lidars of mixed orders at free phases, at least 2.99 points per cycle. At depth
+2 it holds for lidars of one order and for runs of one and two mixed (2.44), and not for runs of one,
+two and four mixed at one partition (2.30). The figures are those of the run record *Bank queue depth
+study*, and the arbitration that gives them is in *Tarbert-RIB interface specification*, Crossbar
+items.
 
 BANK_QUEUE_DEPTH, set in the package, is the depth nearest 27,000 cells per partition among those at
-which the queue study shows at least 2.4 points per cycle for lidars of one channel order. The
-testbench's workload run measures the rate at the chosen depth.
+which the queue study shows at least 2.4 points per cycle in every pattern. The testbench's workload
+run measures the rate at the chosen depth, and its phase_locked run that of four phase-locked lidars
+aimed at one partition with runs of four.
 
 Image and memory
 ~~~~~~~~~~~~~~~~

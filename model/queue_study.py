@@ -14,7 +14,7 @@ import rib_model
 SOURCES = 4
 FIFO_DEPTH = 128
 VOQ_DEPTH = 4
-BANK_KEEP_GRANTS = 4
+BANK_WAIT_LIMIT = 15
 INPUT_BUFFER_DEPTH = 2
 WRITE_DELAY = 3
 FIRINGS_PER_COLUMN = 4
@@ -150,8 +150,7 @@ class Partition:
         self.inputs = [collections.deque() for _ in range(SOURCES)]
         self.queues = [collections.deque() for _ in range(rib_model.BANKS)]
         self.writes = [set() for _ in range(rib_model.BANKS)]
-        self.first = [0] * rib_model.BANKS
-        self.kept = [0] * rib_model.BANKS
+        self.waited = [0] * SOURCES
 
     def issue(self, cycle):
         """a read in any cycle without the write of an earlier read"""
@@ -163,8 +162,8 @@ class Partition:
                 self.writes[bank].add(cycle + WRITE_DELAY)
 
     def arbitrate(self, queue_counts):
-        """each bank grants round robin from its first input, which keeps first place for up to
-        BANK_KEEP_GRANTS grants in a row; an input that wins out of turn takes first place with one"""
+        """each bank takes the point of its lowest-numbered requesting input; an input that has seen its bank
+        take BANK_WAIT_LIMIT points of others while it waited comes first, the lowest number first"""
         if self.free_on_issue:
             queue_counts = [len(queue) for queue in self.queues]
         requests = collections.defaultdict(list)
@@ -174,17 +173,13 @@ class Partition:
         for bank, sources in requests.items():
             if queue_counts[bank] >= self.queue_depth:
                 continue
-            first = self.first[bank]
-            winner = min(sources, key=lambda source: (source - first) % SOURCES)
+            winner = min(sources, key=lambda source: (self.waited[source] < BANK_WAIT_LIMIT, source))
             self.queues[bank].append(self.inputs[winner].popleft())
-            if winner != first:
-                self.first[bank] = winner
-                self.kept[bank] = 1
-            elif self.kept[bank] + 1 < BANK_KEEP_GRANTS:
-                self.kept[bank] += 1
-            else:
-                self.first[bank] = (winner + 1) % SOURCES
-                self.kept[bank] = 0
+            for source in sources:
+                if source == winner:
+                    self.waited[source] = 0
+                elif self.waited[source] < BANK_WAIT_LIMIT:
+                    self.waited[source] += 1
 
 
 def simulate(traffic, queue_depth, free_on_issue=False):
@@ -401,15 +396,15 @@ def report(registered, free, workload, command):
         "cycles in four and read at most once a cycle into that source's four virtual output queues ({} "
         "entries each), every partition's four two-entry input buffers, per-bank arbitration over the four "
         "inputs with at most one point per bank queue per cycle and head-of-line blocking, the bank queues, "
-        "and eight banks per partition. Each bank grants round robin from a first input. The input that "
-        "wins keeps first place for up to {} grants in a row and then passes it to the input after it; an "
-        "input that wins because the first did not request takes first place with a count of one. "
+        "and eight banks per partition. Each bank takes the point of its lowest-numbered requesting input, "
+        "and an input that has seen its bank take {} points of others while it waited comes first, the "
+        "lowest number first among such inputs. "
         "A bank's single port issues the read of the point "
         "at the head of its queue, no earlier than the cycle after the point entered the queue, in any "
         "cycle in which it does not write, and writes the merged word three cycles after the read, so a "
         "bank completes one point every two cycles on average. All four partitions are modelled. "
         "The lane pipeline's own registers are left out, and the traffic patterns below hold points only."
-        .format(FIFO_DEPTH, VOQ_DEPTH, BANK_KEEP_GRANTS),
+        .format(FIFO_DEPTH, VOQ_DEPTH, BANK_WAIT_LIMIT),
         "",
         "Each lidar sends {} firings of 64 rows, {} firings per column, in one of three orders. Ascending "
         "fires rows 0 to 63 in order, which spreads a firing over the eight banks in turn. Pairs fires rows "
@@ -441,12 +436,9 @@ def report(registered, free, workload, command):
         verdict(registered)[:-1] + " with the registered full flag, which is how the bank queue's ready "
         "is built. " + verdict(free)[:-1] + " when the issue frees the entry in the same cycle. "
         "At the planned depth of 4 the lowest figure is {:.3f} with the registered full flag. ".format(min(rates[DEPTHS.index(4)] for _, rates in registered))
-        + order_findings(registered) + " A bank's first input keeps first place for up to {} grants in a "
-        "row, so a lidar passes a run of up to {} points on one bank in one turn, and phase-locked lidars "
-        "that fire one order leave each bank one after another and spread over the banks. Lidars that fire "
-        "different orders into one partition can instead fall into one group whose heads stay within one "
-        "or two banks of each other, so that only three or four of the eight banks are busy. Whether they "
-        "fall into it depends on their phases.".format(BANK_KEEP_GRANTS, BANK_KEEP_GRANTS),
+        + order_findings(registered) + " The lowest-numbered lidar passes its whole run on a bank before the "
+        "others, so phase-locked lidars leave each bank one after another and spread over the banks, and "
+        "no bank is held for a lidar that has no further point there.",
     ]
     if workload:
         text += [

@@ -6,14 +6,13 @@ for BANK_QUEUE_DEPTH 2 to 8. It holds each source's FIFO (128 entries), written 
 four and read at most once a cycle into that source's four virtual output queues (4 entries each),
 every partition's four two-entry input buffers, per-bank arbitration over the four inputs with at
 most one point per bank queue per cycle and head-of-line blocking, the bank queues, and eight banks
-per partition. Each bank grants round robin from a first input. The input that wins keeps first
-place for up to 4 grants in a row and then passes it to the input after it; an input that wins
-because the first did not request takes first place with a count of one. A bank's single port issues
-the read of the point at the head of its queue, no earlier than the cycle after the point entered
-the queue, in any cycle in which it does not write, and writes the merged word three cycles after
-the read, so a bank completes one point every two cycles on average. All four partitions are
-modelled. The lane pipeline's own registers are left out, and the traffic patterns below hold points
-only.
+per partition. Each bank takes the point of its lowest-numbered requesting input, and an input that
+has seen its bank take 15 points of others while it waited comes first, the lowest number first
+among such inputs. A bank's single port issues the read of the point at the head of its queue, no
+earlier than the cycle after the point entered the queue, in any cycle in which it does not write,
+and writes the merged word three cycles after the read, so a bank completes one point every two
+cycles on average. All four partitions are modelled. The lane pipeline's own registers are left out,
+and the traffic patterns below hold points only.
 
 Each lidar sends 128 firings of 64 rows, 4 firings per column, in one of three orders. Ascending
 fires rows 0 to 63 in order, which spreads a firing over the eight banks in turn. Pairs fires rows
@@ -38,13 +37,13 @@ cycle is below the depth):
 =====  ========================  ========================  ================  ============  =================  ===============================  ===========================  ==================================  ===========
 depth  sweep, yaws 0/90/180/270  sweep, yaws 0/45/180/225  aimed, ascending  aimed, pairs  aimed, four-block  aimed, one order, random phases  aimed, mixed, random phases  aimed, three orders, random phases  reaches 2.4
 =====  ========================  ========================  ================  ============  =================  ===============================  ===========================  ==================================  ===========
-2      3.000                     3.000                     3.000             2.999         2.994              2.994                            2.033                        1.722                               no
-3      3.000                     3.000                     3.000             2.999         2.995              2.996                            2.040                        1.723                               no
-4      3.000                     3.000                     3.000             2.999         2.996              2.997                            2.040                        1.929                               no
-5      3.000                     3.000                     3.000             3.000         2.997              2.998                            2.040                        1.970                               no
-6      3.000                     3.000                     3.000             3.000         2.997              2.998                            2.040                        1.967                               no
-7      3.000                     3.000                     3.000             3.000         2.998              2.997                            2.040                        1.967                               no
-8      3.000                     3.000                     3.000             3.000         2.998              2.998                            2.040                        1.967                               no
+2      3.000                     3.000                     3.000             2.999         2.994              2.994                            2.439                        2.302                               no
+3      3.000                     3.000                     3.000             2.999         2.995              2.994                            2.999                        2.997                               yes
+4      3.000                     3.000                     3.000             2.999         2.996              2.996                            2.999                        2.999                               yes
+5      3.000                     3.000                     3.000             2.999         2.996              2.996                            2.999                        2.998                               yes
+6      3.000                     3.000                     3.000             2.999         2.997              2.997                            2.999                        2.998                               yes
+7      3.000                     3.000                     3.000             2.999         2.997              2.997                            2.999                        2.998                               yes
+8      3.000                     3.000                     3.000             2.999         2.998              2.997                            2.999                        2.998                               yes
 =====  ========================  ========================  ================  ============  =================  ===============================  ===========================  ==================================  ===========
 
 With a full flag that counts the same cycle's issue to the bank:
@@ -52,27 +51,24 @@ With a full flag that counts the same cycle's issue to the bank:
 =====  ========================  ========================  ================  ============  =================  ===============================  ===========================  ==================================  ===========
 depth  sweep, yaws 0/90/180/270  sweep, yaws 0/45/180/225  aimed, ascending  aimed, pairs  aimed, four-block  aimed, one order, random phases  aimed, mixed, random phases  aimed, three orders, random phases  reaches 2.4
 =====  ========================  ========================  ================  ============  =================  ===============================  ===========================  ==================================  ===========
-2      3.000                     3.000                     3.000             2.999         2.995              2.994                            2.036                        1.725                               no
-3      3.000                     3.000                     3.000             2.999         2.996              2.996                            2.040                        1.887                               no
-4      3.000                     3.000                     3.000             3.000         2.996              2.997                            2.040                        2.004                               no
-5      3.000                     3.000                     3.000             3.000         2.997              2.998                            2.040                        1.967                               no
-6      3.000                     3.000                     3.000             3.000         2.997              2.997                            2.040                        1.967                               no
-7      3.000                     3.000                     3.000             3.000         2.998              2.998                            2.040                        1.967                               no
-8      3.000                     3.000                     3.000             3.000         2.998              2.998                            2.040                        1.967                               no
+2      3.000                     3.000                     3.000             2.999         2.995              2.994                            2.895                        2.920                               yes
+3      3.000                     3.000                     3.000             2.999         2.996              2.995                            2.999                        2.998                               yes
+4      3.000                     3.000                     3.000             2.999         2.996              2.996                            2.999                        2.999                               yes
+5      3.000                     3.000                     3.000             2.999         2.997              2.997                            2.999                        2.998                               yes
+6      3.000                     3.000                     3.000             2.999         2.997              2.997                            2.999                        2.998                               yes
+7      3.000                     3.000                     3.000             2.999         2.998              2.997                            2.999                        2.998                               yes
+8      3.000                     3.000                     3.000             2.999         2.998              2.997                            2.999                        2.998                               yes
 =====  ========================  ========================  ================  ============  =================  ===============================  ===========================  ==================================  ===========
 
-No depth from 2 to 8 reaches 2.4 points per cycle in every pattern with the registered full flag,
-which is how the bank queue's ready is built. No depth from 2 to 8 reaches 2.4 points per cycle in
-every pattern when the issue frees the entry in the same cycle. At the planned depth of 4 the lowest
-figure is 1.929 with the registered full flag. The patterns in which all four lidars fire one order
-reach 2.4 at depths 2 to 8, with 2.994 as their lowest figure. The pattern "aimed, mixed, random
-phases" misses it at depths 2 to 8: 2.033 at depth 2 and 2.040 at depth 8. The pattern "aimed, three
-orders, random phases" misses it at depths 2 to 8: 1.722 at depth 2 and 1.967 at depth 8. A bank's
-first input keeps first place for up to 4 grants in a row, so a lidar passes a run of up to 4 points
-on one bank in one turn, and phase-locked lidars that fire one order leave each bank one after
-another and spread over the banks. Lidars that fire different orders into one partition can instead
-fall into one group whose heads stay within one or two banks of each other, so that only three or
-four of the eight banks are busy. Whether they fall into it depends on their phases.
+Depths 3, 4, 5, 6, 7 and 8 reach 2.4 points per cycle in every pattern with the registered full
+flag, which is how the bank queue's ready is built. Depths 2, 3, 4, 5, 6, 7 and 8 reach 2.4 points
+per cycle in every pattern when the issue frees the entry in the same cycle. At the planned depth of
+4 the lowest figure is 2.996 with the registered full flag. The patterns in which all four lidars
+fire one order reach 2.4 at depths 2 to 8, with 2.994 as their lowest figure. The pattern "aimed,
+three orders, random phases" misses it at depth 2: 2.302 at depth 2 and 2.998 at depth 8. The
+lowest-numbered lidar passes its whole run on a bank before the others, so phase-locked lidars leave
+each bank one after another and spread over the banks, and no bank is held for a lidar that has no
+further point there.
 
 The same model run on the workload test case (its point, configuration and marker beats as the lanes
 forward them, each frame from empty queues because readout holds every lane between frames)
@@ -81,7 +77,7 @@ estimates the figure that the testbench measures:
 =====  ==================  ===================
 depth  registered full     freed by the issue
 =====  ==================  ===================
-2      2.966               2.966
+2      2.965               2.966
 3      2.966               2.966
 4      2.966               2.967
 5      2.967               2.967

@@ -1524,8 +1524,8 @@ compensation does). In frame 1 every lidar turns once around from its own yaw (0
 degrees), two firings of 64 rows per column on every 16th column, lidars 0 and 2 with ascending and
 lidars 1 and 3 with interleaved beam order, so every bank of every partition takes points. In frame 2
 every lidar fires four times per column in the columns that partition 0 owns, with interleaved beams,
-starting at local groups 0, 8, 16 and 24, which is the aimed pattern of the bank queue study and the
-one that decides BANK_QUEUE_DEPTH. Both frames ({workload_readouts} readout frames) are exact. The figure
+starting at local groups 0, 8, 16 and 24, which is the aimed pairs pattern of the bank queue study
+with its lidars in different local groups. Both frames ({workload_readouts} readout frames) are exact. The figure
 counts point beats read from the FIFOs (M3), so a point dropped after the transform would still count;
 in this replay none is dropped, and no point lies in the body footprint, which the generator checks.
 
