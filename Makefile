@@ -116,7 +116,8 @@ $(PARTITION_RESULTS)/4_cts.odb: $(PARTITION)/stamps/cts
 	$(partition_route_flow) do-cts
 
 # global route with repair on its parasitics
-$(PARTITION)/stamps/grt: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_ROUTE_SETTINGS) flow/common/port_buffers.tcl FORCE
+$(PARTITION)/stamps/grt: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_ROUTE_SETTINGS) flow/common/port_buffers.tcl \
+  $(PARTITION_FLOW)/global_route_prepare.tcl FORCE
 	$(call stamp,$(LAYOUT_EXE))
 
 $(PARTITION_RESULTS)/5_1_grt.odb: $(PARTITION)/stamps/grt

@@ -25,6 +25,6 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 # block 4 to 6 ps worse than the block alone
 export HOLD_SLACK_MARGIN = 15
 
-# port buffers, put in ahead of global route
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/port_buffers.tcl
+# port buffers and a design repair with test_mode free, ahead of global route
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_prepare.tcl
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
