@@ -119,10 +119,11 @@ def main():
         for source in sources:
             loads.setdefault(source, []).append(("assign", target, ""))
 
+    # the layout names a tie cell after the register whose pin it holds, so only clocked cells count
     source_names = [name for cell, name, pins in instances
-                    if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.sources)]
+                    if cell in stops and any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.sources)]
     if not source_names:
-        sys.exit("reset paths: no instance matches " + " ".join(arguments.sources))
+        sys.exit("reset paths: no register matches " + " ".join(arguments.sources))
 
     endpoints = set()
     seen_nets = set()
