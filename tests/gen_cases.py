@@ -1020,6 +1020,41 @@ def phase_locked():
     return case
 
 
+# lidars 0 to 2 flood one bank of one partition while lidar 3 waits on it
+BANK_WAIT_PARTITION = 2
+BANK_WAIT_BANK = 5
+BANK_WAIT_POINTS = (1500, 1500, 1500, 600)
+
+
+def bank_cells(partition, bank):
+    """every (column, row) whose cell lies in this bank of this partition, one per cell of its 256 words"""
+    cells = []
+    for column in range(model.COLUMNS):
+        for row in range(model.ROWS):
+            item = model.cell_item(column, row, 0)
+            if (item.destination, item.bank) == (partition, bank):
+                cells.append((column, row))
+    return cells
+
+
+def bank_wait():
+    """every point of every lidar on one bank, lidars 0 to 2 with more than twice as many as lidar 3"""
+    case = Case("bank_wait")
+    generator = random.Random(37)
+    cells = bank_cells(BANK_WAIT_PARTITION, BANK_WAIT_BANK)
+    case.marker_all(0)
+    for lane, pose in enumerate(PHASE_LOCKED_POSES):
+        case.add(lane, model.config_packet(pose_transform(pose)))
+        order = []
+        while len(order) < BANK_WAIT_POINTS[lane]:
+            order += generator.sample(cells, len(cells))
+        for column, row in order[:BANK_WAIT_POINTS[lane]]:
+            case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column + 0.5, row + 0.5,
+                                                                               generator.uniform(1000, 8000))))])
+    case.marker_all(1)
+    return case
+
+
 def status_pulse():
     """counts in the dropped, configuration error and discarded counters of every lane, and no frame closed, so
     that the status run can replay it before each short core reset"""
@@ -1065,7 +1100,7 @@ def readout_reset():
 
 
 CASE_BUILDERS = (workload, geometry_uncut, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
-                 body, body_markers, phase_locked, status_pulse, readout_reset)
+                 body, body_markers, phase_locked, bank_wait, status_pulse, readout_reset)
 
 # the cases that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
@@ -1325,6 +1360,27 @@ def check_phase_locked(case, engine):
             assert len(engine.frame_items(source, frame)) == PHASE_LOCKED_FIRINGS * beats, (source, frame)
 
 
+def check_bank_wait(case, engine):
+    """every point is kept and goes to the one bank, the bank's 1024 cells all take points, and every lidar
+    holds cells in the image, so a lost or corrupted point of any lidar can change it"""
+    cells = bank_cells(BANK_WAIT_PARTITION, BANK_WAIT_BANK)
+    assert len(cells) == model.BANK_WORDS * model.SLOTS, len(cells)
+    used = set()
+    for source in range(LANES):
+        items = engine.frame_items(source, 0)
+        assert len(items) == BANK_WAIT_POINTS[source], source
+        assert all((item.destination, item.bank) == (BANK_WAIT_PARTITION, BANK_WAIT_BANK) for item in items), source
+        used |= {(item.address, item.slot) for item in items}
+    assert len(used) == len(cells), len(used)
+    sensors = collections.Counter()
+    for beat in engine.readouts[0].image:
+        for cell in range(4 * model.PARTITIONS):
+            value = (beat >> (16 * cell)) & 0xFFFF
+            if value & model.RANGE_EMPTY != model.RANGE_EMPTY:
+                sensors[(value >> 13) & 3] += 1
+    assert sum(sensors.values()) == len(cells) and all(sensors[sensor] > 0 for sensor in range(LANES)), sensors
+
+
 def check_status_pulse(case, engine):
     """no frame is read out, and every counter but the inserted markers is above zero"""
     counts = engine.status()
@@ -1343,7 +1399,7 @@ def check_readout_reset(case, engine):
 CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry": check_geometry,
                "geometry_cut": check_geometry,
                "status": check_status, "body": check_body,
-               "phase_locked": check_phase_locked, "status_pulse": check_status_pulse,
+               "phase_locked": check_phase_locked, "bank_wait": check_bank_wait, "status_pulse": check_status_pulse,
                "readout_reset": check_readout_reset}
 
 
@@ -1441,6 +1497,10 @@ def write_readme(directory, summaries):
         phase_last_column=int(PHASE_LOCKED_START + (PHASE_LOCKED_FRAMES * PHASE_LOCKED_FIRINGS - 1) * PHASE_LOCKED_STEP
                               / COLUMN_DEGREES),
         readout_reset_long=READOUT_RESET_LONG,
+        wait_bank=BANK_WAIT_BANK,
+        wait_partition=BANK_WAIT_PARTITION,
+        wait_points_low=BANK_WAIT_POINTS[0],
+        wait_points_high=BANK_WAIT_POINTS[3],
     )
     with open(os.path.join(directory, "README.rst"), "w") as output:
         output.write(text)
@@ -1781,6 +1841,21 @@ testbench measures the point rate as for the workload figure and requires at lea
 cycle. All frames are exact.
 
 {facts[phase_locked]}
+
+bank_wait
+~~~~~~~~~
+
+The bounded wait of the bank arbitration, replayed by the phase_locked run after the phase_locked case and
+a core reset: no ingest gaps, readout_tready high. The lidars are mounted as in phase_locked. Every point
+of every lidar lands in bank {wait_bank} of partition {wait_partition}, at the centre of one of the bank's 1024 cells (its
+256 words, four cells each), with a random range between 10 and 80 m. Each lidar visits the cells in a
+random order of its own, every cell once before any cell again. Lidars 0 to 2 send {wait_points_low} points each
+and lidar 3 sends {wait_points_high}, so the bank is contended for as long as lidars 0 to 2 have points, and lidar 3's
+points are taken only through the bound on the wait. The generator checks that every point is kept and
+lands in that bank, that every cell of the bank takes points, and that every lidar holds cells of the
+image. The frame is exact.
+
+{facts[bank_wait]}
 
 status_pulse
 ~~~~~~~~~~~~
