@@ -667,6 +667,67 @@ module tarbert_rib_tb;
       fail($sformatf("phase_locked rate %0.3f points per core cycle is below %0.1f", rate, PHASE_LOCKED_RATE));
   endtask
 
+  // Lanes 0 to 2 flood one bank while lane 3 waits on it. While an input waits, at most 18 points of other
+  // inputs enter the bank queue, so over WAIT_WINDOW core cycles, in which the bank takes one point every two
+  // cycles less what its queue can absorb, lane 3's input is taken at least once in every 19 points. Each
+  // take frees a place in lane 3's FIFO, less what the lane and its VOQ can hold beyond a full FIFO.
+  localparam int WAIT_WINDOW = 6000;
+  localparam int OTHERS_WHILE_WAITING = 18;
+  localparam int QUEUE_SLACK = 9;
+  localparam int LANE_SLACK = 67;
+  localparam int WAIT_MINIMUM = (WAIT_WINDOW / 2 - QUEUE_SLACK) / (OTHERS_WHILE_WAITING + 1) - LANE_SLACK;
+
+  // tvalid high and tready low once the lane has sent at least a FIFO's worth of entries
+  function automatic logic lane_full(int lane);
+    return ingest_tvalid[lane] === 1'b1 && ingest_tready[lane] === 1'b0 && position[lane] >= FIFO_DEPTH;
+  endfunction
+
+  task automatic bank_wait_run();
+    logic full [LANES];
+    longint start_cycle;
+    int start_points;
+    int taken;
+    load_case("bank_wait");
+    power_up();
+    start_sources(0, READY_HIGH);
+
+    // the window opens once every lane's FIFO has filled
+    full = '{1'b0, 1'b0, 1'b0, 1'b0};
+    while (!(full[0] && full[1] && full[2] && full[3]) && !exhausted[3] && $realtime < time_limit) begin
+      @(negedge ingest_side_clock);
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane_full(lane))
+          full[lane] = 1'b1;
+    end
+    start_cycle = core_cycles;
+    start_points = points[3];
+
+    // and closes with lane 3's FIFO full again
+    while (core_cycles < start_cycle + WAIT_WINDOW && !exhausted[3])
+      @(negedge core_side_clock);
+    while (!lane_full(3) && !exhausted[3] && core_cycles < start_cycle + 2 * WAIT_WINDOW)
+      @(negedge ingest_side_clock);
+    taken = points[3] - start_points;
+
+    if (!(full[0] && full[1] && full[2] && full[3]))
+      fail($sformatf("bank_wait: the FIFOs of lanes %b%b%b%b never filled, so the wait bound cannot be checked",
+                     full[3], full[2], full[1], full[0]));
+    else if (!lane_full(3))
+      fail("bank_wait: lane 3 had no point left or its FIFO was not full at the window's end, so the wait bound cannot be checked");
+    else if (exhausted[0] && exhausted[1] && exhausted[2])
+      fail("bank_wait: lanes 0 to 2 had sent their last point before the window's end, so the wait bound cannot be checked");
+    else begin
+      note($sformatf("bank_wait: lane 3 transferred %0d point beats in %0d core cycles of the flood (at least %0d)", taken,
+                     core_cycles - start_cycle, WAIT_MINIMUM));
+      if (taken < WAIT_MINIMUM)
+        fail($sformatf("bank_wait: lane 3 transferred %0d point beats in %0d core cycles while lanes 0 to 2 flooded its bank, below the %0d that the wait bound gives",
+                       taken, core_cycles - start_cycle, WAIT_MINIMUM));
+    end
+
+    wait_case_end(300);
+    check_counters();
+  endtask
+
   // readout_tready high, low at row boundaries, then random, each on a fresh replay
   task automatic readout_run();
     load_case("readout");
@@ -1025,7 +1086,11 @@ module tarbert_rib_tb;
       end
       "status": status_run();
       "shift": shift_run();
-      "phase_locked": phase_locked_run();
+      "phase_locked": begin
+        phase_locked_run();
+        rewind_sources();
+        bank_wait_run();
+      end
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
