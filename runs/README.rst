@@ -334,3 +334,39 @@ that crosses a macro pin is an estimate.
      - 0
      - 0
      - as the ECO's layout
+   * - release 1.3, first layout of the mended RTL; lock failed on the kept geometry case (`Release 1.3 <release_1_3.rst>`_)
+     - 3509752
+     - partition sign-off started, top timing checks run alone
+     - top +49.6 ps at 1.0 GHz
+     - 0
+     - top +8.6 ps
+     - 0
+     -
+     -
+   * - release 1.3, arbitration by input number; partition electrical failed on one net behind the test_mode gate (`Release 1.3 <release_1_3.rst>`_)
+     - 51cbd94
+     - partition sign-off at both grades (27 of 28 checks)
+     - partition +44.7 ps at 1.0 GHz, +16.7 ps at 0.909 ns
+     - 0
+     - partition +2.3 ps
+     - 0
+     - 0
+     - partition 5,488 um2 of cells, 54.8%
+   * - release 1.3, partition with the global-route repair hook, from the clock tree on (`Release 1.3 <release_1_3.rst>`_)
+     - 3ae61d8
+     - routed partition; electrical, slack and corners of its sign-off
+     - +44.3 ps at 1.0 GHz
+     - 0
+     - +6.6 ps
+     - 0
+     -
+     -
+   * - release 1.3, the release run: both layouts, the four sign-off runs and the own checks (`Release 1.3 <release_1_3.rst>`_)
+     - dc4d55d
+     - sign-off: SIGNOFF PASS at rib_partition at both grades and at tarbert_rib; tarbert_rib-1100mhz failed slack on one endpoint
+     - partition +44.3 ps and +16.3 ps; top +73.1 ps and -17.9 ps at the grade
+     - top -0.018 ns at the grade, 0 elsewhere
+     - partition +6.6 ps; top +6.2 ps
+     - 0
+     - 0
+     - partition 5,500 um2 of cells, 54.9%

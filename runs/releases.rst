@@ -5,6 +5,18 @@ What each release is, how it was built and signed off, and where its runs are re
 gives the current release's figures; this file keeps the history of the releases and of the landing
 check.
 
+Release 1.3
+-----------
+
+Release 1.3 mends five faults found at the ports of release 1.2 (rows F1 to F5 of the design review;
+*Release 1.3: five faults at the ports*, ``runs/release_1_3.rst``). ECO 1's patches are taken into the
+sources (ad2989b), the RTL, the top's constraints and the partition's global-route step change, and both
+levels are laid out anew. ``make signoff`` builds it and signs off its four configurations,
+``rib_partition`` and ``tarbert_rib`` at 1.0 GHz and at the 1.1 GHz grade. The runs that led to it, and
+the release run of dc4d55d, are in its run record. That run gave SIGNOFF PASS at both partition
+configurations and at ``tarbert_rib``; ``tarbert_rib-1100mhz`` missed setup on one endpoint by 17.9 ps,
+which stands in ``signoff/pending``, so the grade of the top is not signed off.
+
 Release 1.2
 -----------
 
@@ -89,4 +101,6 @@ commit             steps      minutes       beside
 137e09f            14 of 14   71            two top sign-off runs, two release runs and the own checks
 3e4cce8            15 of 15   17            make eco1-reports (with the transform's unit bench)
 c30d90a            15 of 15   22            nothing
+b45849d            14 of 14   26            the layouts and partition sign-offs of a trial run
+dc4d55d            14 of 14   21            the layouts and partition sign-offs of the release run
 =================  =========  ============  =================================================

@@ -15,52 +15,50 @@ test).
 
 The routed top: partitions P0 to P3 in a 2x2 array around the 50 um spine, ingest pins on the west
 edge, readout on the east, test and clock pins on the south, the keep-out north of the centre. The
-routed partition is in `runs/partition_layout.png`, and the ECO's new gates in
-`runs/rib_partition_eco1_cells.png`.
+routed partition is in `runs/partition_layout.png`.
 
 ## Current release
 
-The current release is 1.2, ECO 1 (the vehicle-body cut) on release 1.1's routed layouts, signed off at
-commit 9a250d2. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit, with an
-empty build folder and an empty environment, gave SIGNOFF PASS at all eight configurations (release
-1.1's four and release 1.2's four), passed all nine own checks of each release and the comparisons of
-the ECO's LEF, views and top DEF with the release's, ended with status 0 and left `runs/signoff.csv`
-unchanged. `signoff run --release` passed at release 1.2's four configurations in the same build, and
-`make eco1-reports` rebuilt the hand-off reports there, with the manifests naming 9a250d2
-(`runs/eco1.rst`, Release run at 9a250d2).
+The current release is 1.3, which mends five faults found at the ports of release 1.2: an ingest
+reset that could leave one lidar's frames a frame late (F1), four phase-locked lidars aimed at one
+partition that fell to 1.62 points per cycle (F2), a status count that outlived a short core reset
+(F3), `readout_tvalid` high into a core reset (F4) and a design assertion that fired after a short
+core reset at the start of a readout (F5) (`doc/design_review.rst`, rows F1 to F5). The sources hold
+ECO 1's body cut, and both levels are laid out anew from them. One `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of dc4d55d, with an empty build folder and an empty
+environment, gave SIGNOFF PASS at `rib_partition`, `rib_partition-1100mhz` and `tarbert_rib`, and SIGNOFF FAIL at `tarbert_rib-1100mhz`, where one endpoint misses setup by 17.9 ps (listed in `signoff/pending`; Open, below) (`runs/release_1_3.rst`).
 
-## Targets at release 1.2
+## Targets at release 1.3
 
-Every figure comes from the clean run of 9a250d2: the sign-off of `rib_partition-eco1` and
-`tarbert_rib-eco1` (with `-D grade=-1100mhz` for the grade) and the own checks on the ECO's layouts
-(`make eco1-own-checks`), unless the row names another run (`runs/eco1.rst`, Release run at 9a250d2).
-Every path into or out of an SRAM or FIFO rests on the kit's typical-only macro views, so slack on
-those paths is an estimate, and so are the power and IR figures, which take the specification's memory
-power. Both clock columns are the same layout.
+Every figure comes from that run: the sign-off of `rib_partition` and `tarbert_rib` (with `-D
+grade=-1100mhz` for the grade) and the own checks, unless the row names another run. Every path into
+or out of an SRAM or FIFO rests on the kit's typical-only macro views, so slack on those paths is an
+estimate, and so are the power and IR figures, which take the specification's memory power. Both
+clock columns are the same layout.
 
 | target | specification | 1.0 GHz | 1.1 GHz grade | run |
 |---|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +50.0 ps; top +113.3 ps; flat across the levels +120.5 ps | partition +22.0 ps; top +22.3 ps; flat +29.5 ps | sign-off; flat timing (own check) |
-| hold at SS, TT and FF, every mode | slack >= 0 | partition +5.6 ps; top +7.4 ps (FF); flat +7.4 ps (FF) | the same | sign-off; flat timing |
-| `clk_core` period | 1.0 ns; the grade 0.909 ns (goal) | 1.0 ns | 0.909 ns, goal met at both levels | sign-off's sdc and goals checks |
-| throughput, four-lidar replay | >= 2.4 points per cycle | 2.664 | 2.664, with `clk_core` at 0.909 ns, `clk_ingest` at 1.333 ns and `clk_test` at 2.5 ns | sign-off's bench, workload run |
-| cells per partition | about 27,000 | 31,268 at synthesis of the patched RTL (16% over; release 1.1: 30,935, the planned size in `doc/plan.rst`) | the same netlist | partition sign-off |
-| cells at the top | about 16,000 | 15,627 at synthesis of the patched sources (release 1.1: 15,119; the layout keeps that netlist) | the same | top sign-off |
-| bank queue depth | 2 to 8, nearest 27,000 cells reaching 2.4 | 3 | 3 | `runs/bank_queue_depth.rst` |
-| SLVT share | <= 28% of cells per level | partition 17.46%, top 10.27% | the same layout | shares (own check) |
-| partition utilization | 54% at the routed database | 54.6% (within 2 points), outline 21,682 um2 (goal at most 21,700) | the same | partition sign-off, floorplan check |
+| setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +44.3 ps; top +73.1 ps; flat across the levels +76.7 ps | partition +16.3 ps; top -17.9 ps, one endpoint (open); flat -14.3 ps | sign-off; flat timing (own check) |
+| hold at SS, TT and FF, every mode | slack >= 0 | partition +6.6 ps; top +6.2 ps; flat +6.2 ps (FF) | partition +6.6 ps; top +6.2 ps; flat +6.2 ps | sign-off; flat timing |
+| `clk_core` period | 1.0 ns; the grade 0.909 ns (goal) | 1.0 ns | 0.909 ns; the partition meets it, the top misses one endpoint | sign-off's sdc, slack and goals checks |
+| throughput, four-lidar replay | >= 2.4 points per cycle | 2.998 (workload); phase_locked 3.077 | 2.731, with `clk_core` at 0.909 ns, `clk_ingest` at 1.333 ns and `clk_test` at 2.5 ns; phase_locked 2.809 | sign-off's bench: workload and phase_locked runs |
+| cells per partition | about 27,000 | 31,351 at synthesis (16% over; the planned size in `doc/plan.rst` is 30,935) | the same netlist | partition sign-off |
+| cells at the top | about 16,000 | 15,237 at synthesis | the same | top sign-off |
+| bank queue depth | 2 to 8, nearest 27,000 cells reaching 2.4 | 3 (depths 3 to 8 reach 2.4 in every pattern of the study) | 3 | `runs/bank_queue_depth.rst` |
+| SLVT share | <= 28% of cells per level | partition 17.72%, top 13.62% | the same layout | shares (own check) |
+| partition utilization | 54% at the routed database | 54.9% (within 2 points), outline 21,682 um2 (goal at most 21,700) | the same | partition sign-off, floorplan check |
 | top outline | at most 118,000 um2 (goal) | 117,913 um2 | the same | top sign-off |
 | channels between partitions | <= 10 um | 9.960 um | the same | floorplan check of the top |
-| scan chains | 8 balanced per partition, 4 at the top | 733 to 734 flops per partition chain, 1,515 to 1,516 at the top, 6 lockup latches | the same | scan shift of all 36 chains, floorplan checks |
+| scan chains | 8 balanced per partition, 4 at the top | 733 to 734 flops per partition chain, 1,516 to 1,517 at the top, 5 lockup latches | the same | scan shift of all 36 chains, floorplan checks |
 | routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified; DRC and LVS pass at both levels | the same | sign-off |
-| hold buffers | < 8% of cell area per level and mode | partition 3.10%; top 2.77% (2.37% in func) | the same | shares (own check) |
-| static IR drop, functional | 0.48% partition, 1.92% top at the workload's power (0.6% and 2.4% at 1.25 times) | partition 0.133%, top 1.538%; together at 1.25 times 1.671% | partition 0.147%, top 1.686%; together at 1.25 times 1.832% | sign-off's ir check; `make eco1-reports` |
-| static IR drop, shift at 1.25 times its power | 0.6% partition, 2.4% top | partition 0.106%, top 0.669% | the same, since shift is unchanged | shift IR (own check) |
-| power, functional workload | | partition 25.58 mW, top 114.01 mW with the partitions (estimates) | partition 28.04 mW, top 124.90 mW (estimates) | sign-off's power check |
-| port-register clock arrival | within 5% of the period or 30 ps of the mean | 26.4 ps from the mean at SS (limit 50 ps) | 26.4 ps (limit 45 ps) | port clocks (own check) |
+| hold buffers | < 8% of cell area per level and mode | partition 2.08%; top 1.85% (1.48% in func) | the same | shares (own check) |
+| static IR drop, functional | 0.48% partition, 1.92% top at the workload's power (0.6% and 2.4% at 1.25 times) | partition 0.111%, top 1.572% | partition 0.122%, top 1.706% | sign-off's ir check |
+| static IR drop, shift at 1.25 times its power | 0.6% partition, 2.4% top | partition 0.102%, top 0.670% | the same, since shift is the same | shift IR (own check) |
+| power, functional workload |  | partition 26.16 mW, top 116.28 mW with the partitions (estimates) | partition 28.38 mW, top 126.10 mW (estimates) | sign-off's power check |
+| port-register clock arrival | within 5% of the period or 30 ps of the mean | within 19.1 ps of the mean at SS (limit 50 ps) | the same layout (limit 45 ps) | port clocks (own check) |
 | port budgets | ingest 600 ps, readout 450 ps, scan 4 ns, partition ports 70% outside | in every mode's SDC; sdc, constrained and exceptions pass at both levels | the same; partition ports 637 ps outside at 909 ps | sign-off |
 | coverage | >= 90% of lines and branches | 99.7% of lines, 98.9% of branches | the same | top sign-off |
-| mutants | at least 85% of all and 70% of control mutants caught | top 30 of 30 and 20 of 20; partition 30 of 30 and 19 of 20 | the same | sign-off |
+| mutants | at least 85% of all and 70% of control mutants caught | top 100% and 100%; partition 29 of 30 and 19 of 20 | the same | sign-off |
 
 ## Releases
 
@@ -69,24 +67,43 @@ power. Both clock columns are the same layout.
 | 1.0 | 2d4c8ea | first layout of both levels, signed off at 1.0 GHz | `runs/clean_signoff.rst`, `runs/release_1_0.rst` |
 | 1.1 | ba55ddf | both levels closed at 1.1 GHz, signed off at 1.0 GHz and at the 1.1 GHz grade | `runs/release_1_1.rst` |
 | 1.2 | 9a250d2 | ECO 1: points in the vehicle's body footprint dropped; 35 gates added and 7 removed in the routed partition, the top's database kept | `runs/eco1.rst` |
+| 1.3 | dc4d55d | five port faults mended (ingest reset's clocked copies, bank arbitration by input number with a bounded wait, reset status registers, `readout_tvalid` at the reset, assertion history); both levels laid out anew from sources that hold the body cut | `runs/release_1_3.rst` |
 
-`make signoff` rebuilds releases 1.1 and 1.2 and signs off their eight configurations; release 1.0 is
-rebuilt in a checkout of its commit. How each release was built, and the landing check's times, are in
-`runs/releases.rst`; every run that decided something is in `runs/README.rst`.
+`make signoff` builds release 1.3 and signs off its four configurations. Earlier releases are rebuilt in
+a checkout of their commits: ECO 1's patches, make files and sign-off configurations (`eco/`,
+`flow/rib_partition/eco.mk`, `flow/tarbert_rib/eco1.mk`, `scripts/eco1.mk`, `signoff/*-eco1.toml`,
+`designs/*-eco1*.json`) stay in the tree, outside the build and the landing check, and run at 9a250d2.
+How each release was built, and the landing check's times, are in `runs/releases.rst`; every run that
+decided something is in `runs/README.rst`.
 
 ## What is closed and what is open
 
 Closed: the specification with its review table (`doc/`), the two protocol models, the bit-exact
-reference model and its cases, the RTL, the self-checking testbench, the constraints of every level and
-mode at both grades, both layouts, the scan, clock, power and timing closure, the hand-off views and
-reports, ECO 1 at both levels with a unit bench of its transform (`tb/README.rst`), the sign-off of all
-eight configurations in one clean run with every own check of both releases passing, and the release
-runs of release 1.2's four.
+reference model and its cases, the RTL, the self-checking testbench with a run or check for each of
+F1 to F5 that fails on release 1.2's RTL, the constraints of every level and mode at both grades, both
+layouts, the scan, clock, power and timing closure, the hand-off views and reports, the sign-off of `rib_partition` at both grades and of `tarbert_rib` at 1.0 GHz in one clean run, and every own check but flat timing at the grade.
 
 Open:
-- Control mutant 100 of the partition's sign-off draw survives at both grades (the mutant check passes
-  at 95% against 70%): it needs a marker item with other bits set, which the interface rules out
-  (`doc/interface.rst`, item bit 26), so no top-level source makes it (`tb/README.rst`).
+- `tarbert_rib-1100mhz` misses setup by 17.9 ps at SS on one of 13,343 endpoints: `readout_tready`
+  through 121 ps of port buffers from the east edge and the readout count logic to
+  `u_readout.count_q[2]`, whose clock arrives 86 ps before the port registers' mean from which the
+  input budget counts. The layout's repair at the grade read the path as met, and the top's timing
+  ECO repairs hold only. Flat timing at the grade reads -14.3 ps on the same path. The row stands in
+  `signoff/pending`, so the grade of the top is not signed off; the next step is a setup ECO of the
+  routed top against the grade's constraints (`runs/release_1_3.rst`).
+- Mutants 28 and 95 of the partition's draw survive at both grades (the check passes at 96.7% and 95%
+  against 85% and 70%). Both lie in the bank arbitration's wait bound in partition 0, and the
+  bank_wait replay, which catches the same faults made in every partition, floods a bank of partition
+  2 (`tb/README.rst`).
+- `signoff run --release` was not run at release 1.3's configurations, and the hand-off reports
+  (`make reports`) were not rebuilt in the release run's build.
+- The testbench checks `status_count` from the second edge after a short core reset, where the
+  specification gives 0 from the first edge after the assertion; it checks the older lower bound on
+  `tready` after a reset (8 `clk_core` plus 2 `clk_ingest` cycles, where the specification now gives 9
+  plus 3), and neither the upper bound nor the 48-cycle frame-end bound. The bank_wait bound rests on
+  an estimate of 64 beats between a FIFO's output and the bank switch, which the specification does not
+  give. The design specification's stage table adds up to 30 cycles from the FIFO read, where the RTL
+  takes 32 (30 from the FIFO's output register).
 - Slack on macro paths, power and IR rest on typical-only SRAM and FIFO views, so they are estimates.
 - The specification's size check takes twice each level's estimate as its base (54,000 and 32,000
   cells), so the synthesized counts are compared with the estimates in the table above by hand.
@@ -95,29 +112,27 @@ Open:
 
 The test command is `make ci` (run by `.ci/run`). It runs the reference model's self-test and the
 check of the committed cases, the lock, design, bench, mutant and coverage checks of the sign-off
-command at both levels and grades and at ECO 1's configurations, the patched copy of ECO 1 with its
-cases and the unit bench of its transform, the partition through placement with its checks and equivalence, and the early sign-off of both
-levels at both grades. Its last line is `N passed, M failed`.
+command at both levels and grades, the unit bench of the transform, the partition through placement
+with its checks and equivalence, the synthesized top with the reset-path check, and the early sign-off
+of both levels at both grades. Its last line is `N passed, M failed`.
 
 | command | result |
 |---|---|
-| `make signoff SIGNOFF_FLAGS=--record` | releases 1.1 and 1.2 from the sources: both layouts, the ECO, the eight sign-off runs and the own checks of both releases (three to five hours on 15 cores) |
-| `make release-eco1` | `signoff run --release` at release 1.2's four configurations, after `make signoff` |
-| `make eco1-handoff eco1-reports` | release 1.2's hand-off set in `build/eco1/handoff`, with its hold and IR reports |
-| `make handoff reports` | release 1.1's hand-off set and reports in each level's `handoff` folder |
-| `make place-partition`, `make finish-partition abstract-partition`, `make gds-top` | the layout stages of release 1.1 |
-| `make eco1-unit-transform` | the unit bench of ECO 1's transform on the patched copy (`tb/README.rst`) |
-| `make eco1-source`, `make eco1-partition eco1-top` | ECO 1's patched copy and cases, its stage on the routed partition and the top's GDS merged with it |
-| `make eco1-own-checks eco1-compare-lef eco1-compare-views eco1-compare-top-def` | the own checks on ECO 1's layouts, the comparison of its partition LEF and views with release 1.1's, and the build's confirmation that the top's DEF is the released one |
-| `make measure measure-views scan-partition scan-top xcheck-rtl xcheck-netlist` | release 1.1's own checks |
+| `make signoff SIGNOFF_FLAGS=--record` | both layouts from the sources, the four sign-off runs and the own checks (about two and a half hours on 15 cores) |
+| `make release` | `signoff run --release` at the four configurations, after `make signoff` |
+| `make handoff reports` | the hand-off set and its hold and IR reports in each level's `handoff` folder |
+| `make place-partition`, `make finish-partition abstract-partition`, `make gds-top` | the layout stages |
+| `make measure measure-views scan-partition scan-top xcheck-rtl xcheck-netlist reset-paths` | the own checks |
+| `make unit-transform` | the unit bench of the transform (`tb/README.rst`) |
 | `make model` | the Murphi models of the frame protocol and the bank pipeline (outside CI) |
+| `python3 model/queue_study.py --workload tests/cases/workload --output runs/queue_study.rst` | the bank queue depth study (five minutes) |
 | `make ci` | the landing check |
 
 Needed on the machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys, Verilator 5, Python 3.11, Debian's rumur for `make
 model`, and the design tools that `tools/README.rst` lists with their versions and steps. About 47 GB
 of memory serves `make signoff`, which runs up to four sign-off runs at once, and its build folder takes
-about 32 GB. `build/` holds every result and is rebuilt by `make` from the committed files.
+about 20 GB. `build/` holds every result and is rebuilt by `make` from the committed files.
 
 ## Layout of the repository
 
@@ -125,7 +140,7 @@ about 32 GB. `build/` holds every result and is rebuilt by `make` from the commi
 |---|---|
 | `doc/` | specification (`plan.rst`), interface specification, integration notes, design review table |
 | `rtl/` | SystemVerilog, one module per file; `rib_pkg.sv` holds the parameters |
-| `eco/` | the patches of ECO 1 |
+| `eco/` | the patches of ECO 1, which run at 9a250d2 |
 | `models/` | simulation models of the SRAM, the FIFO macro and the two kit cells the RTL instantiates |
 | `model/` | reference model, queue study, Murphi models |
 | `tb/`, `tests/` | testbench; cases and their generator |
