@@ -9,6 +9,9 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* 
 # placement and routing: the flow's OPENROAD_EXE
 LAYOUT_EXE := /usr/local/bin/laypnr
 
+# the router's own repair of a routed layout, which the top's setup ECO sources
+ROUTED_REPAIR_SCRIPT := tools/routed_repair.tcl
+
 # simulation and equivalence
 SIMULATOR := /usr/local/bin/poppy
 EQUIVALENCE := /usr/local/bin/eqcheck
