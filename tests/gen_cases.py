@@ -1025,6 +1025,12 @@ BANK_WAIT_PARTITION = 2
 BANK_WAIT_BANK = 5
 BANK_WAIT_POINTS = (1500, 1500, 1500, 600)
 
+# the same in bank 7 of partition 0 with lidar 2 waiting, so that lidars on both sides of it in number
+# flood the bank
+PARTITION0_WAIT_PARTITION = 0
+PARTITION0_WAIT_BANK = 7
+PARTITION0_WAIT_POINTS = (1500, 1500, 600, 1500)
+
 
 def bank_cells(partition, bank):
     """every (column, row) whose cell lies in this bank of this partition, one per cell of its 256 words"""
@@ -1037,22 +1043,33 @@ def bank_cells(partition, bank):
     return cells
 
 
-def bank_wait():
-    """every point of every lidar on one bank, lidars 0 to 2 with more than twice as many as lidar 3"""
-    case = Case("bank_wait")
-    generator = random.Random(37)
-    cells = bank_cells(BANK_WAIT_PARTITION, BANK_WAIT_BANK)
+def bank_flood(name, partition, bank, counts, seed):
+    case = Case(name)
+    generator = random.Random(seed)
+    cells = bank_cells(partition, bank)
     case.marker_all(0)
     for lane, pose in enumerate(PHASE_LOCKED_POSES):
         case.add(lane, model.config_packet(pose_transform(pose)))
         order = []
-        while len(order) < BANK_WAIT_POINTS[lane]:
+        while len(order) < counts[lane]:
             order += generator.sample(cells, len(cells))
-        for column, row in order[:BANK_WAIT_POINTS[lane]]:
+        for column, row in order[:counts[lane]]:
             case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column + 0.5, row + 0.5,
                                                                                generator.uniform(1000, 8000))))])
     case.marker_all(1)
     return case
+
+
+def bank_wait():
+    """every point of every lidar on one bank, lidars 0 to 2 with more than twice as many as lidar 3"""
+    return bank_flood("bank_wait", BANK_WAIT_PARTITION, BANK_WAIT_BANK, BANK_WAIT_POINTS, 37)
+
+
+def bank_wait_partition0():
+    """every point of every lidar on bank 7 of partition 0, lidars 0, 1 and 3 with more than twice as many as
+    lidar 2"""
+    return bank_flood("bank_wait_partition0", PARTITION0_WAIT_PARTITION, PARTITION0_WAIT_BANK,
+                      PARTITION0_WAIT_POINTS, 41)
 
 
 def status_pulse():
@@ -1100,7 +1117,7 @@ def readout_reset():
 
 
 CASE_BUILDERS = (workload, geometry_uncut, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
-                 body, body_markers, phase_locked, bank_wait, status_pulse, readout_reset)
+                 body, body_markers, phase_locked, bank_wait, bank_wait_partition0, status_pulse, readout_reset)
 
 # the cases that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
@@ -1360,16 +1377,16 @@ def check_phase_locked(case, engine):
             assert len(engine.frame_items(source, frame)) == PHASE_LOCKED_FIRINGS * beats, (source, frame)
 
 
-def check_bank_wait(case, engine):
+def check_flood(engine, partition, bank, counts):
     """every point is kept and goes to the one bank, the bank's 1024 cells all take points, and every lidar
     holds cells in the image, so a lost or corrupted point of any lidar can change it"""
-    cells = bank_cells(BANK_WAIT_PARTITION, BANK_WAIT_BANK)
+    cells = bank_cells(partition, bank)
     assert len(cells) == model.BANK_WORDS * model.SLOTS, len(cells)
     used = set()
     for source in range(LANES):
         items = engine.frame_items(source, 0)
-        assert len(items) == BANK_WAIT_POINTS[source], source
-        assert all((item.destination, item.bank) == (BANK_WAIT_PARTITION, BANK_WAIT_BANK) for item in items), source
+        assert len(items) == counts[source], source
+        assert all((item.destination, item.bank) == (partition, bank) for item in items), source
         used |= {(item.address, item.slot) for item in items}
     assert len(used) == len(cells), len(used)
     sensors = collections.Counter()
@@ -1379,6 +1396,14 @@ def check_bank_wait(case, engine):
             if value & model.RANGE_EMPTY != model.RANGE_EMPTY:
                 sensors[(value >> 13) & 3] += 1
     assert sum(sensors.values()) == len(cells) and all(sensors[sensor] > 0 for sensor in range(LANES)), sensors
+
+
+def check_bank_wait(case, engine):
+    check_flood(engine, BANK_WAIT_PARTITION, BANK_WAIT_BANK, BANK_WAIT_POINTS)
+
+
+def check_bank_wait_partition0(case, engine):
+    check_flood(engine, PARTITION0_WAIT_PARTITION, PARTITION0_WAIT_BANK, PARTITION0_WAIT_POINTS)
 
 
 def check_status_pulse(case, engine):
@@ -1399,7 +1424,8 @@ def check_readout_reset(case, engine):
 CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry": check_geometry,
                "geometry_cut": check_geometry,
                "status": check_status, "body": check_body,
-               "phase_locked": check_phase_locked, "bank_wait": check_bank_wait, "status_pulse": check_status_pulse,
+               "phase_locked": check_phase_locked, "bank_wait": check_bank_wait,
+               "bank_wait_partition0": check_bank_wait_partition0, "status_pulse": check_status_pulse,
                "readout_reset": check_readout_reset}
 
 
@@ -1501,6 +1527,10 @@ def write_readme(directory, summaries):
         wait_partition=BANK_WAIT_PARTITION,
         wait_points_low=BANK_WAIT_POINTS[0],
         wait_points_high=BANK_WAIT_POINTS[3],
+        p0_wait_bank=PARTITION0_WAIT_BANK,
+        p0_wait_partition=PARTITION0_WAIT_PARTITION,
+        p0_flood_points=PARTITION0_WAIT_POINTS[0],
+        p0_waiting_points=PARTITION0_WAIT_POINTS[2],
     )
     with open(os.path.join(directory, "README.rst"), "w") as output:
         output.write(text)
@@ -1856,6 +1886,18 @@ lands in that bank, that every cell of the bank takes points, and that every lid
 image. The frame is exact.
 
 {facts[bank_wait]}
+
+bank_wait_partition0
+~~~~~~~~~~~~~~~~~~~~
+
+The bounded wait of the bank arbitration in partition 0, replayed by the phase_locked run after bank_wait
+and a core reset: no ingest gaps, readout_tready high. It is built as bank_wait, with a random order and
+ranges of its own, but every point lands in bank {p0_wait_bank} of partition {p0_wait_partition}. Lidars 0, 1 and 3 send
+{p0_flood_points} points each and lidar 2 sends {p0_waiting_points}, so lidar 2 waits behind two lower-numbered lidars and ahead of
+a higher-numbered one, and its points are taken only through the bound on the wait. The generator checks
+the same as for bank_wait. The frame is exact.
+
+{facts[bank_wait_partition0]}
 
 status_pulse
 ~~~~~~~~~~~~
