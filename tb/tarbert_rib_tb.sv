@@ -667,10 +667,10 @@ module tarbert_rib_tb;
       fail($sformatf("phase_locked rate %0.3f points per core cycle is below %0.1f", rate, PHASE_LOCKED_RATE));
   endtask
 
-  // Lanes 0 to 2 flood one bank while lane 3 waits on it. While an input waits, at most 18 points of other
+  // The other lanes flood one bank while one lane waits on it. While an input waits, at most 18 points of other
   // inputs enter the bank queue, so over WAIT_WINDOW core cycles, in which the bank takes one point every two
-  // cycles less what its queue can absorb, lane 3's input is taken at least once in every 19 points. Each
-  // take frees a place in lane 3's FIFO, less what the lane and its VOQ can hold beyond a full FIFO.
+  // cycles less what its queue can absorb, the waiting input is taken at least once in every 19 points. Each
+  // take frees a place in the waiting lane's FIFO, less what the lane and its VOQ can hold beyond a full FIFO.
   localparam int WAIT_WINDOW = 6000;
   localparam int OTHERS_WHILE_WAITING = 18;
   localparam int QUEUE_SLACK = 9;
@@ -682,46 +682,69 @@ module tarbert_rib_tb;
     return ingest_tvalid[lane] === 1'b1 && ingest_tready[lane] === 1'b0 && position[lane] >= FIFO_DEPTH;
   endfunction
 
-  task automatic bank_wait_run();
+  // "0, 1 and 3" for lane 2
+  function automatic string other_lanes(int waiting);
+    string text;
+    int count;
+    text = "";
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != waiting) begin
+        text = {text, count == 0 ? "" : count == LANES - 2 ? " and " : ", ", $sformatf("%0d", lane)};
+        count++;
+      end
+    return text;
+  endfunction
+
+  task automatic bank_wait_run(string name, int waiting);
     logic full [LANES];
+    logic flooding;
+    string others;
     longint start_cycle;
     int start_points;
     int taken;
-    load_case("bank_wait");
+    others = other_lanes(waiting);
+    load_case(name);
     power_up();
     start_sources(0, READY_HIGH);
 
     // the window opens once every lane's FIFO has filled
     full = '{1'b0, 1'b0, 1'b0, 1'b0};
-    while (!(full[0] && full[1] && full[2] && full[3]) && !exhausted[3] && $realtime < time_limit) begin
+    while (!(full[0] && full[1] && full[2] && full[3]) && !exhausted[waiting] && $realtime < time_limit) begin
       @(negedge ingest_side_clock);
       for (int lane = 0; lane < LANES; lane++)
         if (lane_full(lane))
           full[lane] = 1'b1;
     end
     start_cycle = core_cycles;
-    start_points = points[3];
+    start_points = points[waiting];
 
-    // and closes with lane 3's FIFO full again
-    while (core_cycles < start_cycle + WAIT_WINDOW && !exhausted[3])
+    // and closes with the waiting lane's FIFO full again
+    while (core_cycles < start_cycle + WAIT_WINDOW && !exhausted[waiting])
       @(negedge core_side_clock);
-    while (!lane_full(3) && !exhausted[3] && core_cycles < start_cycle + 2 * WAIT_WINDOW)
+    while (!lane_full(waiting) && !exhausted[waiting] && core_cycles < start_cycle + 2 * WAIT_WINDOW)
       @(negedge ingest_side_clock);
-    taken = points[3] - start_points;
+    taken = points[waiting] - start_points;
+    flooding = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != waiting && !exhausted[lane])
+        flooding = 1'b1;
 
     if (!(full[0] && full[1] && full[2] && full[3]))
-      fail($sformatf("bank_wait: the FIFOs of lanes %b%b%b%b never filled, so the wait bound cannot be checked",
+      fail($sformatf("%s: the FIFOs of lanes %b%b%b%b never filled, so the wait bound cannot be checked", name,
                      full[3], full[2], full[1], full[0]));
-    else if (!lane_full(3))
-      fail("bank_wait: lane 3 had no point left or its FIFO was not full at the window's end, so the wait bound cannot be checked");
-    else if (exhausted[0] && exhausted[1] && exhausted[2])
-      fail("bank_wait: lanes 0 to 2 had sent their last point before the window's end, so the wait bound cannot be checked");
+    else if (!lane_full(waiting))
+      fail($sformatf("%s: lane %0d had no point left or its FIFO was not full at the window's end, so the wait bound cannot be checked",
+                     name, waiting));
+    else if (!flooding)
+      fail($sformatf("%s: lanes %s had sent their last point before the window's end, so the wait bound cannot be checked",
+                     name, others));
     else begin
-      note($sformatf("bank_wait: lane 3 transferred %0d point beats in %0d core cycles of the flood (at least %0d)", taken,
-                     core_cycles - start_cycle, WAIT_MINIMUM));
+      note($sformatf("%s: lane %0d transferred %0d point beats in %0d core cycles of the flood (at least %0d)", name,
+                     waiting, taken, core_cycles - start_cycle, WAIT_MINIMUM));
       if (taken < WAIT_MINIMUM)
-        fail($sformatf("bank_wait: lane 3 transferred %0d point beats in %0d core cycles while lanes 0 to 2 flooded its bank, below the %0d that the wait bound gives",
-                       taken, core_cycles - start_cycle, WAIT_MINIMUM));
+        fail($sformatf("%s: lane %0d transferred %0d point beats in %0d core cycles while lanes %s flooded its bank, below the %0d that the wait bound gives",
+                       name, waiting, taken, core_cycles - start_cycle, others, WAIT_MINIMUM));
     end
 
     wait_case_end(300);
@@ -1089,7 +1112,9 @@ module tarbert_rib_tb;
       "phase_locked": begin
         phase_locked_run();
         rewind_sources();
-        bank_wait_run();
+        bank_wait_run("bank_wait", 3);
+        rewind_sources();
+        bank_wait_run("bank_wait_partition0", 2);
       end
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
