@@ -1072,6 +1072,35 @@ def bank_wait_partition0():
                       PARTITION0_WAIT_POINTS, 41)
 
 
+# frames in which every point has a bank of its own: point k of lidar s goes to partition k mod 4 and bank
+# 2s + k div 4, so the 32 points of a frame cover the 32 banks once
+FRAME_END_FRAMES = 4
+FRAME_END_POINTS = 8
+
+
+def frame_end():
+    """short frames whose points never meet in a bank, for the time from the closing markers to the first
+    readout beat"""
+    case = Case("frame_end")
+    generator = random.Random(43)
+    cells = collections.defaultdict(list)
+    for column in range(model.COLUMNS):
+        for row in range(model.ROWS):
+            item = model.cell_item(column, row, 0)
+            cells[(item.destination, item.bank)].append((column, row))
+    case.marker_all(0)
+    for lane, pose in enumerate(PHASE_LOCKED_POSES):
+        case.add(lane, model.config_packet(pose_transform(pose)))
+    for frame in range(1, FRAME_END_FRAMES + 1):
+        for lane, pose in enumerate(PHASE_LOCKED_POSES):
+            for point in range(FRAME_END_POINTS):
+                column, row = generator.choice(cells[(point % 4, 2 * lane + point // 4)])
+                case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column + 0.5, row + 0.5,
+                                                                                   generator.uniform(1000, 8000))))])
+        case.marker_all(frame)
+    return case
+
+
 def status_pulse():
     """counts in the dropped, configuration error and discarded counters of every lane, and no frame closed, so
     that the status run can replay it before each short core reset"""
@@ -1117,7 +1146,7 @@ def readout_reset():
 
 
 CASE_BUILDERS = (workload, geometry_uncut, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
-                 body, body_markers, phase_locked, bank_wait, bank_wait_partition0, status_pulse, readout_reset)
+                 body, body_markers, phase_locked, bank_wait, bank_wait_partition0, frame_end, status_pulse, readout_reset)
 
 # the cases that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
@@ -1406,6 +1435,14 @@ def check_bank_wait_partition0(case, engine):
     check_flood(engine, PARTITION0_WAIT_PARTITION, PARTITION0_WAIT_BANK, PARTITION0_WAIT_POINTS)
 
 
+def check_frame_end(case, engine):
+    """every point is kept, and the points of each frame fall on 32 different banks"""
+    for frame in range(FRAME_END_FRAMES):
+        banks = [(item.destination, item.bank) for source in range(LANES) for item in engine.frame_items(source, frame)]
+        assert len(banks) == LANES * FRAME_END_POINTS and len(set(banks)) == len(banks), (frame, banks)
+    assert len(engine.readouts) == FRAME_END_FRAMES, len(engine.readouts)
+
+
 def check_status_pulse(case, engine):
     """no frame is read out, and every counter but the inserted markers is above zero"""
     counts = engine.status()
@@ -1425,7 +1462,8 @@ CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry":
                "geometry_cut": check_geometry,
                "status": check_status, "body": check_body,
                "phase_locked": check_phase_locked, "bank_wait": check_bank_wait,
-               "bank_wait_partition0": check_bank_wait_partition0, "status_pulse": check_status_pulse,
+               "bank_wait_partition0": check_bank_wait_partition0, "frame_end": check_frame_end,
+               "status_pulse": check_status_pulse,
                "readout_reset": check_readout_reset}
 
 
@@ -1527,6 +1565,8 @@ def write_readme(directory, summaries):
         wait_partition=BANK_WAIT_PARTITION,
         wait_points_low=BANK_WAIT_POINTS[0],
         wait_points_high=BANK_WAIT_POINTS[3],
+        frame_end_frames=FRAME_END_FRAMES,
+        frame_end_points=FRAME_END_POINTS,
         p0_wait_bank=PARTITION0_WAIT_BANK,
         p0_wait_partition=PARTITION0_WAIT_PARTITION,
         p0_flood_points=PARTITION0_WAIT_POINTS[0],
@@ -1711,6 +1751,19 @@ row boundary, for one cycle when the first beat of an even row is valid and for 
 first beat of an odd row is valid (R3), where the images must be the same. All frames are exact.
 
 {facts[readout]}
+
+frame_end
+~~~~~~~~~
+
+The time from the closing markers to the first readout beat, replayed by the readout run after its three
+passes, with no ingest gaps and readout_tready high. The lidars are mounted as in phase_locked. Each of
+{frame_end_frames} frames holds {frame_end_points} points of every lidar. Point k of lidar s falls in partition k mod 4
+and bank 2s + k div 4, at the centre of a random cell of that bank, with a random range between 10 and
+80 m. The 32 points of a frame therefore cover every bank of every partition once, and no two of them meet
+in a bank. The generator checks that every point is kept and that the banks of each frame differ. All
+frames are exact.
+
+{facts[frame_end]}
 
 markers
 ~~~~~~~
