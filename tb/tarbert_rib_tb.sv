@@ -221,19 +221,63 @@ module tarbert_rib_tb;
       fail($sformatf("test_shift_clock is %b with test_mode low", test_shift_clock));
   end
 
-  // tready rises only once the flush handshake has crossed both ways (Resets in the specification)
+  // first rise of tready after the later reset release
+  // In capture every clock is clk_shift0, which stops during a core reset and starts again some time after the
+  // release, so the bounds are counted in its rising edges there: more than 12 periods and at most 16.
+  real ready_release = 0.0;
   real earliest_ready = 0.0;
+  real latest_ready = 0.0;
+  real ingest_side_rise = 0.0;
+  int ingest_side_edges = 0;
+  logic ready_pending [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
   always @(posedge rst_core_n or posedge rst_ingest_n)
-    if (rst_core_n && rst_ingest_n)
-      earliest_ready = $realtime + 8.0 * core_cycle_ns + 2.0 * ingest_cycle_ns;
+    if (rst_core_n && rst_ingest_n) begin
+      ready_release = $realtime;
+      earliest_ready = $realtime + 9.0 * core_cycle_ns + 3.0 * ingest_cycle_ns;
+      latest_ready = $realtime + 12.0 * core_cycle_ns + 4.0 * ingest_cycle_ns;
+      ingest_side_edges = 0;
+      ready_pending = '{1'b1, 1'b1, 1'b1, 1'b1};
+    end
+
+  always @(negedge rst_core_n or negedge rst_ingest_n)
+    ready_pending = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  always @(posedge ingest_side_clock) begin
+    ingest_side_rise = $realtime;
+    ingest_side_edges++;
+  end
+
+  function automatic logic ready_early();
+    return capture ? ingest_side_edges <= 12 : ingest_side_rise <= earliest_ready;
+  endfunction
+
+  function automatic logic ready_late();
+    return capture ? ingest_side_edges > 16 : ingest_side_rise > latest_ready;
+  endfunction
+
+  function automatic string ready_delay();
+    if (capture)
+      return $sformatf("at clk_shift0 edge %0d", ingest_side_edges);
+    return $sformatf("%0.3f ns", ingest_side_rise - ready_release);
+  endfunction
 
   always @(negedge ingest_side_clock)
-    if (judging && $realtime < earliest_ready)
+    if (judging && rst_core_n && rst_ingest_n)
       for (int lane = 0; lane < LANES; lane++)
-        if (ingest_tready[lane] === 1'b1)
-          fail($sformatf("ingest%0d_tready rose %0.3f ns before the flush handshake can have finished", lane,
-                         earliest_ready - $realtime));
+        if (ready_pending[lane] && ingest_tready[lane] === 1'b1) begin
+          ready_pending[lane] = 1'b0;
+          if (ready_early())
+            fail($sformatf("ingest%0d_tready rose %s after the later reset release, not more than 9 clk_core plus 3 clk_ingest cycles after it",
+                           lane, ready_delay()));
+          else if (ready_late())
+            fail($sformatf("ingest%0d_tready rose %s after the later reset release, more than 12 clk_core plus 4 clk_ingest cycles after it",
+                           lane, ready_delay()));
+        end else if (ready_pending[lane] && ready_late()) begin
+          ready_pending[lane] = 1'b0;
+          fail($sformatf("ingest%0d_tready still low %s after the later reset release, more than 12 clk_core plus 4 clk_ingest cycles after it",
+                         lane, ready_delay()));
+        end
 
   // number of the frame that each readout closes, for the fifo bound of ingest_source
   always @(negedge core_side_clock) begin
