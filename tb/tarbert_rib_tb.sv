@@ -294,6 +294,80 @@ module tarbert_rib_tb;
     end
   end
 
+  // time each lane's markers were taken, by number, since the last reset
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_markers
+    int seen = 0;
+    real taken_at [256];
+    logic [255:0] taken = '0;
+
+    always @(position[lane]) begin
+      logic [79:0] entry;
+      if (position[lane] == seen + 1) begin
+        entry = lane_source[lane].source.entry_at(seen);
+        if (entry[63:62] == 2'b01) begin
+          taken_at[entry[7:0]] = ingest_side_rise;
+          taken[entry[7:0]] = 1'b1;
+        end
+      end
+      seen = position[lane];
+    end
+
+    always @(negedge rst_core_n or negedge rst_ingest_n)
+      taken = '0;
+  end
+
+  // when every lane's marker of a frame was taken, or a negative time if one was not
+  function automatic real closing_time(logic [7:0] frame);
+    real latest;
+    if (!(lane_markers[0].taken[frame] && lane_markers[1].taken[frame] && lane_markers[2].taken[frame]
+          && lane_markers[3].taken[frame]))
+      return -1.0;
+    latest = lane_markers[0].taken_at[frame];
+    if (lane_markers[1].taken_at[frame] > latest)
+      latest = lane_markers[1].taken_at[frame];
+    if (lane_markers[2].taken_at[frame] > latest)
+      latest = lane_markers[2].taken_at[frame];
+    if (lane_markers[3].taken_at[frame] > latest)
+      latest = lane_markers[3].taken_at[frame];
+    return latest;
+  endfunction
+
+  // First beat of a readout after its closing markers, in the frame_end replay. The bound holds only when no
+  // point contends and the image before has left, which the other cases do not ensure.
+  localparam int FIRST_BEAT_CYCLES = 48;
+  logic first_beat_timed = 1'b0;
+  int first_beats_timed = 0;
+  real core_side_rise = 0.0;
+  real readout_end = 0.0;
+  int starts_seen = 0;
+  int ends_seen = 0;
+
+  always @(posedge core_side_clock)
+    core_side_rise = $realtime;
+
+  always @(readouts_started or readouts_finished) begin
+    logic [7:0] frame;
+    real closing;
+    if (readouts_finished > ends_seen)
+      readout_end = core_side_rise;
+    if (readouts_started > starts_seen && judging && first_beat_timed) begin
+      if (!frame_base_known)
+        find_frame_base();
+      frame = frame_base + 8'(readouts_started - 1);
+      closing = closing_time(frame);
+      if (frame_base_known && closing >= 0.0 && readouts_finished == readouts_started - 1 && readout_end <= closing) begin
+        first_beats_timed++;
+        note($sformatf("readout frame %0d: first beat %0.2f core cycles after the last closing marker %0d (at most %0d)",
+                       readouts_started - 1, (core_side_rise - closing) / core_cycle_ns, frame, FIRST_BEAT_CYCLES));
+        if (core_side_rise - closing > real'(FIRST_BEAT_CYCLES) * core_cycle_ns + 0.001)
+          fail($sformatf("readout frame %0d: first beat %0.3f ns after the last closing marker %0d was taken, more than %0d clk_core cycles",
+                         readouts_started - 1, core_side_rise - closing, frame, FIRST_BEAT_CYCLES));
+      end
+    end
+    starts_seen = readouts_started;
+    ends_seen = readouts_finished;
+  end
+
   // every lane has had a marker accepted since the core reset or a restarted seek
   function automatic logic first_markers_seen();
     logic [8:0] first [LANES];
@@ -795,6 +869,61 @@ module tarbert_rib_tb;
     check_counters();
   endtask
 
+  function automatic logic [79:0] lane_entry(int lane, int index);
+    case (lane)
+      0: return lane_source[0].source.entry_at(index);
+      1: return lane_source[1].source.entry_at(index);
+      2: return lane_source[2].source.entry_at(index);
+      default: return lane_source[3].source.entry_at(index);
+    endcase
+  endfunction
+
+  // the entry after a lane's marker of this number, or its end
+  function automatic int entry_after_marker(int lane, logic [7:0] number);
+    logic [79:0] entry;
+    for (int index = 0; index < ENTRIES; index++) begin
+      entry = lane_entry(lane, index);
+      if (entry[79:72] != 8'h00)
+        return index;
+      if (entry[63:62] == 2'b01 && entry[7:0] == number)
+        return index + 1;
+    end
+    return ENTRIES;
+  endfunction
+
+  function automatic logic lanes_held();
+    return position[0] == hold_entry[0] && position[1] == hold_entry[1] && position[2] == hold_entry[2]
+        && position[3] == hold_entry[3];
+  endfunction
+
+  // Every lane is held at the first point of the next frame until the image before has been read out and
+  // 64 more cycles have passed, and the first frame until the initialization sweep has ended.
+  task automatic frame_end_run();
+    load_case("frame_end");
+    rewind_sources();
+    for (int lane = 0; lane < LANES; lane++)
+      hold_entry[lane] = entry_after_marker(lane, 8'd0);
+    holding = 1'b1;
+    power_up();
+    first_beats_timed = 0;
+    first_beat_timed = 1'b1;
+    start_sources(0, READY_HIGH);
+    wait_core_cycles(300);
+    for (int frame = 1; frame <= expected_readouts; frame++) begin
+      while (!(readouts_finished == frame - 1 && !readout_busy && lanes_held()))
+        @(negedge core_side_clock);
+      wait_core_cycles(64);
+      for (int lane = 0; lane < LANES; lane++)
+        hold_entry[lane] = entry_after_marker(lane, 8'(frame));
+    end
+    holding = 1'b0;
+    wait_case_end();
+    first_beat_timed = 1'b0;
+    check_counters();
+    if (first_beats_timed != expected_readouts)
+      fail($sformatf("frame_end: the first beat was timed in %0d of %0d readouts", first_beats_timed, expected_readouts));
+  endtask
+
   // readout_tready high, low at row boundaries, then random, each on a fresh replay
   task automatic readout_run();
     load_case("readout");
@@ -1137,7 +1266,10 @@ module tarbert_rib_tb;
       "geometry": replay("geometry_cut", 0, READY_HIGH);
       "ties": replay("ties", 20, READY_RANDOM);
       "config": replay("config", 10, READY_HIGH);
-      "readout": readout_run();
+      "readout": begin
+        readout_run();
+        frame_end_run();
+      end
       "markers": begin
         replay("markers", 20, READY_RANDOM);
         rewind_sources();
