@@ -1760,8 +1760,9 @@ passes, with no ingest gaps and readout_tready high. The lidars are mounted as i
 {frame_end_frames} frames holds {frame_end_points} points of every lidar. Point k of lidar s falls in partition k mod 4
 and bank 2s + k div 4, at the centre of a random cell of that bank, with a random range between 10 and
 80 m. The 32 points of a frame therefore cover every bank of every partition once, and no two of them meet
-in a bank. The generator checks that every point is kept and that the banks of each frame differ. All
-frames are exact.
+in a bank. The testbench holds every lane at the first point of a frame until the readout of the frame
+before has ended, so each frame's points and closing markers arrive together. The generator checks that
+every point is kept and that the banks of each frame differ. All frames are exact.
 
 {facts[frame_end]}
 
