@@ -221,19 +221,63 @@ module tarbert_rib_tb;
       fail($sformatf("test_shift_clock is %b with test_mode low", test_shift_clock));
   end
 
-  // tready rises only once the flush handshake has crossed both ways (Resets in the specification)
+  // first rise of tready after the later reset release
+  // In capture every clock is clk_shift0, which stops during a core reset and starts again some time after the
+  // release, so the bounds are counted in its rising edges there: more than 12 periods and at most 16.
+  real ready_release = 0.0;
   real earliest_ready = 0.0;
+  real latest_ready = 0.0;
+  real ingest_side_rise = 0.0;
+  int ingest_side_edges = 0;
+  logic ready_pending [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
   always @(posedge rst_core_n or posedge rst_ingest_n)
-    if (rst_core_n && rst_ingest_n)
-      earliest_ready = $realtime + 8.0 * core_cycle_ns + 2.0 * ingest_cycle_ns;
+    if (rst_core_n && rst_ingest_n) begin
+      ready_release = $realtime;
+      earliest_ready = $realtime + 9.0 * core_cycle_ns + 3.0 * ingest_cycle_ns;
+      latest_ready = $realtime + 12.0 * core_cycle_ns + 4.0 * ingest_cycle_ns;
+      ingest_side_edges = 0;
+      ready_pending = '{1'b1, 1'b1, 1'b1, 1'b1};
+    end
+
+  always @(negedge rst_core_n or negedge rst_ingest_n)
+    ready_pending = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  always @(posedge ingest_side_clock) begin
+    ingest_side_rise = $realtime;
+    ingest_side_edges++;
+  end
+
+  function automatic logic ready_early();
+    return capture ? ingest_side_edges <= 12 : ingest_side_rise <= earliest_ready;
+  endfunction
+
+  function automatic logic ready_late();
+    return capture ? ingest_side_edges > 16 : ingest_side_rise > latest_ready;
+  endfunction
+
+  function automatic string ready_delay();
+    if (capture)
+      return $sformatf("at clk_shift0 edge %0d", ingest_side_edges);
+    return $sformatf("%0.3f ns", ingest_side_rise - ready_release);
+  endfunction
 
   always @(negedge ingest_side_clock)
-    if (judging && $realtime < earliest_ready)
+    if (judging && rst_core_n && rst_ingest_n)
       for (int lane = 0; lane < LANES; lane++)
-        if (ingest_tready[lane] === 1'b1)
-          fail($sformatf("ingest%0d_tready rose %0.3f ns before the flush handshake can have finished", lane,
-                         earliest_ready - $realtime));
+        if (ready_pending[lane] && ingest_tready[lane] === 1'b1) begin
+          ready_pending[lane] = 1'b0;
+          if (ready_early())
+            fail($sformatf("ingest%0d_tready rose %s after the later reset release, not more than 9 clk_core plus 3 clk_ingest cycles after it",
+                           lane, ready_delay()));
+          else if (ready_late())
+            fail($sformatf("ingest%0d_tready rose %s after the later reset release, more than 12 clk_core plus 4 clk_ingest cycles after it",
+                           lane, ready_delay()));
+        end else if (ready_pending[lane] && ready_late()) begin
+          ready_pending[lane] = 1'b0;
+          fail($sformatf("ingest%0d_tready still low %s after the later reset release, more than 12 clk_core plus 4 clk_ingest cycles after it",
+                         lane, ready_delay()));
+        end
 
   // number of the frame that each readout closes, for the fifo bound of ingest_source
   always @(negedge core_side_clock) begin
@@ -248,6 +292,80 @@ module tarbert_rib_tb;
         read_count = readouts_started;
       end
     end
+  end
+
+  // time each lane's markers were taken, by number, since the last reset
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_markers
+    int seen = 0;
+    real taken_at [256];
+    logic [255:0] taken = '0;
+
+    always @(position[lane]) begin
+      logic [79:0] entry;
+      if (position[lane] == seen + 1) begin
+        entry = lane_source[lane].source.entry_at(seen);
+        if (entry[63:62] == 2'b01) begin
+          taken_at[entry[7:0]] = ingest_side_rise;
+          taken[entry[7:0]] = 1'b1;
+        end
+      end
+      seen = position[lane];
+    end
+
+    always @(negedge rst_core_n or negedge rst_ingest_n)
+      taken = '0;
+  end
+
+  // when every lane's marker of a frame was taken, or a negative time if one was not
+  function automatic real closing_time(logic [7:0] frame);
+    real latest;
+    if (!(lane_markers[0].taken[frame] && lane_markers[1].taken[frame] && lane_markers[2].taken[frame]
+          && lane_markers[3].taken[frame]))
+      return -1.0;
+    latest = lane_markers[0].taken_at[frame];
+    if (lane_markers[1].taken_at[frame] > latest)
+      latest = lane_markers[1].taken_at[frame];
+    if (lane_markers[2].taken_at[frame] > latest)
+      latest = lane_markers[2].taken_at[frame];
+    if (lane_markers[3].taken_at[frame] > latest)
+      latest = lane_markers[3].taken_at[frame];
+    return latest;
+  endfunction
+
+  // First beat of a readout after its closing markers, in the frame_end replay. The bound holds only when no
+  // point contends and the image before has left, which the other cases do not ensure.
+  localparam int FIRST_BEAT_CYCLES = 48;
+  logic first_beat_timed = 1'b0;
+  int first_beats_timed = 0;
+  real core_side_rise = 0.0;
+  real readout_end = 0.0;
+  int starts_seen = 0;
+  int ends_seen = 0;
+
+  always @(posedge core_side_clock)
+    core_side_rise = $realtime;
+
+  always @(readouts_started or readouts_finished) begin
+    logic [7:0] frame;
+    real closing;
+    if (readouts_finished > ends_seen)
+      readout_end = core_side_rise;
+    if (readouts_started > starts_seen && judging && first_beat_timed) begin
+      if (!frame_base_known)
+        find_frame_base();
+      frame = frame_base + 8'(readouts_started - 1);
+      closing = closing_time(frame);
+      if (frame_base_known && closing >= 0.0 && readouts_finished == readouts_started - 1 && readout_end <= closing) begin
+        first_beats_timed++;
+        note($sformatf("readout frame %0d: first beat %0.2f core cycles after the last closing marker %0d (at most %0d)",
+                       readouts_started - 1, (core_side_rise - closing) / core_cycle_ns, frame, FIRST_BEAT_CYCLES));
+        if (core_side_rise - closing > real'(FIRST_BEAT_CYCLES) * core_cycle_ns + 0.001)
+          fail($sformatf("readout frame %0d: first beat %0.3f ns after the last closing marker %0d was taken, more than %0d clk_core cycles",
+                         readouts_started - 1, core_side_rise - closing, frame, FIRST_BEAT_CYCLES));
+      end
+    end
+    starts_seen = readouts_started;
+    ends_seen = readouts_finished;
   end
 
   // every lane has had a marker accepted since the core reset or a restarted seek
@@ -667,10 +785,10 @@ module tarbert_rib_tb;
       fail($sformatf("phase_locked rate %0.3f points per core cycle is below %0.1f", rate, PHASE_LOCKED_RATE));
   endtask
 
-  // Lanes 0 to 2 flood one bank while lane 3 waits on it. While an input waits, at most 18 points of other
+  // The other lanes flood one bank while one lane waits on it. While an input waits, at most 18 points of other
   // inputs enter the bank queue, so over WAIT_WINDOW core cycles, in which the bank takes one point every two
-  // cycles less what its queue can absorb, lane 3's input is taken at least once in every 19 points. Each
-  // take frees a place in lane 3's FIFO, less what the lane and its VOQ can hold beyond a full FIFO.
+  // cycles less what its queue can absorb, the waiting input is taken at least once in every 19 points. Each
+  // take frees a place in the waiting lane's FIFO, less what the lane and its VOQ can hold beyond a full FIFO.
   localparam int WAIT_WINDOW = 6000;
   localparam int OTHERS_WHILE_WAITING = 18;
   localparam int QUEUE_SLACK = 9;
@@ -682,50 +800,128 @@ module tarbert_rib_tb;
     return ingest_tvalid[lane] === 1'b1 && ingest_tready[lane] === 1'b0 && position[lane] >= FIFO_DEPTH;
   endfunction
 
-  task automatic bank_wait_run();
+  // "0, 1 and 3" for lane 2
+  function automatic string other_lanes(int waiting);
+    string text;
+    int count;
+    text = "";
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != waiting) begin
+        text = {text, count == 0 ? "" : count == LANES - 2 ? " and " : ", ", $sformatf("%0d", lane)};
+        count++;
+      end
+    return text;
+  endfunction
+
+  task automatic bank_wait_run(string name, int waiting);
     logic full [LANES];
+    logic flooding;
+    string others;
     longint start_cycle;
     int start_points;
     int taken;
-    load_case("bank_wait");
+    others = other_lanes(waiting);
+    load_case(name);
     power_up();
     start_sources(0, READY_HIGH);
 
     // the window opens once every lane's FIFO has filled
     full = '{1'b0, 1'b0, 1'b0, 1'b0};
-    while (!(full[0] && full[1] && full[2] && full[3]) && !exhausted[3] && $realtime < time_limit) begin
+    while (!(full[0] && full[1] && full[2] && full[3]) && !exhausted[waiting] && $realtime < time_limit) begin
       @(negedge ingest_side_clock);
       for (int lane = 0; lane < LANES; lane++)
         if (lane_full(lane))
           full[lane] = 1'b1;
     end
     start_cycle = core_cycles;
-    start_points = points[3];
+    start_points = points[waiting];
 
-    // and closes with lane 3's FIFO full again
-    while (core_cycles < start_cycle + WAIT_WINDOW && !exhausted[3])
+    // and closes with the waiting lane's FIFO full again
+    while (core_cycles < start_cycle + WAIT_WINDOW && !exhausted[waiting])
       @(negedge core_side_clock);
-    while (!lane_full(3) && !exhausted[3] && core_cycles < start_cycle + 2 * WAIT_WINDOW)
+    while (!lane_full(waiting) && !exhausted[waiting] && core_cycles < start_cycle + 2 * WAIT_WINDOW)
       @(negedge ingest_side_clock);
-    taken = points[3] - start_points;
+    taken = points[waiting] - start_points;
+    flooding = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != waiting && !exhausted[lane])
+        flooding = 1'b1;
 
     if (!(full[0] && full[1] && full[2] && full[3]))
-      fail($sformatf("bank_wait: the FIFOs of lanes %b%b%b%b never filled, so the wait bound cannot be checked",
+      fail($sformatf("%s: the FIFOs of lanes %b%b%b%b never filled, so the wait bound cannot be checked", name,
                      full[3], full[2], full[1], full[0]));
-    else if (!lane_full(3))
-      fail("bank_wait: lane 3 had no point left or its FIFO was not full at the window's end, so the wait bound cannot be checked");
-    else if (exhausted[0] && exhausted[1] && exhausted[2])
-      fail("bank_wait: lanes 0 to 2 had sent their last point before the window's end, so the wait bound cannot be checked");
+    else if (!lane_full(waiting))
+      fail($sformatf("%s: lane %0d had no point left or its FIFO was not full at the window's end, so the wait bound cannot be checked",
+                     name, waiting));
+    else if (!flooding)
+      fail($sformatf("%s: lanes %s had sent their last point before the window's end, so the wait bound cannot be checked",
+                     name, others));
     else begin
-      note($sformatf("bank_wait: lane 3 transferred %0d point beats in %0d core cycles of the flood (at least %0d)", taken,
-                     core_cycles - start_cycle, WAIT_MINIMUM));
+      note($sformatf("%s: lane %0d transferred %0d point beats in %0d core cycles of the flood (at least %0d)", name,
+                     waiting, taken, core_cycles - start_cycle, WAIT_MINIMUM));
       if (taken < WAIT_MINIMUM)
-        fail($sformatf("bank_wait: lane 3 transferred %0d point beats in %0d core cycles while lanes 0 to 2 flooded its bank, below the %0d that the wait bound gives",
-                       taken, core_cycles - start_cycle, WAIT_MINIMUM));
+        fail($sformatf("%s: lane %0d transferred %0d point beats in %0d core cycles while lanes %s flooded its bank, below the %0d that the wait bound gives",
+                       name, waiting, taken, core_cycles - start_cycle, others, WAIT_MINIMUM));
     end
 
     wait_case_end(300);
     check_counters();
+  endtask
+
+  function automatic logic [79:0] lane_entry(int lane, int index);
+    case (lane)
+      0: return lane_source[0].source.entry_at(index);
+      1: return lane_source[1].source.entry_at(index);
+      2: return lane_source[2].source.entry_at(index);
+      default: return lane_source[3].source.entry_at(index);
+    endcase
+  endfunction
+
+  // the entry after a lane's marker of this number, or its end
+  function automatic int entry_after_marker(int lane, logic [7:0] number);
+    logic [79:0] entry;
+    for (int index = 0; index < ENTRIES; index++) begin
+      entry = lane_entry(lane, index);
+      if (entry[79:72] != 8'h00)
+        return index;
+      if (entry[63:62] == 2'b01 && entry[7:0] == number)
+        return index + 1;
+    end
+    return ENTRIES;
+  endfunction
+
+  function automatic logic lanes_held();
+    return position[0] == hold_entry[0] && position[1] == hold_entry[1] && position[2] == hold_entry[2]
+        && position[3] == hold_entry[3];
+  endfunction
+
+  // Every lane is held at the first point of the next frame until the image before has been read out and
+  // 64 more cycles have passed, and the first frame until the initialization sweep has ended.
+  task automatic frame_end_run();
+    load_case("frame_end");
+    rewind_sources();
+    for (int lane = 0; lane < LANES; lane++)
+      hold_entry[lane] = entry_after_marker(lane, 8'd0);
+    holding = 1'b1;
+    power_up();
+    first_beats_timed = 0;
+    first_beat_timed = 1'b1;
+    start_sources(0, READY_HIGH);
+    wait_core_cycles(300);
+    for (int frame = 1; frame <= expected_readouts; frame++) begin
+      while (!(readouts_finished == frame - 1 && !readout_busy && lanes_held()))
+        @(negedge core_side_clock);
+      wait_core_cycles(64);
+      for (int lane = 0; lane < LANES; lane++)
+        hold_entry[lane] = entry_after_marker(lane, 8'(frame));
+    end
+    holding = 1'b0;
+    wait_case_end();
+    first_beat_timed = 1'b0;
+    check_counters();
+    if (first_beats_timed != expected_readouts)
+      fail($sformatf("frame_end: the first beat was timed in %0d of %0d readouts", first_beats_timed, expected_readouts));
   endtask
 
   // readout_tready high, low at row boundaries, then random, each on a fresh replay
@@ -1070,7 +1266,10 @@ module tarbert_rib_tb;
       "geometry": replay("geometry_cut", 0, READY_HIGH);
       "ties": replay("ties", 20, READY_RANDOM);
       "config": replay("config", 10, READY_HIGH);
-      "readout": readout_run();
+      "readout": begin
+        readout_run();
+        frame_end_run();
+      end
       "markers": begin
         replay("markers", 20, READY_RANDOM);
         rewind_sources();
@@ -1089,7 +1288,9 @@ module tarbert_rib_tb;
       "phase_locked": begin
         phase_locked_run();
         rewind_sources();
-        bank_wait_run();
+        bank_wait_run("bank_wait", 3);
+        rewind_sources();
+        bank_wait_run("bank_wait_partition0", 2);
       end
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase

@@ -1025,6 +1025,12 @@ BANK_WAIT_PARTITION = 2
 BANK_WAIT_BANK = 5
 BANK_WAIT_POINTS = (1500, 1500, 1500, 600)
 
+# the same in bank 7 of partition 0 with lidar 2 waiting, so that lidars on both sides of it in number
+# flood the bank
+PARTITION0_WAIT_PARTITION = 0
+PARTITION0_WAIT_BANK = 7
+PARTITION0_WAIT_POINTS = (1500, 1500, 600, 1500)
+
 
 def bank_cells(partition, bank):
     """every (column, row) whose cell lies in this bank of this partition, one per cell of its 256 words"""
@@ -1037,21 +1043,61 @@ def bank_cells(partition, bank):
     return cells
 
 
-def bank_wait():
-    """every point of every lidar on one bank, lidars 0 to 2 with more than twice as many as lidar 3"""
-    case = Case("bank_wait")
-    generator = random.Random(37)
-    cells = bank_cells(BANK_WAIT_PARTITION, BANK_WAIT_BANK)
+def bank_flood(name, partition, bank, counts, seed):
+    case = Case(name)
+    generator = random.Random(seed)
+    cells = bank_cells(partition, bank)
     case.marker_all(0)
     for lane, pose in enumerate(PHASE_LOCKED_POSES):
         case.add(lane, model.config_packet(pose_transform(pose)))
         order = []
-        while len(order) < BANK_WAIT_POINTS[lane]:
+        while len(order) < counts[lane]:
             order += generator.sample(cells, len(cells))
-        for column, row in order[:BANK_WAIT_POINTS[lane]]:
+        for column, row in order[:counts[lane]]:
             case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column + 0.5, row + 0.5,
                                                                                generator.uniform(1000, 8000))))])
     case.marker_all(1)
+    return case
+
+
+def bank_wait():
+    """every point of every lidar on one bank, lidars 0 to 2 with more than twice as many as lidar 3"""
+    return bank_flood("bank_wait", BANK_WAIT_PARTITION, BANK_WAIT_BANK, BANK_WAIT_POINTS, 37)
+
+
+def bank_wait_partition0():
+    """every point of every lidar on bank 7 of partition 0, lidars 0, 1 and 3 with more than twice as many as
+    lidar 2"""
+    return bank_flood("bank_wait_partition0", PARTITION0_WAIT_PARTITION, PARTITION0_WAIT_BANK,
+                      PARTITION0_WAIT_POINTS, 41)
+
+
+# frames in which every point has a bank of its own: point k of lidar s goes to partition k mod 4 and bank
+# 2s + k div 4, so the 32 points of a frame cover the 32 banks once
+FRAME_END_FRAMES = 4
+FRAME_END_POINTS = 8
+
+
+def frame_end():
+    """short frames whose points never meet in a bank, for the time from the closing markers to the first
+    readout beat"""
+    case = Case("frame_end")
+    generator = random.Random(43)
+    cells = collections.defaultdict(list)
+    for column in range(model.COLUMNS):
+        for row in range(model.ROWS):
+            item = model.cell_item(column, row, 0)
+            cells[(item.destination, item.bank)].append((column, row))
+    case.marker_all(0)
+    for lane, pose in enumerate(PHASE_LOCKED_POSES):
+        case.add(lane, model.config_packet(pose_transform(pose)))
+    for frame in range(1, FRAME_END_FRAMES + 1):
+        for lane, pose in enumerate(PHASE_LOCKED_POSES):
+            for point in range(FRAME_END_POINTS):
+                column, row = generator.choice(cells[(point % 4, 2 * lane + point // 4)])
+                case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column + 0.5, row + 0.5,
+                                                                                   generator.uniform(1000, 8000))))])
+        case.marker_all(frame)
     return case
 
 
@@ -1100,7 +1146,7 @@ def readout_reset():
 
 
 CASE_BUILDERS = (workload, geometry_uncut, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
-                 body, body_markers, phase_locked, bank_wait, status_pulse, readout_reset)
+                 body, body_markers, phase_locked, bank_wait, bank_wait_partition0, frame_end, status_pulse, readout_reset)
 
 # the cases that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
@@ -1360,16 +1406,16 @@ def check_phase_locked(case, engine):
             assert len(engine.frame_items(source, frame)) == PHASE_LOCKED_FIRINGS * beats, (source, frame)
 
 
-def check_bank_wait(case, engine):
+def check_flood(engine, partition, bank, counts):
     """every point is kept and goes to the one bank, the bank's 1024 cells all take points, and every lidar
     holds cells in the image, so a lost or corrupted point of any lidar can change it"""
-    cells = bank_cells(BANK_WAIT_PARTITION, BANK_WAIT_BANK)
+    cells = bank_cells(partition, bank)
     assert len(cells) == model.BANK_WORDS * model.SLOTS, len(cells)
     used = set()
     for source in range(LANES):
         items = engine.frame_items(source, 0)
-        assert len(items) == BANK_WAIT_POINTS[source], source
-        assert all((item.destination, item.bank) == (BANK_WAIT_PARTITION, BANK_WAIT_BANK) for item in items), source
+        assert len(items) == counts[source], source
+        assert all((item.destination, item.bank) == (partition, bank) for item in items), source
         used |= {(item.address, item.slot) for item in items}
     assert len(used) == len(cells), len(used)
     sensors = collections.Counter()
@@ -1379,6 +1425,22 @@ def check_bank_wait(case, engine):
             if value & model.RANGE_EMPTY != model.RANGE_EMPTY:
                 sensors[(value >> 13) & 3] += 1
     assert sum(sensors.values()) == len(cells) and all(sensors[sensor] > 0 for sensor in range(LANES)), sensors
+
+
+def check_bank_wait(case, engine):
+    check_flood(engine, BANK_WAIT_PARTITION, BANK_WAIT_BANK, BANK_WAIT_POINTS)
+
+
+def check_bank_wait_partition0(case, engine):
+    check_flood(engine, PARTITION0_WAIT_PARTITION, PARTITION0_WAIT_BANK, PARTITION0_WAIT_POINTS)
+
+
+def check_frame_end(case, engine):
+    """every point is kept, and the points of each frame fall on 32 different banks"""
+    for frame in range(FRAME_END_FRAMES):
+        banks = [(item.destination, item.bank) for source in range(LANES) for item in engine.frame_items(source, frame)]
+        assert len(banks) == LANES * FRAME_END_POINTS and len(set(banks)) == len(banks), (frame, banks)
+    assert len(engine.readouts) == FRAME_END_FRAMES, len(engine.readouts)
 
 
 def check_status_pulse(case, engine):
@@ -1399,7 +1461,9 @@ def check_readout_reset(case, engine):
 CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry": check_geometry,
                "geometry_cut": check_geometry,
                "status": check_status, "body": check_body,
-               "phase_locked": check_phase_locked, "bank_wait": check_bank_wait, "status_pulse": check_status_pulse,
+               "phase_locked": check_phase_locked, "bank_wait": check_bank_wait,
+               "bank_wait_partition0": check_bank_wait_partition0, "frame_end": check_frame_end,
+               "status_pulse": check_status_pulse,
                "readout_reset": check_readout_reset}
 
 
@@ -1501,6 +1565,12 @@ def write_readme(directory, summaries):
         wait_partition=BANK_WAIT_PARTITION,
         wait_points_low=BANK_WAIT_POINTS[0],
         wait_points_high=BANK_WAIT_POINTS[3],
+        frame_end_frames=FRAME_END_FRAMES,
+        frame_end_points=FRAME_END_POINTS,
+        p0_wait_bank=PARTITION0_WAIT_BANK,
+        p0_wait_partition=PARTITION0_WAIT_PARTITION,
+        p0_flood_points=PARTITION0_WAIT_POINTS[0],
+        p0_waiting_points=PARTITION0_WAIT_POINTS[2],
     )
     with open(os.path.join(directory, "README.rst"), "w") as output:
         output.write(text)
@@ -1682,6 +1752,20 @@ first beat of an odd row is valid (R3), where the images must be the same. All f
 
 {facts[readout]}
 
+frame_end
+~~~~~~~~~
+
+The time from the closing markers to the first readout beat, replayed by the readout run after its three
+passes, with no ingest gaps and readout_tready high. The lidars are mounted as in phase_locked. Each of
+{frame_end_frames} frames holds {frame_end_points} points of every lidar. Point k of lidar s falls in partition k mod 4
+and bank 2s + k div 4, at the centre of a random cell of that bank, with a random range between 10 and
+80 m. The 32 points of a frame therefore cover every bank of every partition once, and no two of them meet
+in a bank. The testbench holds every lane at the first point of a frame until the readout of the frame
+before has ended, so each frame's points and closing markers arrive together. The generator checks that
+every point is kept and that the banks of each frame differ. All frames are exact.
+
+{facts[frame_end]}
+
 markers
 ~~~~~~~
 
@@ -1856,6 +1940,18 @@ lands in that bank, that every cell of the bank takes points, and that every lid
 image. The frame is exact.
 
 {facts[bank_wait]}
+
+bank_wait_partition0
+~~~~~~~~~~~~~~~~~~~~
+
+The bounded wait of the bank arbitration in partition 0, replayed by the phase_locked run after bank_wait
+and a core reset: no ingest gaps, readout_tready high. It is built as bank_wait, with a random order and
+ranges of its own, but every point lands in bank {p0_wait_bank} of partition {p0_wait_partition}. Lidars 0, 1 and 3 send
+{p0_flood_points} points each and lidar 2 sends {p0_waiting_points}, so lidar 2 waits behind two lower-numbered lidars and ahead of
+a higher-numbered one, and its points are taken only through the bound on the wait. The generator checks
+the same as for bank_wait. The frame is exact.
+
+{facts[bank_wait_partition0]}
 
 status_pulse
 ~~~~~~~~~~~~
