@@ -189,6 +189,13 @@ three threads, still missed there by 7.5 ps, so a registered ready was planned (
 the top closed at the grade on the partition's grade views then met the path by 22.3 ps at sign-off,
 with the flow alone, and the readout unit is unchanged.
 
+The layout of release 1.3 missed the same port by 17.9 ps at sign-off, from ``readout_tready`` through
+the readout count's adder to ``u_readout.count_q[2]``. The routed top therefore goes through a setup
+ECO at the grade before its hold ECO. Sizing on the routed wires comes first, and the registers still
+under 20 ps of setup then take their clock from a buffer of their own, within 5% of the period less
+10 ps from the port registers' mean arrival, which sign-off's port skew check allows (run record *Top
+setup ECO at the 1.1 GHz grade*).
+
 Readout port stage (planned, not adopted)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
