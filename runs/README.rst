@@ -370,3 +370,12 @@ that crosses a macro pin is an estimate.
      - 0
      - 0
      - partition 5,500 um2 of cells, 54.9%
+   * - release 1.3, the top's setup ECO at the grade on a copy of the release run's routed top (`Top setup ECO at the 1.1 GHz grade <top_setup_eco.rst>`_)
+     - 535de0b
+     - top through both ECOs and hand-off; sign-off's slack, electrical and clocks at both grades
+     - top +106.9 ps at 1.0 GHz, +15.9 ps at the grade (sign-off)
+     - 0
+     - top +7.1 ps
+     - 0
+     - 0
+     - 3 clock buffers and 34 hold buffers added, 10 cells resized
