@@ -33,14 +33,25 @@ rotate and translate, 9 multipliers                    ``rib_transform``       p
 CORDIC on (x, y): azimuth and range in the plane       ``rib_cordic``          part.  8
 CORDIC on (range in the plane, K z): elevation, range  ``rib_cordic``          part.  8
 gain, quantize to column, row and range, owner         ``rib_quantize``        part.  2
-point output register, VOQ write                       ``rib_crossbar``        top    1
-VOQ read, point input register                         ``rib_crossbar``        both   1
+point output register                                  ``rib_partition``       part.  1
+crossbar input register, VOQ write                     ``rib_crossbar``        top    1
+VOQ output register                                    ``rib_voq``             top    1
+point input register                                   ``rib_partition``       part.  1
 per-bank arbitration, bank queue write                 ``rib_bank_switch``     part.  1
 bank queue to read issue                               ``rib_bank``            part.  1
-FIFO output to bank read, no contention                                                30
+FIFO macro read to bank SRAM read, no contention                                       32
 =====================================================  ======================  =====  ======
 
-The 30 cycles stay within the bound of 36 that limits the frame-end drain.
+A stage's cycles are the ``clk_core`` edges at which it registers a point after the edge at which the
+FIFO macro reads it, and the last of them is the edge at which the point's bank SRAM reads it. The
+point is in the FIFO's output register one edge after the read and moves to the link register at the
+next, so it reads its bank 30 cycles after it leaves the FIFO output. An empty VOQ loads the point
+straight into its output register.
+
+The first-beat bound of 48 cycles (*Tarbert-RIB interface specification*, Frame end and readout) is
+derived from these 32 cycles and leaves no cycle to spare. The FIFO reads a point at most 4 cycles
+after its write, so every point of a frame reads its bank at most 36 cycles after the frame's last
+closing marker is taken. A register added on this path needs a longer bound.
 
 Rates
 ~~~~~
@@ -151,7 +162,7 @@ partition port budget, inside   300 ps                272 ps                30% 
 crossing bounds at the top      1,000 ps              909 ps                one core period
 arrivals, four lidars           3.0 points/cycle      2.727 points/cycle    4 x 750 MHz / ``clk_core``
 throughput target               2.4 points/cycle      2.4 points/cycle      2.4 and 2.64 G points/s
-FIFO output to bank             30 cycles             30 cycles             bound 36
+FIFO read to bank read          32 cycles             32 cycles             bound 36 from the closing marker
 readout round trip L            6 cycles              6 cycles              unchanged
 active 256x64 bank              2.0 mW                2.2 mW                scales with the core clock
 FIFO                            1.2 mW                1.32 mW               overstates its write side
