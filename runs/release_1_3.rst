@@ -167,10 +167,12 @@ The grade's top missed setup on one endpoint, ``readout_tready`` to ``u_readout.
 
 The input budget counts from the port registers' mean clock arrival (464.2 ps on the reference
 register), and ``count_q[2]``'s clock arrives at 377.9 ps. Release 1.1's top met the path by 22.3 ps at
-the grade; the new top netlist placed it otherwise. The layout's repair at global route read it as met,
-and the top's timing ECO (``flow/tarbert_rib/eco.tcl``) measures setup at 1.0 GHz and repairs hold
-only, so nothing took it up. The miss stands in ``signoff/pending``; a setup ECO of the routed top
-against the grade's constraints, on the same path's port buffers and count logic, is the next step.
+the grade; the new top netlist placed it otherwise. The layout's repair after the clock tree ended with
+the path at -44.5 ps and 131 endpoints short, and at global route at -45.2 ps with 199, and the flow's
+final report read -8.5 ps on the routed layout. The top's timing ECO (``flow/tarbert_rib/eco.tcl``)
+measured setup at 1.0 GHz and repaired hold only, so nothing took it up. The miss stood in
+``signoff/pending`` until the setup ECO of the routed top at the grade (`Top setup ECO at the 1.1 GHz
+grade <top_setup_eco.rst>`_) closed it.
 
 Own checks in the same run: floorplan checks of both levels (11 and 23 passed), scan shift through all
 36 chains, the four-state check on RTL and netlists, make reset-paths (six allowed endpoints), shift IR
