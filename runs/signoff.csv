@@ -52,35 +52,35 @@ rib_partition-eco1-1100mhz,synth_cells,31268
 rib_partition-eco1-1100mhz,timed_endpoints,38501
 rib_partition-eco1-1100mhz,wire_length_um,223647
 tarbert_rib,bench_points_per_cycle,2.998
-tarbert_rib,cell_area_um2,3857.4
+tarbert_rib,cell_area_um2,3859.69
 tarbert_rib,core_area_um2,104619
 tarbert_rib,die_area_um2,117913
 tarbert_rib,excepted_endpoints,25092
 tarbert_rib,exceptions,27
-tarbert_rib,hold_slack_ns,0.006203
+tarbert_rib,hold_slack_ns,0.007137
 tarbert_rib,max_delays_ns,1
 tarbert_rib,multicycles,5
 tarbert_rib,period_ns,1
-tarbert_rib,power_mw,116.28
-tarbert_rib,setup_slack_ns,0.073129
+tarbert_rib,power_mw,116.285
+tarbert_rib,setup_slack_ns,0.106899
 tarbert_rib,synth_cells,15237
 tarbert_rib,timed_endpoints,53361
-tarbert_rib,wire_length_um,356995
+tarbert_rib,wire_length_um,357023
 tarbert_rib-1100mhz,bench_points_per_cycle,2.731
-tarbert_rib-1100mhz,cell_area_um2,3857.4
+tarbert_rib-1100mhz,cell_area_um2,3859.69
 tarbert_rib-1100mhz,core_area_um2,104619
 tarbert_rib-1100mhz,die_area_um2,117913
 tarbert_rib-1100mhz,excepted_endpoints,25092
 tarbert_rib-1100mhz,exceptions,27
-tarbert_rib-1100mhz,hold_slack_ns,0.006203
+tarbert_rib-1100mhz,hold_slack_ns,0.007137
 tarbert_rib-1100mhz,max_delays_ns,1.909
 tarbert_rib-1100mhz,multicycles,5
 tarbert_rib-1100mhz,period_ns,0.909
-tarbert_rib-1100mhz,power_mw,126.102
-tarbert_rib-1100mhz,setup_slack_ns,-0.017871
+tarbert_rib-1100mhz,power_mw,126.107
+tarbert_rib-1100mhz,setup_slack_ns,0.015899
 tarbert_rib-1100mhz,synth_cells,15237
 tarbert_rib-1100mhz,timed_endpoints,53361
-tarbert_rib-1100mhz,wire_length_um,356995
+tarbert_rib-1100mhz,wire_length_um,357023
 tarbert_rib-eco1,bench_points_per_cycle,2.664
 tarbert_rib-eco1,cell_area_um2,3858.89
 tarbert_rib-eco1,core_area_um2,104619
