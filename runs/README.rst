@@ -379,3 +379,12 @@ that crosses a macro pin is an estimate.
      - 0
      - 0
      - 3 clock buffers and 34 hold buffers added, 10 cells resized
+   * - release 1.3, the release run after the top's setup ECO: both layouts, the four sign-off runs and the own checks (`Release 1.3 <release_1_3.rst>`_)
+     - f356fc9
+     - sign-off: SIGNOFF PASS at all four configurations; every own check passed
+     - partition +44.3 ps and +16.3 ps; top +106.9 ps and +15.9 ps at the grade
+     - 0
+     - partition +6.6 ps; top +7.1 ps
+     - 0
+     - 0
+     - partition 5,500 um2 of cells, 54.9%; top 3,859.7 um2

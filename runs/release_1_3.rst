@@ -137,6 +137,9 @@ dc4d55d        the release run: SIGNOFF PASS at            the pending row for t
                failed slack on one endpoint (-17.9 ps);
                every own check passed but flat timing
                at the grade (-14.3 ps, the same path)
+f356fc9        the release run after the top's setup ECO:  figures recorded (60604b6); ``make reports``
+               SIGNOFF PASS at all four configurations;    in the same build
+               every own check passed; make exited 0
 =============  ==========================================  =============================================
 
 The release run of dc4d55d, started at 01:27 and ended at 04:14, built both layouts in about 25
@@ -180,3 +183,36 @@ Own checks in the same run: floorplan checks of both levels (11 and 23 passed), 
 buffers 2.08% and 1.85%), port clocks (19.1 ps from the mean at most) passed. Flat timing passed at
 1.0 GHz (setup +76.7 ps, hold +6.2 ps at FF) and failed at the grade at -14.3 ps on the path above.
 ``signoff run --release`` and ``make reports`` were not run in this build.
+
+Release run at f356fc9
+----------------------
+
+The routed top now goes through a setup ECO at the grade ahead of its hold ECO (`Top setup ECO at the
+1.1 GHz grade <top_setup_eco.rst>`_), and the bench has three more checks: the bank wait bound in
+partition 0 (bank_wait_partition0, replayed in the phase_locked run), the tready bounds after a reset
+of the interface specification, and the 48-cycle first beat on the frame_end case. One ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of f356fc9, with an empty build folder and environment,
+ran from 05:54 to 08:07 and exited 0. The layouts up to the routed top, the ECO's log and the top's
+final DEF (sha256 0af58747fa7f) were the same as on the copy of the earlier release run's build.
+
+=====================================  ==============  ==============  ==============  ==============
+figure                                 rib_partition   -1100mhz        tarbert_rib     -1100mhz
+=====================================  ==============  ==============  ==============  ==============
+verdict                                PASS (28)       PASS (28)       PASS (29)       PASS (29)
+setup slack at SS                      +44.3 ps        +16.3 ps        +106.9 ps       +15.9 ps
+hold slack                             +6.6 ps         +6.6 ps         +7.1 ps         +7.1 ps
+workload, points per cycle             2.998           2.731           2.998           2.731
+phase_locked, points per cycle         3.077           2.809           3.077           2.809
+mutants, all and control               30/30, 20/20    30/30, 20/20    30/30, 20/20    30/30, 20/20
+power (estimate)                       26.16 mW        28.38 mW        116.28 mW       126.11 mW
+static IR drop at the workload         0.111%          0.122%          1.572%          1.706%
+=====================================  ==============  ==============  ==============  ==============
+
+The partition's mutants 28 and 95, which survived the earlier run, are caught: the partition 0 flood
+starves lane 2 to one beat under mutant 95 and corrupts 101 beats of the image under mutant 28. The
+partition's layout and figures are those of the earlier run. Own checks: flat timing +109.9 ps at
+1.0 GHz and +18.9 ps at the grade (hold +7.1 ps at FF), shares (SLVT 17.72% and 13.60%, hold buffers
+2.08% and 1.90%), shift IR (top 0.670%), port clocks (25.1 ps from the mean at most), scan shift through
+all 36 chains, floorplan checks (11 and 23 passed), the four-state check and make reset-paths (six
+allowed endpoints) passed. ``signoff run --release`` was not run, since it compares its figures with
+the record that this run wrote.

@@ -13,9 +13,10 @@ Release 1.3 mends five faults found at the ports of release 1.2 (rows F1 to F5 o
 sources (ad2989b), the RTL, the top's constraints and the partition's global-route step change, and both
 levels are laid out anew. ``make signoff`` builds it and signs off its four configurations,
 ``rib_partition`` and ``tarbert_rib`` at 1.0 GHz and at the 1.1 GHz grade. The runs that led to it, and
-the release run of dc4d55d, are in its run record. That run gave SIGNOFF PASS at both partition
-configurations and at ``tarbert_rib``; ``tarbert_rib-1100mhz`` missed setup on one endpoint by 17.9 ps,
-which stands in ``signoff/pending``, so the grade of the top is not signed off.
+the release runs of dc4d55d and f356fc9, are in its run record. The first left the top's setup at the
+grade 17.9 ps short on one endpoint. The routed top then took a setup ECO at the grade (``runs/top_setup_eco.rst``),
+and the clean run of f356fc9, in 133 minutes, gave SIGNOFF PASS at all four configurations, with every
+own check passing and its figures recorded in ``runs/signoff.csv`` (60604b6).
 
 Release 1.2
 -----------

@@ -24,9 +24,11 @@ reset that could leave one lidar's frames a frame late (F1), four phase-locked l
 partition that fell to 1.62 points per cycle (F2), a status count that outlived a short core reset
 (F3), `readout_tvalid` high into a core reset (F4) and a design assertion that fired after a short
 core reset at the start of a readout (F5) (`doc/design_review.rst`, rows F1 to F5). The sources hold
-ECO 1's body cut, and both levels are laid out anew from them. One `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of dc4d55d, with an empty build folder and an empty
-environment, gave SIGNOFF PASS at `rib_partition`, `rib_partition-1100mhz` and `tarbert_rib`, and SIGNOFF FAIL at `tarbert_rib-1100mhz`, where one endpoint misses setup by 17.9 ps (listed in `signoff/pending`; Open, below) (`runs/release_1_3.rst`).
+ECO 1's body cut, and both levels are laid out anew from them. The routed top goes through a setup ECO
+at the 1.1 GHz grade before its hold ECO (`runs/top_setup_eco.rst`). One `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of f356fc9, with an empty build folder and an empty
+environment, gave SIGNOFF PASS at `rib_partition`, `rib_partition-1100mhz`, `tarbert_rib` and
+`tarbert_rib-1100mhz`, and every own check passed (`runs/release_1_3.rst`).
 
 ## Targets at release 1.3
 
@@ -38,27 +40,27 @@ clock columns are the same layout.
 
 | target | specification | 1.0 GHz | 1.1 GHz grade | run |
 |---|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +44.3 ps; top +73.1 ps; flat across the levels +76.7 ps | partition +16.3 ps; top -17.9 ps, one endpoint (open); flat -14.3 ps | sign-off; flat timing (own check) |
-| hold at SS, TT and FF, every mode | slack >= 0 | partition +6.6 ps; top +6.2 ps; flat +6.2 ps (FF) | partition +6.6 ps; top +6.2 ps; flat +6.2 ps | sign-off; flat timing |
-| `clk_core` period | 1.0 ns; the grade 0.909 ns (goal) | 1.0 ns | 0.909 ns; the partition meets it, the top misses one endpoint | sign-off's sdc, slack and goals checks |
+| setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | partition +44.3 ps; top +106.9 ps; flat across the levels +109.9 ps | partition +16.3 ps; top +15.9 ps; flat +18.9 ps | sign-off; flat timing (own check) |
+| hold at SS, TT and FF, every mode | slack >= 0 | partition +6.6 ps; top +7.1 ps; flat +7.1 ps (FF) | partition +6.6 ps; top +7.1 ps; flat +7.1 ps | sign-off; flat timing |
+| `clk_core` period | 1.0 ns; the grade 0.909 ns (goal) | 1.0 ns | 0.909 ns at both levels | sign-off's sdc, slack and goals checks |
 | throughput, four-lidar replay | >= 2.4 points per cycle | 2.998 (workload); phase_locked 3.077 | 2.731, with `clk_core` at 0.909 ns, `clk_ingest` at 1.333 ns and `clk_test` at 2.5 ns; phase_locked 2.809 | sign-off's bench: workload and phase_locked runs |
 | cells per partition | about 27,000 | 31,351 at synthesis (16% over; the planned size in `doc/plan.rst` is 30,935) | the same netlist | partition sign-off |
 | cells at the top | about 16,000 | 15,237 at synthesis | the same | top sign-off |
 | bank queue depth | 2 to 8, nearest 27,000 cells reaching 2.4 | 3 (depths 3 to 8 reach 2.4 in every pattern of the study) | 3 | `runs/bank_queue_depth.rst` |
-| SLVT share | <= 28% of cells per level | partition 17.72%, top 13.62% | the same layout | shares (own check) |
+| SLVT share | <= 28% of cells per level | partition 17.72%, top 13.60% | the same layout | shares (own check) |
 | partition utilization | 54% at the routed database | 54.9% (within 2 points), outline 21,682 um2 (goal at most 21,700) | the same | partition sign-off, floorplan check |
 | top outline | at most 118,000 um2 (goal) | 117,913 um2 | the same | top sign-off |
 | channels between partitions | <= 10 um | 9.960 um | the same | floorplan check of the top |
 | scan chains | 8 balanced per partition, 4 at the top | 733 to 734 flops per partition chain, 1,516 to 1,517 at the top, 5 lockup latches | the same | scan shift of all 36 chains, floorplan checks |
 | routing layers | partition M1-M6, top M1-M7, M8-M9 power | as specified; DRC and LVS pass at both levels | the same | sign-off |
-| hold buffers | < 8% of cell area per level and mode | partition 2.08%; top 1.85% (1.48% in func) | the same | shares (own check) |
+| hold buffers | < 8% of cell area per level and mode | partition 2.08%; top 1.90% (1.53% in func) | the same | shares (own check) |
 | static IR drop, functional | 0.48% partition, 1.92% top at the workload's power (0.6% and 2.4% at 1.25 times) | partition 0.111%, top 1.572% | partition 0.122%, top 1.706% | sign-off's ir check |
 | static IR drop, shift at 1.25 times its power | 0.6% partition, 2.4% top | partition 0.102%, top 0.670% | the same, since shift is the same | shift IR (own check) |
-| power, functional workload |  | partition 26.16 mW, top 116.28 mW with the partitions (estimates) | partition 28.38 mW, top 126.10 mW (estimates) | sign-off's power check |
-| port-register clock arrival | within 5% of the period or 30 ps of the mean | within 19.1 ps of the mean at SS (limit 50 ps) | the same layout (limit 45 ps) | port clocks (own check) |
+| power, functional workload |  | partition 26.16 mW, top 116.28 mW with the partitions (estimates) | partition 28.38 mW, top 126.11 mW (estimates) | sign-off's power check |
+| port-register clock arrival | within 5% of the period or 30 ps of the mean | partition ports within 25.1 ps of the mean at SS (limit 50 ps); the top's port registers within 23.8 ps of the mean at SS (`u_readout.write_select_q[5]`, which the setup ECO moved) (sign-off) | the same layout (limit 45 ps) | port clocks (own check); sign-off's clocks check |
 | port budgets | ingest 600 ps, readout 450 ps, scan 4 ns, partition ports 70% outside | in every mode's SDC; sdc, constrained and exceptions pass at both levels | the same; partition ports 637 ps outside at 909 ps | sign-off |
 | coverage | >= 90% of lines and branches | 99.7% of lines, 98.9% of branches | the same | top sign-off |
-| mutants | at least 85% of all and 70% of control mutants caught | top 100% and 100%; partition 29 of 30 and 19 of 20 | the same | sign-off |
+| mutants | at least 85% of all and 70% of control mutants caught | top 30 of 30 and 20 of 20; partition 30 of 30 and 20 of 20 | top 30 of 30 and 20 of 20; partition 30 of 30 and 20 of 20 | sign-off |
 
 ## Releases
 
@@ -67,7 +69,7 @@ clock columns are the same layout.
 | 1.0 | 2d4c8ea | first layout of both levels, signed off at 1.0 GHz | `runs/clean_signoff.rst`, `runs/release_1_0.rst` |
 | 1.1 | ba55ddf | both levels closed at 1.1 GHz, signed off at 1.0 GHz and at the 1.1 GHz grade | `runs/release_1_1.rst` |
 | 1.2 | 9a250d2 | ECO 1: points in the vehicle's body footprint dropped; 35 gates added and 7 removed in the routed partition, the top's database kept | `runs/eco1.rst` |
-| 1.3 | dc4d55d | five port faults mended (ingest reset's clocked copies, bank arbitration by input number with a bounded wait, reset status registers, `readout_tvalid` at the reset, assertion history); both levels laid out anew from sources that hold the body cut | `runs/release_1_3.rst` |
+| 1.3 | f356fc9 | five port faults mended (ingest reset's clocked copies, bank arbitration by input number with a bounded wait, reset status registers, `readout_tvalid` at the reset, assertion history); both levels laid out anew from sources that hold the body cut; a setup ECO of the routed top at the grade | `runs/release_1_3.rst`, `runs/top_setup_eco.rst` |
 
 `make signoff` builds release 1.3 and signs off its four configurations. Earlier releases are rebuilt in
 a checkout of their commits: ECO 1's patches, make files and sign-off configurations (`eco/`,
@@ -81,29 +83,20 @@ decided something is in `runs/README.rst`.
 Closed: the specification with its review table (`doc/`), the two protocol models, the bit-exact
 reference model and its cases, the RTL, the self-checking testbench with a run or check for each of
 F1 to F5 that fails on release 1.2's RTL, the constraints of every level and mode at both grades, both
-layouts, the scan, clock, power and timing closure, the hand-off views and reports, the sign-off of `rib_partition` at both grades and of `tarbert_rib` at 1.0 GHz in one clean run, and every own check but flat timing at the grade.
+layouts with the top's setup and hold ECOs, the scan, clock, power and timing closure, the hand-off
+views and reports, the sign-off of both levels at both grades in one clean run, and every own check.
 
 Open:
-- `tarbert_rib-1100mhz` misses setup by 17.9 ps at SS on one of 13,343 endpoints: `readout_tready`
-  through 121 ps of port buffers from the east edge and the readout count logic to
-  `u_readout.count_q[2]`, whose clock arrives 86 ps before the port registers' mean from which the
-  input budget counts. The layout's repair at the grade read the path as met, and the top's timing
-  ECO repairs hold only. Flat timing at the grade reads -14.3 ps on the same path. The row stands in
-  `signoff/pending`, so the grade of the top is not signed off; the next step is a setup ECO of the
-  routed top against the grade's constraints (`runs/release_1_3.rst`).
-- Mutants 28 and 95 of the partition's draw survive at both grades (the check passes at 96.7% and 95%
-  against 85% and 70%). Both lie in the bank arbitration's wait bound in partition 0, and the
-  bank_wait replay, which catches the same faults made in every partition, floods a bank of partition
-  2 (`tb/README.rst`).
-- `signoff run --release` was not run at release 1.3's configurations, and the hand-off reports
-  (`make reports`) were not rebuilt in the release run's build.
-- The testbench checks `status_count` from the second edge after a short core reset, where the
-  specification gives 0 from the first edge after the assertion; it checks the older lower bound on
-  `tready` after a reset (8 `clk_core` plus 2 `clk_ingest` cycles, where the specification now gives 9
-  plus 3), and neither the upper bound nor the 48-cycle frame-end bound. The bank_wait bound rests on
-  an estimate of 64 beats between a FIFO's output and the bank switch, which the specification does not
-  give. The design specification's stage table adds up to 30 cycles from the FIFO read, where the RTL
-  takes 32 (30 from the FIFO's output register).
+- `signoff run --release` (`make release`) was not run at release 1.3's configurations. A release run
+  compares its figures with `runs/signoff.csv`, so it needs a run of its own after the recorded one.
+- The bank wait bound is checked by flooding bank 5 of partition 2 (lane 3 waiting) and bank 7 of
+  partition 0 (lane 2 waiting). A fault in another bank's grant, or in the wait count of input 1 or 3,
+  may survive another draw of mutants, and input 0 cannot be starved by a flood (`tb/README.rst`). The
+  bound of 90 beats rests on the 64 beats that the bench's README derives from the design
+  specification's stage table, which the interface specification does not state.
+- The check of `tready` after a reset catches a one-cycle fault only at some release phases, and the
+  48-cycle first-beat bound is checked on the frame_end case alone, where it held with 0.03 cycles to
+  spare at the grade.
 - Slack on macro paths, power and IR rest on typical-only SRAM and FIFO views, so they are estimates.
 - The specification's size check takes twice each level's estimate as its base (54,000 and 32,000
   cells), so the synthesized counts are compared with the estimates in the table above by hand.
@@ -118,7 +111,7 @@ of both levels at both grades. Its last line is `N passed, M failed`.
 
 | command | result |
 |---|---|
-| `make signoff SIGNOFF_FLAGS=--record` | both layouts from the sources, the four sign-off runs and the own checks (about two and a half hours on 15 cores) |
+| `make signoff SIGNOFF_FLAGS=--record` | both layouts from the sources, the four sign-off runs and the own checks (about two and a quarter hours on 15 cores) |
 | `make release` | `signoff run --release` at the four configurations, after `make signoff` |
 | `make handoff reports` | the hand-off set and its hold and IR reports in each level's `handoff` folder |
 | `make place-partition`, `make finish-partition abstract-partition`, `make gds-top` | the layout stages |
