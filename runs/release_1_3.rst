@@ -216,3 +216,7 @@ partition's layout and figures are those of the earlier run. Own checks: flat ti
 all 36 chains, floorplan checks (11 and 23 passed), the four-state check and make reset-paths (six
 allowed endpoints) passed. ``signoff run --release`` was not run, since it compares its figures with
 the record that this run wrote.
+
+The landing check (``make ci`` through ``.ci/run``, in a fresh clone under an empty environment with
+``HOME=/nonexistent``) passed 14 of 14 steps at a16d5a7 in 16 minutes; the commits after it change only
+documents and the layout picture.
