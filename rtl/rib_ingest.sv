@@ -73,8 +73,10 @@ module rib_ingest (
   // either reset closes the port at once
   // The ingest reset does so through its asynchronous copy, which reaches tready alone. Until the
   // clocked copy arrives a beat may still be taken inside, and the flush that follows removes it.
+  // The clocked copy holds the port closed as well, because after a pulse that holds no clk_ingest
+  // edge the asynchronous copy is released before the clocked copy has cleared tready_q.
   assign in_reset_n = rst_core_n & rst_ingest_n;
-  assign tready = tready_q & rst_core_n & rst_ingest_port_n;
+  assign tready = tready_q & rst_core_n & rst_ingest_port_n & rst_ingest_n;
   assign accept = tvalid & tready_q & rst_core_n;
 
   // input register
