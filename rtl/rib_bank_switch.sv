@@ -27,6 +27,13 @@ module rib_bank_switch
   logic [BANKS-1:0][3:0]    grant;
   logic [3:0][3:0]          waited_q;
   logic [3:0]               urgent;
+  logic [3:0][TAKEN_COUNT_WIDTH-1:0] taken_q;
+  logic [3:0]               taken_full;
+  logic [3:0]               lower_count;
+  logic [3:0]               waiting_point;
+  logic [$clog2(FIRST_PLACE_PERIOD)-1:0] period_q;
+  logic [1:0]               first_q;
+  logic [1:0]               first_next;
   logic [3:0]               passed;
   logic [BANKS-1:0]         bank_take;
   logic [3:0]               take_point;
@@ -55,10 +62,12 @@ module rib_bank_switch
     end
   end
 
-  // Each bank takes the point of the lowest-numbered input that requests it, so that inputs waiting in
-  // step on one bank leave it one after another, each with its whole run. An input that has seen its bank
-  // take BANK_WAIT_LIMIT points of others while it waited comes first, lowest number first among such
-  // inputs, which bounds every wait.
+  // Each bank takes the point of the input in first place, then of the lowest-numbered one. First place
+  // goes every FIRST_PLACE_PERIOD cycles to the input with a point waiting that has had the fewest points
+  // taken in this frame, so a lidar that falls behind the others is served first until it has caught
+  // up, while the others pass their runs on one bank one after another. An input that has seen its bank
+  // take BANK_WAIT_LIMIT points of others while it waited comes before every input that has not, in the
+  // same order among such inputs, which bounds every wait.
   for (genvar source = 0; source < 4; source++) begin : g_urgent
     assign urgent[source] = waited_q[source] == 4'(BANK_WAIT_LIMIT);
   end
@@ -68,12 +77,18 @@ module rib_bank_switch
       logic [3:0] ahead;
 
       for (genvar other = 0; other < 4; other++) begin : g_other
-        if (other < source) begin : g_lower
-          assign ahead[other] = urgent[other] | ~urgent[source];
-        end else if (other > source) begin : g_higher
-          assign ahead[other] = urgent[other] & ~urgent[source];
-        end else begin : g_self
+        if (other == source) begin : g_self
           assign ahead[other] = 1'b0;
+        end else begin : g_pair
+          logic other_first;
+
+          if (other < source) begin : g_lower
+            assign other_first = first_q != 2'(source);
+          end else begin : g_higher
+            assign other_first = first_q == 2'(other);
+          end
+
+          assign ahead[other] = (urgent[other] & ~urgent[source]) | ((urgent[other] | ~urgent[source]) & other_first);
         end
       end
 
@@ -109,6 +124,57 @@ module rib_bank_switch
   for (genvar source = 0; source < 4; source++) begin : g_passed
     assign passed[source] = open_input[source] & ~in_data[source].marker & ~take_point[source]
                           & bank_take[in_data[source].bank];
+  end
+
+  // points taken in this frame, all four halved when one would overflow, which keeps their order
+  for (genvar source = 0; source < 4; source++) begin : g_taken
+    assign taken_full[source] = &taken_q[source];
+    assign waiting_point[source] = open_input[source] & ~in_data[source].marker;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_advance) begin
+      taken_q <= '0;
+    end else begin
+      for (int source = 0; source < 4; source++) begin
+        if (|(taken_full & take_point)) begin
+          taken_q[source] <= (taken_q[source] >> 1) + TAKEN_COUNT_WIDTH'(take_point[source]);
+        end else begin
+          taken_q[source] <= taken_q[source] + TAKEN_COUNT_WIDTH'(take_point[source]);
+        end
+      end
+    end
+  end
+
+  // first place, the fewest points taken among inputs with a point waiting, lowest number on a tie
+  always_comb begin
+    first_next = first_q;
+    lower_count = 4'b0000;
+    for (int source = 3; source >= 0; source--) begin
+      lower_count[source] = waiting_point[source];
+      for (int other = 0; other < 4; other++) begin
+        if (other != source && waiting_point[other]) begin
+          if (other < source ? taken_q[other] <= taken_q[source] : taken_q[other] < taken_q[source]) begin
+            lower_count[source] = 1'b0;
+          end
+        end
+      end
+      if (lower_count[source]) begin
+        first_next = 2'(source);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      period_q <= '0;
+      first_q <= 2'd0;
+    end else begin
+      period_q <= period_q + 1'b1;
+      if (period_q == '0) begin
+        first_q <= first_next;
+      end
+    end
   end
 
   // wait counts and held inputs
