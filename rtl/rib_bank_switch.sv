@@ -63,9 +63,9 @@ module rib_bank_switch
   end
 
   // Each bank takes the point of the input in first place, then of the lowest-numbered one. First place
-  // goes every FIRST_PLACE_PERIOD cycles to the input with a point waiting that has had the fewest points
-  // taken in this frame, so a lidar that falls behind the others is served first until it has caught
-  // up, while the others pass their runs on one bank one after another. An input that has seen its bank
+  // goes every FIRST_PLACE_PERIOD cycles to the input, among those whose point was not taken, that has
+  // had the fewest points taken in this frame, so a lidar that falls behind the others is served first
+  // until it has caught up, while the others pass their runs on one bank one after another. An input that has seen its bank
   // take BANK_WAIT_LIMIT points of others while it waited comes before every input that has not, in the
   // same order among such inputs, which bounds every wait.
   for (genvar source = 0; source < 4; source++) begin : g_urgent
@@ -129,7 +129,7 @@ module rib_bank_switch
   // points taken in this frame, all four halved when one would overflow, which keeps their order
   for (genvar source = 0; source < 4; source++) begin : g_taken
     assign taken_full[source] = &taken_q[source];
-    assign waiting_point[source] = open_input[source] & ~in_data[source].marker;
+    assign waiting_point[source] = open_input[source] & ~in_data[source].marker & ~take_point[source];
   end
 
   always_ff @(posedge clk) begin
@@ -146,7 +146,7 @@ module rib_bank_switch
     end
   end
 
-  // first place, the fewest points taken among inputs with a point waiting, lowest number on a tie
+  // first place, the fewest points taken among inputs whose point waits, lowest number on a tie
   always_comb begin
     first_next = first_q;
     lower_count = 4'b0000;
