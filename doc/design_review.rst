@@ -11,11 +11,12 @@ signed-off top found C1 to C4, which were fixed in the flow and, for C4, in the 
 the 1.1 GHz grade's plan, before any RTL of its readout port stage, found G1 to G7. A review of the plan
 of ECO 1 (release 1.2), which was first a near-range cut of points under 160 cm from the vehicle origin,
 found E1 to E11, E1 to E4 serious, and the plan became the vehicle-body cut. E1 to E6 and E11 concern the
-function, E7 to E10 the layout. Cases worked through the ports of release 1.2 found F1 to F5, which were
-fixed in the RTL and laid out anew at both levels. The rules that the fixes set are in *Tarbert-RIB interface
+function, E7 to E10 the layout. Cases worked through the ports of release 1.2 found F1 to F5, and those of
+release 1.3 found F6 and F7 in two of their fixes. All seven were fixed in the RTL and laid out anew at
+both levels. The rules that the fixes set are in *Tarbert-RIB interface
 specification* and *Tarbert-RIB design specification*. Covering runs name the testbench cases (workload,
-geometry, ties, config, readout, markers, ingest_reset, core_reset, status, phase_locked, and body and
-body_markers for the cut), the scan shift simulation (shift) and the project's own checks.
+geometry, ties, config, readout, markers, ingest_reset, core_reset, status, phase_locked, ingest_pulse,
+turning, and body and body_markers for the cut), the scan shift simulation (shift) and the project's own checks.
 
 ====  ========  ==================================================  ============================================  ============================================
 id    severity  failing case                                        fix                                           covered by
@@ -249,8 +250,10 @@ F1    serious   An ingest reset falling in the clk_core cycle in    Each domain 
                 move on while the link did not take the marker, so  alone.
                 the lane stayed one frame late until the next core
                 reset. The write side's pointer had the same path.
-F2    serious   Four phase-locked lidars at full rate aimed at one  A bank's last winner keeps first place for    phase_locked: at least 2.4 points per cycle;
-                partition, with four points of a firing in a row    up to four grants in a row (Crossbar items).  the queue study at depths 2 to 8
+F2    serious   Four phase-locked lidars at full rate aimed at one  Each bank takes the point of the input in     phase_locked: at least 2.4 points per cycle;
+                partition, with four points of a firing in a row    first place, else of the lowest-numbered      the queue study at depths 2 to 8
+                                                                    one, with a bound on every wait (Crossbar
+                                                                    items, and F7).
                 on one bank, gave 1.62 points per cycle at depth 3
                 and 1.26 at depth 8: round robin from the input
                 after the last winner kept the waiting inputs in
@@ -266,6 +269,18 @@ F5    minor     A core reset of 20 ps to 5 ns between a readout's   The look-bac
                 first index and its first beat fired the design     reset clears; the shift clock generator's     index and the first beat
                 assertion on the first beat after the release,      check waits three edges after a reset.
                 since its look-back reached across the reset.
+F6    serious   After an ingest reset pulse that held no            The ingest side's clocked copy of the         ingest_pulse: pulses shorter than a
+                clk_ingest edge, every tready rose again at the     ingest reset also holds tready low.           clk_ingest period at several offsets and
+                second edge and fell at the third, and the beat                                                   lengths, tready against the lower bound of
+                taken at the third was cleared with the input                                                     First transfer after a reset, exact images
+                register: the asynchronous copy was released                                                      and counters after each
+                before the clocked copy had cleared tready_q.
+F7    serious   Three four-block lidars and one ascending lidar     First place passes every 8 cycles to the      turning: at least 2.4 points per cycle; the
+                turning together at one partition gave 2.24         input, among those whose point waits, with    queue study's turning patterns at depths 2
+                points per cycle: each bank took the point of the   the fewest points taken in the frame.         to 8
+                lowest-numbered input, so the ascending lidar lost
+                every contested grant and sent the rest of each
+                frame alone.
 ====  ========  ==================================================  ============================================  ============================================
 
 E8 and E9 were corrected after the ECO's runs. The plan had still given the top a [frozen] table against

@@ -214,15 +214,21 @@ bits       point item
 d, each VOQ_DEPTH (4) deep. A point enters VOQ(s, dest). A marker waits until every VOQ of its source
 has room and then enters all four in the same cycle, behind that source's earlier points.
 
-Inside partition d, each bank queue takes at most one point a cycle, that of the lowest-numbered input
-that requests it. An input counts the points that its bank takes from other inputs while it waits, and
-once the count reaches BANK_WAIT_LIMIT (15) it comes before every input whose count has not, the lowest
-number first among such inputs. The count returns to 0 when the input's point is taken. At most 18
-points of other inputs therefore enter a bank queue while an input waits on it, and inputs that wait on
-one bank in step leave it one after another. An input whose bank queue is full, or that loses
-arbitration, holds its point, and the inputs behind it wait. A bank queue is BANK_QUEUE_DEPTH deep and
-takes a point only when its count at the start of the cycle is below the depth. An input that has taken
-a marker is held until ``frame_advance``. No input is taken during the initialization sweep.
+Inside partition d, each bank queue takes at most one point a cycle. It takes the point of the input in
+first place if that input requests it, else that of the lowest-numbered input that requests it. Each
+input counts the points taken from it since the last ``frame_advance``, and when one count would pass
+4095 all four are halved. Every FIRST_PLACE_PERIOD (8) cycles first place passes to the input with the
+lowest count among those whose point is not taken in that cycle, the lowest number on a tie, and the
+choice applies from the next cycle. If no point waits, first place stays where it is. An input also
+counts the points that its bank takes from other inputs while it waits, and once that count reaches
+BANK_WAIT_LIMIT (15) it comes before every input whose count has not, in the same order among such
+inputs. The wait count returns to 0 when the input's point is taken. At most 18 points of other inputs
+therefore enter a bank queue while an input waits on it. Inputs that wait on one bank in step leave it
+one after another, and an input that falls behind the others in a frame is served first until it has
+caught up. An input whose bank queue is full, or that loses arbitration, holds its point, and the inputs
+behind it wait. A bank queue is BANK_QUEUE_DEPTH deep and takes a point only when its count at the start
+of the cycle is below the depth. An input that has taken a marker is held until ``frame_advance``. No
+input is taken during the initialization sweep.
 
 Point arithmetic
 ----------------
@@ -393,7 +399,10 @@ from the synchronized copies. The ingest reset's asynchronous copies close the `
 ports and nothing else. The logic that it resets in each domain (the write and read sides of each FIFO
 and lane sync) takes a clocked copy, made from the asynchronous one by a two-flop synchronizer. The
 clocked copy falls at the second or third edge of its clock after the assertion, so every register
-behind it sees the reset from the same cycle. The readout port has its own copy of the core reset, which drops
+behind it sees the reset from the same cycle. The ingest side's clocked copy also holds every
+``ingest<i>_tready`` low, so a port stays closed until the registers behind it have been reset, also
+after a pulse that holds no ``clk_ingest`` edge, whose asynchronous copy is released before the clocked
+copy has fallen. The readout port has its own copy of the core reset, which drops
 ``readout_tvalid`` at the assertion.
 
 Core reset alone
