@@ -67,7 +67,8 @@
       "+test=status",
       "+test=shift",
       "+test=geometry +case=body",
-      "+test=phase_locked"
+      "+test=phase_locked",
+      "+test=ingest_pulse"
     ]
   },
   "spec": "doc/interface.rst",

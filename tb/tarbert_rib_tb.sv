@@ -924,6 +924,105 @@ module tarbert_rib_tb;
       fail($sformatf("frame_end: the first beat was timed in %0d of %0d readouts", first_beats_timed, expected_readouts));
   endtask
 
+  // Ingest resets shorter than a clk_ingest period, placed from a rising clk_ingest edge: assertion offset and
+  // length in ns. The last two hold one rising clk_ingest edge, the others none.
+  localparam int INGEST_PULSES = 8;
+  localparam real PULSE_OFFSETS [INGEST_PULSES] = '{0.15, 0.35, 0.55, 0.8, 1.0, 0.2, 0.7, 0.4};
+  localparam real PULSE_WIDTHS [INGEST_PULSES] = '{1.05, 0.8, 0.3, 0.4, 0.15, 0.6, 1.1, 1.2};
+
+  // An ingest reset asserted about offset ns after the rising clk_ingest edge at rise and held about width ns,
+  // each end within 0.1 ns of its preferred time, in 10 ps steps, and 0.1 ns from every clock edge. Returns
+  // found low when no such pulse holds as many rising clk_ingest edges as the preferred one.
+  task automatic find_ingest_pulse(real rise, real offset, real width, output real start, output real length,
+                                   output logic found);
+    real period;
+    int edges;
+    period = ingest_clock.period();
+    edges = int'($floor((offset + width) / period));
+    found = 1'b0;
+    for (int step = 0; step <= 20 && !found; step++) begin
+      start = offset + 0.01 * real'((step + 1) / 2) * (step % 2 == 1 ? 1.0 : -1.0);
+      if (start < 0.1 || rise + start < $realtime + 0.001)
+        continue;
+      for (int size = 0; size <= 20 && !found; size++) begin
+        length = width + 0.01 * real'((size + 1) / 2) * (size % 2 == 1 ? 1.0 : -1.0);
+        if (length < 0.0999 || int'($floor((start + length) / period)) != edges)
+          continue;
+        found = quiet_at(rise + start) && quiet_at(rise + start + length);
+      end
+    end
+  endtask
+
+  // Every lane is held at its entry of the pulse, and 300 core cycles after the readout of the frame before, lane
+  // sync has read its FIFO. Every tready is then high. The reset is asserted, and every lane offers its held entry
+  // through it, so tvalid is high while the port is closed. The held entry must be taken in the first cycle in
+  // which tready is high again, and that cycle must meet the lower bound of the first transfer after a reset.
+  task automatic short_ingest_reset(int pulse);
+    int accesses [LANES];
+    logic pending [LANES];
+    real start;
+    real length;
+    real rise;
+    logic found;
+    while (!(lanes_held() && readouts_finished == pulse && !readout_busy))
+      @(negedge core_side_clock);
+    wait_core_cycles(300);
+    @(negedge ingest_side_clock);
+    for (int lane = 0; lane < LANES; lane++)
+      if (ingest_tready[lane] !== 1'b1)
+        fail($sformatf("ingest pulse %0d: ingest%0d_tready is %b before the reset, so the pulse does not meet an open port",
+                       pulse, lane, ingest_tready[lane]));
+
+    found = 1'b0;
+    for (int cycle = 0; cycle < 16 && !found; cycle++) begin
+      @(posedge clk_ingest);
+      rise = $realtime;
+      find_ingest_pulse(rise, PULSE_OFFSETS[pulse], PULSE_WIDTHS[pulse], start, length, found);
+    end
+    if (!found) begin
+      fail($sformatf("ingest pulse %0d: no place for an ingest reset of %0.3f ns at %0.3f ns after a rising clk_ingest edge",
+                     pulse, PULSE_WIDTHS[pulse], PULSE_OFFSETS[pulse]));
+      return;
+    end
+
+    #(rise + start - $realtime);
+    for (int lane = 0; lane < LANES; lane++) begin
+      accesses[lane] = first_accesses[lane];
+      pending[lane] = 1'b1;
+    end
+    rst_ingest_n = 1'b0;
+    if (pulse + 1 < INGEST_PULSES)
+      for (int lane = 0; lane < LANES; lane++)
+        hold_entry[lane] = int'(meta[21 + LANES * (pulse + 1) + lane]);
+    else
+      holding = 1'b0;
+    check_ready_low("ingest reset");
+    #(rise + start + length - $realtime);
+    rst_ingest_n = 1'b1;
+    note($sformatf("ingest pulse %0d: ingest reset from %0.3f to %0.3f ns, %0.3f ns after the rising clk_ingest edge at %0.3f ns, at entries %0d %0d %0d %0d",
+                   pulse, rise + start, $realtime, start, rise, position[0], position[1], position[2], position[3]));
+    wait_ready_again();
+    check_first_access($sformatf("ingest pulse %0d", pulse), accesses, pending);
+  endtask
+
+  task automatic ingest_pulse_run();
+    load_case("ingest_pulse");
+    if (meta[18] != INGEST_PULSES)
+      fail($sformatf("the ingest_pulse case holds %0d resets, the run places %0d", meta[18], INGEST_PULSES));
+    for (int lane = 0; lane < LANES; lane++)
+      hold_entry[lane] = int'(meta[21 + lane]);
+    holding = 1'b1;
+    power_up();
+
+    // no input is taken during the initialization sweep, so the first pulse waits until it has ended
+    wait_core_cycles(300);
+    start_sources(0, READY_HIGH);
+    for (int pulse = 0; pulse < INGEST_PULSES; pulse++)
+      short_ingest_reset(pulse);
+    wait_case_end();
+    check_counters();
+  endtask
+
   // readout_tready high, low at row boundaries, then random, each on a fresh replay
   task automatic readout_run();
     load_case("readout");
@@ -1292,6 +1391,7 @@ module tarbert_rib_tb;
         rewind_sources();
         bank_wait_run("bank_wait_partition0", 2);
       end
+      "ingest_pulse": ingest_pulse_run();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();

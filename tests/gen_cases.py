@@ -154,6 +154,7 @@ class Case:
         self.lanes = [[] for _ in range(LANES)]
         self.reset = None
         self.holds = None
+        self.pulses = None
 
     def add(self, lane, beats):
         self.lanes[lane] += list(beats)
@@ -616,6 +617,39 @@ def ingest_reset_seek():
         case.add(lane, model.config_packet(pose_transform(pose)))
         case.add(lane, lidar_firing(pose, 200 + 30 * lane, range(0, 64, 2), scene_distance(generator)))
     case.marker_all(21)
+    return case
+
+
+# short ingest resets with every lane held and its FIFO read: the entry each lane offers through reset k
+INGEST_PULSES = 8
+PULSE_HOLDS = ("marker", "header", "payload", "point")
+
+
+def ingest_pulse():
+    """frames of two packets and two halves of points. before reset k every lane is held in frame k + 1, at its
+    marker, at the second packet's header or second payload, or at a point of the first half, each lane at
+    another of these in every reset"""
+    case = Case("ingest_pulse")
+    generator = random.Random(53)
+    case.marker_all(0)
+    case.pulses = [[None] * LANES for _ in range(INGEST_PULSES)]
+    for frame in range(1, INGEST_PULSES + 2):
+        for lane, pose in enumerate(RESET_POSES):
+            moved = motion_pose(pose, frame)
+            distance = scene_distance(generator)
+            column = (40 * frame + 128 * lane) % model.COLUMNS
+            points = lidar_firing(moved, column, range(0, 64, 2), distance)
+            case.add(lane, model.config_packet(pose_transform(moved)))
+            holds = {"point": case.position(lane) + 5}
+            case.add(lane, points[:16])
+            holds["header"] = case.position(lane)
+            holds["payload"] = case.position(lane) + 2
+            case.add(lane, model.config_packet(pose_transform(motion_pose(pose, frame + 0.5))))
+            case.add(lane, points[16:])
+            holds["marker"] = case.position(lane)
+            case.add(lane, [model.marker_beat(frame)])
+            if frame <= INGEST_PULSES:
+                case.pulses[frame - 1][lane] = holds[PULSE_HOLDS[(frame - 1 + lane) % len(PULSE_HOLDS)]]
     return case
 
 
@@ -1146,7 +1180,8 @@ def readout_reset():
 
 
 CASE_BUILDERS = (workload, geometry_uncut, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
-                 body, body_markers, phase_locked, bank_wait, bank_wait_partition0, frame_end, status_pulse, readout_reset)
+                 body, body_markers, phase_locked, bank_wait, bank_wait_partition0, frame_end, status_pulse, readout_reset,
+                 ingest_pulse)
 
 # the cases that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
@@ -1255,7 +1290,36 @@ def expect_held_reset(case):
     return Expected(engine.readouts, 0, engine.status()), engine
 
 
+def run_pulses(case, resumes):
+    """every lane held and its FIFO read before each ingest reset, so nothing is flushed, and lane k resumes
+    at resumes[pulse][k]"""
+    engine = model.Engine()
+    start = [0] * LANES
+    for holds, resume in zip(case.pulses, resumes):
+        engine.feed([lane[first:hold] for lane, first, hold in zip(case.lanes, start, holds)])
+        engine.reset_ingest()
+        start = resume
+    engine.feed([lane[first:] for lane, first in zip(case.lanes, start)])
+    return engine
+
+
+def expect_pulses(case):
+    """every lane takes its held entry after each reset, and losing that entry changes the frames or the
+    counters"""
+    engine = run_pulses(case, case.pulses)
+    expected = ([readout.image for readout in engine.readouts], engine.status())
+    for pulse in range(len(case.pulses)):
+        for lane in range(LANES):
+            resumes = [list(holds) for holds in case.pulses]
+            resumes[pulse][lane] += 1
+            lossy = run_pulses(case, resumes)
+            assert ([readout.image for readout in lossy.readouts], lossy.status()) != expected, (pulse, lane)
+    return Expected(engine.readouts, 0, engine.status()), engine
+
+
 def expect(case):
+    if case.pulses is not None:
+        return expect_pulses(case)
     if case.reset is None:
         return expect_plain(case)
     if case.holds is not None:
@@ -1282,6 +1346,8 @@ def write_case(directory, case, expected):
         meta += [1, case.reset.lane, case.reset.entry]
     if case.holds is not None:
         meta += case.holds
+    if case.pulses is not None:
+        meta += [len(case.pulses), 0, case.pulses[0][0]] + [hold for holds in case.pulses for hold in holds]
     with open(os.path.join(path, "meta.memh"), "w") as output:
         for value in meta:
             output.write(f"{value:08X}\n")
@@ -1404,6 +1470,8 @@ def check_phase_locked(case, engine):
     for source in range(LANES):
         for frame in range(PHASE_LOCKED_FRAMES):
             assert len(engine.frame_items(source, frame)) == PHASE_LOCKED_FIRINGS * beats, (source, frame)
+
+
 
 
 def check_flood(engine, partition, bank, counts):
@@ -1571,6 +1639,8 @@ def write_readme(directory, summaries):
         p0_wait_partition=PARTITION0_WAIT_PARTITION,
         p0_flood_points=PARTITION0_WAIT_POINTS[0],
         p0_waiting_points=PARTITION0_WAIT_POINTS[2],
+        pulse_frames=INGEST_PULSES + 1,
+        pulse_last=INGEST_PULSES - 1,
     )
     with open(os.path.join(directory, "README.rst"), "w") as output:
         output.write(text)
@@ -1606,8 +1676,10 @@ meta.memh          32-bit lines: [0] number of frames in frames.memh, [1] readou
                    [2..17] status_count for status_select 0 to 15 after the last frame (FFFFFFFF where
                    not exact); reset cases add [18] the number of resets (1), [19] the lane and [20] the
                    entry that place the reset, and ingest_reset_seek adds [21..24] the entry at which
-                   each lane is held. readout_reset, whose reset the testbench places from the port
-                   timing, has no reset words
+                   each lane is held. ingest_pulse has the number of its resets in [18], 0 in [19], its
+                   first hold entry in [20] and the hold entry of lane s for reset k in [21 + 4k + s].
+                   readout_reset, whose reset the testbench places from the port timing, has no reset
+                   words
 =================  ======================================================================================
 
 Running a case
@@ -1639,6 +1711,7 @@ depend on where the other lanes stand or on how many beats the reset removes.
 In ingest_reset_seek the lanes are held instead. Each lane stops presenting beats at its hold entry,
 and once every lane stands there and lane sync has read what it takes, the ingest reset is asserted
 and every lane goes on from its hold entry. Each lane's position at the reset is therefore exact.
+ingest_pulse does the same before each of its resets.
 
 Cases
 -----
@@ -1977,6 +2050,23 @@ clears, are exact except the discarded beats, which depend on where each lane st
 them for every position of every lane within {held_reach} entries after its marker 1.
 
 {facts[readout_reset]}
+
+ingest_pulse
+~~~~~~~~~~~~
+
+Ingest resets shorter than a clk_ingest period, run as ``+test=ingest_pulse``: no ingest gaps,
+readout_tready high. Each lane of frames 1 to {pulse_frames} sends a configuration packet, 16 points, a
+second packet, 16 more points and the marker, one firing of 32 beams a frame under the poses of the reset
+cases. Before reset k (k from 0 to {pulse_last}) every lane is held in frame k + 1 at one of four entries:
+its marker, the second packet's header, that packet's second payload beat, or the sixth point of the
+first half. Lane s takes the entry (k + s) mod 4 of that list, so each reset has one lane at each kind
+and each lane meets every kind twice. The entry a lane offers through the reset is the first that lane
+sync takes in RESEEK. A held marker is taken and the lane's frame stays whole, and any other held entry
+is discarded with the rest of the frame up to the marker. The generator checks that losing the held
+entry of any lane at any reset changes the frames or the discard counters. Frame {pulse_frames} follows
+the last reset. All frames are exact.
+
+{facts[ingest_pulse]}
 """
 
 
