@@ -64,7 +64,8 @@
       "+test=shift",
       "+test=geometry +case=body",
       "+test=phase_locked",
-      "+test=ingest_pulse"
+      "+test=ingest_pulse",
+      "+test=turning"
     ]
   },
   "spec": "doc/interface.rst",

@@ -772,17 +772,17 @@ module tarbert_rib_tb;
       $display("FIGURE points_per_cycle %0.3f", rate);
   endtask
 
-  // four phase-locked lidars in one column at a time: at least 2.4 points per core cycle, measured as the
+  // four lidars at the full rate (phase_locked, turning): at least 2.4 points per core cycle, measured as the
   // workload's figure but not printed as it
-  localparam real PHASE_LOCKED_RATE = 2.4;
+  localparam real REPLAY_RATE = 2.4;
 
-  task automatic phase_locked_run();
+  task automatic rate_run(string name);
     real rate;
-    replay("phase_locked", 0, READY_HIGH);
+    replay(name, 0, READY_HIGH);
     measure_rate(rate);
-    note($sformatf("phase_locked rate %0.3f points per core cycle (at least %0.1f)", rate, PHASE_LOCKED_RATE));
-    if (rate < PHASE_LOCKED_RATE)
-      fail($sformatf("phase_locked rate %0.3f points per core cycle is below %0.1f", rate, PHASE_LOCKED_RATE));
+    note($sformatf("%s rate %0.3f points per core cycle (at least %0.1f)", name, rate, REPLAY_RATE));
+    if (rate < REPLAY_RATE)
+      fail($sformatf("%s rate %0.3f points per core cycle is below %0.1f", name, rate, REPLAY_RATE));
   endtask
 
   // The other lanes flood one bank while one lane waits on it. While an input waits, at most 18 points of other
@@ -1385,13 +1385,14 @@ module tarbert_rib_tb;
       "status": status_run();
       "shift": shift_run();
       "phase_locked": begin
-        phase_locked_run();
+        rate_run("phase_locked");
         rewind_sources();
         bank_wait_run("bank_wait", 3);
         rewind_sources();
         bank_wait_run("bank_wait_partition0", 2);
       end
       "ingest_pulse": ingest_pulse_run();
+      "turning": rate_run("turning");
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();

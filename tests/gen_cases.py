@@ -1106,6 +1106,41 @@ def bank_wait_partition0():
                       PARTITION0_WAIT_POINTS, 41)
 
 
+# four lidars turning together from their own first azimuths, three in four-block order and one ascending
+TURNING_AZIMUTHS = (14.28, 90.18, 189.11, 278.34)
+TURNING_FRAMES = 3
+TURNING_FIRINGS = 32
+TURNING_STEP = 0.35
+
+
+def turning_beams(lane):
+    return block_beams() if lane < 3 else queue_study.ascending_beams()
+
+
+def turning_column(lane, firing):
+    return (TURNING_AZIMUTHS[lane] + firing * TURNING_STEP) / COLUMN_DEGREES
+
+
+def turning():
+    """every lane one beat a cycle, each frame opened by a transform packet"""
+    case = Case("turning")
+    generator = random.Random(47)
+    case.marker_all(0)
+    firing = 0
+    for frame in range(1, TURNING_FRAMES + 1):
+        for lane, pose in enumerate(PHASE_LOCKED_POSES):
+            case.add(lane, model.config_packet(pose_transform(pose)))
+        for _ in range(TURNING_FIRINGS):
+            for lane, pose in enumerate(PHASE_LOCKED_POSES):
+                column = turning_column(lane, firing)
+                case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column, row + 0.5,
+                                                                                   generator.uniform(1000, 8000))))
+                                for row in turning_beams(lane)])
+            firing += 1
+        case.marker_all(frame)
+    return case
+
+
 # frames in which every point has a bank of its own: point k of lidar s goes to partition k mod 4 and bank
 # 2s + k div 4, so the 32 points of a frame cover the 32 banks once
 FRAME_END_FRAMES = 4
@@ -1181,7 +1216,7 @@ def readout_reset():
 
 CASE_BUILDERS = (workload, geometry_uncut, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
                  body, body_markers, phase_locked, bank_wait, bank_wait_partition0, frame_end, status_pulse, readout_reset,
-                 ingest_pulse)
+                 ingest_pulse, turning)
 
 # the cases that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
@@ -1472,6 +1507,32 @@ def check_phase_locked(case, engine):
             assert len(engine.frame_items(source, frame)) == PHASE_LOCKED_FIRINGS * beats, (source, frame)
 
 
+def check_turning(case, engine):
+    """every firing of every lidar is kept in one column with its own beam order. the first firings of the four
+    lie in one partition, lidars 1 and 2 on the same banks and lidar 0 one bank ahead of them"""
+    beats = model.ROWS
+    for firing in range(TURNING_FRAMES * TURNING_FIRINGS):
+        frame = firing // TURNING_FIRINGS
+        partitions = set()
+        banks = []
+        for lane, pose in enumerate(PHASE_LOCKED_POSES):
+            transform = pose_transform(pose)
+            start = 1 + (frame + 1) * len(model.config_packet(transform)) + firing * beats + frame
+            points = case.lanes[lane][start:start + beats]
+            results = [model.locate(transform, *(model.field(beat[1], low) for low in (0, 16, 32))) for beat in points]
+            assert all(result.drop is None for result in results), (lane, firing)
+            assert [result.row for result in results] == turning_beams(lane), (lane, firing)
+            assert {result.column for result in results} == {int(turning_column(lane, firing))}, (lane, firing)
+            items = [model.cell_item(result.column, result.row, result.code) for result in results]
+            partitions |= {item.destination for item in items}
+            banks.append([item.bank for item in items])
+        if firing == 0:
+            assert len(partitions) == 1, partitions
+            assert banks[1] == banks[2]
+            assert all(ahead == (bank + 1) % model.BANKS for ahead, bank in zip(banks[0], banks[1]))
+    for source in range(LANES):
+        for frame in range(TURNING_FRAMES):
+            assert len(engine.frame_items(source, frame)) == TURNING_FIRINGS * beats, (source, frame)
 
 
 def check_flood(engine, partition, bank, counts):
@@ -1532,7 +1593,7 @@ CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry":
                "phase_locked": check_phase_locked, "bank_wait": check_bank_wait,
                "bank_wait_partition0": check_bank_wait_partition0, "frame_end": check_frame_end,
                "status_pulse": check_status_pulse,
-               "readout_reset": check_readout_reset}
+               "readout_reset": check_readout_reset, "turning": check_turning}
 
 
 def check_sweep(summaries):
@@ -1641,6 +1702,10 @@ def write_readme(directory, summaries):
         p0_waiting_points=PARTITION0_WAIT_POINTS[2],
         pulse_frames=INGEST_PULSES + 1,
         pulse_last=INGEST_PULSES - 1,
+        turning_azimuths=", ".join(f"{azimuth:.2f}" for azimuth in TURNING_AZIMUTHS),
+        turning_step=TURNING_STEP,
+        turning_frames=TURNING_FRAMES,
+        turning_firings=TURNING_FIRINGS,
     )
     with open(os.path.join(directory, "README.rst"), "w") as output:
         output.write(text)
@@ -2067,6 +2132,24 @@ entry of any lane at any reset changes the frames or the discard counters. Frame
 the last reset. All frames are exact.
 
 {facts[ingest_pulse]}
+
+turning
+~~~~~~~
+
+Four lidars that turn together with mixed channel orders, run as ``+test=turning``: no ingest gaps,
+readout_tready high. The lidars are mounted as in phase_locked. They start at vehicle azimuths
+{turning_azimuths} degrees and step {turning_step} degrees a firing, and each sends {turning_frames}
+frames of {turning_firings} firings of 64 points, with a configuration packet after every marker.
+Lidars 0, 1 and 2 fire in the four-block order of phase_locked and lidar 3 in ascending order. The first
+firings of the four lie in one partition, those of lidars 1 and 2 on the same banks and that of lidar 0
+one bank ahead. Lidar 3 starts 3.86 columns into its column group of four and lidars 0 to 2 less than
+one column into theirs, so lidar 3 enters each next group 6 or 7 firings before them and stands in the
+next partition in most firings. Ranges are random between 10 and 80 m. The generator checks that
+every firing of every lidar is kept in one column, the row order, and the first firings' partition and
+banks. The testbench measures the point rate as for the workload figure and requires at least 2.4 points
+per core cycle. All frames are exact.
+
+{facts[turning]}
 """
 
 
