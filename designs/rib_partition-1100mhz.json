@@ -63,7 +63,9 @@
       "+test=status",
       "+test=shift",
       "+test=geometry +case=body",
-      "+test=phase_locked"
+      "+test=phase_locked",
+      "+test=ingest_pulse",
+      "+test=turning"
     ]
   },
   "spec": "doc/interface.rst",

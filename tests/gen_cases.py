@@ -154,6 +154,7 @@ class Case:
         self.lanes = [[] for _ in range(LANES)]
         self.reset = None
         self.holds = None
+        self.pulses = None
 
     def add(self, lane, beats):
         self.lanes[lane] += list(beats)
@@ -619,6 +620,39 @@ def ingest_reset_seek():
     return case
 
 
+# short ingest resets with every lane held and its FIFO read: the entry each lane offers through reset k
+INGEST_PULSES = 8
+PULSE_HOLDS = ("marker", "header", "payload", "point")
+
+
+def ingest_pulse():
+    """frames of two packets and two halves of points. before reset k every lane is held in frame k + 1, at its
+    marker, at the second packet's header or second payload, or at a point of the first half, each lane at
+    another of these in every reset"""
+    case = Case("ingest_pulse")
+    generator = random.Random(53)
+    case.marker_all(0)
+    case.pulses = [[None] * LANES for _ in range(INGEST_PULSES)]
+    for frame in range(1, INGEST_PULSES + 2):
+        for lane, pose in enumerate(RESET_POSES):
+            moved = motion_pose(pose, frame)
+            distance = scene_distance(generator)
+            column = (40 * frame + 128 * lane) % model.COLUMNS
+            points = lidar_firing(moved, column, range(0, 64, 2), distance)
+            case.add(lane, model.config_packet(pose_transform(moved)))
+            holds = {"point": case.position(lane) + 5}
+            case.add(lane, points[:16])
+            holds["header"] = case.position(lane)
+            holds["payload"] = case.position(lane) + 2
+            case.add(lane, model.config_packet(pose_transform(motion_pose(pose, frame + 0.5))))
+            case.add(lane, points[16:])
+            holds["marker"] = case.position(lane)
+            case.add(lane, [model.marker_beat(frame)])
+            if frame <= INGEST_PULSES:
+                case.pulses[frame - 1][lane] = holds[PULSE_HOLDS[(frame - 1 + lane) % len(PULSE_HOLDS)]]
+    return case
+
+
 # beats that each lane of the status case discards without the raised counts
 STATUS_DISCARDED = (5, 39, 4, 3)
 
@@ -1072,6 +1106,41 @@ def bank_wait_partition0():
                       PARTITION0_WAIT_POINTS, 41)
 
 
+# four lidars turning together from their own first azimuths, three in four-block order and one ascending
+TURNING_AZIMUTHS = (14.28, 90.18, 189.11, 278.34)
+TURNING_FRAMES = 3
+TURNING_FIRINGS = 32
+TURNING_STEP = 0.35
+
+
+def turning_beams(lane):
+    return block_beams() if lane < 3 else queue_study.ascending_beams()
+
+
+def turning_column(lane, firing):
+    return (TURNING_AZIMUTHS[lane] + firing * TURNING_STEP) / COLUMN_DEGREES
+
+
+def turning():
+    """every lane one beat a cycle, each frame opened by a transform packet"""
+    case = Case("turning")
+    generator = random.Random(47)
+    case.marker_all(0)
+    firing = 0
+    for frame in range(1, TURNING_FRAMES + 1):
+        for lane, pose in enumerate(PHASE_LOCKED_POSES):
+            case.add(lane, model.config_packet(pose_transform(pose)))
+        for _ in range(TURNING_FIRINGS):
+            for lane, pose in enumerate(PHASE_LOCKED_POSES):
+                column = turning_column(lane, firing)
+                case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column, row + 0.5,
+                                                                                   generator.uniform(1000, 8000))))
+                                for row in turning_beams(lane)])
+            firing += 1
+        case.marker_all(frame)
+    return case
+
+
 # frames in which every point has a bank of its own: point k of lidar s goes to partition k mod 4 and bank
 # 2s + k div 4, so the 32 points of a frame cover the 32 banks once
 FRAME_END_FRAMES = 4
@@ -1146,7 +1215,8 @@ def readout_reset():
 
 
 CASE_BUILDERS = (workload, geometry_uncut, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
-                 body, body_markers, phase_locked, bank_wait, bank_wait_partition0, frame_end, status_pulse, readout_reset)
+                 body, body_markers, phase_locked, bank_wait, bank_wait_partition0, frame_end, status_pulse, readout_reset,
+                 ingest_pulse, turning)
 
 # the cases that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
@@ -1255,7 +1325,36 @@ def expect_held_reset(case):
     return Expected(engine.readouts, 0, engine.status()), engine
 
 
+def run_pulses(case, resumes):
+    """every lane held and its FIFO read before each ingest reset, so nothing is flushed, and lane k resumes
+    at resumes[pulse][k]"""
+    engine = model.Engine()
+    start = [0] * LANES
+    for holds, resume in zip(case.pulses, resumes):
+        engine.feed([lane[first:hold] for lane, first, hold in zip(case.lanes, start, holds)])
+        engine.reset_ingest()
+        start = resume
+    engine.feed([lane[first:] for lane, first in zip(case.lanes, start)])
+    return engine
+
+
+def expect_pulses(case):
+    """every lane takes its held entry after each reset, and losing that entry changes the frames or the
+    counters"""
+    engine = run_pulses(case, case.pulses)
+    expected = ([readout.image for readout in engine.readouts], engine.status())
+    for pulse in range(len(case.pulses)):
+        for lane in range(LANES):
+            resumes = [list(holds) for holds in case.pulses]
+            resumes[pulse][lane] += 1
+            lossy = run_pulses(case, resumes)
+            assert ([readout.image for readout in lossy.readouts], lossy.status()) != expected, (pulse, lane)
+    return Expected(engine.readouts, 0, engine.status()), engine
+
+
 def expect(case):
+    if case.pulses is not None:
+        return expect_pulses(case)
     if case.reset is None:
         return expect_plain(case)
     if case.holds is not None:
@@ -1282,6 +1381,8 @@ def write_case(directory, case, expected):
         meta += [1, case.reset.lane, case.reset.entry]
     if case.holds is not None:
         meta += case.holds
+    if case.pulses is not None:
+        meta += [len(case.pulses), 0, case.pulses[0][0]] + [hold for holds in case.pulses for hold in holds]
     with open(os.path.join(path, "meta.memh"), "w") as output:
         for value in meta:
             output.write(f"{value:08X}\n")
@@ -1406,6 +1507,34 @@ def check_phase_locked(case, engine):
             assert len(engine.frame_items(source, frame)) == PHASE_LOCKED_FIRINGS * beats, (source, frame)
 
 
+def check_turning(case, engine):
+    """every firing of every lidar is kept in one column with its own beam order. the first firings of the four
+    lie in one partition, lidars 1 and 2 on the same banks and lidar 0 one bank ahead of them"""
+    beats = model.ROWS
+    for firing in range(TURNING_FRAMES * TURNING_FIRINGS):
+        frame = firing // TURNING_FIRINGS
+        partitions = set()
+        banks = []
+        for lane, pose in enumerate(PHASE_LOCKED_POSES):
+            transform = pose_transform(pose)
+            start = 1 + (frame + 1) * len(model.config_packet(transform)) + firing * beats + frame
+            points = case.lanes[lane][start:start + beats]
+            results = [model.locate(transform, *(model.field(beat[1], low) for low in (0, 16, 32))) for beat in points]
+            assert all(result.drop is None for result in results), (lane, firing)
+            assert [result.row for result in results] == turning_beams(lane), (lane, firing)
+            assert {result.column for result in results} == {int(turning_column(lane, firing))}, (lane, firing)
+            items = [model.cell_item(result.column, result.row, result.code) for result in results]
+            partitions |= {item.destination for item in items}
+            banks.append([item.bank for item in items])
+        if firing == 0:
+            assert len(partitions) == 1, partitions
+            assert banks[1] == banks[2]
+            assert all(ahead == (bank + 1) % model.BANKS for ahead, bank in zip(banks[0], banks[1]))
+    for source in range(LANES):
+        for frame in range(TURNING_FRAMES):
+            assert len(engine.frame_items(source, frame)) == TURNING_FIRINGS * beats, (source, frame)
+
+
 def check_flood(engine, partition, bank, counts):
     """every point is kept and goes to the one bank, the bank's 1024 cells all take points, and every lidar
     holds cells in the image, so a lost or corrupted point of any lidar can change it"""
@@ -1464,7 +1593,7 @@ CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry":
                "phase_locked": check_phase_locked, "bank_wait": check_bank_wait,
                "bank_wait_partition0": check_bank_wait_partition0, "frame_end": check_frame_end,
                "status_pulse": check_status_pulse,
-               "readout_reset": check_readout_reset}
+               "readout_reset": check_readout_reset, "turning": check_turning}
 
 
 def check_sweep(summaries):
@@ -1571,6 +1700,12 @@ def write_readme(directory, summaries):
         p0_wait_partition=PARTITION0_WAIT_PARTITION,
         p0_flood_points=PARTITION0_WAIT_POINTS[0],
         p0_waiting_points=PARTITION0_WAIT_POINTS[2],
+        pulse_frames=INGEST_PULSES + 1,
+        pulse_last=INGEST_PULSES - 1,
+        turning_azimuths=", ".join(f"{azimuth:.2f}" for azimuth in TURNING_AZIMUTHS),
+        turning_step=TURNING_STEP,
+        turning_frames=TURNING_FRAMES,
+        turning_firings=TURNING_FIRINGS,
     )
     with open(os.path.join(directory, "README.rst"), "w") as output:
         output.write(text)
@@ -1606,8 +1741,10 @@ meta.memh          32-bit lines: [0] number of frames in frames.memh, [1] readou
                    [2..17] status_count for status_select 0 to 15 after the last frame (FFFFFFFF where
                    not exact); reset cases add [18] the number of resets (1), [19] the lane and [20] the
                    entry that place the reset, and ingest_reset_seek adds [21..24] the entry at which
-                   each lane is held. readout_reset, whose reset the testbench places from the port
-                   timing, has no reset words
+                   each lane is held. ingest_pulse has the number of its resets in [18], 0 in [19], its
+                   first hold entry in [20] and the hold entry of lane s for reset k in [21 + 4k + s].
+                   readout_reset, whose reset the testbench places from the port timing, has no reset
+                   words
 =================  ======================================================================================
 
 Running a case
@@ -1639,6 +1776,7 @@ depend on where the other lanes stand or on how many beats the reset removes.
 In ingest_reset_seek the lanes are held instead. Each lane stops presenting beats at its hold entry,
 and once every lane stands there and lane sync has read what it takes, the ingest reset is asserted
 and every lane goes on from its hold entry. Each lane's position at the reset is therefore exact.
+ingest_pulse does the same before each of its resets.
 
 Cases
 -----
@@ -1977,6 +2115,41 @@ clears, are exact except the discarded beats, which depend on where each lane st
 them for every position of every lane within {held_reach} entries after its marker 1.
 
 {facts[readout_reset]}
+
+ingest_pulse
+~~~~~~~~~~~~
+
+Ingest resets shorter than a clk_ingest period, run as ``+test=ingest_pulse``: no ingest gaps,
+readout_tready high. Each lane of frames 1 to {pulse_frames} sends a configuration packet, 16 points, a
+second packet, 16 more points and the marker, one firing of 32 beams a frame under the poses of the reset
+cases. Before reset k (k from 0 to {pulse_last}) every lane is held in frame k + 1 at one of four entries:
+its marker, the second packet's header, that packet's second payload beat, or the sixth point of the
+first half. Lane s takes the entry (k + s) mod 4 of that list, so each reset has one lane at each kind
+and each lane meets every kind twice. The entry a lane offers through the reset is the first that lane
+sync takes in RESEEK. A held marker is taken and the lane's frame stays whole, and any other held entry
+is discarded with the rest of the frame up to the marker. The generator checks that losing the held
+entry of any lane at any reset changes the frames or the discard counters. Frame {pulse_frames} follows
+the last reset. All frames are exact.
+
+{facts[ingest_pulse]}
+
+turning
+~~~~~~~
+
+Four lidars that turn together with mixed channel orders, run as ``+test=turning``: no ingest gaps,
+readout_tready high. The lidars are mounted as in phase_locked. They start at vehicle azimuths
+{turning_azimuths} degrees and step {turning_step} degrees a firing, and each sends {turning_frames}
+frames of {turning_firings} firings of 64 points, with a configuration packet after every marker.
+Lidars 0, 1 and 2 fire in the four-block order of phase_locked and lidar 3 in ascending order. The first
+firings of the four lie in one partition, those of lidars 1 and 2 on the same banks and that of lidar 0
+one bank ahead. Lidar 3 starts 3.86 columns into its column group of four and lidars 0 to 2 less than
+one column into theirs, so lidar 3 enters each next group 6 or 7 firings before them and stands in the
+next partition in most firings. Ranges are random between 10 and 80 m. The generator checks that
+every firing of every lidar is kept in one column, the row order, and the first firings' partition and
+banks. The testbench measures the point rate as for the workload figure and requires at least 2.4 points
+per core cycle. All frames are exact.
+
+{facts[turning]}
 """
 
 
