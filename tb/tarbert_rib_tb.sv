@@ -795,6 +795,16 @@ module tarbert_rib_tb;
   localparam int LANE_SLACK = 67;
   localparam int WAIT_MINIMUM = (WAIT_WINDOW / 2 - QUEUE_SLACK) / (OTHERS_WHILE_WAITING + 1) - LANE_SLACK;
 
+  // The waiting lane first sends marker 0, its five-beat configuration packet and WAIT_LEAD_IN points to the
+  // other banks of the partition, which are taken without contention and keep it out of first place. Its
+  // FIFO counts as full for the window only once it has sent a FIFO and LANE_SLACK entries beyond the lead-in,
+  // so that no lead-in point is left in the lane. The run fails if that has not happened WAIT_WINDOW cycles
+  // after the lead-in left the FIFO, because the bound gives at least WAIT_MINIMUM transfers in that time, more
+  // than the LANE_SLACK needed.
+  localparam int WAIT_LEAD_IN = 2400;
+  localparam int WAIT_LEAD_IN_ENTRIES = 1 + 5 + WAIT_LEAD_IN;
+  localparam int WAIT_OPENING = WAIT_LEAD_IN_ENTRIES + FIFO_DEPTH + LANE_SLACK;
+
   // tvalid high and tready low once the lane has sent at least a FIFO's worth of entries
   function automatic logic lane_full(int lane);
     return ingest_tvalid[lane] === 1'b1 && ingest_tready[lane] === 1'b0 && position[lane] >= FIFO_DEPTH;
@@ -817,7 +827,10 @@ module tarbert_rib_tb;
   task automatic bank_wait_run(string name, int waiting);
     logic full [LANES];
     logic flooding;
+    logic stalled;
     string others;
+    longint lead_in_cycle;
+    int lead_in_position;
     longint start_cycle;
     int start_points;
     int taken;
@@ -826,21 +839,29 @@ module tarbert_rib_tb;
     power_up();
     start_sources(0, READY_HIGH);
 
-    // the window opens once every lane's FIFO has filled
+    // the window opens once every lane's FIFO has filled, the waiting lane's with no lead-in point left
     full = '{1'b0, 1'b0, 1'b0, 1'b0};
-    while (!(full[0] && full[1] && full[2] && full[3]) && !exhausted[waiting] && $realtime < time_limit) begin
+    lead_in_cycle = -1;
+    lead_in_position = 0;
+    while (!(full[0] && full[1] && full[2] && full[3]) && !exhausted[waiting] && $realtime < time_limit
+           && !(lead_in_cycle >= 0 && core_cycles >= lead_in_cycle + WAIT_WINDOW)) begin
       @(negedge ingest_side_clock);
       for (int lane = 0; lane < LANES; lane++)
-        if (lane_full(lane))
+        if (lane_full(lane) && (lane != waiting || position[lane] >= WAIT_OPENING))
           full[lane] = 1'b1;
+      if (lead_in_cycle < 0 && lane_full(waiting) && position[waiting] >= WAIT_LEAD_IN_ENTRIES + FIFO_DEPTH) begin
+        lead_in_cycle = core_cycles;
+        lead_in_position = position[waiting];
+      end
     end
     start_cycle = core_cycles;
     start_points = points[waiting];
+    stalled = !full[waiting] && lead_in_cycle >= 0 && core_cycles >= lead_in_cycle + WAIT_WINDOW;
 
     // and closes with the waiting lane's FIFO full again
-    while (core_cycles < start_cycle + WAIT_WINDOW && !exhausted[waiting])
+    while (!stalled && core_cycles < start_cycle + WAIT_WINDOW && !exhausted[waiting])
       @(negedge core_side_clock);
-    while (!lane_full(waiting) && !exhausted[waiting] && core_cycles < start_cycle + 2 * WAIT_WINDOW)
+    while (!stalled && !lane_full(waiting) && !exhausted[waiting] && core_cycles < start_cycle + 2 * WAIT_WINDOW)
       @(negedge ingest_side_clock);
     taken = points[waiting] - start_points;
     flooding = 1'b0;
@@ -848,7 +869,11 @@ module tarbert_rib_tb;
       if (lane != waiting && !exhausted[lane])
         flooding = 1'b1;
 
-    if (!(full[0] && full[1] && full[2] && full[3]))
+    if (stalled && flooding)
+      fail($sformatf("%s: lane %0d transferred %0d entries in %0d core cycles after its lead-in had left its FIFO while lanes %s flooded its bank, below the %0d that the wait bound gives",
+                     name, waiting, position[waiting] - lead_in_position, core_cycles - lead_in_cycle, others,
+                     WAIT_MINIMUM));
+    else if (!(full[0] && full[1] && full[2] && full[3]))
       fail($sformatf("%s: the FIFOs of lanes %b%b%b%b never filled, so the wait bound cannot be checked", name,
                      full[3], full[2], full[1], full[0]));
     else if (!lane_full(waiting))

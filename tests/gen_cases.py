@@ -1023,13 +1023,33 @@ def phase_locked():
 # lidars 0 to 2 flood one bank of one partition while lidar 3 waits on it
 BANK_WAIT_PARTITION = 2
 BANK_WAIT_BANK = 5
-BANK_WAIT_POINTS = (1500, 1500, 1500, 600)
+BANK_WAIT_POINTS = (2400, 2400, 2400, 600)
+BANK_WAIT_LANE = 3
 
 # the same in bank 7 of partition 0 with lidar 2 waiting, so that lidars on both sides of it in number
 # flood the bank
 PARTITION0_WAIT_PARTITION = 0
 PARTITION0_WAIT_BANK = 7
-PARTITION0_WAIT_POINTS = (1500, 1500, 600, 1500)
+PARTITION0_WAIT_POINTS = (2400, 2400, 600, 2400)
+PARTITION0_WAIT_LANE = 2
+
+# The waiting lidar first sends WAIT_LEAD_IN points to the other seven banks of the partition, one bank after
+# another, which are taken without contention at the ingest rate in about 3200 core cycles (3500 at 1.1 GHz).
+# The flooding lidars share one bank at one point every two cycles, so by the end of the testbench's window,
+# about 10000 cycles in, each has had some 1700 points taken and still has points to send. The waiting
+# lidar's count stays above theirs, first place never goes to it, and its points in the flooded bank are
+# taken only through the bound on the wait.
+WAIT_LEAD_IN = 2400
+
+
+def bench_lead_in():
+    """the testbench's own count of lead-in points, after which it opens its window"""
+    with open(os.path.join(REPOSITORY, "tb", "tarbert_rib_tb.sv")) as bench:
+        for line in bench:
+            words = line.split()
+            if words[:4] == ["localparam", "int", "WAIT_LEAD_IN", "="]:
+                return int(words[4].rstrip(";"))
+    return None
 
 
 def bank_cells(partition, bank):
@@ -1043,7 +1063,20 @@ def bank_cells(partition, bank):
     return cells
 
 
-def bank_flood(name, partition, bank, counts, seed):
+def lead_in_bank(bank, index):
+    return (bank + 1 + index % (model.BANKS - 1)) % model.BANKS
+
+
+def lead_in_cells(generator, partition, bank):
+    """distinct cells of the other banks, point k in bank lead_in_bank(bank, k)"""
+    samples = {}
+    for other in range(model.BANKS):
+        if other != bank:
+            samples[other] = generator.sample(bank_cells(partition, other), model.BANK_WORDS * model.SLOTS)
+    return [samples[lead_in_bank(bank, index)][index // (model.BANKS - 1)] for index in range(WAIT_LEAD_IN)]
+
+
+def bank_flood(name, partition, bank, counts, waiting, seed):
     case = Case(name)
     generator = random.Random(seed)
     cells = bank_cells(partition, bank)
@@ -1053,7 +1086,10 @@ def bank_flood(name, partition, bank, counts, seed):
         order = []
         while len(order) < counts[lane]:
             order += generator.sample(cells, len(cells))
-        for column, row in order[:counts[lane]]:
+        order = order[:counts[lane]]
+        if lane == waiting:
+            order = lead_in_cells(generator, partition, bank) + order
+        for column, row in order:
             case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column + 0.5, row + 0.5,
                                                                                generator.uniform(1000, 8000))))])
     case.marker_all(1)
@@ -1061,15 +1097,15 @@ def bank_flood(name, partition, bank, counts, seed):
 
 
 def bank_wait():
-    """every point of every lidar on one bank, lidars 0 to 2 with more than twice as many as lidar 3"""
-    return bank_flood("bank_wait", BANK_WAIT_PARTITION, BANK_WAIT_BANK, BANK_WAIT_POINTS, 37)
+    """lidars 0 to 2 on one bank, lidar 3 on the other banks of the partition and then on that bank"""
+    return bank_flood("bank_wait", BANK_WAIT_PARTITION, BANK_WAIT_BANK, BANK_WAIT_POINTS, BANK_WAIT_LANE, 37)
 
 
 def bank_wait_partition0():
-    """every point of every lidar on bank 7 of partition 0, lidars 0, 1 and 3 with more than twice as many as
-    lidar 2"""
+    """lidars 0, 1 and 3 on bank 7 of partition 0, lidar 2 on the other banks of the partition and then on
+    that bank"""
     return bank_flood("bank_wait_partition0", PARTITION0_WAIT_PARTITION, PARTITION0_WAIT_BANK,
-                      PARTITION0_WAIT_POINTS, 41)
+                      PARTITION0_WAIT_POINTS, PARTITION0_WAIT_LANE, 41)
 
 
 # frames in which every point has a bank of its own: point k of lidar s goes to partition k mod 4 and bank
@@ -1406,33 +1442,53 @@ def check_phase_locked(case, engine):
             assert len(engine.frame_items(source, frame)) == PHASE_LOCKED_FIRINGS * beats, (source, frame)
 
 
-def check_flood(engine, partition, bank, counts):
-    """every point is kept and goes to the one bank, the bank's 1024 cells all take points, and every lidar
-    holds cells in the image, so a lost or corrupted point of any lidar can change it"""
+def check_flood(engine, partition, bank, counts, waiting):
+    """every point is kept and goes to its bank, the lead-in one bank after another, the flooded bank's 1024
+    cells all take points and every lidar holds cells of it, so a lost or corrupted point of any lidar can
+    change the image"""
+    assert bench_lead_in() == WAIT_LEAD_IN, bench_lead_in()
     cells = bank_cells(partition, bank)
     assert len(cells) == model.BANK_WORDS * model.SLOTS, len(cells)
     used = set()
+    lead_in = set()
     for source in range(LANES):
         items = engine.frame_items(source, 0)
-        assert len(items) == counts[source], source
-        assert all((item.destination, item.bank) == (partition, bank) for item in items), source
-        used |= {(item.address, item.slot) for item in items}
+        start = WAIT_LEAD_IN if source == waiting else 0
+        assert len(items) == start + counts[source], source
+        for index, item in enumerate(items[:start]):
+            assert (item.destination, item.bank) == (partition, lead_in_bank(bank, index)), (source, index)
+            lead_in.add((item.bank, item.address, item.slot))
+        assert all((item.destination, item.bank) == (partition, bank) for item in items[start:]), source
+        used |= {(item.address, item.slot) for item in items[start:]}
     assert len(used) == len(cells), len(used)
+    assert len(lead_in) == WAIT_LEAD_IN, len(lead_in)
+
+    image = engine.readouts[0].image
     sensors = collections.Counter()
-    for beat in engine.readouts[0].image:
+    for column, row in cells:
+        value = model.image_cell(image, column, row)
+        assert value & model.RANGE_EMPTY != model.RANGE_EMPTY, (column, row)
+        sensors[(value >> 13) & 3] += 1
+    assert all(sensors[sensor] > 0 for sensor in range(LANES)), sensors
+
+    # the lead-in cells are the waiting lidar's alone
+    filled = collections.Counter()
+    for beat in image:
         for cell in range(4 * model.PARTITIONS):
             value = (beat >> (16 * cell)) & 0xFFFF
             if value & model.RANGE_EMPTY != model.RANGE_EMPTY:
-                sensors[(value >> 13) & 3] += 1
-    assert sum(sensors.values()) == len(cells) and all(sensors[sensor] > 0 for sensor in range(LANES)), sensors
+                filled[(value >> 13) & 3] += 1
+    assert sum(filled.values()) == len(cells) + WAIT_LEAD_IN, filled
+    assert filled[waiting] == sensors[waiting] + WAIT_LEAD_IN, (filled, sensors)
 
 
 def check_bank_wait(case, engine):
-    check_flood(engine, BANK_WAIT_PARTITION, BANK_WAIT_BANK, BANK_WAIT_POINTS)
+    check_flood(engine, BANK_WAIT_PARTITION, BANK_WAIT_BANK, BANK_WAIT_POINTS, BANK_WAIT_LANE)
 
 
 def check_bank_wait_partition0(case, engine):
-    check_flood(engine, PARTITION0_WAIT_PARTITION, PARTITION0_WAIT_BANK, PARTITION0_WAIT_POINTS)
+    check_flood(engine, PARTITION0_WAIT_PARTITION, PARTITION0_WAIT_BANK, PARTITION0_WAIT_POINTS,
+                PARTITION0_WAIT_LANE)
 
 
 def check_frame_end(case, engine):
@@ -1565,6 +1621,7 @@ def write_readme(directory, summaries):
         wait_partition=BANK_WAIT_PARTITION,
         wait_points_low=BANK_WAIT_POINTS[0],
         wait_points_high=BANK_WAIT_POINTS[3],
+        wait_lead_in=WAIT_LEAD_IN,
         frame_end_frames=FRAME_END_FRAMES,
         frame_end_points=FRAME_END_POINTS,
         p0_wait_bank=PARTITION0_WAIT_BANK,
@@ -1930,14 +1987,21 @@ bank_wait
 ~~~~~~~~~
 
 The bounded wait of the bank arbitration, replayed by the phase_locked run after the phase_locked case and
-a core reset: no ingest gaps, readout_tready high. The lidars are mounted as in phase_locked. Every point
-of every lidar lands in bank {wait_bank} of partition {wait_partition}, at the centre of one of the bank's 1024 cells (its
-256 words, four cells each), with a random range between 10 and 80 m. Each lidar visits the cells in a
-random order of its own, every cell once before any cell again. Lidars 0 to 2 send {wait_points_low} points each
-and lidar 3 sends {wait_points_high}, so the bank is contended for as long as lidars 0 to 2 have points, and lidar 3's
-points are taken only through the bound on the wait. The generator checks that every point is kept and
-lands in that bank, that every cell of the bank takes points, and that every lidar holds cells of the
-image. The frame is exact.
+a core reset: no ingest gaps, readout_tready high. The lidars are mounted as in phase_locked. Lidars 0 to 2
+send {wait_points_low} points each to bank {wait_bank} of partition {wait_partition}, each at the centre of one of the bank's 1024 cells
+(its 256 words, four cells each), with a random range between 10 and 80 m. Each lidar visits the cells in a
+random order of its own, every cell once before any cell again. Lidar 3 first sends a lead-in of {wait_lead_in} points
+to the other seven banks of the partition in turn, each point at a cell of its own, and then {wait_points_high}
+points to bank {wait_bank} in the same way as the others.
+
+The lead-in is taken without contention while lidars 0 to 2 share bank {wait_bank}, so lidar 3 has had more points
+taken in the frame than each of them until well after the testbench's window and never gets first place.
+Its points in bank {wait_bank} are therefore taken only through the bound on the wait. The testbench counts the
+same lead-in and opens its window only once no lead-in point can be left in lane 3.
+
+The generator checks that every point is kept and lands in its bank, the lead-in in turn, that every
+cell of bank {wait_bank} takes points and every lidar holds cells of it, that the cells of the lead-in hold lidar
+3's points alone, and that the testbench counts the same lead-in. The frame is exact.
 
 {facts[bank_wait]}
 
@@ -1946,10 +2010,11 @@ bank_wait_partition0
 
 The bounded wait of the bank arbitration in partition 0, replayed by the phase_locked run after bank_wait
 and a core reset: no ingest gaps, readout_tready high. It is built as bank_wait, with a random order and
-ranges of its own, but every point lands in bank {p0_wait_bank} of partition {p0_wait_partition}. Lidars 0, 1 and 3 send
-{p0_flood_points} points each and lidar 2 sends {p0_waiting_points}, so lidar 2 waits behind two lower-numbered lidars and ahead of
-a higher-numbered one, and its points are taken only through the bound on the wait. The generator checks
-the same as for bank_wait. The frame is exact.
+ranges of its own, but in bank {p0_wait_bank} of partition {p0_wait_partition} with lidar 2 waiting. Lidars 0, 1 and 3 send
+{p0_flood_points} points each to that bank, and lidar 2 sends the same lead-in to the other banks of the partition and
+then {p0_waiting_points} points to that bank. Lidars on both sides of lidar 2 in number flood the bank, and its points
+there are taken only through the bound on the wait. The generator checks the same as for bank_wait. The
+frame is exact.
 
 {facts[bank_wait_partition0]}
 
