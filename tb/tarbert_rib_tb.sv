@@ -801,7 +801,7 @@ module tarbert_rib_tb;
   // so that no lead-in point is left in the lane. The run fails if that has not happened WAIT_WINDOW cycles
   // after the lead-in left the FIFO, because the bound gives at least WAIT_MINIMUM transfers in that time, more
   // than the LANE_SLACK needed.
-  localparam int WAIT_LEAD_IN = 2400;
+  localparam int WAIT_LEAD_IN = 1600;
   localparam int WAIT_LEAD_IN_ENTRIES = 1 + 5 + WAIT_LEAD_IN;
   localparam int WAIT_OPENING = WAIT_LEAD_IN_ENTRIES + FIFO_DEPTH + LANE_SLACK;
 

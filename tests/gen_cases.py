@@ -1023,23 +1023,23 @@ def phase_locked():
 # lidars 0 to 2 flood one bank of one partition while lidar 3 waits on it
 BANK_WAIT_PARTITION = 2
 BANK_WAIT_BANK = 5
-BANK_WAIT_POINTS = (2400, 2400, 2400, 600)
+BANK_WAIT_POINTS = (1900, 1900, 1900, 600)
 BANK_WAIT_LANE = 3
 
 # the same in bank 7 of partition 0 with lidar 2 waiting, so that lidars on both sides of it in number
 # flood the bank
 PARTITION0_WAIT_PARTITION = 0
 PARTITION0_WAIT_BANK = 7
-PARTITION0_WAIT_POINTS = (2400, 2400, 600, 2400)
+PARTITION0_WAIT_POINTS = (1900, 1900, 600, 1900)
 PARTITION0_WAIT_LANE = 2
 
 # The waiting lidar first sends WAIT_LEAD_IN points to the other seven banks of the partition, one bank after
-# another, which are taken without contention at the ingest rate in about 3200 core cycles (3500 at 1.1 GHz).
+# another, which are taken without contention at the ingest rate in about 2100 core cycles (2400 at 1.1 GHz).
 # The flooding lidars share one bank at one point every two cycles, so by the end of the testbench's window,
-# about 10000 cycles in, each has had some 1700 points taken and still has points to send. The waiting
+# about 9300 cycles in, each has had at most 1450 points taken and still has points to send. The waiting
 # lidar's count stays above theirs, first place never goes to it, and its points in the flooded bank are
 # taken only through the bound on the wait.
-WAIT_LEAD_IN = 2400
+WAIT_LEAD_IN = 1600
 
 
 def bench_lead_in():
