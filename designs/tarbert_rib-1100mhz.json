@@ -67,9 +67,7 @@
       "+test=status",
       "+test=shift",
       "+test=geometry +case=body",
-      "+test=phase_locked",
-      "+test=ingest_pulse",
-      "+test=turning"
+      "+test=phase_locked"
     ]
   },
   "spec": "doc/interface.rst",

@@ -193,6 +193,7 @@ module tarbert_rib_tb;
   longint core_cycles = 0;
   longint readout_cycles = 0;
   int points_total = 0;
+  int points_base = 0;
   longint first_point_cycle = -1;
   longint last_point_cycle = -1;
   longint first_point_readout = 0;
@@ -760,9 +761,9 @@ module tarbert_rib_tb;
       fail("no point beats were accepted");
       return;
     end
-    rate = real'(points_total) / real'(cycles);
-    note($sformatf("%0d point beats in %0d core cycles outside readout (%0d cycles of readout excluded)", points_total,
-                   cycles, last_point_readout - first_point_readout));
+    rate = real'(points_total - points_base) / real'(cycles);
+    note($sformatf("%0d point beats in %0d core cycles outside readout (%0d cycles of readout excluded)",
+                   points_total - points_base, cycles, last_point_readout - first_point_readout));
   endtask
 
   task automatic print_rate();
@@ -778,6 +779,10 @@ module tarbert_rib_tb;
 
   task automatic rate_run(string name);
     real rate;
+
+    // a replay after others in the same run is measured from its own first point beat
+    points_base = points_total;
+    first_point_cycle = -1;
     replay(name, 0, READY_HIGH);
     measure_rate(rate);
     note($sformatf("%s rate %0.3f points per core cycle (at least %0.1f)", name, rate, REPLAY_RATE));
@@ -1402,6 +1407,8 @@ module tarbert_rib_tb;
       "ingest_reset": begin
         reset_run("ingest_reset", 1'b0);
         reset_run("ingest_reset_seek", 1'b0);
+        rewind_sources();
+        ingest_pulse_run();
       end
       "core_reset": begin
         reset_run("core_reset", 1'b1);
@@ -1415,9 +1422,9 @@ module tarbert_rib_tb;
         bank_wait_run("bank_wait", 3);
         rewind_sources();
         bank_wait_run("bank_wait_partition0", 2);
+        rewind_sources();
+        rate_run("turning");
       end
-      "ingest_pulse": ingest_pulse_run();
-      "turning": rate_run("turning");
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
