@@ -9,7 +9,9 @@ import subprocess
 import sys
 
 REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
-RUNS = ("turning", "phase_locked")
+# the phase_locked run replays the phase_locked case, the bank wait cases and then turning
+RUN = "phase_locked"
+REPLAYS = ("turning", "phase_locked")
 DEPTH_LINE = re.compile(r"(parameter\s+int\s+BANK_QUEUE_DEPTH\s*=\s*)\d+(\s*;)")
 RATE_LINE = re.compile(r"(\w+) rate ([0-9.]+) points per core cycle")
 BENCH_FILES = ("bench_support.sv", "clock_source.sv", "ingest_source.sv", "readout_sink.sv",
@@ -39,18 +41,17 @@ def build(folder, rtl):
     return result.returncode == 0
 
 
-def run(folder, name, period):
-    command = [str(folder / "obj_dir" / "bench"), f"+test={name}", f"+period_ns={period}",
+def run(folder, period):
+    command = [str(folder / "obj_dir" / "bench"), f"+test={RUN}", f"+period_ns={period}",
                f"+cases={REPOSITORY / 'tests' / 'cases'}"]
     result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
-    (folder / f"{name}.log").write_text(result.stdout + result.stderr)
-    rate = None
+    (folder / f"{RUN}.log").write_text(result.stdout + result.stderr)
+    rates = {}
     for line in result.stdout.splitlines():
         match = RATE_LINE.search(line)
-        if match and match.group(1) == name:
-            rate = float(match.group(2))
-            break
-    return rate, "BENCH PASS" in result.stdout
+        if match and match.group(1) in REPLAYS and match.group(1) not in rates:
+            rates[match.group(1)] = float(match.group(2))
+    return rates, "BENCH PASS" in result.stdout
 
 
 def main():
@@ -64,7 +65,7 @@ def main():
         raise SystemExit("the scratch folder must lie outside the repository")
 
     faults = 0
-    print(f"{'depth':>5}  " + "  ".join(f"{name:>18}" for name in RUNS))
+    print(f"{'depth':>5}  " + "  ".join(f"{name:>12}" for name in REPLAYS) + f"  {RUN + ' run':>17}")
     for depth in args.depths:
         folder = scratch / f"depth_{depth}"
         rtl = copy_rtl(folder, depth)
@@ -72,15 +73,15 @@ def main():
             print(f"{depth:>5}  build failed, see {folder / 'build.log'}")
             faults += 1
             continue
+        rates, passed = run(folder, args.period_ns)
         cells = []
-        for name in RUNS:
-            rate, passed = run(folder, name, args.period_ns)
-            if rate is None:
-                faults += 1
-                cells.append(f"{'no rate':>18}")
+        for name in REPLAYS:
+            if name in rates:
+                cells.append(f"{rates[name]:>12.3f}")
             else:
-                cells.append(f"{rate:>8.3f} {'pass' if passed else 'fail':>9}")
-        print(f"{depth:>5}  " + "  ".join(cells), flush=True)
+                faults += 1
+                cells.append(f"{'no rate':>12}")
+        print(f"{depth:>5}  " + "  ".join(cells) + f"  {'pass' if passed else 'fail':>17}", flush=True)
     return 1 if faults else 0
 
 
