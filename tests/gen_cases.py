@@ -2184,10 +2184,10 @@ them for every position of every lane within {held_reach} entries after its mark
 ingest_pulse
 ~~~~~~~~~~~~
 
-Ingest resets shorter than a clk_ingest period, run as ``+test=ingest_pulse``: no ingest gaps,
-readout_tready high. Each lane of frames 1 to {pulse_frames} sends a configuration packet, 16 points, a
-second packet, 16 more points and the marker, one firing of 32 beams a frame under the poses of the reset
-cases. Before reset k (k from 0 to {pulse_last}) every lane is held in frame k + 1 at one of four entries:
+Ingest resets shorter than a clk_ingest period, replayed by the ingest_reset run after ingest_reset_seek
+and a core reset: no ingest gaps, readout_tready high. Each lane of frames 1 to {pulse_frames} sends a
+configuration packet, 16 points, a second packet, 16 more points and the marker, one firing of 32 beams a
+frame under the poses of the reset cases. Before reset k (k from 0 to {pulse_last}) every lane is held in frame k + 1 at one of four entries:
 its marker, the second packet's header, that packet's second payload beat, or the sixth point of the
 first half. Lane s takes the entry (k + s) mod 4 of that list, so each reset has one lane at each kind
 and each lane meets every kind twice. The entry a lane offers through the reset is the first that lane
@@ -2201,18 +2201,19 @@ the last reset. All frames are exact.
 turning
 ~~~~~~~
 
-Four lidars that turn together with mixed channel orders, run as ``+test=turning``: no ingest gaps,
-readout_tready high. The lidars are mounted as in phase_locked. They start at vehicle azimuths
-{turning_azimuths} degrees and step {turning_step} degrees a firing, and each sends {turning_frames}
-frames of {turning_firings} firings of 64 points, with a configuration packet after every marker.
-Lidars 0, 1 and 2 fire in the four-block order of phase_locked and lidar 3 in ascending order. The first
-firings of the four lie in one partition, those of lidars 1 and 2 on the same banks and that of lidar 0
-one bank ahead. Lidar 3 starts 3.86 columns into its column group of four and lidars 0 to 2 less than
-one column into theirs, so lidar 3 enters each next group 6 or 7 firings before them and stands in the
-next partition in most firings. Ranges are random between 10 and 80 m. The generator checks that
-every firing of every lidar is kept in one column, the row order, and the first firings' partition and
-banks. The testbench measures the point rate as for the workload figure and requires at least 2.4 points
-per core cycle. All frames are exact.
+Four lidars that turn together with mixed channel orders, replayed by the phase_locked run after
+bank_wait_partition0 and a core reset: no ingest gaps, readout_tready high. The lidars are mounted as in
+phase_locked. They start at vehicle azimuths {turning_azimuths} degrees and step {turning_step} degrees a
+firing, and each sends {turning_frames} frames of {turning_firings} firings of 64 points, with a
+configuration packet after every marker. Lidars 0, 1 and 2 fire in the four-block order of phase_locked
+and lidar 3 in ascending order. Only the first firing of the four lidars lies in one partition, with
+lidars 1 and 2 on the same banks and lidar 0 one bank ahead of them. Lidar 3 starts 3.86 columns into its
+column group of four and lidars 0 to 2 less than one column into theirs, so lidar 3 enters each next
+group 6 or 7 firings before them and is in the next partition in most firings. Ranges are random between
+10 and 80 m. The generator checks that every firing of every lidar is kept in one column, the row order,
+and the partition and banks of the first firing. The testbench measures the point rate as for the
+workload figure, from the replay's own first point beat, and requires at least 2.4 points per core cycle.
+All frames are exact.
 
 {facts[turning]}
 """
