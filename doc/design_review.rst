@@ -276,7 +276,7 @@ F6    serious   After an ingest reset pulse that held no            The ingest s
                 register: the asynchronous copy was released                                                      and counters after each
                 before the clocked copy had cleared tready_q.
 F7    serious   Three four-block lidars and one ascending lidar     First place passes every 8 cycles to the      turning: at least 2.4 points per cycle; the
-                turning together at one partition gave 2.24         input, among those whose point waits, with    queue study's turning patterns at depths 2
+                turning together from one partition gave 2.24       input, among those whose point waits, with    queue study's turning patterns at depths 2
                 points per cycle: each bank took the point of the   the fewest points taken in the frame.         to 8
                 lowest-numbered input, so the ascending lidar lost
                 every contested grant and sent the rest of each

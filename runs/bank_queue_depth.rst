@@ -3,30 +3,42 @@ Bank queue depth
 
 ``BANK_QUEUE_DEPTH`` is the depth nearest 27,000 partition cells among those at which the queue
 study reaches 2.4 points per cycle. The study (*Bank queue depth study*, this folder) models the
-bank arbitration of ``rib_bank_switch``, in which each bank takes the point of the lowest-numbered
-requesting input and an input that has seen its bank take 15 points of others while it waited comes
-first (``BANK_WAIT_LIMIT``), with the registered full flag that ``rib_bank_queue`` builds.
+bank arbitration of ``rib_bank_switch``, with the registered full flag that ``rib_bank_queue``
+builds. Each bank takes the point of the input in first place, else of the lowest-numbered requesting
+input, and an input that has seen its bank take 15 points of others while it waited comes before
+every input that has not (``BANK_WAIT_LIMIT``). Every 8 cycles (``FIRST_PLACE_PERIOD``) first place
+goes to the input with the fewest points taken in the frame among those whose point was not taken.
 
 Under that arbitration every depth from 3 to 8 reaches 2.4 in every pattern: lidars sweeping or all
 four aimed at one partition, of one channel order (runs of one, two or four points on one bank) or of
-mixed orders, phase-locked or at random phases, with 2.994 as the lowest figure. Depth 2 reaches it
-for lidars of one order and for ascending mixed with pairs (2.439), and misses it with ascending,
-pairs and four-block mixed (2.302).
+mixed orders, phase-locked or at random phases, and lidars of mixed orders turning together from one
+partition, at one rate or at several, with 2.608 as the lowest figure. Depth 2 misses it with mixed
+orders aimed at one partition at random phases (2.130).
 
-The arbitration was changed because the round robin that started after the last winner kept
-phase-locked lidars in step: they finished their runs on one bank together and met again at the
-next, so only one or two banks were busy. Four phase-locked lidars firing the four-block order at
-one partition gave 1.62 points per cycle at depth 3 and 1.26 at depth 8 on the RTL, and the study's
-aimed pairs pattern gave 2.000 at depth 4 and 1.601 at depths 5 to 8, so only depths 2 and 3
-reached 2.4. A first change, in which a bank's last winner kept first place for up to four grants,
-fixed lidars of one order but in the study fell to 2.033 to 2.040 with ascending mixed with pairs
-aimed at one partition, and to 1.722 to 1.970 with three orders, at every depth. The choice between
-the two is in the run record *Release 1.3*.
+The testbench measures two of the patterns on the RTL. ``scripts/bench/queue_depth_rates.py`` builds
+the bench on a copy of ``rtl/`` with only the depth changed and runs its phase_locked run, which
+replays four phase-locked four-block lidars aimed at one partition and then three four-block lidars
+and one ascending lidar turning together (the turning case). At 1.0 GHz, on the RTL and bench of
+2e07371:
 
-Under the round robin the model gave 2.739 at depth 3 for the RTL's four-block case, where the RTL
-gave 1.62, and 1.231 at depth 8 where the RTL gave 1.26: phase-locked lidars fell into step or out of
-it on timing that the model leaves out. The testbench's phase_locked run measures the case on the RTL
-at the delivered depth (3.077 points per cycle).
+=====  ==================  ============  ==========================
+depth  phase-locked        turning       phase_locked run
+=====  ==================  ============  ==========================
+3      3.071               3.074         pass
+4      3.075               3.024         pass
+5      3.075               3.096         pass
+6      3.076               3.093         pass
+7      3.079               3.095         pass
+8      3.077               3.095         pass
+=====  ==================  ============  ==========================
+
+Before release 1.4 each bank took the point of the lowest-numbered requesting input. The turning case
+then gave 2.261 to 2.269 points per cycle at depths 3 to 8 on the RTL of ac8da32, and 2.20 to 2.26 in
+the model, since the ascending lidar lost every contested grant and sent the rest of each frame alone.
+Release 1.3 had chosen that rule over release 1.2's round robin, which started after the last winner
+and kept phase-locked lidars in step: four phase-locked lidars firing the four-block order at one
+partition gave 1.62 points per cycle at depth 3 and 1.26 at depth 8 on the RTL. The choice of rule is
+in the run records *Release 1.3* and *Release 1.4*.
 
 The partition was synthesized at each depth from the same RTL (commit bf0d914 with only the package
 parameter changed) and the same flow SDC, at the SS corner with LVT, RVT and SLVT cells, by the
@@ -51,4 +63,6 @@ depth 4, and had set depth 2; this sweep replaces it. The workload run of the te
 
 Every depth stays above the 27,000-cell estimate, by 15% at depth 3. The lane alone is about 20,300
 cells (transform 6.9k, azimuth CORDIC 6.0k, elevation CORDIC 5.6k). The count is reported as it is,
-not forced towards the estimate.
+not forced towards the estimate. The table above comes from bf0d914. At release 1.4 the partition
+synthesizes to 31,748 cells (5,918 flops) at depth 3, 18% over the estimate and 397 cells more than
+release 1.3's 31,351, most of them the four point counts and the choice of first place.
