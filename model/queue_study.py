@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import itertools
+import math
 import os
 import random
 import sys
@@ -15,6 +17,8 @@ SOURCES = 4
 FIFO_DEPTH = 128
 VOQ_DEPTH = 4
 BANK_WAIT_LIMIT = 15
+FIRST_PLACE_PERIOD = 8
+TAKEN_COUNT_LIMIT = 4095
 INPUT_BUFFER_DEPTH = 2
 WRITE_DELAY = 3
 FIRINGS_PER_COLUMN = 4
@@ -23,8 +27,15 @@ TARGET_RATE = 2.4
 DEPTHS = range(2, 9)
 RANDOM_PHASE_TRIALS = 8
 RANDOM_SEED = 2024
+TURN_STEP = 0.35
+TURN_STEPS = (0.1, 0.2, 0.35, 0.4)
+TURN_FRAMES = 3
+TURN_FIRINGS_PER_FRAME = 32
+TURN_AZIMUTHS = (14.28, 90.18, 189.11, 278.34)
+TURN_DRAWS = 8
 
 Point = collections.namedtuple("Point", "destination bank counted")
+Frames = collections.namedtuple("Frames", "frames")
 
 
 # traffic
@@ -119,6 +130,51 @@ def one_order_random_phase_trials():
     return [traffic for order in BEAM_ORDERS for traffic in random_phase_trials((order,) * SOURCES)]
 
 
+def turn_columns(azimuth, step, first, firings):
+    return [int(math.floor((azimuth + step * firing) * rib_model.COLUMNS / 360)) % rib_model.COLUMNS
+            for firing in range(first, first + firings)]
+
+
+def turning_frames(azimuths, orders, steps):
+    """frames of lidars that turn from the given azimuths, each by its own step a firing"""
+    frames = []
+    for frame in range(TURN_FRAMES):
+        first = frame * TURN_FIRINGS_PER_FRAME
+        frames.append([firing_traffic(turn_columns(azimuth, step, first, TURN_FIRINGS_PER_FRAME), order())
+                       for azimuth, order, step in zip(azimuths, orders, steps)])
+    return Frames(frames)
+
+
+def turning_mixed_trials():
+    """lidars turning together from azimuths whose first columns share one owner, every arrangement of
+    three four-block lidars and one ascending, and of four-block, pairs and two ascending"""
+    arrangements = sorted(set(itertools.permutations((four_block_beams,) * 3 + (ascending_beams,)))
+                          | set(itertools.permutations((four_block_beams, interleaved_beams,
+                                                        ascending_beams, ascending_beams))),
+                          key=lambda orders: [order.__name__ for order in orders])
+    return [turning_frames(TURN_AZIMUTHS, orders, (TURN_STEP,) * SOURCES) for orders in arrangements]
+
+
+def one_owner_azimuths(generator):
+    while True:
+        azimuths = [generator.uniform(0, 360) for _ in range(SOURCES)]
+        columns = [turn_columns(azimuth, 0, 0, 1)[0] for azimuth in azimuths]
+        if len({rib_model.owner(column >> 2) for column in columns}) == 1:
+            return azimuths
+
+
+def turning_rates_trials():
+    """lidars of random orders from random azimuths with one owner, each turning by a random step"""
+    generator = random.Random(RANDOM_SEED)
+    trials = []
+    for _ in range(TURN_DRAWS):
+        azimuths = one_owner_azimuths(generator)
+        orders = [generator.choice(BEAM_ORDERS) for _ in range(SOURCES)]
+        steps = [generator.choice(TURN_STEPS) for _ in range(SOURCES)]
+        trials.append(turning_frames(azimuths, orders, steps))
+    return trials
+
+
 SCENARIOS = (
     ("sweep, yaws 0/90/180/270",
      lambda: sweep_trials((0, 90, 180, 270)), False),
@@ -136,6 +192,8 @@ SCENARIOS = (
      lambda: random_phase_trials((ascending_beams, interleaved_beams, ascending_beams, interleaved_beams)), True),
     ("aimed, three orders, random phases",
      lambda: random_phase_trials((ascending_beams, interleaved_beams, four_block_beams, four_block_beams)), True),
+    ("turning together, mixed", turning_mixed_trials, True),
+    ("turning at several rates, mixed", turning_rates_trials, True),
 )
 MIXED_ORDERS = {name for name, _, mixed in SCENARIOS if mixed}
 
@@ -151,6 +209,9 @@ class Partition:
         self.queues = [collections.deque() for _ in range(rib_model.BANKS)]
         self.writes = [set() for _ in range(rib_model.BANKS)]
         self.waited = [0] * SOURCES
+        self.taken = [0] * SOURCES
+        self.first = 0
+        self.cycle = 0
 
     def issue(self, cycle):
         """a read in any cycle without the write of an earlier read"""
@@ -162,24 +223,38 @@ class Partition:
                 self.writes[bank].add(cycle + WRITE_DELAY)
 
     def arbitrate(self, queue_counts):
-        """each bank takes the point of its lowest-numbered requesting input; an input that has seen its bank
-        take BANK_WAIT_LIMIT points of others while it waited comes first, the lowest number first"""
+        """each bank takes the point of the input in first place, else of the lowest-numbered one; an input
+        that has seen its bank take BANK_WAIT_LIMIT points of others while it waited comes before every input
+        that has not; every FIRST_PLACE_PERIOD cycles first place goes to the input with a point waiting that
+        has had the fewest points taken, the lowest number on a tie"""
         if self.free_on_issue:
             queue_counts = [len(queue) for queue in self.queues]
         requests = collections.defaultdict(list)
         for source, buffer in enumerate(self.inputs):
             if buffer:
                 requests[buffer[0].bank].append(source)
+        takes = [0] * SOURCES
         for bank, sources in requests.items():
             if queue_counts[bank] >= self.queue_depth:
                 continue
-            winner = min(sources, key=lambda source: (self.waited[source] < BANK_WAIT_LIMIT, source))
+            winner = min(sources, key=lambda source: (self.waited[source] < BANK_WAIT_LIMIT,
+                                                      source != self.first, source))
             self.queues[bank].append(self.inputs[winner].popleft())
+            takes[winner] = 1
             for source in sources:
                 if source == winner:
                     self.waited[source] = 0
                 elif self.waited[source] < BANK_WAIT_LIMIT:
                     self.waited[source] += 1
+
+        # first place from the counts before this cycle's takes, among inputs whose point was not taken,
+        # for the next cycle on
+        waiting = [source for sources in requests.values() for source in sources if not takes[source]]
+        if self.cycle % FIRST_PLACE_PERIOD == 0 and waiting:
+            self.first = min(waiting, key=lambda source: (self.taken[source], source))
+        self.cycle += 1
+        halve = any(taken == TAKEN_COUNT_LIMIT and take for taken, take in zip(self.taken, takes))
+        self.taken = [(taken >> 1 if halve else taken) + take for taken, take in zip(self.taken, takes)]
 
 
 def simulate(traffic, queue_depth, free_on_issue=False):
@@ -251,6 +326,9 @@ def simulate(traffic, queue_depth, free_on_issue=False):
 
 
 def rate(traffic, queue_depth, free_on_issue=False):
+    """a trial of frames runs them one after another from empty queues, as readout holds every lane between them"""
+    if isinstance(traffic, Frames):
+        return case_rate(traffic.frames, queue_depth, free_on_issue)
     counted, cycles = simulate(traffic, queue_depth, free_on_issue)
     return counted / cycles
 
@@ -313,6 +391,11 @@ def study(free_on_issue):
 def reaching_depths(results):
     return [depth for index, depth in enumerate(DEPTHS)
             if min(rates[index] for _, rates in results) >= TARGET_RATE]
+
+
+def word_list(words, conjunction):
+    """the words joined with commas and the conjunction before the last"""
+    return ", ".join(words[:-1]) + " " + conjunction + " " + words[-1]
 
 
 def depth_list(depths):
@@ -396,15 +479,17 @@ def report(registered, free, workload, command):
         "cycles in four and read at most once a cycle into that source's four virtual output queues ({} "
         "entries each), every partition's four two-entry input buffers, per-bank arbitration over the four "
         "inputs with at most one point per bank queue per cycle and head-of-line blocking, the bank queues, "
-        "and eight banks per partition. Each bank takes the point of its lowest-numbered requesting input, "
-        "and an input that has seen its bank take {} points of others while it waited comes first, the "
-        "lowest number first among such inputs. "
+        "and eight banks per partition. Each bank takes the point of the input in first place, else of the "
+        "lowest-numbered requesting input, and an input that has seen its bank take {} points of others "
+        "while it waited comes before every input that has not. Every {} cycles first place goes to the "
+        "input with the fewest points taken among those whose point was not taken in that cycle, the lowest "
+        "number on a tie. "
         "A bank's single port issues the read of the point "
         "at the head of its queue, no earlier than the cycle after the point entered the queue, in any "
         "cycle in which it does not write, and writes the merged word three cycles after the read, so a "
         "bank completes one point every two cycles on average. All four partitions are modelled. "
         "The lane pipeline's own registers are left out, and the traffic patterns below hold points only."
-        .format(FIFO_DEPTH, VOQ_DEPTH, BANK_WAIT_LIMIT),
+        .format(FIFO_DEPTH, VOQ_DEPTH, BANK_WAIT_LIMIT, FIRST_PLACE_PERIOD),
         "",
         "Each lidar sends {} firings of 64 rows, {} firings per column, in one of three orders. Ascending "
         "fires rows 0 to 63 in order, which spreads a firing over the eight banks in turn. Pairs fires rows "
@@ -424,6 +509,18 @@ def report(registered, free, workload, command):
         "points read from the four FIFOs divided by the cycles from the first to the last read, at most "
         "3.0.".format(FIRINGS_PER_LIDAR, FIRINGS_PER_COLUMN, RANDOM_PHASE_TRIALS, RANDOM_PHASE_TRIALS),
         "",
+        "In the turning patterns the lidars send {} frames of {} firings, and every frame runs from empty "
+        "queues as readout holds every lane between frames, so a frame ends only when its slowest lidar has "
+        "sent it. Turning together, the lidars start at azimuths of {} degrees, whose first firings have "
+        "one owner, and turn {} degrees a firing. The first firings of the four land in one "
+        "partition, and in most firings after it lidar 3 is one column group ahead, in the next partition. "
+        "The figure is the lowest "
+        "over every arrangement of three four-block lidars with one ascending, and of four-block, pairs and "
+        "two ascending. At several rates, each of {} draws gives every lidar a random order, a random "
+        "azimuth (the four first firings with one owner) and a step of {} degrees a firing."
+        .format(TURN_FRAMES, TURN_FIRINGS_PER_FRAME, word_list([str(azimuth) for azimuth in TURN_AZIMUTHS], "and"),
+                TURN_STEP, TURN_DRAWS, word_list([str(step) for step in TURN_STEPS], "or")),
+        "",
         "With a registered full flag (a bank queue takes a point only when its count at the start of the "
         "cycle is below the depth):",
         "",
@@ -436,9 +533,10 @@ def report(registered, free, workload, command):
         verdict(registered)[:-1] + " with the registered full flag, which is how the bank queue's ready "
         "is built. " + verdict(free)[:-1] + " when the issue frees the entry in the same cycle. "
         "At the planned depth of 4 the lowest figure is {:.3f} with the registered full flag. ".format(min(rates[DEPTHS.index(4)] for _, rates in registered))
-        + order_findings(registered) + " The lowest-numbered lidar passes its whole run on a bank before the "
-        "others, so phase-locked lidars leave each bank one after another and spread over the banks, and "
-        "no bank is held for a lidar that has no further point there.",
+        + order_findings(registered) + " Between two choices of first place, the input in first place and "
+        "then the lowest-numbered one pass their whole runs on a bank before the others, so phase-locked "
+        "lidars leave each bank one after another and spread over the banks. A lidar that falls behind gets "
+        "first place and keeps it until it has caught up, so the lidars of one frame finish together.",
     ]
     if workload:
         text += [
