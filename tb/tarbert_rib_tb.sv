@@ -1424,6 +1424,8 @@ module tarbert_rib_tb;
         bank_wait_run("bank_wait_partition0", 2);
         rewind_sources();
         rate_run("turning");
+        rewind_sources();
+        bank_wait_run("bank_wait_bank0", 3);
       end
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase

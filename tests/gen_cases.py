@@ -1067,6 +1067,13 @@ PARTITION0_WAIT_BANK = 7
 PARTITION0_WAIT_POINTS = (1900, 1900, 600, 1900)
 PARTITION0_WAIT_LANE = 2
 
+# the same in bank 0 of partition 0 with lidar 3 waiting, so that the first bank of the partition sees
+# urgent waits
+BANK0_WAIT_PARTITION = 0
+BANK0_WAIT_BANK = 0
+BANK0_WAIT_POINTS = (1900, 1900, 1900, 600)
+BANK0_WAIT_LANE = 3
+
 # The waiting lidar first sends WAIT_LEAD_IN points to the other seven banks of the partition, one bank after
 # another, which are taken without contention at the ingest rate in about 2100 core cycles (2400 at 1.1 GHz).
 # The flooding lidars share one bank at one point every two cycles, so by the end of the testbench's window,
@@ -1140,6 +1147,13 @@ def bank_wait_partition0():
     that bank"""
     return bank_flood("bank_wait_partition0", PARTITION0_WAIT_PARTITION, PARTITION0_WAIT_BANK,
                       PARTITION0_WAIT_POINTS, PARTITION0_WAIT_LANE, 41)
+
+
+def bank_wait_bank0():
+    """lidars 0 to 2 on bank 0 of partition 0, lidar 3 on the other banks of the partition and then on that
+    bank"""
+    return bank_flood("bank_wait_bank0", BANK0_WAIT_PARTITION, BANK0_WAIT_BANK, BANK0_WAIT_POINTS, BANK0_WAIT_LANE,
+                      43)
 
 
 # four lidars turning together from their own first azimuths, three in four-block order and one ascending
@@ -1252,7 +1266,7 @@ def readout_reset():
 
 CASE_BUILDERS = (workload, geometry_uncut, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
                  body, body_markers, phase_locked, bank_wait, bank_wait_partition0, frame_end, status_pulse, readout_reset,
-                 ingest_pulse, turning)
+                 ingest_pulse, turning, bank_wait_bank0)
 
 # the cases that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
@@ -1620,6 +1634,10 @@ def check_bank_wait_partition0(case, engine):
                 PARTITION0_WAIT_LANE)
 
 
+def check_bank_wait_bank0(case, engine):
+    check_flood(engine, BANK0_WAIT_PARTITION, BANK0_WAIT_BANK, BANK0_WAIT_POINTS, BANK0_WAIT_LANE)
+
+
 def check_frame_end(case, engine):
     """every point is kept, and the points of each frame fall on 32 different banks"""
     for frame in range(FRAME_END_FRAMES):
@@ -1649,7 +1667,8 @@ CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry":
                "phase_locked": check_phase_locked, "bank_wait": check_bank_wait,
                "bank_wait_partition0": check_bank_wait_partition0, "frame_end": check_frame_end,
                "status_pulse": check_status_pulse,
-               "readout_reset": check_readout_reset, "turning": check_turning}
+               "readout_reset": check_readout_reset, "turning": check_turning,
+               "bank_wait_bank0": check_bank_wait_bank0}
 
 
 def check_sweep(summaries):
@@ -1759,6 +1778,10 @@ def write_readme(directory, summaries):
         p0_waiting_points=PARTITION0_WAIT_POINTS[2],
         pulse_frames=INGEST_PULSES + 1,
         pulse_last=INGEST_PULSES - 1,
+        bank0_wait_bank=BANK0_WAIT_BANK,
+        bank0_wait_partition=BANK0_WAIT_PARTITION,
+        bank0_flood_points=BANK0_WAIT_POINTS[0],
+        bank0_waiting_points=BANK0_WAIT_POINTS[3],
         turning_azimuths=", ".join(f"{azimuth:.2f}" for azimuth in TURNING_AZIMUTHS),
         turning_step=TURNING_STEP,
         turning_frames=TURNING_FRAMES,
@@ -2216,6 +2239,19 @@ workload figure, from the replay's own first point beat, and requires at least 2
 All frames are exact.
 
 {facts[turning]}
+
+bank_wait_bank0
+~~~~~~~~~~~~~~~
+
+The bounded wait in bank {bank0_wait_bank} of partition {bank0_wait_partition}, replayed by the phase_locked run after turning and a core
+reset: no ingest gaps, readout_tready high. It is built as bank_wait, with a random order and ranges of
+its own. Lidars 0 to 2 send {bank0_flood_points} points each to that bank, and lidar 3 sends the same lead-in to the
+other banks of the partition and then {bank0_waiting_points} points to that bank. The other flood cases leave this bank
+without contention. Here lidar 3 becomes urgent again and again while lidars 0 to 2 request the bank,
+so the order of urgent and other inputs is exercised in the arbitration of bank 0. The generator checks
+the same as for bank_wait. The frame is exact.
+
+{facts[bank_wait_bank0]}
 """
 
 
