@@ -773,8 +773,8 @@ module tarbert_rib_tb;
       $display("FIGURE points_per_cycle %0.3f", rate);
   endtask
 
-  // four lidars at the full rate (phase_locked, turning): at least 2.4 points per core cycle, measured as the
-  // workload's figure but not printed as it
+  // four lidars at the full rate (phase_locked, turning, aimed_mixed): at least 2.4 points per core cycle,
+  // measured as the workload's figure but not printed as it
   localparam real REPLAY_RATE = 2.4;
 
   task automatic rate_run(string name);
@@ -1426,6 +1426,8 @@ module tarbert_rib_tb;
         rate_run("turning");
         rewind_sources();
         bank_wait_run("bank_wait_bank0", 3);
+        rewind_sources();
+        rate_run("aimed_mixed");
       end
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase

@@ -1191,6 +1191,39 @@ def turning():
     return case
 
 
+# four lidars aimed at partition 0's column groups from local groups of their own, lidars 0 to 2 in
+# four-block order and lidar 3 ascending, two firings a column
+AIMED_GROUPS = (1, 8, 16, 24)
+AIMED_FRAMES = 3
+AIMED_FIRINGS = 32
+
+
+def aimed_mixed_column(lane, firing):
+    """the column of partition 0 that the firing hits, a quarter or three quarters into it"""
+    columns = queue_study.owned_columns(0)
+    return columns[(4 * AIMED_GROUPS[lane] + firing // 2) % len(columns)] + 0.25 + 0.5 * (firing % 2)
+
+
+def aimed_mixed():
+    """every lane one beat a cycle into partition 0, each frame opened by a transform packet"""
+    case = Case("aimed_mixed")
+    generator = random.Random(53)
+    case.marker_all(0)
+    firing = 0
+    for frame in range(1, AIMED_FRAMES + 1):
+        for lane, pose in enumerate(PHASE_LOCKED_POSES):
+            case.add(lane, model.config_packet(pose_transform(pose)))
+        for _ in range(AIMED_FIRINGS):
+            for lane, pose in enumerate(PHASE_LOCKED_POSES):
+                column = aimed_mixed_column(lane, firing)
+                case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column, row + 0.5,
+                                                                                   generator.uniform(1000, 8000))))
+                                for row in turning_beams(lane)])
+            firing += 1
+        case.marker_all(frame)
+    return case
+
+
 # frames in which every point has a bank of its own: point k of lidar s goes to partition k mod 4 and bank
 # 2s + k div 4, so the 32 points of a frame cover the 32 banks once
 FRAME_END_FRAMES = 4
@@ -1266,7 +1299,7 @@ def readout_reset():
 
 CASE_BUILDERS = (workload, geometry_uncut, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
                  body, body_markers, phase_locked, bank_wait, bank_wait_partition0, frame_end, status_pulse, readout_reset,
-                 ingest_pulse, turning, bank_wait_bank0)
+                 ingest_pulse, turning, bank_wait_bank0, aimed_mixed)
 
 # the cases that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
@@ -1585,6 +1618,27 @@ def check_turning(case, engine):
             assert len(engine.frame_items(source, frame)) == TURNING_FIRINGS * beats, (source, frame)
 
 
+def check_aimed_mixed(case, engine):
+    """every firing of every lidar is kept in its column with its own beam order, and every point goes to
+    partition 0"""
+    beats = model.ROWS
+    for firing in range(AIMED_FRAMES * AIMED_FIRINGS):
+        frame = firing // AIMED_FIRINGS
+        for lane, pose in enumerate(PHASE_LOCKED_POSES):
+            transform = pose_transform(pose)
+            start = 1 + (frame + 1) * len(model.config_packet(transform)) + firing * beats + frame
+            points = case.lanes[lane][start:start + beats]
+            results = [model.locate(transform, *(model.field(beat[1], low) for low in (0, 16, 32))) for beat in points]
+            assert all(result.drop is None for result in results), (lane, firing)
+            assert [result.row for result in results] == turning_beams(lane), (lane, firing)
+            assert {result.column for result in results} == {int(aimed_mixed_column(lane, firing))}, (lane, firing)
+            items = [model.cell_item(result.column, result.row, result.code) for result in results]
+            assert all(item.destination == 0 for item in items), (lane, firing)
+    for source in range(LANES):
+        for frame in range(AIMED_FRAMES):
+            assert len(engine.frame_items(source, frame)) == AIMED_FIRINGS * beats, (source, frame)
+
+
 def check_flood(engine, partition, bank, counts, waiting):
     """every point is kept and goes to its bank, the lead-in one bank after another, the flooded bank's 1024
     cells all take points and every lidar holds cells of it, so a lost or corrupted point of any lidar can
@@ -1668,7 +1722,7 @@ CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry":
                "bank_wait_partition0": check_bank_wait_partition0, "frame_end": check_frame_end,
                "status_pulse": check_status_pulse,
                "readout_reset": check_readout_reset, "turning": check_turning,
-               "bank_wait_bank0": check_bank_wait_bank0}
+               "bank_wait_bank0": check_bank_wait_bank0, "aimed_mixed": check_aimed_mixed}
 
 
 def check_sweep(summaries):
@@ -1782,6 +1836,9 @@ def write_readme(directory, summaries):
         bank0_wait_partition=BANK0_WAIT_PARTITION,
         bank0_flood_points=BANK0_WAIT_POINTS[0],
         bank0_waiting_points=BANK0_WAIT_POINTS[3],
+        aimed_groups=", ".join(str(group) for group in AIMED_GROUPS[:-1]) + f" and {AIMED_GROUPS[-1]}",
+        aimed_frames=AIMED_FRAMES,
+        aimed_firings=AIMED_FIRINGS,
         turning_azimuths=", ".join(f"{azimuth:.2f}" for azimuth in TURNING_AZIMUTHS),
         turning_step=TURNING_STEP,
         turning_frames=TURNING_FRAMES,
@@ -2252,6 +2309,23 @@ so the order of urgent and other inputs is exercised in the arbitration of bank 
 the same as for bank_wait. The frame is exact.
 
 {facts[bank_wait_bank0]}
+
+aimed_mixed
+~~~~~~~~~~~
+
+Four lidars aimed at partition 0 with mixed channel orders, replayed last by the phase_locked run after
+bank_wait_bank0 and a core reset: no ingest gaps, readout_tready high. The lidars are mounted as in
+phase_locked, and every firing lands in a column that partition 0 owns. Lidars 0 to 3 start at local
+column groups {aimed_groups} of the partition. Each fires twice in a column and then moves to the
+partition's next column. Each lidar sends {aimed_frames} frames of {aimed_firings} firings of 64 points, with a configuration
+packet after every marker. Lidars 0, 1 and 2 fire in the four-block order of phase_locked and lidar 3 in
+ascending order. All four lanes share the eight banks of partition 0, so the rate depends on how first
+place passes among them. Ranges are random between 10 and 80 m. The generator checks that every firing
+of every lidar is kept in its column with its row order, and that every point goes to partition 0. The
+testbench measures the point rate as for turning and requires at least 2.4 points per core cycle. All
+frames are exact.
+
+{facts[aimed_mixed]}
 """
 
 
