@@ -1067,6 +1067,13 @@ PARTITION0_WAIT_BANK = 7
 PARTITION0_WAIT_POINTS = (1900, 1900, 600, 1900)
 PARTITION0_WAIT_LANE = 2
 
+# the same in bank 0 of partition 0 with lidar 3 waiting, so that the first bank of the partition sees
+# urgent waits
+BANK0_WAIT_PARTITION = 0
+BANK0_WAIT_BANK = 0
+BANK0_WAIT_POINTS = (1900, 1900, 1900, 600)
+BANK0_WAIT_LANE = 3
+
 # The waiting lidar first sends WAIT_LEAD_IN points to the other seven banks of the partition, one bank after
 # another, which are taken without contention at the ingest rate in about 2100 core cycles (2400 at 1.1 GHz).
 # The flooding lidars share one bank at one point every two cycles, so by the end of the testbench's window,
@@ -1142,6 +1149,13 @@ def bank_wait_partition0():
                       PARTITION0_WAIT_POINTS, PARTITION0_WAIT_LANE, 41)
 
 
+def bank_wait_bank0():
+    """lidars 0 to 2 on bank 0 of partition 0, lidar 3 on the other banks of the partition and then on that
+    bank"""
+    return bank_flood("bank_wait_bank0", BANK0_WAIT_PARTITION, BANK0_WAIT_BANK, BANK0_WAIT_POINTS, BANK0_WAIT_LANE,
+                      43)
+
+
 # four lidars turning together from their own first azimuths, three in four-block order and one ascending
 TURNING_AZIMUTHS = (14.28, 90.18, 189.11, 278.34)
 TURNING_FRAMES = 3
@@ -1169,6 +1183,39 @@ def turning():
         for _ in range(TURNING_FIRINGS):
             for lane, pose in enumerate(PHASE_LOCKED_POSES):
                 column = turning_column(lane, firing)
+                case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column, row + 0.5,
+                                                                                   generator.uniform(1000, 8000))))
+                                for row in turning_beams(lane)])
+            firing += 1
+        case.marker_all(frame)
+    return case
+
+
+# four lidars aimed at partition 0's column groups from local groups of their own, lidars 0 to 2 in
+# four-block order and lidar 3 ascending, two firings a column
+AIMED_GROUPS = (1, 8, 16, 24)
+AIMED_FRAMES = 3
+AIMED_FIRINGS = 32
+
+
+def aimed_mixed_column(lane, firing):
+    """the column of partition 0 that the firing hits, a quarter or three quarters into it"""
+    columns = queue_study.owned_columns(0)
+    return columns[(4 * AIMED_GROUPS[lane] + firing // 2) % len(columns)] + 0.25 + 0.5 * (firing % 2)
+
+
+def aimed_mixed():
+    """every lane one beat a cycle into partition 0, each frame opened by a transform packet"""
+    case = Case("aimed_mixed")
+    generator = random.Random(53)
+    case.marker_all(0)
+    firing = 0
+    for frame in range(1, AIMED_FRAMES + 1):
+        for lane, pose in enumerate(PHASE_LOCKED_POSES):
+            case.add(lane, model.config_packet(pose_transform(pose)))
+        for _ in range(AIMED_FIRINGS):
+            for lane, pose in enumerate(PHASE_LOCKED_POSES):
+                column = aimed_mixed_column(lane, firing)
                 case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column, row + 0.5,
                                                                                    generator.uniform(1000, 8000))))
                                 for row in turning_beams(lane)])
@@ -1252,7 +1299,7 @@ def readout_reset():
 
 CASE_BUILDERS = (workload, geometry_uncut, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
                  body, body_markers, phase_locked, bank_wait, bank_wait_partition0, frame_end, status_pulse, readout_reset,
-                 ingest_pulse, turning)
+                 ingest_pulse, turning, bank_wait_bank0, aimed_mixed)
 
 # the cases that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
@@ -1571,6 +1618,27 @@ def check_turning(case, engine):
             assert len(engine.frame_items(source, frame)) == TURNING_FIRINGS * beats, (source, frame)
 
 
+def check_aimed_mixed(case, engine):
+    """every firing of every lidar is kept in its column with its own beam order, and every point goes to
+    partition 0"""
+    beats = model.ROWS
+    for firing in range(AIMED_FRAMES * AIMED_FIRINGS):
+        frame = firing // AIMED_FIRINGS
+        for lane, pose in enumerate(PHASE_LOCKED_POSES):
+            transform = pose_transform(pose)
+            start = 1 + (frame + 1) * len(model.config_packet(transform)) + firing * beats + frame
+            points = case.lanes[lane][start:start + beats]
+            results = [model.locate(transform, *(model.field(beat[1], low) for low in (0, 16, 32))) for beat in points]
+            assert all(result.drop is None for result in results), (lane, firing)
+            assert [result.row for result in results] == turning_beams(lane), (lane, firing)
+            assert {result.column for result in results} == {int(aimed_mixed_column(lane, firing))}, (lane, firing)
+            items = [model.cell_item(result.column, result.row, result.code) for result in results]
+            assert all(item.destination == 0 for item in items), (lane, firing)
+    for source in range(LANES):
+        for frame in range(AIMED_FRAMES):
+            assert len(engine.frame_items(source, frame)) == AIMED_FIRINGS * beats, (source, frame)
+
+
 def check_flood(engine, partition, bank, counts, waiting):
     """every point is kept and goes to its bank, the lead-in one bank after another, the flooded bank's 1024
     cells all take points and every lidar holds cells of it, so a lost or corrupted point of any lidar can
@@ -1620,6 +1688,10 @@ def check_bank_wait_partition0(case, engine):
                 PARTITION0_WAIT_LANE)
 
 
+def check_bank_wait_bank0(case, engine):
+    check_flood(engine, BANK0_WAIT_PARTITION, BANK0_WAIT_BANK, BANK0_WAIT_POINTS, BANK0_WAIT_LANE)
+
+
 def check_frame_end(case, engine):
     """every point is kept, and the points of each frame fall on 32 different banks"""
     for frame in range(FRAME_END_FRAMES):
@@ -1649,7 +1721,8 @@ CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry":
                "phase_locked": check_phase_locked, "bank_wait": check_bank_wait,
                "bank_wait_partition0": check_bank_wait_partition0, "frame_end": check_frame_end,
                "status_pulse": check_status_pulse,
-               "readout_reset": check_readout_reset, "turning": check_turning}
+               "readout_reset": check_readout_reset, "turning": check_turning,
+               "bank_wait_bank0": check_bank_wait_bank0, "aimed_mixed": check_aimed_mixed}
 
 
 def check_sweep(summaries):
@@ -1759,6 +1832,13 @@ def write_readme(directory, summaries):
         p0_waiting_points=PARTITION0_WAIT_POINTS[2],
         pulse_frames=INGEST_PULSES + 1,
         pulse_last=INGEST_PULSES - 1,
+        bank0_wait_bank=BANK0_WAIT_BANK,
+        bank0_wait_partition=BANK0_WAIT_PARTITION,
+        bank0_flood_points=BANK0_WAIT_POINTS[0],
+        bank0_waiting_points=BANK0_WAIT_POINTS[3],
+        aimed_groups=", ".join(str(group) for group in AIMED_GROUPS[:-1]) + f" and {AIMED_GROUPS[-1]}",
+        aimed_frames=AIMED_FRAMES,
+        aimed_firings=AIMED_FIRINGS,
         turning_azimuths=", ".join(f"{azimuth:.2f}" for azimuth in TURNING_AZIMUTHS),
         turning_step=TURNING_STEP,
         turning_frames=TURNING_FRAMES,
@@ -2216,6 +2296,36 @@ workload figure, from the replay's own first point beat, and requires at least 2
 All frames are exact.
 
 {facts[turning]}
+
+bank_wait_bank0
+~~~~~~~~~~~~~~~
+
+The bounded wait in bank {bank0_wait_bank} of partition {bank0_wait_partition}, replayed by the phase_locked run after turning and a core
+reset: no ingest gaps, readout_tready high. It is built as bank_wait, with a random order and ranges of
+its own. Lidars 0 to 2 send {bank0_flood_points} points each to that bank, and lidar 3 sends the same lead-in to the
+other banks of the partition and then {bank0_waiting_points} points to that bank. The other flood cases leave this bank
+without contention. Here lidar 3 becomes urgent again and again while lidars 0 to 2 request the bank,
+so the order of urgent and other inputs is exercised in the arbitration of bank 0. The generator checks
+the same as for bank_wait. The frame is exact.
+
+{facts[bank_wait_bank0]}
+
+aimed_mixed
+~~~~~~~~~~~
+
+Four lidars aimed at partition 0 with mixed channel orders, replayed last by the phase_locked run after
+bank_wait_bank0 and a core reset: no ingest gaps, readout_tready high. The lidars are mounted as in
+phase_locked, and every firing lands in a column that partition 0 owns. Lidars 0 to 3 start at local
+column groups {aimed_groups} of the partition. Each fires twice in a column and then moves to the
+partition's next column. Each lidar sends {aimed_frames} frames of {aimed_firings} firings of 64 points, with a configuration
+packet after every marker. Lidars 0, 1 and 2 fire in the four-block order of phase_locked and lidar 3 in
+ascending order. All four lanes share the eight banks of partition 0, so the rate depends on how first
+place passes among them. Ranges are random between 10 and 80 m. The generator checks that every firing
+of every lidar is kept in its column with its row order, and that every point goes to partition 0. The
+testbench measures the point rate as for turning and requires at least 2.4 points per core cycle. All
+frames are exact.
+
+{facts[aimed_mixed]}
 """
 
 
