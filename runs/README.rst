@@ -388,3 +388,12 @@ that crosses a macro pin is an estimate.
      - 0
      - 0
      - partition 5,500 um2 of cells, 54.9%; top 3,859.7 um2
+   * - release 1.4, the release run: both layouts, the four sign-off runs and the own checks (`Release 1.4 <release_1_4.rst>`_)
+     - 2e07371
+     - sign-off: SIGNOFF PASS at all four configurations; every own check passed
+     - partition +49.0 ps and +21.0 ps; top +119.1 ps and +28.1 ps at the grade
+     - 0
+     - partition +2.3 ps; top +6.0 ps
+     - 0
+     - 0
+     - partition 5,458.7 um2 of cells, 54.7%; top 3,862.3 um2

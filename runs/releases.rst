@@ -5,6 +5,17 @@ What each release is, how it was built and signed off, and where its runs are re
 gives the current release's figures; this file keeps the history of the releases and of the landing
 check.
 
+Release 1.4
+-----------
+
+Release 1.4 mends two faults in release 1.3's fixes (rows F6 and F7 of the design review; *Release 1.4:
+two faults in release 1.3's fixes*, ``runs/release_1_4.rst``): the ingest ports are also closed by the
+clocked copy of the ingest reset, and first place in the bank arbitration passes every 8 cycles to the
+waiting input with the fewest points taken in the frame. Both levels are laid out anew. The clean run of
+2e07371, in 186 minutes, gave SIGNOFF PASS at all four configurations, with every own check passing and
+its figures recorded in ``runs/signoff.csv``. Two bench replays for the partition's mutant draw were
+added after it (ce7b3db).
+
 Release 1.3
 -----------
 
@@ -104,4 +115,5 @@ commit             steps      minutes       beside
 c30d90a            15 of 15   22            nothing
 b45849d            14 of 14   26            the layouts and partition sign-offs of a trial run
 dc4d55d            14 of 14   21            the layouts and partition sign-offs of the release run
+2e07371            14 of 14   34            the layouts and sign-offs of release 1.4's release run
 =================  =========  ============  =================================================
