@@ -116,4 +116,5 @@ c30d90a            15 of 15   22            nothing
 b45849d            14 of 14   26            the layouts and partition sign-offs of a trial run
 dc4d55d            14 of 14   21            the layouts and partition sign-offs of the release run
 2e07371            14 of 14   34            the layouts and sign-offs of release 1.4's release run
+fe66be3            14 of 14   23            release 1.4's release runs (``make release``)
 =================  =========  ============  =================================================
