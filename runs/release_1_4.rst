@@ -152,8 +152,13 @@ partition's mutant check, run alone at 1.0 GHz on the record run's netlist, caug
 20 (survivors 30 and 103). The other sign-off checks were not run again with the two replays. The fault
 that sets every clear of ``lower_count`` (first place always to the lowest-numbered waiting input, the
 rule of release 1.3) fails aimed_mixed at 1.817 and 1.657 points per cycle; the draw's mutant 30 is
-narrower. A scratch bench that ran two rate replays back to back printed ``ingestN_tready is 1 while a reset is asserted`` at 1.1 GHz; the committed runs do not show it,
-and it was not examined.
+narrower. A scratch bench that ran two rate replays back to back printed ``ingestN_tready is 1 while
+a reset is asserted`` at 1.1 GHz, and its log was not kept. A later scratch run of five rate replays
+in one run (aimed_mixed, turning, phase_locked, aimed_mixed, aimed_mixed), each after the sources were
+rewound, passed at both grades without it; without the rewind the second replay stalled until the
+watchdog, which is the bench's use and not the design's. The same five replays put aimed_mixed at
+2.526 to 2.784 points per cycle at 1.0 GHz and 2.608 to 2.688 at the grade, so its figure moves with
+the clock phase at which a replay starts.
 
 Not run
 -------

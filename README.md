@@ -99,9 +99,9 @@ Open:
   which changes first place only while input 0 waits with more points taken than input 3, and 103,
   which chooses first place among all inputs that hold a point, change no image and no rate that the
   bench bounds (`tb/README.rst`). No full sign-off has run with the two replays.
-- aimed_mixed gives 2.576 points per cycle at 1.0 GHz against its bound of 2.4, where the cycle model
-  gives about 2.8, and in about 1,000 random aimed patterns the model put 23 below 2.4; two of them gave
-  2.574 and 2.603 on the RTL. The queue study's patterns, not these draws, are what the design
+- aimed_mixed gives 2.576 points per cycle at 1.0 GHz against its bound of 2.4 (2.526 to 2.784 over
+  the start phases of a scratch run), where the cycle model gives about 2.8, and in about 1,000 random
+  aimed patterns the model put 23 below 2.4; two of them gave 2.574 and 2.603 on the RTL. The queue study's patterns, not these draws, are what the design
   specification's Rates claims.
 - The short ingest reset pulses start 0.15 ns after a `clk_ingest` edge at the earliest, since the bench
   keeps every reset edge 0.1 ns from every clock edge.
