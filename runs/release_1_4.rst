@@ -129,6 +129,11 @@ chains, both floorplan checks, the four-state check and reset paths. The figures
 ``runs/signoff.csv``. The partition synthesizes to 31,740 cells in sign-off's count, 389 more than at
 release 1.3, and the top to 15,211.
 
+``make release`` then ran in the same build from 13:57 to 16:48, beside the landing check. It gave
+SIGNOFF PASS under ``--release`` at all four configurations: 29 checks at ``rib_partition`` and
+``rib_partition-1100mhz`` and 30 at ``tarbert_rib`` and ``tarbert_rib-1100mhz``, the record check
+among them comparing each run's figures with ``runs/signoff.csv``.
+
 Surviving mutants
 -----------------
 
@@ -163,6 +168,5 @@ the clock phase at which a replay starts.
 Not run
 -------
 
-``signoff run --release`` was not run at release 1.4's configurations, and ``make reports`` was not run
-in the release run's build. The aimed draws of the cycle model, in which 23 of about 1,000 patterns fell
+``make reports`` was not run in the release run's build. The aimed draws of the cycle model, in which 23 of about 1,000 patterns fell
 below 2.4 under the present rule, were not replayed on the RTL beyond two of them (2.574 and 2.603).

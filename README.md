@@ -29,7 +29,8 @@ frame. Both levels are laid out anew from the sources. The routed top goes throu
 1.1 GHz grade before its hold ECO (`runs/top_setup_eco.rst`). One `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout of 2e07371, with an empty build folder and an empty environment, gave
 SIGNOFF PASS at `rib_partition`, `rib_partition-1100mhz`, `tarbert_rib` and `tarbert_rib-1100mhz`,
-and every own check passed (`runs/release_1_4.rst`).
+and every own check passed (`runs/release_1_4.rst`). `make release` in the same build then gave
+SIGNOFF PASS under `--release` at all four configurations, 29 checks at the partitions and 30 at the top.
 
 ## Targets at release 1.4
 
@@ -89,8 +90,6 @@ layouts with the top's setup and hold ECOs, the scan, clock, power and timing cl
 views and reports, the sign-off of both levels at both grades in one clean run, and every own check.
 
 Open:
-- `signoff run --release` (`make release`) was not run at release 1.4's configurations. A release run
-  compares its figures with `runs/signoff.csv`, so it needs a run of its own after the recorded one.
 - The record run's bench (2e07371) leaves four partition mutants of the new arbitration uncaught at 1.0
   GHz (27, 1, 30 and control mutant 103) and three at the grade, and the top's draw leaves control
   mutants 90 and 107 in the halving of the point counts, which no replay reaches. Two replays added
