@@ -29,11 +29,13 @@ module rib_bank_switch
   logic [3:0]               urgent;
   logic [3:0][TAKEN_COUNT_WIDTH-1:0] taken_q;
   logic [3:0]               taken_full;
-  logic [3:0]               lower_count;
-  logic [3:0]               waiting_point;
-  logic [$clog2(FIRST_PLACE_PERIOD)-1:0] period_q;
-  logic [1:0]               first_q;
-  logic [1:0]               first_next;
+  logic [3:0]               point_held;
+  logic [3:0]               fewest_held;
+  logic [3:0]               raise_count;
+  logic [TAKEN_COUNT_WIDTH-1:0] fewest_count;
+  logic [$clog2(ORDER_PERIOD)-1:0] period_q;
+  logic [3:0][3:0]          before_q;
+  logic [3:0][3:0]          before_next;
   logic [3:0]               passed;
   logic [BANKS-1:0]         bank_take;
   logic [3:0]               take_point;
@@ -62,12 +64,12 @@ module rib_bank_switch
     end
   end
 
-  // Each bank takes the point of the input in first place, then of the lowest-numbered one. First place
-  // goes every FIRST_PLACE_PERIOD cycles to the input, among those whose point was not taken, that has
-  // had the fewest points taken in this frame, so a lidar that falls behind the others is served first
-  // until it has caught up, while the others pass their runs on one bank one after another. An input that has seen its bank
-  // take BANK_WAIT_LIMIT points of others while it waited comes before every input that has not, in the
-  // same order among such inputs, which bounds every wait.
+  // Each bank takes the point of the first requesting input in an order of the inputs by points taken in
+  // this frame, fewest first, which is renewed every ORDER_PERIOD cycles. A lidar that falls behind is
+  // served first until it has caught up, and between two orderings the inputs pass their runs on one bank
+  // one after another, which keeps phase-locked lidars from staying in step. An input that has seen its
+  // bank take BANK_WAIT_LIMIT points of others while it waited comes before every input that has not, in
+  // the same order among such inputs, which bounds every wait.
   for (genvar source = 0; source < 4; source++) begin : g_urgent
     assign urgent[source] = waited_q[source] == 4'(BANK_WAIT_LIMIT);
   end
@@ -80,15 +82,7 @@ module rib_bank_switch
         if (other == source) begin : g_self
           assign ahead[other] = 1'b0;
         end else begin : g_pair
-          logic other_first;
-
-          if (other < source) begin : g_lower
-            assign other_first = first_q != 2'(source);
-          end else begin : g_higher
-            assign other_first = first_q == 2'(other);
-          end
-
-          assign ahead[other] = (urgent[other] & ~urgent[source]) | ((urgent[other] | ~urgent[source]) & other_first);
+          assign ahead[other] = (urgent[other] & ~urgent[source]) | ((urgent[other] | ~urgent[source]) & before_q[other][source]);
         end
       end
 
@@ -126,10 +120,32 @@ module rib_bank_switch
                           & bank_take[in_data[source].bank];
   end
 
-  // points taken in this frame, all four halved when one would overflow, which keeps their order
+  // Points taken in this frame, all four halved when one would overflow, which keeps their order. An
+  // input without a point is raised to the fewest points taken among the inputs with one, so that a lane
+  // that sent its points to other partitions for a while is not served first here when it comes back.
   for (genvar source = 0; source < 4; source++) begin : g_taken
+    logic [3:0] not_above;
+
     assign taken_full[source] = &taken_q[source];
-    assign waiting_point[source] = open_input[source] & ~in_data[source].marker & ~take_point[source];
+    assign point_held[source] = open_input[source] & ~in_data[source].marker;
+
+    for (genvar other = 0; other < 4; other++) begin : g_other
+      if (other == source) begin : g_self
+        assign not_above[other] = 1'b1;
+      end else begin : g_pair
+        assign not_above[other] = ~point_held[other] | before_next[source][other];
+      end
+    end
+
+    assign fewest_held[source] = point_held[source] & (&not_above);
+    assign raise_count[source] = ~point_held[source] & (|point_held) & (&not_above);
+  end
+
+  always_comb begin
+    fewest_count = '0;
+    for (int source = 0; source < 4; source++) begin
+      fewest_count |= taken_q[source] & {TAKEN_COUNT_WIDTH{fewest_held[source]}};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -137,30 +153,26 @@ module rib_bank_switch
       taken_q <= '0;
     end else begin
       for (int source = 0; source < 4; source++) begin
+        logic [TAKEN_COUNT_WIDTH-1:0] count;
+        count = raise_count[source] ? fewest_count : taken_q[source];
         if (|(taken_full & take_point)) begin
-          taken_q[source] <= (taken_q[source] >> 1) + TAKEN_COUNT_WIDTH'(take_point[source]);
+          taken_q[source] <= (count >> 1) + TAKEN_COUNT_WIDTH'(take_point[source]);
         end else begin
-          taken_q[source] <= taken_q[source] + TAKEN_COUNT_WIDTH'(take_point[source]);
+          taken_q[source] <= count + TAKEN_COUNT_WIDTH'(take_point[source]);
         end
       end
     end
   end
 
-  // first place, the fewest points taken among inputs whose point waits, lowest number on a tie
-  always_comb begin
-    first_next = first_q;
-    lower_count = 4'b0000;
-    for (int source = 3; source >= 0; source--) begin
-      lower_count[source] = waiting_point[source];
-      for (int other = 0; other < 4; other++) begin
-        if (other != source && waiting_point[other]) begin
-          if (other < source ? taken_q[other] <= taken_q[source] : taken_q[other] < taken_q[source]) begin
-            lower_count[source] = 1'b0;
-          end
-        end
-      end
-      if (lower_count[source]) begin
-        first_next = 2'(source);
+  // order by points taken, lowest number on a tie
+  for (genvar source = 0; source < 4; source++) begin : g_order
+    for (genvar other = 0; other < 4; other++) begin : g_other
+      if (other == source) begin : g_self
+        assign before_next[source][other] = 1'b0;
+      end else if (source < other) begin : g_lower
+        assign before_next[source][other] = taken_q[source] <= taken_q[other];
+      end else begin : g_higher
+        assign before_next[source][other] = taken_q[source] < taken_q[other];
       end
     end
   end
@@ -168,11 +180,15 @@ module rib_bank_switch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period_q <= '0;
-      first_q <= 2'd0;
+      for (int source = 0; source < 4; source++) begin
+        for (int other = 0; other < 4; other++) begin
+          before_q[source][other] <= source < other;
+        end
+      end
     end else begin
       period_q <= period_q + 1'b1;
       if (period_q == '0) begin
-        first_q <= first_next;
+        before_q <= before_next;
       end
     end
   end

@@ -6,9 +6,8 @@ package rib_pkg;
   // points of other inputs that a bank takes while an input waits, before that input comes first
   parameter int BANK_WAIT_LIMIT = 15;
 
-  // cycles between two choices of the input that comes first, and the width of the point counts
-  // that choose it
-  parameter int FIRST_PLACE_PERIOD = 8;
+  // cycles between two orderings of the inputs by points taken, and the width of those counts
+  parameter int ORDER_PERIOD = 16;
   parameter int TAKEN_COUNT_WIDTH = 12;
 
   parameter int VOQ_DEPTH = 4;
