@@ -250,10 +250,10 @@ F1    serious   An ingest reset falling in the clk_core cycle in    Each domain 
                 move on while the link did not take the marker, so  alone.
                 the lane stayed one frame late until the next core
                 reset. The write side's pointer had the same path.
-F2    serious   Four phase-locked lidars at full rate aimed at one  Each bank takes the point of the input in     phase_locked: at least 2.4 points per cycle;
-                partition, with four points of a firing in a row    first place, else of the lowest-numbered      the queue study at depths 2 to 8
-                                                                    one, with a bound on every wait (Crossbar
-                                                                    items, and F7).
+F2    serious   Four phase-locked lidars at full rate aimed at one  Each bank takes the point of the first        phase_locked: at least 2.4 points per cycle;
+                partition, with four points of a firing in a row    requesting input in an order of the inputs    the queue study at depths 2 to 8
+                                                                    that holds for 16 cycles, with a bound on
+                                                                    every wait (Crossbar items, and F8).
                 on one bank, gave 1.62 points per cycle at depth 3
                 and 1.26 at depth 8: round robin from the input
                 after the last winner kept the waiting inputs in
@@ -275,12 +275,18 @@ F6    serious   After an ingest reset pulse that held no            The ingest s
                 taken at the third was cleared with the input                                                     First transfer after a reset, exact images
                 register: the asynchronous copy was released                                                      and counters after each
                 before the clocked copy had cleared tready_q.
-F7    serious   Three four-block lidars and one ascending lidar     First place passes every 8 cycles to the      turning: at least 2.4 points per cycle; the
-                turning together from one partition gave 2.24       input, among those whose point waits, with    queue study's turning patterns at depths 2
-                points per cycle: each bank took the point of the   the fewest points taken in the frame.         to 8
+F7    serious   Three four-block lidars and one ascending lidar     The inputs that have had fewer points taken   turning: at least 2.4 points per cycle; the
+                turning together from one partition gave 2.24       in the frame come first (F8).                 queue study's turning patterns at depths 2
+                points per cycle: each bank took the point of the                                                 to 8
                 lowest-numbered input, so the ascending lidar lost
                 every contested grant and sent the rest of each
                 frame alone.
+F8    serious   Four lidars of mixed orders aimed at one partition  Every 16 cycles the four inputs are put in    lagging: the reported case at several start
+                at free phases gave 2.03 points per cycle: first    order of points taken in the frame, fewest    phases, at least 2.4 points per cycle; the
+                place was chosen every 8 cycles among inputs whose  first, and each bank takes the point of the   queue study's aimed patterns with the orders
+                point was not taken in that cycle, and the lidar    first requesting input in that order. An      drawn for each input, at depths 2 to 8
+                that fell behind settled into being taken in every  input that holds no point is raised to the
+                cycle of the choice, so it never got first place.   lowest count among those that hold one.
 ====  ========  ==================================================  ============================================  ============================================
 
 E8 and E9 were corrected after the ECO's runs. The plan had still given the top a [frozen] table against

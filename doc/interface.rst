@@ -214,18 +214,19 @@ bits       point item
 d, each VOQ_DEPTH (4) deep. A point enters VOQ(s, dest). A marker waits until every VOQ of its source
 has room and then enters all four in the same cycle, behind that source's earlier points.
 
-Inside partition d, each bank queue takes at most one point a cycle. It takes the point of the input in
-first place if that input requests it, else that of the lowest-numbered input that requests it. Each
-input counts the points taken from it since the last ``frame_advance``, and when one count would pass
-4095 all four are halved. Every FIRST_PLACE_PERIOD (8) cycles first place passes to the input with the
-lowest count among those whose point is not taken in that cycle, the lowest number on a tie, and the
-choice applies from the next cycle. If no point waits, first place stays where it is. An input also
+Inside partition d, each bank queue takes at most one point a cycle, from the first input in an order
+of the four that requests it. Each input counts the points taken from it since the last
+``frame_advance``, and when one count would pass 4095 all four are halved. In a cycle in which an input
+holds no point and another does, a count below the lowest count among the inputs that hold a point is
+raised to that count. Every ORDER_PERIOD (16) cycles the inputs are put in order of their counts, the
+lowest first and the lowest number on a tie, and the order applies from the next cycle. An input also
 counts the points that its bank takes from other inputs while it waits, and once that count reaches
 BANK_WAIT_LIMIT (15) it comes before every input whose count has not, in the same order among such
 inputs. The wait count returns to 0 when the input's point is taken. At most 18 points of other inputs
 therefore enter a bank queue while an input waits on it. Inputs that wait on one bank in step leave it
 one after another, and an input that falls behind the others in a frame is served first until it has
-caught up. An input whose bank queue is full, or that loses arbitration, holds its point, and the inputs
+caught up. Points that an input sent while the others had none for this partition do not count against
+it when they come. An input whose bank queue is full, or that loses arbitration, holds its point, and the inputs
 behind it wait. A bank queue is BANK_QUEUE_DEPTH deep and takes a point only when its count at the start
 of the cycle is below the depth. An input that has taken a marker is held until ``frame_advance``. No
 input is taken during the initialization sweep.
