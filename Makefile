@@ -123,8 +123,9 @@ $(PARTITION)/stamps/grt: $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_ROUTE_SETTIN
 $(PARTITION_RESULTS)/5_1_grt.odb: $(PARTITION)/stamps/grt
 	$(partition_route_flow) do-grt
 
-# detailed route with antenna repair, then filler cells
-$(PARTITION)/stamps/route: $(PARTITION_RESULTS)/5_1_grt.odb $(PARTITION_ROUTE_SETTINGS) FORCE
+# detailed route with antenna repair and hold repair on the routed wires, then filler cells
+$(PARTITION)/stamps/route: $(PARTITION_RESULTS)/5_1_grt.odb $(PARTITION_ROUTE_SETTINGS) \
+  $(PARTITION_FLOW)/detail_route_finish.tcl $(ROUTED_REPAIR_SCRIPT) FORCE
 	$(call stamp,$(LAYOUT_EXE))
 
 $(PARTITION_RESULTS)/5_route.odb: $(PARTITION)/stamps/route

@@ -25,6 +25,12 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 # block 4 to 6 ps worse than the block alone
 export HOLD_SLACK_MARGIN = 15
 
+# hold once more on the routed wires, against the constraints read again from them
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/detail_route_finish.tcl
+export ROUTED_REPAIR_SCRIPT = $(DESIGN_DIR)/../../tools/routed_repair.tcl
+export ROUTED_HOLD_MARGIN = 5
+export ROUTED_SDC = $(DESIGN_DIR)/../../constraints/rib_partition/flow.sdc
+
 # port buffers and a design repair with test_mode free, ahead of global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_prepare.tcl
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
