@@ -1223,6 +1223,46 @@ def aimed_mixed():
         case.marker_all(frame)
     return case
 
+# four lidars aimed at partition 2's columns, lidar 1 in pairs and the others in four-block order, each
+# starting part-way through its own sequence of points
+LAGGING_PARTITION = 2
+LAGGING_FIRINGS = 128
+LAGGING_FIRINGS_PER_COLUMN = 4
+LAGGING_FIRST_COLUMNS = (0, 32, 64, 96)
+LAGGING_FIRST_POINTS = (1653, 4748, 5852, 6004)
+
+
+def lagging_beams(lane):
+    return queue_study.interleaved_beams() if lane == 1 else block_beams()
+
+
+def lagging_column(lane, firing):
+    """the owned column of the firing, at one of four places across it"""
+    columns = queue_study.owned_columns(LAGGING_PARTITION)
+    column = columns[(LAGGING_FIRST_COLUMNS[lane] + firing // LAGGING_FIRINGS_PER_COLUMN) % len(columns)]
+    return column + (firing % LAGGING_FIRINGS_PER_COLUMN + 0.5) / LAGGING_FIRINGS_PER_COLUMN
+
+
+def lagging_points(lane):
+    """(column, row) of the lidar's points in the order sent"""
+    points = [(lagging_column(lane, firing), row) for firing in range(LAGGING_FIRINGS) for row in lagging_beams(lane)]
+    first = LAGGING_FIRST_POINTS[lane]
+    return points[first:] + points[:first]
+
+
+def lagging():
+    """every lane one beat a cycle into partition 2, one frame"""
+    case = Case("lagging")
+    generator = random.Random(59)
+    case.marker_all(0)
+    for lane, pose in enumerate(PHASE_LOCKED_POSES):
+        case.add(lane, model.config_packet(pose_transform(pose)))
+        case.add(lane, [model.point_beat(*sensor_point(pose, vehicle_point(column, row + 0.5,
+                                                                           generator.uniform(1000, 8000))))
+                        for column, row in lagging_points(lane)])
+    case.marker_all(1)
+    return case
+
 
 # frames in which every point has a bank of its own: point k of lidar s goes to partition k mod 4 and bank
 # 2s + k div 4, so the 32 points of a frame cover the 32 banks once
@@ -1299,7 +1339,7 @@ def readout_reset():
 
 CASE_BUILDERS = (workload, geometry_uncut, geometry, ties, config, readout, markers, ingest_reset, ingest_reset_seek, core_reset, status,
                  body, body_markers, phase_locked, bank_wait, bank_wait_partition0, frame_end, status_pulse, readout_reset,
-                 ingest_pulse, turning, bank_wait_bank0, aimed_mixed)
+                 ingest_pulse, turning, bank_wait_bank0, aimed_mixed, lagging)
 
 # the cases that hold body points; the cut changes no other case
 BODY_CASES = ("body", "body_markers")
@@ -1639,6 +1679,21 @@ def check_aimed_mixed(case, engine):
             assert len(engine.frame_items(source, frame)) == AIMED_FIRINGS * beats, (source, frame)
 
 
+def check_lagging(case, engine):
+    """every point is kept in its column and row, and goes to partition 2"""
+    for lane, pose in enumerate(PHASE_LOCKED_POSES):
+        transform = pose_transform(pose)
+        start = 1 + len(model.config_packet(transform))
+        points = case.lanes[lane][start:start + LAGGING_FIRINGS * model.ROWS]
+        results = [model.locate(transform, *(model.field(beat[1], low) for low in (0, 16, 32))) for beat in points]
+        assert all(result.drop is None for result in results), lane
+        assert [(result.column, result.row) for result in results] == \
+            [(int(column), row) for column, row in lagging_points(lane)], lane
+        items = [model.cell_item(result.column, result.row, result.code) for result in results]
+        assert all(item.destination == LAGGING_PARTITION for item in items), lane
+        assert len(engine.frame_items(lane, 0)) == LAGGING_FIRINGS * model.ROWS, lane
+
+
 def check_flood(engine, partition, bank, counts, waiting):
     """every point is kept and goes to its bank, the lead-in one bank after another, the flooded bank's 1024
     cells all take points and every lidar holds cells of it, so a lost or corrupted point of any lidar can
@@ -1722,7 +1777,8 @@ CASE_CHECKS = {"workload": check_workload, "readout": check_readout, "geometry":
                "bank_wait_partition0": check_bank_wait_partition0, "frame_end": check_frame_end,
                "status_pulse": check_status_pulse,
                "readout_reset": check_readout_reset, "turning": check_turning,
-               "bank_wait_bank0": check_bank_wait_bank0, "aimed_mixed": check_aimed_mixed}
+               "bank_wait_bank0": check_bank_wait_bank0, "aimed_mixed": check_aimed_mixed,
+               "lagging": check_lagging}
 
 
 def check_sweep(summaries):
@@ -1843,6 +1899,11 @@ def write_readme(directory, summaries):
         turning_step=TURNING_STEP,
         turning_frames=TURNING_FRAMES,
         turning_firings=TURNING_FIRINGS,
+        lagging_partition=LAGGING_PARTITION,
+        lagging_points=f"{LAGGING_FIRINGS * model.ROWS:,}",
+        lagging_firings=LAGGING_FIRINGS,
+        lagging_first_points=", ".join(str(point) for point in LAGGING_FIRST_POINTS[:-1])
+        + f" and {LAGGING_FIRST_POINTS[-1]}",
     )
     with open(os.path.join(directory, "README.rst"), "w") as output:
         output.write(text)
@@ -2143,8 +2204,8 @@ counted once, so the counters are those that the rules without the cut give.
 body
 ~~~~
 
-The vehicle-body cut (E1 and E6 of the design review), run as ``+test=geometry
-+case=body``: no ingest gaps, tvalid high whenever a lane has a beat, readout_tready high. Every lane
+The vehicle-body cut (E1 and E6 of the design review), replayed by the geometry run after geometry_cut:
+no ingest gaps, tvalid high whenever a lane has a beat, readout_tready high. Every lane
 uses the geometry case's transform (lane 0 the identity, the others rotated in yaw, pitch and roll and
 translated), and every position below is in the vehicle frame. In frame 1 every lane sends each side of
 the footprint at its bound (x = 250 or -250, y = 100 or -100 cm; dropped) and one centimetre outside it
@@ -2326,6 +2387,24 @@ testbench measures the point rate as for turning and requires at least 2.4 point
 frames are exact.
 
 {facts[aimed_mixed]}
+
+lagging
+~~~~~~~
+
+Four lidars aimed at partition {lagging_partition} with mixed channel orders, one of which can fall behind
+the others, run as ``+test=lagging``: no ingest gaps, readout_tready high. The lidars are mounted as in
+phase_locked. Each sends marker 0, a configuration packet, {lagging_points} points and marker 1. Each
+lidar fires {lagging_firings} firings of 64 points, four in each column, in increasing order over the
+columns that partition {lagging_partition} owns, lidar s from the partition's owned column 32s (counting
+its owned columns from 0). Lidars 0, 2 and 3 fire in the four-block order of phase_locked and lidar 1 in
+pairs (rows 0, 32, 1, 33 and so on). Each lidar starts part-way through its sequence of points and wraps
+around to its start, at points {lagging_first_points}. Ranges are random between 10 and 80 m. The
+generator checks that every point is kept in its column and row and goes to partition
+{lagging_partition}. The testbench replays the case from six start phases of clk_ingest against clk_core,
+measures the point rate of each replay as for turning and requires at least 2.4 points per core cycle.
+The frame is exact in every replay.
+
+{facts[lagging]}
 """
 
 
