@@ -66,8 +66,8 @@
       "+test=core_reset",
       "+test=status",
       "+test=shift",
-      "+test=geometry +case=body",
-      "+test=phase_locked"
+      "+test=phase_locked",
+      "+test=lagging"
     ]
   },
   "spec": "doc/interface.rst",

@@ -773,21 +773,77 @@ module tarbert_rib_tb;
       $display("FIGURE points_per_cycle %0.3f", rate);
   endtask
 
-  // four lidars at the full rate (phase_locked, turning, aimed_mixed): at least 2.4 points per core cycle,
-  // measured as the workload's figure but not printed as it
+  // four lidars at the full rate (phase_locked, turning, aimed_mixed, lagging): at least 2.4 points per core
+  // cycle, measured as the workload's figure but not printed as it
   localparam real REPLAY_RATE = 2.4;
 
-  task automatic rate_run(string name);
-    real rate;
-
-    // a replay after others in the same run is measured from its own first point beat
+  // a replay after others in the same run is measured from its own first point beat
+  task automatic restart_rate();
     points_base = points_total;
     first_point_cycle = -1;
-    replay(name, 0, READY_HIGH);
+  endtask
+
+  task automatic check_replay_rate(string name);
+    real rate;
     measure_rate(rate);
     note($sformatf("%s rate %0.3f points per core cycle (at least %0.1f)", name, rate, REPLAY_RATE));
     if (rate < REPLAY_RATE)
       fail($sformatf("%s rate %0.3f points per core cycle is below %0.1f", name, rate, REPLAY_RATE));
+  endtask
+
+  task automatic rate_run(string name);
+    restart_rate();
+    replay(name, 0, READY_HIGH);
+    check_replay_rate(name);
+  endtask
+
+  // The lagging case is replayed from LAGGING_PHASES start phases, each at the full rate and exact. Start k is
+  // the first rising clk_ingest edge after a common rising edge that lies k / LAGGING_PHASES of a core cycle
+  // after a rising clk_core edge, and the reset sequence follows it. The phase of that edge sets the phase of
+  // every later clk_ingest edge, so the starts step evenly over a whole core cycle of relative phase, which
+  // holds the three clk_ingest edges of a four-cycle rotation at 1.0 GHz and the third of a core cycle between
+  // them.
+  localparam int LAGGING_PHASES = 6;
+
+  task automatic phased_replay(int phase);
+    longint core_ps;
+    longint ingest_ps;
+    longint target_ps;
+    longint offset_ps;
+    longint nearest_ps;
+    int edges;
+    rewind_sources();
+    wait_common_edge();
+    core_ps = longint'($rtoi(core_clock.period() * 1000.0 + 0.5));
+    ingest_ps = longint'($rtoi(ingest_clock.period() * 1000.0 + 0.5));
+    target_ps = (core_ps * longint'(phase) + longint'(LAGGING_PHASES / 2)) / longint'(LAGGING_PHASES);
+    nearest_ps = core_ps;
+    edges = 0;
+    for (int edge_number = 0; edge_number < int'(core_ps); edge_number++) begin
+      offset_ps = longint'(edge_number) * ingest_ps % core_ps;
+      if ((offset_ps > target_ps ? offset_ps - target_ps : target_ps - offset_ps) < nearest_ps) begin
+        nearest_ps = offset_ps > target_ps ? offset_ps - target_ps : target_ps - offset_ps;
+        edges = edge_number;
+      end
+    end
+    #(real'(longint'(edges) * ingest_ps) / 1000.0);
+    if (edge_distance($realtime, ingest_rise, ingest_clock.period(), ingest_clock.high_time) > 0.0005)
+      fail($sformatf("lagging start %0d at %0.3f ns is not at a rising clk_ingest edge", phase, $realtime));
+    note($sformatf("lagging start %0d: clk_ingest edge %0d after the common edge, %0.3f ns after a rising clk_core edge",
+                   phase, edges, real'(longint'(edges) * ingest_ps % core_ps) / 1000.0));
+    power_up();
+    start_sources(0, READY_HIGH);
+  endtask
+
+  task automatic lagging_run();
+    load_case("lagging");
+    for (int phase = 0; phase < LAGGING_PHASES; phase++) begin
+      restart_rate();
+      phased_replay(phase);
+      wait_case_end();
+      check_counters();
+      check_replay_rate($sformatf("lagging start %0d", phase));
+    end
   endtask
 
   // The other lanes flood one bank while one lane waits on it. While an input waits, at most 18 points of other
@@ -1135,13 +1191,12 @@ module tarbert_rib_tb;
     return a;
   endfunction
 
-  task automatic aligned_replay();
+  task automatic wait_common_edge();
     longint core_ps;
     longint ingest_ps;
     longint common_ps;
     longint now_ps;
     real now;
-    rewind_sources();
     core_ps = longint'($rtoi(core_clock.period() * 1000.0 + 0.5));
     ingest_ps = longint'($rtoi(ingest_clock.period() * 1000.0 + 0.5));
     common_ps = core_ps / common_divisor(core_ps, ingest_ps) * ingest_ps;
@@ -1152,6 +1207,11 @@ module tarbert_rib_tb;
     if (edge_distance(aligned_start, core_rise, core_clock.period(), core_clock.high_time) > 0.0005
         || edge_distance(aligned_start, ingest_rise, ingest_clock.period(), ingest_clock.high_time) > 0.0005)
       fail($sformatf("the replay at %0.3f ns is not at a rising edge of both clk_core and clk_ingest", aligned_start));
+  endtask
+
+  task automatic aligned_replay();
+    rewind_sources();
+    wait_common_edge();
     power_up();
     start_sources(0, READY_HIGH);
   endtask
@@ -1392,7 +1452,11 @@ module tarbert_rib_tb;
 
     case (test_name)
       "workload": workload_run();
-      "geometry": replay("geometry_cut", 0, READY_HIGH);
+      "geometry": begin
+        replay("geometry_cut", 0, READY_HIGH);
+        rewind_sources();
+        replay("body", 0, READY_HIGH);
+      end
       "ties": replay("ties", 20, READY_RANDOM);
       "config": replay("config", 10, READY_HIGH);
       "readout": begin
@@ -1429,6 +1493,7 @@ module tarbert_rib_tb;
         rewind_sources();
         rate_run("aimed_mixed");
       end
+      "lagging": lagging_run();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();
