@@ -23,7 +23,7 @@ module tarbert_rib_tb;
   logic ingest_running = 1'b0;
   logic test_running = 1'b0;
   wire clk_core;
-  wire clk_ingest;
+  wire clk_ingest_source;
   wire clk_test;
 
   clock_source core_clock (
@@ -33,8 +33,45 @@ module tarbert_rib_tb;
 
   clock_source ingest_clock (
     .running(ingest_running),
-    .clock(clk_ingest)
+    .clock(clk_ingest_source)
   );
+
+  // The clock source rounds clk_ingest to 1.333 ns, whose phase against clk_core drifts by 1 ps every 4 ns.
+  // The lagging run takes clk_ingest at exactly 750 MHz instead, three periods in every 4 ns as from one
+  // reference with clk_core, so that a replay keeps the phase it starts from.
+  localparam real RATIO_HIGH = 0.667;
+  localparam real RATIO_LOW = 0.666;
+  logic ratio_ingest = 1'b0;
+  logic ratio_running = 1'b0;
+  logic clk_ingest_ratio = 1'b0;
+  int ratio_periods = 0;
+  real ratio_last_edge = 0.0;
+  real ratio_next_edge = 1.0e12;
+
+  always begin
+    if (ratio_running) begin
+      clk_ingest_ratio = 1'b1;
+      ratio_last_edge = $realtime;
+      ratio_next_edge = $realtime + RATIO_HIGH;
+      #(RATIO_HIGH);
+      clk_ingest_ratio = 1'b0;
+      ratio_last_edge = $realtime;
+      ratio_periods++;
+      ratio_next_edge = $realtime + RATIO_LOW + (ratio_periods % 3 == 0 ? 0.001 : 0.0);
+      #(ratio_next_edge - $realtime);
+    end else begin
+      ratio_next_edge = 1.0e12;
+      @(posedge ratio_running);
+    end
+  end
+
+  wire clk_ingest = ratio_ingest ? clk_ingest_ratio : clk_ingest_source;
+
+  function automatic logic ingest_quiet(real margin);
+    if (ratio_ingest)
+      return $realtime - ratio_last_edge >= margin && ratio_next_edge - $realtime >= margin;
+    return ingest_clock.quiet(margin);
+  endfunction
 
   clock_source test_clock (
     .running(test_running),
@@ -434,7 +471,7 @@ module tarbert_rib_tb;
   // a time away from every edge of the running clocks
   task automatic wait_quiet_point();
     #(0.05 * period_ns);
-    while (!core_clock.quiet(0.1 * period_ns) || !ingest_clock.quiet(0.1 * period_ns) || !test_clock.quiet(0.1 * period_ns))
+    while (!core_clock.quiet(0.1 * period_ns) || !ingest_quiet(0.1 * period_ns) || !test_clock.quiet(0.1 * period_ns))
       #(0.05 * period_ns);
   endtask
 
@@ -471,7 +508,7 @@ module tarbert_rib_tb;
   function automatic logic quiet_at(real at);
     if (core_running && edge_distance(at, core_rise, core_clock.period(), core_clock.high_time) < 0.0999)
       return 1'b0;
-    if (ingest_running && edge_distance(at, ingest_rise, ingest_clock.period(), ingest_clock.high_time) < 0.0999)
+    if ((ingest_running || ratio_ingest) && edge_distance(at, ingest_rise, ingest_clock.period(), ingest_clock.high_time) < 0.0999)
       return 1'b0;
     if (test_running && edge_distance(at, test_rise, test_clock.period(), test_clock.high_time) < 0.0999)
       return 1'b0;
@@ -797,53 +834,38 @@ module tarbert_rib_tb;
     check_replay_rate(name);
   endtask
 
-  // The lagging case is replayed from LAGGING_PHASES start phases, each at the full rate and exact. Start k is
-  // the first rising clk_ingest edge after a common rising edge that lies k / LAGGING_PHASES of a core cycle
-  // after a rising clk_core edge, and the reset sequence follows it. The phase of that edge sets the phase of
-  // every later clk_ingest edge, so the starts step evenly over a whole core cycle of relative phase, which
-  // holds the three clk_ingest edges of a four-cycle rotation at 1.0 GHz and the third of a core cycle between
-  // them.
+  // The lagging case is replayed with clk_ingest at exactly 750 MHz from LAGGING_PHASES phases, which step
+  // evenly over the 4 ns in which clk_ingest and a 1.0 GHz clk_core return to the same phase. Replay k starts
+  // clk_ingest with a rising edge 0.1 ns plus k times 4 ns over LAGGING_PHASES after a rising clk_core edge,
+  // and the reset sequence follows.
   localparam int LAGGING_PHASES = 6;
-
-  task automatic phased_replay(int phase);
-    longint core_ps;
-    longint ingest_ps;
-    longint target_ps;
-    longint offset_ps;
-    longint nearest_ps;
-    int edges;
-    rewind_sources();
-    wait_common_edge();
-    core_ps = longint'($rtoi(core_clock.period() * 1000.0 + 0.5));
-    ingest_ps = longint'($rtoi(ingest_clock.period() * 1000.0 + 0.5));
-    target_ps = (core_ps * longint'(phase) + longint'(LAGGING_PHASES / 2)) / longint'(LAGGING_PHASES);
-    nearest_ps = core_ps;
-    edges = 0;
-    for (int edge_number = 0; edge_number < int'(core_ps); edge_number++) begin
-      offset_ps = longint'(edge_number) * ingest_ps % core_ps;
-      if ((offset_ps > target_ps ? offset_ps - target_ps : target_ps - offset_ps) < nearest_ps) begin
-        nearest_ps = offset_ps > target_ps ? offset_ps - target_ps : target_ps - offset_ps;
-        edges = edge_number;
-      end
-    end
-    #(real'(longint'(edges) * ingest_ps) / 1000.0);
-    if (edge_distance($realtime, ingest_rise, ingest_clock.period(), ingest_clock.high_time) > 0.0005)
-      fail($sformatf("lagging start %0d at %0.3f ns is not at a rising clk_ingest edge", phase, $realtime));
-    note($sformatf("lagging start %0d: clk_ingest edge %0d after the common edge, %0.3f ns after a rising clk_core edge",
-                   phase, edges, real'(longint'(edges) * ingest_ps % core_ps) / 1000.0));
-    power_up();
-    start_sources(0, READY_HIGH);
-  endtask
+  localparam real LAGGING_SPAN = 4.0;
+  localparam real LAGGING_OFFSET = 0.1;
 
   task automatic lagging_run();
+    real phase;
     load_case("lagging");
-    for (int phase = 0; phase < LAGGING_PHASES; phase++) begin
+    for (int start = 0; start < LAGGING_PHASES; start++) begin
+      rewind_sources();
       restart_rate();
-      phased_replay(phase);
+      ingest_running = 1'b0;
+      ratio_running = 1'b0;
+      #(4.0 * LAGGING_SPAN);
+      ratio_ingest = 1'b1;
+      core_running = 1'b1;
+      phase = LAGGING_OFFSET + LAGGING_SPAN * real'(start) / real'(LAGGING_PHASES);
+      @(posedge clk_core);
+      #(phase);
+      ratio_running = 1'b1;
+      note($sformatf("lagging start %0d: clk_ingest rises %0.3f ns after a rising clk_core edge", start, phase));
+      power_up();
+      ingest_running = 1'b0;
+      start_sources(0, READY_HIGH);
       wait_case_end();
       check_counters();
-      check_replay_rate($sformatf("lagging start %0d", phase));
+      check_replay_rate($sformatf("lagging start %0d", start));
     end
+    ratio_running = 1'b0;
   endtask
 
   // The other lanes flood one bank while one lane waits on it. While an input waits, at most 18 points of other
