@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Turning and phase_locked rates of the RTL at several bank queue depths, each on a scratch copy of rtl/."""
+"""Rate replays of the RTL at several bank queue depths, each on a scratch copy of rtl/."""
 
 import argparse
 import pathlib
@@ -9,11 +9,11 @@ import subprocess
 import sys
 
 REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
-# the phase_locked run replays the phase_locked case, the bank wait cases and then turning
-RUN = "phase_locked"
-REPLAYS = ("turning", "phase_locked")
+# the rate replays of each run, with the lowest figure kept where a run replays a case more than once
+RUNS = {"phase_locked": ("phase_locked", "turning", "aimed_mixed"), "lagging": ("lagging",)}
+REPLAYS = tuple(name for names in RUNS.values() for name in names)
 DEPTH_LINE = re.compile(r"(parameter\s+int\s+BANK_QUEUE_DEPTH\s*=\s*)\d+(\s*;)")
-RATE_LINE = re.compile(r"(\w+) rate ([0-9.]+) points per core cycle")
+RATE_LINE = re.compile(r"(\w+)(?: start \d+)? rate ([0-9.]+) points per core cycle")
 BENCH_FILES = ("bench_support.sv", "clock_source.sv", "ingest_source.sv", "readout_sink.sv",
                "shift_clock_monitor.sv", "tarbert_rib_tb.sv")
 
@@ -41,16 +41,17 @@ def build(folder, rtl):
     return result.returncode == 0
 
 
-def run(folder, period):
-    command = [str(folder / "obj_dir" / "bench"), f"+test={RUN}", f"+period_ns={period}",
+def run(folder, test, period):
+    command = [str(folder / "obj_dir" / "bench"), f"+test={test}", f"+period_ns={period}",
                f"+cases={REPOSITORY / 'tests' / 'cases'}"]
     result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
-    (folder / f"{RUN}.log").write_text(result.stdout + result.stderr)
+    (folder / f"{test}.log").write_text(result.stdout + result.stderr)
     rates = {}
     for line in result.stdout.splitlines():
         match = RATE_LINE.search(line)
-        if match and match.group(1) in REPLAYS and match.group(1) not in rates:
-            rates[match.group(1)] = float(match.group(2))
+        if match and match.group(1) in RUNS[test]:
+            rate = float(match.group(2))
+            rates[match.group(1)] = min(rate, rates.get(match.group(1), rate))
     return rates, "BENCH PASS" in result.stdout
 
 
@@ -65,7 +66,7 @@ def main():
         raise SystemExit("the scratch folder must lie outside the repository")
 
     faults = 0
-    print(f"{'depth':>5}  " + "  ".join(f"{name:>12}" for name in REPLAYS) + f"  {RUN + ' run':>17}")
+    print(f"{'depth':>5}  " + "  ".join(f"{name:>12}" for name in REPLAYS) + "  " + "  ".join(f"{test + ' run':>17}" for test in RUNS))
     for depth in args.depths:
         folder = scratch / f"depth_{depth}"
         rtl = copy_rtl(folder, depth)
@@ -73,7 +74,14 @@ def main():
             print(f"{depth:>5}  build failed, see {folder / 'build.log'}")
             faults += 1
             continue
-        rates, passed = run(folder, args.period_ns)
+        rates = {}
+        verdicts = []
+        for test in RUNS:
+            test_rates, passed = run(folder, test, args.period_ns)
+            rates.update(test_rates)
+            verdicts.append(f"{'pass' if passed else 'fail':>17}")
+            if not passed:
+                faults += 1
         cells = []
         for name in REPLAYS:
             if name in rates:
@@ -81,7 +89,7 @@ def main():
             else:
                 faults += 1
                 cells.append(f"{'no rate':>12}")
-        print(f"{depth:>5}  " + "  ".join(cells) + f"  {'pass' if passed else 'fail':>17}", flush=True)
+        print(f"{depth:>5}  " + "  ".join(cells) + "  " + "  ".join(verdicts), flush=True)
     return 1 if faults else 0
 
 
