@@ -166,7 +166,8 @@ for {set round 1} {$round <= [need ECO_SKEW_ROUNDS]} {incr round} {
   }
 
   # A leaf's registers move if each has room for one buffer's delay at the slow corner, on the paths that
-  # start at it and from the port registers' mean. Their hold is read again after the move.
+  # start at it and from the port registers' mean, and in the hold of the paths that end at it beyond the
+  # margin. Their hold is read again after the move.
   set groups {}
   dict for {net_name registers} $members {
     set fits 1
@@ -174,8 +175,11 @@ for {set round 1} {$round <= [need ECO_SKEW_ROUNDS]} {incr round} {
       set arrival [get_property $clock arrival_max_rise]
       set launch [expr {[get_property [lindex [find_timing_paths -path_delay max -from $clock] 0] slack] - $target}]
       set port [expr {[dict exists $port_registers $name] ? $port_limit - ($arrival - $mean) : 1e9}]
-      utl::info FLW 963 [format "  %s has %.1f ps of room on its paths and %.1f ps from the mean" $name $launch $port]
-      if {min($launch, $port) < $step} {
+      set capture [lindex [find_timing_paths -path_delay min -to [get_pins -of_objects [get_cells $name] -filter "direction == input"]] 0]
+      set hold [expr {[get_property $capture slack] - $hold_margin}]
+      utl::info FLW 963 [format "  %s has %.1f ps of room on its paths, %.1f ps in its hold and %.1f ps from the mean" \
+        $name $launch $hold $port]
+      if {min($launch, $port, $hold) < $step} {
         set fits 0
       }
       dict set groups $net_name $name [list $clock $arrival]
