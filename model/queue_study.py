@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import functools
 import itertools
 import math
+import multiprocessing
 import os
 import random
 import sys
@@ -17,7 +19,7 @@ SOURCES = 4
 FIFO_DEPTH = 128
 VOQ_DEPTH = 4
 BANK_WAIT_LIMIT = 15
-FIRST_PLACE_PERIOD = 8
+ORDER_PERIOD = 16
 TAKEN_COUNT_LIMIT = 4095
 INPUT_BUFFER_DEPTH = 2
 WRITE_DELAY = 3
@@ -26,16 +28,22 @@ FIRINGS_PER_LIDAR = 128
 TARGET_RATE = 2.4
 DEPTHS = range(2, 9)
 RANDOM_PHASE_TRIALS = 8
+RANDOM_ORDER_DRAWS = 256
 RANDOM_SEED = 2024
+INGEST_PHASES = 4
+CASE_PARTITION = 2
+CASE_STARTS = (1653, 4748, 5852, 6004)
 TURN_STEP = 0.35
 TURN_STEPS = (0.1, 0.2, 0.35, 0.4)
 TURN_FRAMES = 3
 TURN_FIRINGS_PER_FRAME = 32
 TURN_AZIMUTHS = (14.28, 90.18, 189.11, 278.34)
-TURN_DRAWS = 8
+TURN_DRAWS = 48
+WORKERS = 4
 
 Point = collections.namedtuple("Point", "destination bank counted")
 Frames = collections.namedtuple("Frames", "frames")
+Phased = collections.namedtuple("Phased", "traffic phases")
 
 
 # traffic
@@ -73,9 +81,9 @@ def owned_columns(partition):
     return [column for column in range(rib_model.COLUMNS) if rib_model.owner(column >> 2) == partition]
 
 
-def aimed_columns(start_local_group, firings):
-    """columns of firings that stay in partition 0's column groups, from the given local group on"""
-    columns = owned_columns(0)
+def aimed_columns(start_local_group, firings, partition=0):
+    """columns of firings that stay in the partition's column groups, from the given local group on"""
+    columns = owned_columns(partition)
     start = 4 * start_local_group
     return [columns[(start + firing // FIRINGS_PER_COLUMN) % len(columns)] for firing in range(firings)]
 
@@ -93,8 +101,15 @@ def sweep(start_column, beams):
     return firing_traffic(sweep_columns(start_column, FIRINGS_PER_LIDAR), beams)
 
 
-def aimed(start_local_group, beams):
-    return firing_traffic(aimed_columns(start_local_group, FIRINGS_PER_LIDAR), beams)
+@functools.lru_cache(maxsize=None)
+def aimed(partition, start_local_group, order):
+    return firing_traffic(aimed_columns(start_local_group, FIRINGS_PER_LIDAR, partition), order())
+
+
+def aimed_from(partition, lidar, order, start):
+    """lidar i from local group 8i (yaw 90i degrees, the same bank sequence as local group 0), from the given point on"""
+    points = aimed(partition, 8 * lidar, order)
+    return points[start:] + points[:start]
 
 
 def yaw_column(yaw):
@@ -108,26 +123,43 @@ def sweep_trials(yaws):
 
 def locked_trials(order):
     """phase-locked lidars, all four firing the same column at once"""
-    return [[aimed(0, order()) for _ in range(SOURCES)]]
+    return [[aimed(0, 0, order) for _ in range(SOURCES)]]
 
 
-def random_phase_trials(orders):
-    """each lidar starting at a random point of its pattern"""
-    generator = random.Random(RANDOM_SEED)
+def one_order_trials():
+    """for each order, all four lidars firing it from random points, the same draws for every order"""
     trials = []
-    for _ in range(RANDOM_PHASE_TRIALS):
-        traffic = []
-        for lidar, order in enumerate(orders):
-            points = aimed(8 * lidar, order())
-            start = generator.randrange(len(points))
-            traffic.append(points[start:] + points[:start])
-        trials.append(traffic)
+    for order in BEAM_ORDERS:
+        generator = random.Random(RANDOM_SEED)
+        for _ in range(RANDOM_PHASE_TRIALS):
+            trials.append([aimed_from(0, lidar, order, generator.randrange(FIRINGS_PER_LIDAR * rib_model.ROWS))
+                           for lidar in range(SOURCES)])
     return trials
 
 
-def one_order_random_phase_trials():
-    """the random phases with all four lidars firing one order, for each order"""
-    return [traffic for order in BEAM_ORDERS for traffic in random_phase_trials((order,) * SOURCES)]
+def random_order_trials(one_phase):
+    """every lidar of a random order from a random point, at a random ingest phase of its own or one for all four"""
+    generator = random.Random(RANDOM_SEED + one_phase)
+    trials = []
+    for _ in range(RANDOM_ORDER_DRAWS):
+        orders = [generator.choice(BEAM_ORDERS) for _ in range(SOURCES)]
+        starts = [generator.randrange(FIRINGS_PER_LIDAR * rib_model.ROWS) for _ in range(SOURCES)]
+        if one_phase:
+            phases = [generator.randrange(INGEST_PHASES)] * SOURCES
+        else:
+            phases = [generator.randrange(INGEST_PHASES) for _ in range(SOURCES)]
+        traffic = [aimed_from(0, lidar, order, start) for lidar, (order, start) in enumerate(zip(orders, starts))]
+        trials.append(Phased(traffic, phases))
+    return trials
+
+
+def fixed_case_trials():
+    """four-block, pairs, four-block and four-block from fixed points in partition 2, at each ingest phase for
+    all four lanes"""
+    orders = (four_block_beams, interleaved_beams, four_block_beams, four_block_beams)
+    traffic = [aimed_from(CASE_PARTITION, lidar, order, start)
+               for lidar, (order, start) in enumerate(zip(orders, CASE_STARTS))]
+    return [Phased(traffic, [phase] * SOURCES) for phase in range(INGEST_PHASES)]
 
 
 def turn_columns(azimuth, step, first, firings):
@@ -145,14 +177,10 @@ def turning_frames(azimuths, orders, steps):
     return Frames(frames)
 
 
-def turning_mixed_trials():
-    """lidars turning together from azimuths whose first columns share one owner, every arrangement of
-    three four-block lidars and one ascending, and of four-block, pairs and two ascending"""
-    arrangements = sorted(set(itertools.permutations((four_block_beams,) * 3 + (ascending_beams,)))
-                          | set(itertools.permutations((four_block_beams, interleaved_beams,
-                                                        ascending_beams, ascending_beams))),
-                          key=lambda orders: [order.__name__ for order in orders])
-    return [turning_frames(TURN_AZIMUTHS, orders, (TURN_STEP,) * SOURCES) for orders in arrangements]
+def turning_together_trials():
+    """lidars turning together from azimuths whose first columns share one owner, in every assignment of orders"""
+    return [turning_frames(TURN_AZIMUTHS, orders, (TURN_STEP,) * SOURCES)
+            for orders in itertools.product(BEAM_ORDERS, repeat=SOURCES)]
 
 
 def one_owner_azimuths(generator):
@@ -186,14 +214,18 @@ SCENARIOS = (
      lambda: locked_trials(interleaved_beams), False),
     ("aimed, four-block",
      lambda: locked_trials(four_block_beams), False),
-    ("aimed, one order, random phases",
-     one_order_random_phase_trials, False),
-    ("aimed, mixed, random phases",
-     lambda: random_phase_trials((ascending_beams, interleaved_beams, ascending_beams, interleaved_beams)), True),
-    ("aimed, three orders, random phases",
-     lambda: random_phase_trials((ascending_beams, interleaved_beams, four_block_beams, four_block_beams)), True),
-    ("turning together, mixed", turning_mixed_trials, True),
-    ("turning at several rates, mixed", turning_rates_trials, True),
+    ("aimed, one order, random points",
+     one_order_trials, False),
+    ("aimed, random orders, one ingest phase",
+     lambda: random_order_trials(True), True),
+    ("aimed, random orders, own ingest phases",
+     lambda: random_order_trials(False), True),
+    ("aimed, partition 2, fixed points",
+     fixed_case_trials, True),
+    ("turning together",
+     turning_together_trials, True),
+    ("turning at several rates",
+     turning_rates_trials, True),
 )
 MIXED_ORDERS = {name for name, _, mixed in SCENARIOS if mixed}
 
@@ -210,7 +242,7 @@ class Partition:
         self.writes = [set() for _ in range(rib_model.BANKS)]
         self.waited = [0] * SOURCES
         self.taken = [0] * SOURCES
-        self.first = 0
+        self.rank = list(range(SOURCES))
         self.cycle = 0
 
     def issue(self, cycle):
@@ -223,10 +255,10 @@ class Partition:
                 self.writes[bank].add(cycle + WRITE_DELAY)
 
     def arbitrate(self, queue_counts):
-        """each bank takes the point of the input in first place, else of the lowest-numbered one; an input
-        that has seen its bank take BANK_WAIT_LIMIT points of others while it waited comes before every input
-        that has not; every FIRST_PLACE_PERIOD cycles first place goes to the input with a point waiting that
-        has had the fewest points taken, the lowest number on a tie"""
+        """each bank takes the point of the first requesting input in the order of the inputs; an input that has
+        seen its bank take BANK_WAIT_LIMIT points of others while it waited comes before every input that has
+        not; every ORDER_PERIOD cycles the inputs are ordered by points taken, fewest first, the lowest number
+        on a tie"""
         if self.free_on_issue:
             queue_counts = [len(queue) for queue in self.queues]
         requests = collections.defaultdict(list)
@@ -237,8 +269,7 @@ class Partition:
         for bank, sources in requests.items():
             if queue_counts[bank] >= self.queue_depth:
                 continue
-            winner = min(sources, key=lambda source: (self.waited[source] < BANK_WAIT_LIMIT,
-                                                      source != self.first, source))
+            winner = min(sources, key=lambda source: (self.waited[source] < BANK_WAIT_LIMIT, self.rank[source]))
             self.queues[bank].append(self.inputs[winner].popleft())
             takes[winner] = 1
             for source in sources:
@@ -247,23 +278,23 @@ class Partition:
                 elif self.waited[source] < BANK_WAIT_LIMIT:
                     self.waited[source] += 1
 
-        # first place from the counts before this cycle's takes, among inputs whose point was not taken,
-        # for the next cycle on
-        waiting = [source for sources in requests.values() for source in sources if not takes[source]]
-        if self.cycle % FIRST_PLACE_PERIOD == 0 and waiting:
-            self.first = min(waiting, key=lambda source: (self.taken[source], source))
+        # order from the counts before this cycle's takes, for the next cycle on
+        if self.cycle % ORDER_PERIOD == 0:
+            order = sorted(range(SOURCES), key=lambda source: (self.taken[source], source))
+            for place, source in enumerate(order):
+                self.rank[source] = place
         self.cycle += 1
         halve = any(taken == TAKEN_COUNT_LIMIT and take for taken, take in zip(self.taken, takes))
         self.taken = [(taken >> 1 if halve else taken) + take for taken, take in zip(self.taken, takes)]
 
 
-def simulate(traffic, queue_depth, free_on_issue=False):
+def simulate(traffic, queue_depth, free_on_issue=False, phases=None):
     """counted beats read from the four FIFOs per core cycle, first to last counted read"""
     partitions = [Partition(queue_depth, free_on_issue) for _ in range(rib_model.PARTITIONS)]
     fifos = [collections.deque() for _ in range(SOURCES)]
     voqs = [[collections.deque() for _ in range(rib_model.PARTITIONS)] for _ in range(SOURCES)]
     next_point = [0] * SOURCES
-    ingest_phase = list(range(SOURCES))
+    ingest_phase = list(phases or range(SOURCES))
     total = sum(len(points) for points in traffic)
     reads = 0
     counted = 0
@@ -329,7 +360,10 @@ def rate(traffic, queue_depth, free_on_issue=False):
     """a trial of frames runs them one after another from empty queues, as readout holds every lane between them"""
     if isinstance(traffic, Frames):
         return case_rate(traffic.frames, queue_depth, free_on_issue)
-    counted, cycles = simulate(traffic, queue_depth, free_on_issue)
+    if isinstance(traffic, Phased):
+        counted, cycles = simulate(traffic.traffic, queue_depth, free_on_issue, traffic.phases)
+    else:
+        counted, cycles = simulate(traffic, queue_depth, free_on_issue)
     return counted / cycles
 
 
@@ -378,23 +412,51 @@ def case_rate(frames, queue_depth, free_on_issue=False):
 
 # report
 
-def study(free_on_issue):
-    """lowest rate over the trials of each scenario, for every depth"""
-    results = []
-    for name, make_trials, _ in SCENARIOS:
-        trials = make_trials()
-        rates = [min(rate(traffic, depth, free_on_issue) for traffic in trials) for depth in DEPTHS]
-        results.append((name, rates))
-    return results
+TRIALS = []
+Result = collections.namedtuple("Result", "name rates below trials")
+
+
+def trial_rates(task):
+    """figures of one trial at every depth, with the registered full flag and then freed by the issue"""
+    scenario, index = task
+    trial = TRIALS[scenario][index]
+    return [[rate(trial, depth, free_on_issue) for depth in DEPTHS] for free_on_issue in (False, True)]
+
+
+def study():
+    """lowest figure and trials below the target of each scenario at every depth, for both full flags"""
+    TRIALS[:] = [make_trials() for _, make_trials, _ in SCENARIOS]
+    tasks = [(scenario, index) for scenario, trials in enumerate(TRIALS) for index in range(len(trials))]
+
+    # the workers are forked after the trials are built, so each reads them from its own copy of the process
+    # instead of through the pipe
+    with multiprocessing.get_context("fork").Pool(WORKERS) as pool:
+        figures = dict(zip(tasks, pool.map(trial_rates, tasks, chunksize=1)))
+
+    studies = []
+    for flag in range(2):
+        results = []
+        for scenario, (name, _, _) in enumerate(SCENARIOS):
+            trials = [figures[scenario, index][flag] for index in range(len(TRIALS[scenario]))]
+            rates = [min(column) for column in zip(*trials)]
+            below = [sum(rate < TARGET_RATE for rate in column) for column in zip(*trials)]
+            results.append(Result(name, rates, below, len(trials)))
+        studies.append(results)
+    return studies
+
+
+def lowest(results):
+    return [min(result.rates[index] for result in results) for index in range(len(DEPTHS))]
 
 
 def reaching_depths(results):
-    return [depth for index, depth in enumerate(DEPTHS)
-            if min(rates[index] for _, rates in results) >= TARGET_RATE]
+    return [depth for depth, rate in zip(DEPTHS, lowest(results)) if rate >= TARGET_RATE]
 
 
 def word_list(words, conjunction):
     """the words joined with commas and the conjunction before the last"""
+    if len(words) == 1:
+        return words[0]
     return ", ".join(words[:-1]) + " " + conjunction + " " + words[-1]
 
 
@@ -404,38 +466,57 @@ def depth_list(depths):
         return "no depth"
     if len(depths) > 2 and depths == list(range(depths[0], depths[-1] + 1)):
         return "{} to {}".format(depths[0], depths[-1])
-    if len(depths) == 1:
-        return str(depths[0])
-    return ", ".join(map(str, depths[:-1])) + " and " + str(depths[-1])
+    return word_list([str(depth) for depth in depths], "and")
+
+
+def depth_phrase(depths):
+    return ("depths " if len(depths) > 1 else "depth ") + depth_list(depths)
 
 
 def order_findings(results):
     """what the patterns of one order and those that mix orders show"""
-    one_order = [(name, rates) for name, rates in results if name not in MIXED_ORDERS]
-    lowest = min(min(rates) for _, rates in one_order)
-    text = ("The patterns in which all four lidars fire one order reach 2.4 at depths {}, with {:.3f} "
-            "as their lowest figure.".format(depth_list(reaching_depths(one_order)), lowest))
-    for name, rates in results:
-        missing = [depth for depth, rate in zip(DEPTHS, rates) if rate < TARGET_RATE]
-        if name in MIXED_ORDERS and missing:
-            worst = min(rates)
-            text += " The pattern \"{}\" misses it at {}{}: {:.3f} at depth {}".format(
-                name, "depths " if len(missing) > 1 else "depth ", depth_list(missing), worst,
-                DEPTHS[rates.index(worst)])
-            if rates.index(worst) != len(rates) - 1:
-                text += " and {:.3f} at depth {}".format(rates[-1], DEPTHS[-1])
+    one_order = [result for result in results if result.name not in MIXED_ORDERS]
+    text = ("The patterns in which all four lidars fire one order reach 2.4 at {}, with {:.3f} as their lowest "
+            "figure.".format(depth_phrase(reaching_depths(one_order)), min(lowest(one_order))))
+    for result in results:
+        missing = [depth for depth, rate in zip(DEPTHS, result.rates) if rate < TARGET_RATE]
+        if result.name in MIXED_ORDERS and missing:
+            worst = min(result.rates)
+            text += " The pattern \"{}\" misses it at {}, with {:.3f} at depth {}".format(
+                result.name, depth_phrase(missing), worst, DEPTHS[result.rates.index(worst)])
+            if result.rates.index(worst) != len(DEPTHS) - 1:
+                text += " and {:.3f} at depth {}".format(result.rates[-1], DEPTHS[-1])
             text += "."
     return text
 
 
+def below_findings(results):
+    """how many trials fall below the target at each depth"""
+    trials = sum(result.trials for result in results)
+    counts = [sum(result.below[index] for result in results) for index in range(len(DEPTHS))]
+    missing = [depth for depth, count in zip(DEPTHS, counts) if count]
+    clear = [depth for depth, count in zip(DEPTHS, counts) if not count]
+    if not missing:
+        return "None of the {:,} trials falls below 2.4 at any depth.".format(trials)
+    parts = ["{} at depth {}".format(count, depth) for depth, count in zip(DEPTHS, counts) if count]
+    text = "Of the {:,} trials, {} fall below 2.4".format(trials, word_list(parts, "and"))
+    if clear:
+        text += ", and none at {}".format(depth_phrase(clear))
+    return text + "."
+
+
+def lowest_findings(results):
+    figures = ["{:.3f} at depth {}".format(rate, depth) for depth, rate in zip(DEPTHS, lowest(results))]
+    return "The lowest figure of all patterns is {}.".format(word_list(figures, "and"))
+
+
 def table(results):
-    headers = ["depth"] + [name for name, _ in results] + ["reaches 2.4"]
-    lines = []
-    for index, depth in enumerate(DEPTHS):
-        rates = [rates[index] for _, rates in results]
-        lines.append([str(depth)] + [f"{rate:.3f}" for rate in rates]
-                     + ["yes" if min(rates) >= TARGET_RATE else "no"])
-    widths = [max(len(headers[column]), max(len(line[column]) for line in lines)) for column in range(len(headers))]
+    headers = ["pattern", "trials"] + ["depth {}".format(depth) for depth in DEPTHS]
+    lines = [[result.name, str(result.trials)] + ["{:.3f}".format(rate) for rate in result.rates]
+             for result in results]
+    lines.append(["lowest", ""] + ["{:.3f}".format(rate) for rate in lowest(results)])
+    lines.append(["reaches 2.4", ""] + ["yes" if rate >= TARGET_RATE else "no" for rate in lowest(results)])
+    widths = [max(len(line[column]) for line in lines + [headers]) for column in range(len(headers))]
     rule = "  ".join("=" * width for width in widths)
     text = [rule, "  ".join(header.ljust(width) for header, width in zip(headers, widths)).rstrip(), rule]
     for line in lines:
@@ -450,8 +531,7 @@ def verdict(results):
         return "No depth from 2 to 8 reaches 2.4 points per cycle in every pattern."
     if len(depths) == 1:
         return "Only depth {} reaches 2.4 points per cycle in every pattern.".format(depths[0])
-    names = ", ".join(map(str, depths[:-1])) + " and " + str(depths[-1])
-    return "Depths {} reach 2.4 points per cycle in every pattern.".format(names)
+    return "Depths {} reach 2.4 points per cycle in every pattern.".format(depth_list(depths))
 
 
 def workload_table(results):
@@ -479,50 +559,65 @@ def report(registered, free, workload, command):
         "cycles in four and read at most once a cycle into that source's four virtual output queues ({} "
         "entries each), every partition's four two-entry input buffers, per-bank arbitration over the four "
         "inputs with at most one point per bank queue per cycle and head-of-line blocking, the bank queues, "
-        "and eight banks per partition. Each bank takes the point of the input in first place, else of the "
-        "lowest-numbered requesting input, and an input that has seen its bank take {} points of others "
-        "while it waited comes before every input that has not. Every {} cycles first place goes to the "
-        "input with the fewest points taken among those whose point was not taken in that cycle, the lowest "
-        "number on a tie. "
-        "A bank's single port issues the read of the point "
-        "at the head of its queue, no earlier than the cycle after the point entered the queue, in any "
-        "cycle in which it does not write, and writes the merged word three cycles after the read, so a "
-        "bank completes one point every two cycles on average. All four partitions are modelled. "
-        "The lane pipeline's own registers are left out, and the traffic patterns below hold points only."
-        .format(FIFO_DEPTH, VOQ_DEPTH, BANK_WAIT_LIMIT, FIRST_PLACE_PERIOD),
+        "and eight banks per partition. A bank's single port issues the read of the point at the head of its "
+        "queue, no earlier than the cycle after the point entered the queue, in any cycle in which it does "
+        "not write, and writes the merged word three cycles after the read, so a bank completes one point "
+        "every two cycles on average. All four partitions are modelled. The lane pipeline's own registers "
+        "are left out, and the traffic patterns below hold points only.".format(FIFO_DEPTH, VOQ_DEPTH),
+        "",
+        "Each bank takes the point of the requesting input that comes first in the order of the four inputs. "
+        "Every {} cycles the inputs are put in order of the points taken from them in the frame, fewest "
+        "first and the lowest number first on a tie. The order is made from the counts at the start of that "
+        "cycle and is used from the next cycle until the next order is made. An input that has seen its bank "
+        "take {} points of others while it waited comes before every input that has not, and such inputs "
+        "keep the order among themselves. The counts are {} bits wide, and all four are halved when one "
+        "would overflow. Every input is placed in each order whether or not its point was taken in that "
+        "cycle, so a lidar that falls behind comes before the others on every bank it shares with them "
+        "until its count has caught up, and the lidars of one frame finish together."
+        .format(ORDER_PERIOD, BANK_WAIT_LIMIT, TAKEN_COUNT_LIMIT.bit_length()),
         "",
         "Each lidar sends {} firings of 64 rows, {} firings per column, in one of three orders. Ascending "
         "fires rows 0 to 63 in order, which spreads a firing over the eight banks in turn. Pairs fires rows "
         "0, 32, 1, 33 and so on, two laser blocks together, which sends two points in a row to one bank. "
         "Four-block fires rows 0, 16, 32, 48, 1, 17 and so on, four laser blocks together, which sends four "
-        "points in a row to one bank. In the sweep patterns the four lidars turn together from the given "
-        "yaws, so each partition gets the points of whichever lidars are in the column groups it owns; the "
+        "points in a row to one bank. Ingest writes each lane in three core cycles of four, and unless a "
+        "pattern sets the ingest phases, each lane skips a different cycle of the four. "
+        "In the sweep patterns the four lidars turn together from the given "
+        "yaws, so each partition gets the points of whichever lidars are in the column groups it owns. The "
         "four fire one order, and the figure is the lowest of the three orders. In the aimed patterns every "
-        "point of all four lidars goes to partition 0, each lidar firing only in that partition's columns. "
-        "The aimed patterns named by one order are phase-locked: all four lidars fire that order in the same "
-        "column at the same time. In the random-phase patterns lidar i starts at local group 8i (yaw 90i "
-        "degrees, the same bank sequence as local group 0) and at a random point of its pattern, and the "
-        "figure is the lowest of the draws. One order takes {} draws for each of the three orders, with all "
-        "four lidars firing it. Mixed gives lidars 0 and 2 ascending and lidars 1 and 3 pairs, and three "
-        "orders gives lidars 0 to 3 ascending, pairs, four-block and four-block, in {} draws each. The "
-        "figure is points_per_cycle: "
-        "points read from the four FIFOs divided by the cycles from the first to the last read, at most "
-        "3.0.".format(FIRINGS_PER_LIDAR, FIRINGS_PER_COLUMN, RANDOM_PHASE_TRIALS, RANDOM_PHASE_TRIALS),
+        "point of all four lidars goes to one partition, partition 0 unless the name gives another, each "
+        "lidar firing only in that partition's columns from local group 8i for lidar i (yaw 90i degrees, "
+        "the same bank sequence as local group 0). The aimed patterns named by one order are phase-locked, "
+        "so all four lidars fire that order in the same column at the same time. In the other aimed "
+        "patterns each lidar starts at a given or random point of its pattern, and the figure is the lowest "
+        "of the trials. One order takes {} draws of random points for each of the three orders, with all "
+        "four lidars firing it. Random orders gives every lidar one of the three orders at random, so that "
+        "any assignment of orders to the four inputs can come up, and draws random points. It takes {} "
+        "draws with one random ingest phase for all four lanes and {} draws with a random ingest phase for "
+        "each lane. Partition 2 with fixed points gives lidars 0 to 3 four-block, pairs, four-block and "
+        "four-block, starting at points {}, once at each of the four ingest phases with all lanes at the "
+        "same phase. Under the arbitration of release 1.4, which every 8 cycles gave first place to the input "
+        "with the fewest points taken among those whose point was not taken in that cycle, this case leaves "
+        "lidar 1 behind, because its point is taken in almost every cycle of the choice. "
+        "The figure is points_per_cycle, the points read from the four FIFOs divided by the "
+        "cycles from the first to the last read, which is 3.0 when the path keeps up with ingest."
+        .format(FIRINGS_PER_LIDAR, FIRINGS_PER_COLUMN, RANDOM_PHASE_TRIALS, RANDOM_ORDER_DRAWS,
+                RANDOM_ORDER_DRAWS, word_list([str(start) for start in CASE_STARTS], "and")),
         "",
         "In the turning patterns the lidars send {} frames of {} firings, and every frame runs from empty "
         "queues as readout holds every lane between frames, so a frame ends only when its slowest lidar has "
         "sent it. Turning together, the lidars start at azimuths of {} degrees, whose first firings have "
         "one owner, and turn {} degrees a firing. The first firings of the four land in one "
         "partition, and in most firings after it lidar 3 is one column group ahead, in the next partition. "
-        "The figure is the lowest "
-        "over every arrangement of three four-block lidars with one ascending, and of four-block, pairs and "
-        "two ascending. At several rates, each of {} draws gives every lidar a random order, a random "
-        "azimuth (the four first firings with one owner) and a step of {} degrees a firing."
+        "The figure is the lowest over all {} assignments of the three orders to the four lidars. At "
+        "several rates, each of {} draws gives every lidar a random order, a random azimuth (the four first "
+        "firings with one owner) and a step of {} degrees a firing."
         .format(TURN_FRAMES, TURN_FIRINGS_PER_FRAME, word_list([str(azimuth) for azimuth in TURN_AZIMUTHS], "and"),
-                TURN_STEP, TURN_DRAWS, word_list([str(step) for step in TURN_STEPS], "or")),
+                TURN_STEP, len(BEAM_ORDERS) ** SOURCES, TURN_DRAWS,
+                word_list([str(step) for step in TURN_STEPS], "or")),
         "",
-        "With a registered full flag (a bank queue takes a point only when its count at the start of the "
-        "cycle is below the depth):",
+        "The tables give the lowest figure of each pattern at each depth. With a registered full flag (a "
+        "bank queue takes a point only when its count at the start of the cycle is below the depth):",
         "",
         table(registered),
         "",
@@ -532,11 +627,8 @@ def report(registered, free, workload, command):
         "",
         verdict(registered)[:-1] + " with the registered full flag, which is how the bank queue's ready "
         "is built. " + verdict(free)[:-1] + " when the issue frees the entry in the same cycle. "
-        "At the planned depth of 4 the lowest figure is {:.3f} with the registered full flag. ".format(min(rates[DEPTHS.index(4)] for _, rates in registered))
-        + order_findings(registered) + " Between two choices of first place, the input in first place and "
-        "then the lowest-numbered one pass their whole runs on a bank before the others, so phase-locked "
-        "lidars leave each bank one after another and spread over the banks. A lidar that falls behind gets "
-        "first place and keeps it until it has caught up, so the lidars of one frame finish together.",
+        + lowest_findings(registered)[:-1] + " with the registered full flag. " + below_findings(registered)
+        + " " + order_findings(registered),
     ]
     if workload:
         text += [
@@ -557,14 +649,15 @@ def main():
     parser.add_argument("--output", help="write the result tables as reStructuredText to this file")
     parser.add_argument("--workload", help="also estimate the figure of the test case in this folder")
     arguments = parser.parse_args()
-    registered = study(free_on_issue=False)
-    free = study(free_on_issue=True)
+    registered, free = study()
     print("registered full flag")
     print(table(registered))
     print(verdict(registered))
+    print(below_findings(registered))
     print("full flag freed by the same cycle's issue")
     print(table(free))
     print(verdict(free))
+    print(below_findings(free))
     workload = None
     if arguments.workload:
         workload = workload_study(arguments.workload)
