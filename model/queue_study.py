@@ -258,13 +258,13 @@ class Partition:
         """each bank takes the point of the first requesting input in the order of the inputs; an input that has
         seen its bank take BANK_WAIT_LIMIT points of others while it waited comes before every input that has
         not; every ORDER_PERIOD cycles the inputs are ordered by points taken, fewest first, the lowest number
-        on a tie"""
+        on a tie; an input without a point is raised to the fewest points taken among the inputs with one"""
         if self.free_on_issue:
             queue_counts = [len(queue) for queue in self.queues]
+        held = [source for source, buffer in enumerate(self.inputs) if buffer]
         requests = collections.defaultdict(list)
-        for source, buffer in enumerate(self.inputs):
-            if buffer:
-                requests[buffer[0].bank].append(source)
+        for source in held:
+            requests[self.inputs[source][0].bank].append(source)
         takes = [0] * SOURCES
         for bank, sources in requests.items():
             if queue_counts[bank] >= self.queue_depth:
@@ -284,8 +284,16 @@ class Partition:
             for place, source in enumerate(order):
                 self.rank[source] = place
         self.cycle += 1
+
+        # an input without a point is raised to the fewest points taken among those with one
+        counts = list(self.taken)
+        if held:
+            fewest = min(self.taken[source] for source in held)
+            for source in range(SOURCES):
+                if source not in held and self.taken[source] < fewest:
+                    counts[source] = fewest
         halve = any(taken == TAKEN_COUNT_LIMIT and take for taken, take in zip(self.taken, takes))
-        self.taken = [(taken >> 1 if halve else taken) + take for taken, take in zip(self.taken, takes)]
+        self.taken = [(count >> 1 if halve else count) + take for count, take in zip(counts, takes)]
 
 
 def simulate(traffic, queue_depth, free_on_issue=False, phases=None):
@@ -571,7 +579,10 @@ def report(registered, free, workload, command):
         "cycle and is used from the next cycle until the next order is made. An input that has seen its bank "
         "take {} points of others while it waited comes before every input that has not, and such inputs "
         "keep the order among themselves. The counts are {} bits wide, and all four are halved when one "
-        "would overflow. Every input is placed in each order whether or not its point was taken in that "
+        "would overflow. In a cycle in which an input holds no point and another does, its count is raised "
+        "to the fewest points taken among the inputs that hold one, if it is below that, so a lidar that "
+        "sent its points to other partitions for a while does not come first when it returns, ahead of "
+        "lidars that were served meanwhile. Every input is placed in each order whether or not its point was taken in that "
         "cycle, so a lidar that falls behind comes before the others on every bank it shares with them "
         "until its count has caught up, and the lidars of one frame finish together."
         .format(ORDER_PERIOD, BANK_WAIT_LIMIT, TAKEN_COUNT_LIMIT.bit_length()),

@@ -18,9 +18,12 @@ and the lowest number first on a tie. The order is made from the counts at the s
 and is used from the next cycle until the next order is made. An input that has seen its bank take
 15 points of others while it waited comes before every input that has not, and such inputs keep the
 order among themselves. The counts are 12 bits wide, and all four are halved when one would
-overflow. Every input is placed in each order whether or not its point was taken in that cycle, so a
-lidar that falls behind comes before the others on every bank it shares with them until its count
-has caught up, and the lidars of one frame finish together.
+overflow. In a cycle in which an input holds no point and another does, its count is raised to the
+fewest points taken among the inputs that hold one, if it is below that, so a lidar that sent its
+points to other partitions for a while does not come first when it returns, ahead of lidars that
+were served meanwhile. Every input is placed in each order whether or not its point was taken in
+that cycle, so a lidar that falls behind comes before the others on every bank it shares with them
+until its count has caught up, and the lidars of one frame finish together.
 
 Each lidar sends 128 firings of 64 rows, 4 firings per column, in one of three orders. Ascending
 fires rows 0 to 63 in order, which spreads a firing over the eight banks in turn. Pairs fires rows
@@ -68,13 +71,13 @@ sweep, yaws 0/45/180/225                 3       3.000    3.000    3.000    3.00
 aimed, ascending                         1       3.000    3.000    3.000    3.000    3.000    3.000    3.000
 aimed, pairs                             1       2.999    2.999    2.999    3.000    3.000    3.000    3.000
 aimed, four-block                        1       2.994    2.995    2.996    2.996    2.996    2.997    2.997
-aimed, one order, random points          24      2.996    2.996    2.998    2.998    2.999    2.999    2.997
-aimed, random orders, one ingest phase   256     2.422    2.828    2.994    2.994    2.996    2.996    2.996
-aimed, random orders, own ingest phases  256     2.418    2.823    2.994    2.996    2.995    2.996    2.996
-aimed, partition 2, fixed points         4       2.851    3.000    2.999    2.999    2.999    2.999    2.999
-turning together                         81      2.463    2.562    2.577    2.577    2.582    2.582    2.582
-turning at several rates                 48      2.625    2.660    2.661    2.661    2.661    2.661    2.661
-lowest                                           2.418    2.562    2.577    2.577    2.582    2.582    2.582
+aimed, one order, random points          24      2.996    2.996    2.998    2.998    2.999    2.998    2.997
+aimed, random orders, one ingest phase   256     2.422    2.828    2.994    2.994    2.995    2.996    2.996
+aimed, random orders, own ingest phases  256     2.418    2.823    2.994    2.995    2.995    2.996    2.996
+aimed, partition 2, fixed points         4       2.851    3.000    3.000    3.000    3.000    3.000    3.000
+turning together                         81      2.777    3.000    2.999    2.999    2.999    2.999    2.999
+turning at several rates                 48      2.925    2.994    2.994    2.997    2.997    2.998    2.995
+lowest                                           2.418    2.823    2.994    2.994    2.995    2.996    2.995
 reaches 2.4                                      yes      yes      yes      yes      yes      yes      yes
 =======================================  ======  =======  =======  =======  =======  =======  =======  =======
 
@@ -89,19 +92,19 @@ aimed, ascending                         1       3.000    3.000    3.000    3.00
 aimed, pairs                             1       2.999    2.999    3.000    3.000    3.000    3.000    3.000
 aimed, four-block                        1       2.995    2.996    2.996    2.997    2.996    2.997    2.997
 aimed, one order, random points          24      2.997    2.997    2.998    2.998    2.999    2.999    2.999
-aimed, random orders, one ingest phase   256     2.547    2.956    2.994    2.994    2.996    2.995    2.996
-aimed, random orders, own ingest phases  256     2.531    2.965    2.995    2.995    2.996    2.997    2.996
-aimed, partition 2, fixed points         4       2.998    2.999    2.999    2.999    2.999    2.999    2.999
-turning together                         81      2.492    2.576    2.577    2.582    2.582    2.582    2.582
-turning at several rates                 48      2.659    2.660    2.661    2.661    2.661    2.661    2.661
-lowest                                           2.492    2.576    2.577    2.582    2.582    2.582    2.582
+aimed, random orders, one ingest phase   256     2.547    2.956    2.994    2.994    2.996    2.996    2.996
+aimed, random orders, own ingest phases  256     2.543    2.965    2.994    2.995    2.996    2.996    2.996
+aimed, partition 2, fixed points         4       2.998    3.000    3.000    3.000    3.000    3.000    3.000
+turning together                         81      2.983    2.997    2.999    2.999    2.999    2.999    2.999
+turning at several rates                 48      2.952    2.996    2.996    2.995    2.998    2.995    2.995
+lowest                                           2.543    2.956    2.994    2.994    2.996    2.995    2.995
 reaches 2.4                                      yes      yes      yes      yes      yes      yes      yes
 =======================================  ======  =======  =======  =======  =======  =======  =======  =======
 
 Depths 2 to 8 reach 2.4 points per cycle in every pattern with the registered full flag, which is
 how the bank queue's ready is built. Depths 2 to 8 reach 2.4 points per cycle in every pattern when
 the issue frees the entry in the same cycle. The lowest figure of all patterns is 2.418 at depth 2,
-2.562 at depth 3, 2.577 at depth 4, 2.577 at depth 5, 2.582 at depth 6, 2.582 at depth 7 and 2.582
+2.823 at depth 3, 2.994 at depth 4, 2.994 at depth 5, 2.995 at depth 6, 2.996 at depth 7 and 2.995
 at depth 8 with the registered full flag. None of the 678 trials falls below 2.4 at any depth. The
 patterns in which all four lidars fire one order reach 2.4 at depths 2 to 8, with 2.994 as their
 lowest figure.
@@ -113,7 +116,7 @@ estimates the figure that the testbench measures:
 =====  ==================  ===================
 depth  registered full     freed by the issue
 =====  ==================  ===================
-2      2.966               2.966
+2      2.965               2.966
 3      2.966               2.966
 4      2.966               2.967
 5      2.967               2.967
