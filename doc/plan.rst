@@ -65,23 +65,25 @@ moves one transfer every cycle.
 
 The target holds at BANK_QUEUE_DEPTH 3 to 8 for four lidars sweeping or all four aimed at one
 partition, with runs of one, two or four points on one bank: lidars of one channel order, phase-locked
-or at free phases, lidars of mixed orders at free phases, and lidars of mixed orders that turn together
-from one partition, at one rate or at several. The queue study's lowest figure at those depths is 2.608,
-for mixed orders turning at several rates. At depth 2 it holds for lidars of one order and for mixed
-orders turning together, and not for mixed orders aimed at one partition at free phases (2.13). The
-study's figures are those of the run record *Bank queue depth study*. On the RTL, at depths 3 to 8 and
-1.0 GHz, the testbench's replays give 3.071 to 3.079 points per cycle for four phase-locked four-block
-lidars and 3.024 to 3.096 for three four-block lidars and one ascending lidar turning together (run
-record *Bank queue depth*). The arbitration that gives them is in *Tarbert-RIB interface
-specification*, Crossbar items. Between two choices of first place the input in first place, then the
-lowest-numbered one, passes its whole run on a bank before the others, so lidars in step spread over
-the banks, and a lidar that falls behind is served first until it has caught up, so the four finish a
-frame together.
+or at free phases, lidars of mixed orders at free phases with any assignment of orders to the four
+inputs, and lidars of mixed orders that turn together from one partition, at one rate or at several.
+The queue study's lowest figure at those depths is 2.823, for random orders at random phases at depth
+3, and 2.994 at depths 4 to 8. Depth 2 also reaches 2.4 in the study (2.418), with no replay on the
+RTL. The study's figures are those of the run record *Bank queue depth study*. On the RTL, at depths 3
+to 8 and 1.0 GHz, the testbench's replays give 3.074 to 3.081 points per cycle for four phase-locked
+four-block lidars, 3.080 to 3.092 for three four-block lidars and one ascending lidar turning together,
+3.076 to 3.085 for four lidars of mixed orders aimed at one partition, and 2.991 for the lagging case
+(one pairs and three four-block lidars aimed at one partition, each from its own point) from each of
+six phases of a 750 MHz clk_ingest (run record *Bank queue depth*). The arbitration that gives them is
+in *Tarbert-RIB interface specification*, Crossbar items. Between two orderings the inputs pass their
+runs on a bank one after another, so lidars in step spread over the banks, and a lidar that falls
+behind comes first until it has caught up, so the four finish a frame together.
 
 BANK_QUEUE_DEPTH, set in the package, is the depth nearest 27,000 cells per partition among those at
 which the queue study shows at least 2.4 points per cycle in every pattern. The testbench's workload
-run measures the rate at the chosen depth, and its phase_locked run that of four phase-locked lidars
-aimed at one partition with runs of four and that of the turning lidars above.
+run measures the rate at the chosen depth, its phase_locked run those of four phase-locked lidars
+aimed at one partition with runs of four, of the turning lidars and of mixed orders aimed at one
+partition, and its lagging run that of the lagging case.
 
 Image and memory
 ~~~~~~~~~~~~~~~~
