@@ -397,3 +397,48 @@ that crosses a macro pin is an estimate.
      - 0
      - 0
      - partition 5,458.7 um2 of cells, 54.7%; top 3,862.3 um2
+   * - release 1.5, the partition with the inputs ordered by points taken, before the routed hold repair (`Release 1.5 <release_1_5.rst>`_)
+     - 9847936
+     - partition through hand-off; sign-off's slack check at both grades
+     - partition +32.9 ps at 1.0 GHz, +4.9 ps at the grade (sign-off)
+     - 0
+     - partition -0.27 ps at FF on 2 endpoints (test_scan_in[2] and beat_valid)
+     - 0
+     - 0
+     -
+   * - release 1.5, the partition with the hold repair on its routed wires (`Release 1.5 <release_1_5.rst>`_)
+     - 29bc337
+     - partition through hand-off; sign-off's slack and electrical checks at both grades
+     - partition +34.1 ps at 1.0 GHz, +6.1 ps at the grade (sign-off)
+     - 0
+     - partition +12.3 ps
+     - 0
+     - 0
+     - 88 hold buffers added and 95 cells resized on the routed wires
+   * - release 1.5, the top on that partition (`Release 1.5 <release_1_5.rst>`_)
+     - 2859f65
+     - stopped in the top's setup ECO: a clock move left u_readout.count_q[0] at -2.8 ps of hold
+     - top 0.2 ps short of the ECO's 20 ps target in the router's timer
+     -
+     -
+     - 0
+     - 0
+     -
+   * - release 1.5, the top with the setup ECO's hold room check (`Release 1.5 <release_1_5.rst>`_)
+     - c3121e3
+     - top through both ECOs and hand-off; sign-off's slack and electrical checks at both grades
+     - top +101.4 ps at 1.0 GHz, +10.4 ps at the grade (sign-off)
+     - 0
+     - top +5.4 ps
+     - 0
+     - 0
+     - no clock moved
+   * - release 1.5, the release run: both layouts, the four sign-off runs and the own checks (`Release 1.5 <release_1_5.rst>`_)
+     - c3121e3
+     - sign-off: SIGNOFF PASS at all four configurations; every own check passed
+     - partition +34.1 ps and +6.1 ps; top +101.4 ps and +10.4 ps at the grade
+     - 0
+     - partition +12.3 ps; top +5.4 ps
+     - 0
+     - 0
+     - partition 5,504.5 um2 of cells, 54.9%; top 4,021.9 um2

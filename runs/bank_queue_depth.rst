@@ -69,6 +69,6 @@ depth 4, and had set depth 2; this sweep replaces it. The workload run of the te
 
 Every depth stays above the 27,000-cell estimate, by 15% at depth 3. The lane alone is about 20,300
 cells (transform 6.9k, azimuth CORDIC 6.0k, elevation CORDIC 5.6k). The count is reported as it is,
-not forced towards the estimate. The table above comes from bf0d914. At release 1.4 sign-off counts
-31,740 partition cells at depth 3 (5,918 flops in the flow's synthesis), 18% over the estimate and 389
-more than release 1.3's 31,351, most of them the four point counts and the choice of first place.
+not forced towards the estimate. The table above comes from bf0d914. At release 1.5 sign-off counts
+31,624 partition cells at depth 3 (5,929 registers), 17% over the estimate, against 31,740 at release
+1.4 and 31,351 at release 1.3.

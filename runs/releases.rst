@@ -5,6 +5,17 @@ What each release is, how it was built and signed off, and where its runs are re
 gives the current release's figures; this file keeps the history of the releases and of the landing
 check.
 
+Release 1.5
+-----------
+
+Release 1.5 mends a fault in release 1.4's bank arbitration (row F8 of the design review; *Release 1.5:
+a lidar that falls behind*, ``runs/release_1_5.rst``): every 16 cycles the four inputs are put in order
+of the points taken in the frame, and each bank takes the point of the first requesting input in that
+order. The partition's layout takes a hold repair on its routed wires, and the top's setup ECO checks a
+register's hold before it moves its clock. Both levels are laid out anew. The clean run of c3121e3, in
+150 minutes, gave SIGNOFF PASS at all four configurations, with every own check passing and its
+figures recorded in ``runs/signoff.csv``. The release runs have not been made.
+
 Release 1.4
 -----------
 
@@ -117,4 +128,5 @@ b45849d            14 of 14   26            the layouts and partition sign-offs 
 dc4d55d            14 of 14   21            the layouts and partition sign-offs of the release run
 2e07371            14 of 14   34            the layouts and sign-offs of release 1.4's release run
 fe66be3            14 of 14   23            release 1.4's release runs (``make release``)
+a427326            14 of 14   17            the top layout and partition sign-offs of release 1.5's release run
 =================  =========  ============  =================================================
