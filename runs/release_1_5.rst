@@ -142,7 +142,9 @@ replay stayed above 2.4 points per core cycle under each. Every bar passed.
 Not run
 -------
 
-``signoff run --release`` (``make release``) and ``make reports`` were not run on this release. They run
-in the record run's build after it and take about three hours, and they were not started. The landing
-check ran at a427326, 14 of 14 steps; the commits after it change only documents, the sign-off figures
-and the pictures.
+``signoff run --release`` (``make release``) was not run on this release. It runs in the record run's
+build after it and takes about three hours, and it was not started. ``make reports`` then ran in that
+build, from 21:51 to 21:52, and passed: the hold reports of both levels and grades, the IR reports
+(shift with partition and top together 0.796% of the supply against 3.00%) and the scan reports. The
+landing check ran at a427326, 14 of 14 steps in 17 minutes, and at ab46f0e, 14 of 14 in 15 minutes; the
+commits after a427326 change only documents, the sign-off figures and the pictures.

@@ -129,4 +129,5 @@ dc4d55d            14 of 14   21            the layouts and partition sign-offs 
 2e07371            14 of 14   34            the layouts and sign-offs of release 1.4's release run
 fe66be3            14 of 14   23            release 1.4's release runs (``make release``)
 a427326            14 of 14   17            the top layout and partition sign-offs of release 1.5's release run
+ab46f0e            14 of 14   15            make reports
 =================  =========  ============  =================================================

@@ -92,7 +92,8 @@ routed hold repair and the top's setup and hold ECOs, the scan, clock, power and
 hand-off views, the sign-off of both levels at both grades in one clean run, and every own check.
 
 Open:
-- `signoff run --release` and `make reports` have not been run on release 1.5.
+- `signoff run --release` has not been run on release 1.5. `make reports` ran in the record run's build
+  and passed.
 - The lagging run fails on release 1.4's RTL at 1.0 GHz only. At the grade that RTL passes it (2.712
   to 2.714), since a 0.909 ns `clk_core` has no short common period with `clk_ingest`. Only the lagging
   run drives `clk_ingest` at exactly 750 MHz; the other rate replays keep the clock source's 1.333 ns,
